@@ -6,7 +6,7 @@
 
 module ponrx #(
     parameter EB_DEPTH  = 16,
-    parameter TS_OFFSET = 10
+    parameter TS_OFFSET = 5
 ) (
     // lanes
     input  wire [3:0]  rx_clk,
@@ -88,12 +88,10 @@ module ponrx #(
         .rst_n_out (core_rst_sync_n)
     );
 
-    ponrx_reset_sync u_hrst_sync (
-        .clk       (hclk_root),
-        .rst_n_in  (hrst_n),
-        .test_mode (test_mode),
-        .rst_n_out (hrst_sync_n)
-    );
+    // hrst_n is the bus reset of the AHB fabric, which already releases it
+    // on an hclk edge. Using it directly lets the slave take a transfer in
+    // the first cycle after release.
+    assign hrst_sync_n = hrst_n;
 
     // time base
     wire [31:0] time_q;

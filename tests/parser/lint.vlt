@@ -1,0 +1,4 @@
+`verilator_config
+// kit models
+lint_off -file "*/libs.ref/*"
+lint_off -rule SPECIFYIGN -file "*/libs.ref/*"

@@ -1,0 +1,634 @@
+// Timestamp check: one lane of the top from its pins to the parser's stamp
+`timescale 1ns/1ps
+`default_nettype none
+
+module timestamp_tb;
+
+`ifdef EB_DEPTH
+    localparam int    DEPTH        = `EB_DEPTH;
+`else
+    localparam int    DEPTH        = 16;
+`endif
+    localparam real   INPUT_DELAY  = 3.2;
+    localparam real   TIME_DELAY   = 4.4;
+    localparam real   BIT_NS       = 0.8;
+    localparam real   LIMIT_NS     = 16.0;
+    localparam int    FILL_TOP     = DEPTH - 3;
+
+    // Each fill lasts 16 frames. Bursts start near half fill, so the early
+    // ones climb to FILL_TOP and the late ones fall to 1 and underflow.
+    localparam int    FRAMES_EARLY = (DEPTH / 2 - 1) * 16 + 24;
+    localparam int    FRAMES_LATE  = (DEPTH / 2 + 2) * 16 + 10;
+    localparam int    STEP_PAIR    = (FILL_TOP + 8) / 2;
+    localparam int    GAP_PAIRS    = STEP_PAIR + DEPTH / 4 + 4;
+
+    // clocks and resets
+    logic core_clk = 1'b0;
+    logic rx_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic rx_lock = 1'b0;
+    logic rx_sigdet = 1'b0;
+    logic [9:0]  rx_code = 10'd0;
+    logic [31:0] mpcp_time = 32'd0;
+    real  rx_adjust = 0.0;
+
+    always #4 core_clk = ~core_clk;
+
+    initial begin
+        #1.3;
+        forever begin
+            rx_clk = 1'b1;
+            #4;
+            rx_clk = 1'b0;
+            #(4.0 + rx_adjust);
+            rx_adjust = 0.0;
+        end
+    end
+
+    // lane path as in the top, without the clock muxes
+    wire core_rst_sync_n;
+    wire rx_core_rst_n;
+    wire rx_lane_rst_n;
+    wire wr_valid;
+    wire [10:0] wr_entry;
+    wire in_sync;
+    wire lane_up;
+    wire rd_valid;
+    wire [10:0] rd_entry;
+    wire [5:0] rd_fill;
+    wire rd_slip;
+    wire drained;
+    wire [31:0] time_q;
+    wire time_phase;
+    wire pk_start;
+    wire [15:0] pk_llid;
+    wire [31:0] pk_stamp;
+    wire pk_valid;
+    wire [63:0] pk_data;
+    wire pk_end;
+    wire [10:0] pk_len;
+    wire [2:0] pk_error;
+    wire pk_report;
+    wire ev_crc8;
+
+    ponrx_reset_sync u_core_rst_sync (
+        .clk       (core_clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (1'b0),
+        .rst_n_out (core_rst_sync_n)
+    );
+
+    ponrx_time_base u_time_base (
+        .clk        (core_clk),
+        .rst_n      (core_rst_sync_n),
+        .mpcp_time  (mpcp_time),
+        .time_q     (time_q),
+        .time_phase (time_phase)
+    );
+
+    ponrx_reset_sync u_rx_core_rst_sync (
+        .clk       (rx_clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (1'b0),
+        .rst_n_out (rx_core_rst_n)
+    );
+
+    ponrx_reset_sync u_rx_lane_rst_sync (
+        .clk       (rx_clk),
+        .rst_n_in  (core_rst_n & rx_lock),
+        .test_mode (1'b0),
+        .rst_n_out (rx_lane_rst_n)
+    );
+
+    ponrx_lane_rx u_lane_rx (
+        .clk          (rx_clk),
+        .rst_n        (rx_lane_rst_n),
+        .code_in      (rx_code),
+        .sigdet_async (rx_sigdet),
+        .wr_valid     (wr_valid),
+        .wr_entry     (wr_entry),
+        .in_sync      (in_sync)
+    );
+
+    ponrx_sync u_lane_up_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_sync_n),
+        .d     (rx_lane_rst_n),
+        .q     (lane_up)
+    );
+
+    ponrx_elastic_buf #(
+        .DEPTH (DEPTH)
+    ) u_elastic_buf (
+        .wr_clk   (rx_clk),
+        .wr_rst_n (rx_core_rst_n),
+        .wr_valid (wr_valid),
+        .wr_entry (wr_entry),
+        .rd_clk   (core_clk),
+        .rd_rst_n (core_rst_sync_n),
+        .lane_up  (lane_up),
+        .rd_valid (rd_valid),
+        .rd_entry (rd_entry),
+        .rd_fill  (rd_fill),
+        .rd_slip  (rd_slip),
+        .drained  (drained)
+    );
+
+`ifdef TS_OFFSET
+    ponrx_port_parser #(
+        .TS_OFFSET (`TS_OFFSET)
+    ) u_parser (
+`else
+    ponrx_port_parser u_parser (
+`endif
+        .clk        (core_clk),
+        .rst_n      (core_rst_sync_n),
+        .rd_valid   (rd_valid),
+        .rd_entry   (rd_entry),
+        .rd_fill    (rd_fill),
+        .rd_slip    (rd_slip),
+        .drained    (drained),
+        .lane_up    (lane_up),
+        .time_q     (time_q),
+        .time_phase (time_phase),
+        .pk_start   (pk_start),
+        .pk_llid    (pk_llid),
+        .pk_stamp   (pk_stamp),
+        .pk_valid   (pk_valid),
+        .pk_data    (pk_data),
+        .pk_end     (pk_end),
+        .pk_len     (pk_len),
+        .pk_error   (pk_error),
+        .pk_report  (pk_report),
+        .ev_crc8    (ev_crc8)
+    );
+
+    // random numbers
+    logic [31:0] rand_state = 32'h2545F491;
+
+    function automatic logic [31:0] random32();
+        rand_state = rand_state ^ (rand_state << 13);
+        rand_state = rand_state ^ (rand_state >> 17);
+        rand_state = rand_state ^ (rand_state << 5);
+        return rand_state;
+    endfunction
+
+    // 8b/10b encoder, IEEE 802.3 clause 36 tables in the RD- column, a and
+    // f leftmost
+    function automatic logic [5:0] code6(int x);
+        case (x)
+            0:  return 6'b100111;
+            1:  return 6'b011101;
+            2:  return 6'b101101;
+            3:  return 6'b110001;
+            4:  return 6'b110101;
+            5:  return 6'b101001;
+            6:  return 6'b011001;
+            7:  return 6'b111000;
+            8:  return 6'b111001;
+            9:  return 6'b100101;
+            10: return 6'b010101;
+            11: return 6'b110100;
+            12: return 6'b001101;
+            13: return 6'b101100;
+            14: return 6'b011100;
+            15: return 6'b010111;
+            16: return 6'b011011;
+            17: return 6'b100011;
+            18: return 6'b010011;
+            19: return 6'b110010;
+            20: return 6'b001011;
+            21: return 6'b101010;
+            22: return 6'b011010;
+            23: return 6'b111010;
+            24: return 6'b110011;
+            25: return 6'b100110;
+            26: return 6'b010110;
+            27: return 6'b110110;
+            28: return 6'b001110;
+            29: return 6'b101110;
+            30: return 6'b011110;
+            default: return 6'b101011;
+        endcase
+    endfunction
+
+    function automatic logic [3:0] code4(int y, bit alternate);
+        case (y)
+            0: return 4'b1011;
+            1: return 4'b1001;
+            2: return 4'b0101;
+            3: return 4'b1100;
+            4: return 4'b1101;
+            5: return 4'b1010;
+            6: return 4'b0110;
+            default: return alternate ? 4'b0111 : 4'b1110;
+        endcase
+    endfunction
+
+    function automatic int ones(logic [5:0] value);
+        int count = 0;
+        for (int i = 0; i < 6; i++)
+            count += value[i];
+        return count;
+    endfunction
+
+    // returns {a..j} with a in bit 9
+    function automatic logic [9:0] encode(logic [7:0] value, bit k, inout bit disparity);
+        int         x = value[4:0];
+        int         y = value[7:5];
+        logic [5:0] six;
+        logic [3:0] four;
+        bit         alternate;
+
+        // K28.5 is the only K28 sent, and its fghj differs from D.x.5
+        if (k && value == 8'hBC) begin
+            encode = disparity ? 10'b1100000101 : 10'b0011111010;
+            disparity = ~disparity;
+            return encode;
+        end
+
+        six = code6(x);
+        if (disparity && (ones(six) != 3 || x == 7))
+            six = ~six;
+        if (ones(six) != 3)
+            disparity = ~disparity;
+
+        alternate = k || (!disparity && (x == 17 || x == 18 || x == 20)) ||
+                    (disparity && (x == 11 || x == 13 || x == 14));
+        four = code4(y, alternate);
+        if (disparity && (ones({2'b00, four}) != 2 || y == 3))
+            four = ~four;
+        if (ones({2'b00, four}) != 2)
+            disparity = ~disparity;
+        return {six, four};
+    endfunction
+
+    // serial stream: symbols {step[1:0], marked, frame[15:0], k, value[7:0]}
+    logic [27:0] symbols[$];
+    bit          stream[$];
+    longint      bits_pushed = 0;
+    longint      bits_sent = 0;
+    bit          disparity = 1'b0;
+    longint      mark_bit[$];
+    int          mark_frame[$];
+
+    task automatic push_symbol(logic [7:0] value, bit k, int frame = -1, int step = 0);
+        symbols.push_back({2'(step), frame >= 0, 16'(frame < 0 ? 0 : frame), k, value});
+    endtask
+
+    task automatic encode_next();
+        logic [27:0] symbol;
+        logic [9:0]  code;
+        if (symbols.size() == 0) begin
+            push_symbol(8'hBC, 1'b1);
+            push_symbol(8'h50, 1'b0);
+        end
+        symbol = symbols.pop_front();
+        if (symbol[25]) begin
+            mark_bit.push_back(bits_pushed);
+            mark_frame.push_back(int'(symbol[24:9]));
+        end
+        if (symbol[27:26] == 2'd1)
+            rx_adjust = -0.5;
+        else if (symbol[27:26] == 2'd2)
+            rx_adjust = 0.5;
+        code = encode(symbol[7:0], symbol[8], disparity);
+        for (int i = 9; i >= 0; i--)
+            stream.push_back(code[i]);
+        bits_pushed += 10;
+    endtask
+
+    // true arrival of each /S/, by both readings of the input budget
+    real arrival_capture[int];
+    real arrival_launch[int];
+    int  arrival_offset[int];
+    real arrival_phase[int];
+    int  pending_frame = -1;
+    int  pending_offset = 0;
+    real pending_launch = 0.0;
+    int  frames_sent = 0;
+
+    always @(posedge rx_clk) begin
+        logic [9:0] word;
+        real        edge_time;
+        edge_time = $realtime;
+
+        // the word captured at this edge
+        if (pending_frame >= 0) begin
+            arrival_capture[pending_frame] = edge_time - INPUT_DELAY + BIT_NS * pending_offset;
+            arrival_launch[pending_frame] = pending_launch + INPUT_DELAY + BIT_NS * pending_offset;
+            arrival_offset[pending_frame] = pending_offset;
+            arrival_phase[pending_frame] = edge_time - 4.0 - 8.0 * $floor((edge_time - 4.0) / 8.0);
+            pending_frame = -1;
+        end
+
+        // the word launched now
+        while (stream.size() < 10)
+            encode_next();
+        for (int i = 0; i < 10; i++)
+            word[i] = stream.pop_front();
+        if (mark_bit.size() != 0 && mark_bit[0] < bits_sent + 10) begin
+            pending_frame = mark_frame.pop_front();
+            pending_offset = int'(mark_bit.pop_front() - bits_sent);
+            pending_launch = edge_time;
+        end
+        bits_sent += 10;
+        #(INPUT_DELAY);
+        rx_code = word;
+    end
+
+    // time base, launched at a core edge and at the pins 4.4 ns later
+    longint time_value = 64'h00000000FFFFF000;
+    real    time_anchor = 0.0;
+    int     time_parity = 0;
+    int     core_cycle = 0;
+    bit     time_hold = 1'b0;
+
+    always @(posedge core_clk) begin
+        core_cycle++;
+        if ((core_cycle % 2) == time_parity && !time_hold) begin
+            time_value++;
+            time_anchor = $realtime;
+            #(TIME_DELAY);
+            mpcp_time = time_value[31:0];
+        end
+        time_hold = 1'b0;
+    end
+
+    // MPCP time in ns at a moment after the last parity change
+    function automatic real tau_at(real moment);
+        return 16.0 * real'(time_value) + (moment - time_anchor);
+    endfunction
+
+    // errors against the true arrival
+    localparam int CANDIDATES = 17;
+
+    logic [32:0] seen_half;
+    logic [5:0]  seen_fill;
+    int          offset_low;
+    real         worst_capture = 0.0;
+    real         worst_launch = 0.0;
+    real         error_min = 1.0e9;
+    real         error_max = -1.0e9;
+    real         candidate_worst[CANDIDATES];
+    int          candidate_match[CANDIDATES];
+    int          stamped = 0;
+    int          frames_good = 0;
+    int          failures = 0;
+    int          coverage[2][10][64][16];
+    int          fill_count[64];
+
+    function automatic real stamp_error(logic [31:0] stamp, real moment);
+        real         tau = tau_at(moment);
+        real         quantum = $floor(tau / 16.0);
+        longint      whole = longint'(quantum);
+        logic [31:0] difference = stamp - whole[31:0];
+        return 16.0 * real'($signed(difference)) - (tau - 16.0 * quantum);
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (rd_valid && rd_entry[9:0] == 10'h1FB) begin
+            seen_half = {time_q, time_phase};
+            seen_fill = rd_fill;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        real         error;
+        int          frame;
+        int          bin;
+        logic [32:0] half;
+        if (pk_start) begin
+            frame = int'(pk_llid);
+            if (!arrival_capture.exists(frame)) begin
+                $display("CHECK FAIL frame %0d stamped with no arrival recorded", frame);
+                failures++;
+            end else begin
+                stamped++;
+                error = stamp_error(pk_stamp, arrival_capture[frame]);
+                if (error < 0.0 ? -error > worst_capture : error > worst_capture)
+                    worst_capture = error < 0.0 ? -error : error;
+                if (error < error_min)
+                    error_min = error;
+                if (error > error_max)
+                    error_max = error;
+                error = stamp_error(pk_stamp, arrival_launch[frame]);
+                if (error < 0.0 ? -error > worst_launch : error > worst_launch)
+                    worst_launch = error < 0.0 ? -error : error;
+
+                // the same frame under other offsets
+                for (int c = 0; c < CANDIDATES; c++) begin
+                    half = seen_half - 33'(seen_fill) - 33'(offset_low + c) + 33'd1;
+                    error = stamp_error(half[32:1], arrival_capture[frame]);
+                    if (error < 0.0)
+                        error = -error;
+                    if (error > candidate_worst[c])
+                        candidate_worst[c] = error;
+                    if (half[32:1] == pk_stamp)
+                        candidate_match[c]++;
+                end
+
+                bin = int'($floor(arrival_phase[frame] * 2.0));
+                coverage[time_parity][arrival_offset[frame]][seen_fill][bin]++;
+                fill_count[seen_fill]++;
+            end
+        end
+        if (pk_end) begin
+            if (pk_error == 3'd0)
+                frames_good++;
+            else
+                $display("note: frame %0d ended with error %0d", int'(pk_llid), pk_error);
+        end
+    end
+
+    // frames
+    function automatic logic [7:0] crc8_preamble(logic [15:0] llid);
+        logic [7:0] bytes[5];
+        logic [7:0] register_value = 8'd0;
+        bit         feedback;
+        bytes[0] = 8'hD5;
+        bytes[1] = 8'h55;
+        bytes[2] = 8'h55;
+        bytes[3] = llid[15:8];
+        bytes[4] = llid[7:0];
+        for (int n = 0; n < 5; n++)
+            for (int i = 0; i < 8; i++) begin
+                feedback = bytes[n][i] ^ register_value[7];
+                register_value = {register_value[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+            end
+        for (int i = 0; i < 8; i++)
+            crc8_preamble[i] = register_value[7-i];
+    endfunction
+
+    task automatic send_frame(int step);
+        logic [7:0]  body[64];
+        logic [31:0] fcs = 32'hFFFFFFFF;
+        bit          feedback;
+        int          frame = frames_sent;
+        frames_sent++;
+        for (int n = 0; n < 60; n++)
+            body[n] = random32() & 8'hFF;
+        for (int n = 0; n < 60; n++)
+            for (int i = 0; i < 8; i++) begin
+                feedback = body[n][i] ^ fcs[31];
+                fcs = {fcs[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0);
+            end
+        for (int i = 0; i < 32; i++)
+            body[60 + i / 8][i % 8] = ~fcs[31 - i];
+
+        push_symbol(8'hFB, 1'b1, frame);
+        push_symbol(8'h55, 1'b0);
+        push_symbol(8'hD5, 1'b0);
+        push_symbol(8'h55, 1'b0);
+        push_symbol(8'h55, 1'b0);
+        push_symbol(8'(frame >> 8), 1'b0);
+        push_symbol(8'(frame), 1'b0);
+        push_symbol(crc8_preamble(16'(frame)), 1'b0);
+        for (int n = 0; n < 64; n++)
+            push_symbol(body[n], 1'b0);
+        push_symbol(8'hFD, 1'b1);
+        push_symbol(8'hF7, 1'b1);
+
+        // The read side trails the pins by the fill and about 7 more code
+        // groups, so the clock moves only once the frame has been read, and
+        // a slip that the move causes falls between frames.
+        for (int i = 0; i < GAP_PAIRS; i++) begin
+            push_symbol(8'hBC, 1'b1, -1, (i == STEP_PAIR) ? step : 0);
+            push_symbol(8'h50, 1'b0);
+        end
+    endtask
+
+    task automatic wait_stream();
+        while (symbols.size() != 0)
+            @(posedge rx_clk);
+        repeat (4) @(posedge rx_clk);
+    endtask
+
+    // One burst at bit offset k. Between two frames the rx clock moves by
+    // 0.5 ns, early (step 1) or late (step 2) through the whole burst, so the
+    // frames pass every rx phase, and each 8 ns of movement changes the fill
+    // by one entry. Early bursts climb from half fill to the recentre limit,
+    // late ones fall to 1 and underflow, and the sweep is run once with
+    // mpcp_time stepping on odd and once on even core cycles.
+    task automatic run_burst(int k, int step, int frames);
+        int pad;
+        wait_stream();
+        pad = int'((k - bits_pushed % 10 + 10) % 10);
+        for (int i = 0; i < pad; i++)
+            stream.push_back(random32() & 1);
+        bits_pushed += pad;
+        for (int i = 0; i < 8; i++) begin
+            push_symbol(8'hBC, 1'b1);
+            push_symbol(8'h50, 1'b0);
+        end
+        wait_stream();
+        rx_sigdet = 1'b1;
+        rx_lock = 1'b1;
+        for (int i = 0; i < 24; i++) begin
+            push_symbol(8'hBC, 1'b1);
+            push_symbol(8'h50, 1'b0);
+        end
+        for (int f = 0; f < frames; f++)
+            send_frame(step);
+        wait_stream();
+        repeat (40) @(posedge rx_clk);
+        rx_lock = 1'b0;
+        rx_sigdet = 1'b0;
+        repeat (60) @(posedge core_clk);
+    endtask
+
+    initial begin
+        int   missing;
+        int   best;
+        int   used;
+        int   seed;
+        real  figure;
+        if ($value$plusargs("seed=%d", seed))
+            rand_state = rand_state ^ 32'(seed);
+        offset_low = int'(u_parser.TS_OFFSET) - (CANDIDATES - 1) / 2;
+        for (int c = 0; c < CANDIDATES; c++) begin
+            candidate_worst[c] = 0.0;
+            candidate_match[c] = 0;
+        end
+        repeat (20) @(posedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (10) @(posedge core_clk);
+
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int k = 0; k < 10; k++) begin
+                run_burst(k, 1, FRAMES_EARLY);
+                run_burst(k, 2, FRAMES_LATE);
+            end
+            // mpcp_time holds one more cycle, so it steps on the other parity
+            @(posedge core_clk);
+            time_hold = 1'b1;
+            time_parity = 1 - time_parity;
+            repeat (10) @(posedge core_clk);
+        end
+        repeat (100) @(posedge core_clk);
+
+        // results
+        used = -1;
+        best = 0;
+        for (int c = 0; c < CANDIDATES; c++) begin
+            if (candidate_match[c] == stamped)
+                used = offset_low + c;
+            if (candidate_worst[c] < candidate_worst[best])
+                best = c;
+            $display("TS_OFFSET %0d: worst error %0.2f ns", offset_low + c, candidate_worst[c]);
+        end
+        $display("frames sent %0d, stamped %0d, good %0d", frames_sent, stamped, frames_good);
+        $display("stamps follow TS_OFFSET %0d, the best is %0d", used, offset_low + best);
+        $display("error window %0.2f to %0.2f ns at the capture reading", error_min, error_max);
+        $display("worst error %0.2f ns with the word at the pins 3.2 ns after its launch edge", worst_launch);
+        for (int f = 0; f < 64; f++)
+            if (fill_count[f] != 0)
+                $display("fill %0d: %0d frames", f, fill_count[f]);
+
+        // every offset meets every fill from 1 to the recentre limit at every phase
+        missing = 0;
+        for (int p = 0; p < 2; p++)
+            for (int k = 0; k < 10; k++)
+                for (int f = 1; f <= FILL_TOP; f++)
+                    for (int b = 0; b < 16; b++)
+                        if (coverage[p][k][f][b] == 0) begin
+                            if (missing < 10)
+                                $display("CHECK FAIL no frame at time parity %0d offset %0d fill %0d phase %0.1f ns",
+                                         p, k, f, b * 0.5);
+                            missing++;
+                        end
+        $display("cases: 2 time parities, 10 bit offsets, fills 1 to %0d, 16 phases, %0d not reached",
+                 FILL_TOP, missing);
+        if (missing != 0) begin
+            $display("CHECK FAIL %0d of %0d cases were not reached", missing, 2 * 10 * FILL_TOP * 16);
+            failures++;
+        end
+        if (stamped != frames_sent || frames_good != frames_sent) begin
+            $display("CHECK FAIL %0d frames sent, %0d stamped, %0d good", frames_sent, stamped, frames_good);
+            failures++;
+        end
+        if (used < 0) begin
+            $display("CHECK FAIL the stamps follow no single TS_OFFSET");
+            failures++;
+        end
+
+        figure = worst_capture;
+        $display("FIGURE timestamp_worst_error_ns %0.2f", figure);
+        if (figure > LIMIT_NS) begin
+            $display("CHECK FAIL worst error %0.2f ns is above %0.1f ns", figure, LIMIT_NS);
+            failures++;
+        end
+        if (failures != 0)
+            $fatal(1, "CHECK FAIL timestamp");
+        $display("CHECK PASS timestamp");
+        $finish;
+    end
+
+    initial begin
+        #50ms;
+        $fatal(1, "CHECK FAIL timestamp: watchdog");
+    end
+
+endmodule
+
+`default_nettype wire
