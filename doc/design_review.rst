@@ -1,0 +1,221 @@
+===================
+ponrx design review
+===================
+
+The specification was reviewed against the requirements before design work
+began, by working concrete cases through it, and the second review of the
+plan followed. Every fault that either review showed with a failing
+case is listed here with its fix and the test or run that covers it. Unit
+bench targets are run with make, and bench runs are the testbench's plusargs
+(``test=NAME``).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - All four lanes at line rate, every port backlogged with 1,518-byte
+       frames. The output reads bank p for 190 cycles while packer p
+       delivers 24 words for the same single-port bank. Writes first gives
+       190 / 214 = 0.89 beats per cycle against 1.0, and reads first needs
+       24 words held somewhere.
+     - serious
+     - Write-behind buffer of 32 words with bank and address, shared by the
+       packers, written into each bank in its idle cycles. A frame is
+       committed only once all its words are in the bank.
+     - ``test=workload`` (FIGURE drain_beats_per_cycle, limit 1.0, lanes
+       receiving), assertion in ``make test-queue`` that no word is refused
+       or overwritten
+   * - R2
+     - LLID 5 holds one frame. A dequeue reads its context in cycle 0 and a
+       commit reads it in cycle 1, and the later write wins. A frame is lost
+       with its cells, or a freed cell stays linked and is sent twice. An
+       AHB clear between a counter's read and write is lost.
+     - serious
+     - Every context, counter and link-table access is compared with the
+       read-modify-writes in flight and takes the pending value or waits.
+       AHB table writes use the same pipeline.
+     - ``test=collide`` (commit and dequeue at -3 to +3 cycles, depth 0, 1
+       and the limit), ``test=ahb`` (counter clear in each cycle of an
+       increment), cell conservation assertions in ``make test-queue``
+   * - R3
+     - rx edges at 6 and 14 ns, core edges at 0 and 8 ns. The stamp formula
+       with 2.5 synchronizer cycles stamps /S/ 15 to 23 ns early, and the
+       budget left out the rounding to whole quanta.
+     - serious
+     - The constant is derived from the exact pipeline and centred, the sum
+       is kept in half quanta and rounded once, and the budget counts phase,
+       rounding and the layout term.
+     - ``make check-timestamp``, ``test=phase``
+   * - R4
+     - rx_lock falls with the write pointer at 21 and the read pointer at 13
+       (depth 16). The write side resets and the read side reads on,
+       counting false slips and turning a lane-reset discard into a false
+       giant or a false frame.
+     - serious
+     - The lane's state reaches core_clk as the level lane_up, and no slip
+       is counted while it is low. The write pointer freezes on lock loss
+       (see S2 and S3). The read side re-centres on each burst.
+     - ``test=lock_loss`` (lock lost in every cycle of a frame and between
+       bursts), ``make test-lane`` at depths 12, 16 and 32
+   * - R5
+     - rx_lock and rx_sigdet rise with the first idle. A sigdet rise seen
+       just after reset release forces a new hunt and throws away the
+       alignment, which ends at code group 6 to 8, over the limit of six.
+     - serious
+     - Input register and comma window run outside the lock reset. A sigdet
+       rise restarts the hunt only in a lane already out of reset. rx_lock
+       may rise at most 2 rx_clk cycles after rx_sigdet.
+     - ``make check-realign`` (every lane phase and bit offset, lock at its
+       latest)
+   * - R6
+     - Row N held three 784.48 um macros and the 236.8 um link table, 2,590
+       um on a 2,700 um core, leaving gaps of about 37 um for 194 north-edge
+       signals.
+     - serious
+     - The link table moves to the lane band at the centre of the south
+       edge. Each row holds 2,353 um and keeps two inner gaps of 173 um.
+     - floorplan check in CI (macro positions, gaps, pin sides), global
+       route overflow
+   * - R7
+     - 52% of the core less the macros reads as 66% to 70% in signoff's
+       utilisation_pct, which counts the macros. The specification did not
+       say which base it used.
+     - serious
+     - Utilization is defined as cell area over core area less macro area,
+       and signoff's figure is given beside it.
+     - floorplan check in CI, printing both
+   * - M1
+     - Hold into the SRAMs is 1.0 to 1.1 ns at the slow corner and about
+       0.4 ns at the fast one.
+     - minor
+     - About 1,000 delay cells are budgeted at the macro inputs, and A_BM is
+       tied high.
+     - signoff's timing checks (hold at both corners)
+   * - M2
+     - A deliberate 0.3 ns delay on the read registers' clock would take half
+       the core_clk skew budget.
+     - minor
+     - Dropped. The read path keeps about 0.5 ns without it.
+     - signoff's timing checks (setup at the slow corner)
+   * - M3
+     - A clock gate driving eight flip-flops gives 150 to 167 ps of clock
+       slew at the typical corner, over the 150 ps limit.
+     - minor
+     - A gate drives at most six flip-flops, or one buffer.
+     - signoff's clocks check
+   * - M4
+     - The seen fill lags the true fill by two to three entries, so an upper
+       slip limit two entries from the end is already overrun.
+     - minor
+     - The overflow limit trips at a seen fill above EB_DEPTH - 3.
+     - ``make test-lane`` at depth 12
+   * - M5
+     - A core reset in mid-frame drops tvalid without TLAST.
+     - minor
+     - The stream and REPORT receivers are reset with core_rst_n, as the
+       integration notes require.
+     - ``test=reset_core``
+   * - M6
+     - Discovery frames carry the broadcast LLID 0x7FFF, which indexes entry
+       127 and would be discarded on a mismatch.
+     - minor
+     - Entry 127 of each port is kept for the broadcast LLID and preset by
+       the init sweep.
+     - discovery frames in ``test=workload``
+   * - M7
+     - No memory held a 32-bit stamp per frame.
+     - minor
+     - A header word opens each frame's first cell, so a 64-byte frame takes
+       two cells.
+     - minimum-size frames in ``test=workload``
+   * - M8
+     - Setting EB_DEPTH to reach an instance count looks like padding.
+     - minor
+     - None. The requirements allow 12 to 32 entries, and every depth in
+       that range serves the function.
+     - none needed
+
+Second review
+=============
+
+All five cases of the second review held for the specification as it then
+stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Port 0 holds two 1,518-byte frames after a stall on tready, and the
+       other ports are empty. Round-robin picks port 0 twice, and 48 words
+       arrive for bank 0 with no idle cycle of the bank in between. The
+       32-word buffer overflows, and because the FCS was already checked the
+       damaged frame leaves as good. The drain test did not show it, because
+       with four ports queued each bank has time to empty.
+     - serious
+     - The output yields a read cycle of the bank to the write-behind
+       buffer whenever the buffer holds 28 words or more, at the cost of a
+       stream bubble.
+     - ``test=single_port``, the two-long-frame case in ``make test-queue``,
+       assertion that no word is refused
+   * - S2
+     - rx_lock falls just before a core_clk edge while a frame is open. The
+       core-side lane reset was asserted asynchronously but used to hold the
+       read pointer and close the frame, which are synchronous functions.
+       Flops see it on different edges, so the pointer can stop while the
+       parser takes another byte, or the discard is lost and its cells leak.
+     - serious
+     - The core logic takes lane_up, rx_lane_rst_n through a two-flop
+       synchronizer, as a level synchronous on both edges. On lock loss the
+       write pointer freezes instead of being reset.
+     - ``test=lock_loss``, ``test=reset_lane``, ``make test-lane``,
+       signoff's clock-domain crossing check
+   * - S3
+     - Depth 16, true fill 10 to 11. The /T/ of a good frame is written at
+       cycle 4 and would be read at cycle 14, but lock falls at cycle 8. The
+       read side stopped reading and closed the frame as a lane-reset
+       discard although all of it was in the buffer.
+     - serious
+     - On lock loss the read side reads every entry already written, and
+       closes a frame that is still open only once the buffer has been empty
+       for four cycles.
+     - ``test=lock_loss`` (lock lost in each cycle after /T/), ``make
+       test-lane`` at depths 12, 16 and 32
+   * - S4
+     - LLID 5 has two frames queued from cell 3 when core_rst_n pulses. The
+       free lists restart full but the context SRAM keeps the old head, tail
+       and depth, so cell 3 is linked twice and sent with stale data. At
+       power-up the contents are random. No one was made responsible for
+       clearing them.
+     - serious
+     - A hardware init sweep writes all 512 context and counter entries
+       after every core reset (512 core cycles). Until it ends frames are
+       discarded as no_buffer and AHB table accesses wait. Software then
+       programs the contexts again.
+     - ``test=reset_core``, ``test=reset_all`` (from a random start state),
+       ``make test-regs``
+   * - S5
+     - /S/ straddles two input words. Selected from the newer word it is
+       written five cycles after its first bit arrived instead of four, and
+       is stamped 8 ns late. With 4 ns of phase and 8 ns of rounding the
+       error reaches 20 ns before any clock insertion difference. The
+       timestamp check did not sweep the ten bit offsets.
+     - serious
+     - Groups are always selected from the older word, so all ten offsets
+       have the same latency, and the constant counts it. The timestamp
+       check sweeps all ten offsets.
+     - ``make check-timestamp``, ``make check-realign``, ``test=phase``
