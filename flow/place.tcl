@@ -1,0 +1,53 @@
+# Placement: global placement, chain stitching, repair and legalization
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build_dir/pdn/ponrx.odb
+read_sdc $func_sdc
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+# constraint coverage
+file mkdir $build_dir/place/reports
+check_setup -unconstrained_endpoints -verbose > $build_dir/place/reports/unconstrained.txt
+set unconstrained [open $build_dir/place/reports/unconstrained.txt]
+set text [read $unconstrained]
+close $unconstrained
+if {[string trim $text] ne ""} {
+    if {[regexp {There are (\d+) unconstrained endpoints} $text - count]} {
+        error "$count unconstrained endpoints, listed in reports/unconstrained.txt"
+    }
+    error "check_setup printed what this script cannot read, see reports/unconstrained.txt"
+}
+
+# first placement
+global_placement -timing_driven -density $place_density
+
+# chains
+source [file dirname [info script]]/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# legalization
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/place/reports/placement.txt
+
+write_db $build_dir/place/ponrx.odb
+write_def $build_dir/place/ponrx.def

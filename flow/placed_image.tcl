@@ -1,0 +1,18 @@
+# Picture of the placed design
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+read_def $build_dir/place/ponrx.def
+
+# The offscreen session draws with the viewer's own settings, which are
+# changed only through save_image.
+save_image -width 2000 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $build_dir/place/ponrx_placed.png
