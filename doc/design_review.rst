@@ -28,33 +28,38 @@ First review
        190 / 214 = 0.89 beats per cycle against 1.0, and reads first needs
        24 words held somewhere.
      - serious
-     - Write-behind buffer of 32 words with bank and address, shared by the
-       packers, written into each bank in its idle cycles. A frame is
-       committed only once all its words are in the bank.
+     - Write-behind buffer shared by the packers, written into each bank in
+       its idle cycles: two staging words per port and a pool of 32 words
+       with one list per bank. The output picks a port only once the port's
+       last header has reached the bank.
      - ``test=workload`` (FIGURE drain_beats_per_cycle, limit 1.0, lanes
-       receiving), assertion in ``make test-queue`` that no word is refused
-       or overwritten
+       receiving). ``make test-queue`` drains 1.0000 with four ports
+       backlogged in all six runs and asserts that no word is dropped.
    * - R2
      - LLID 5 holds one frame. A dequeue reads its context in cycle 0 and a
        commit reads it in cycle 1, and the later write wins. A frame is lost
        with its cells, or a freed cell stays linked and is sent twice. An
        AHB clear between a counter's read and write is lost.
      - serious
-     - Every context, counter and link-table access is compared with the
-       read-modify-writes in flight and takes the pending value or waits.
-       AHB table writes use the same pipeline.
-     - ``test=collide`` (commit and dequeue at -3 to +3 cycles, depth 0, 1
+     - One context pipeline for every access. An access to an entry whose
+       write is in flight waits for it, and a same-cycle commit and dequeue
+       run dequeue first. The counter table applies every event up to the
+       AHB request's cycle before the AHB access.
+     - ``test=collide`` (commit and dequeue at -12 to +12 cycles, depth 0, 1
        and the limit), ``test=ahb`` (counter clear in each cycle of an
-       increment), cell conservation assertions in ``make test-queue``
+       increment), ``make test-queue`` (offsets -3 to +3 at depth 1, 2 and
+       the limit, cell conservation assertions)
    * - R3
      - rx edges at 6 and 14 ns, core edges at 0 and 8 ns. The stamp formula
        with 2.5 synchronizer cycles stamps /S/ 15 to 23 ns early, and the
        budget left out the rounding to whole quanta.
      - serious
-     - The constant is derived from the exact pipeline and centred, the sum
-       is kept in half quanta and rounded once, and the budget counts phase,
-       rounding and the layout term.
-     - ``make check-timestamp``, ``test=phase``
+     - The constant is derived from the exact pipeline and centred
+       (TS_OFFSET 5), and the sum is kept in half quanta and rounded once.
+       The 4.2 ns left to the limit must cover the rx_clk against core_clk
+       insertion difference, not yet measured.
+     - ``make check-timestamp`` (worst 11.80 ns with ideal clocks),
+       ``test=phase``
    * - R4
      - rx_lock falls with the write pointer at 21 and the read pointer at 13
        (depth 16). The write side resets and the read side reads on,
@@ -74,15 +79,16 @@ First review
      - Input register and comma window run outside the lock reset. A sigdet
        rise restarts the hunt only in a lane already out of reset. rx_lock
        may rise at most 2 rx_clk cycles after rx_sigdet.
-     - ``make check-realign`` (every lane phase and bit offset, lock at its
-       latest)
+     - ``make check-realign`` (16 phases, ten bit offsets, lock at its
+       latest: 4 idle groups), ``make check-realign-late`` must fail
    * - R6
      - Row N held three 784.48 um macros and the 236.8 um link table, 2,590
        um on a 2,700 um core, leaving gaps of about 37 um for 194 north-edge
        signals.
      - serious
      - The link table moves to the lane band at the centre of the south
-       edge. Each row holds 2,353 um and keeps two inner gaps of 173 um.
+       edge. Each row holds 2,353 um and keeps two inner gaps, about 327 um
+       on the core of run place-3.
      - floorplan check in CI (macro positions, gaps, pin sides), global
        route overflow
    * - R7
@@ -92,7 +98,8 @@ First review
      - serious
      - Utilization is defined as cell area over core area less macro area,
        and signoff's figure is given beside it.
-     - floorplan check in CI, printing both
+     - floorplan check in CI, printing both (54.5% and 68.5% in run
+       place-3)
    * - M1
      - Hold into the SRAMs is 1.0 to 1.1 ns at the slow corner and about
        0.4 ns at the fast one.
@@ -141,8 +148,9 @@ First review
      - Setting EB_DEPTH to reach an instance count looks like padding.
      - minor
      - None. The requirements allow 12 to 32 entries, and every depth in
-       that range serves the function.
-     - none needed
+       that range serves the function. EB_DEPTH 12 gives the count nearest
+       the estimate, and the estimate is corrected to about 47,000.
+     - ``make synth`` at each depth, ``make test-lane`` at 12, 16 and 32
 
 Second review
 =============
@@ -167,11 +175,12 @@ stood.
        damaged frame leaves as good. The drain test did not show it, because
        with four ports queued each bank has time to empty.
      - serious
-     - The output yields a read cycle of the bank to the write-behind
-       buffer whenever the buffer holds 28 words or more, at the cost of a
-       stream bubble.
-     - ``test=single_port``, the two-long-frame case in ``make test-queue``,
-       assertion that no word is refused
+     - Each port has two staging words in front of a 32-word pool with one
+       list per bank. When a bank holds 28 or more pool words, the output
+       skips its read of that bank for one cycle so that one word drains, at
+       the cost of a stream bubble.
+     - ``make test-queue``, single-port case (two 1,518-byte frames, nothing
+       lost, 7 yield cycles, peak 28 of 32 words), ``test=single_port``
    * - S2
      - rx_lock falls just before a core_clk edge while a frame is open. The
        core-side lane reset was asserted asynchronously but used to hold the
@@ -203,9 +212,9 @@ stood.
        clearing them.
      - serious
      - A hardware init sweep writes all 512 context and counter entries
-       after every core reset (512 core cycles). Until it ends frames are
-       discarded as no_buffer and AHB table accesses wait. Software then
-       programs the contexts again.
+       after every core reset, and init_done rises 512 core cycles after
+       release. Until then frames are discarded as no_buffer and AHB table
+       accesses wait. Software then programs the contexts again.
      - ``test=reset_core``, ``test=reset_all`` (from a random start state),
        ``make test-regs``
    * - S5
@@ -219,3 +228,37 @@ stood.
        have the same latency, and the constant counts it. The timestamp
        check sweeps all ten offsets.
      - ``make check-timestamp``, ``make check-realign``, ``test=phase``
+
+Known limits
+============
+
+These limits were found while the units were built and tested, by their
+benches or by working through cases. They stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - rx_lock stays high for more than about EB_DEPTH/2 cycles after a
+       burst while the aligner hunts on noise.
+     - One underflow slip is counted per burst. No frame is affected. The
+       integration notes require rx_lock to fall with the burst's end.
+     - not tested at the top level
+   * - One port with 1,518-byte frames and three with 64-byte frames over
+       several rounds, or a port whose only frame still has its header in the
+       write-behind buffer.
+     - The pool can reach the yield level, and the drain falls slightly
+       below 1.0 beat per cycle.
+     - no directed case. The drain case of ``make test-queue`` uses random
+       frame lengths on every port.
+   * - A second frame end on a port while its previous frame is still
+       closing.
+     - That frame would be lost, since each port has one closing slot.
+     - assertion in ``make test-queue``, never fired
+   * - The timestamp margin of 4.2 ns against the rx_clk and core_clk
+       insertion difference.
+     - Unknown until the clock trees are built.
+     - ``make check-timestamp`` with ideal clocks only

@@ -2,7 +2,8 @@
 ponrx integration notes
 =========================
 
-ponrx is a hard block of about 2.7 mm by 0.9 mm, long axis east to west. It
+ponrx is a hard block with a core of 3006.72 um by 1005.48 um (placement run
+place-3, before the outline is frozen), long axis east to west. It
 sits between the SerDes row, which abuts its south edge, and the packet
 processor, which takes the stream and the REPORT records at its north edge.
 These notes list what the chip must provide and what it receives. The pins
@@ -91,6 +92,11 @@ running from the start of the idles, before lock, since the block's input
 register and comma window run outside the lock reset. When lock is lost, the
 frame that was being received is discarded unless it had already ended.
 
+rx_lock must fall with the end of each burst. If it stays high for more than
+about EB_DEPTH/2 cycles after the last code group while the line carries
+noise, the elastic buffer runs empty with the lane up and the port's slip
+counter counts one slip per burst. No frame is affected.
+
 Time base
 =========
 
@@ -98,6 +104,10 @@ mpcp_time is the MPCP local time in 16 ns quanta, synchronous to core_clk
 with an input delay of 4.4 ns. It must step by one every second core_clk
 cycle. Frames are stamped against it at the block's pins, so any delay
 between the chip's MPCP counter and this port is the chip's to correct.
+With ideal clocks the stamp error lies within -11.80 to +10.90 ns of the
+arrival (``make check-timestamp``). The remaining 4.2 ns to the limit of one
+quantum must hold the difference between each rx_clk and core_clk insertion
+delay inside the block, which is measured only after clock tree synthesis.
 
 Software sequence after core reset
 ==================================
@@ -105,10 +115,11 @@ Software sequence after core reset
 The SRAM tables keep stale contents through a core reset, so the block
 clears them itself after every core reset. Software must:
 
-1. Wait for STATUS.init_done (bit 0 at 0x0004) to read 1. The sweep takes
-   512 core_clk cycles (4.1 us). Accesses to the context and counter tables
-   before then are held with wait states, and frames received before then
-   are discarded and counted as no_buffer.
+1. Wait for STATUS.init_done (bit 0 at 0x0004) to read 1. It rises 512
+   core_clk cycles (4.1 us) after the release of core_rst_n. Accesses to the
+   context and counter tables before then are held with wait states, and
+   frames received before then are discarded and counted as no_buffer.
+   While core_rst_n is low every access, ID included, ends with ERROR.
 2. Program the context of every LLID in use again, by writing CONTEXT_LOW of
    entry {port, llid[6:0]} with the expected LLID, enable and depth limit.
    Entry 127 of each port is preset for the broadcast LLID 0x7FFF.
@@ -173,8 +184,8 @@ edges). The block routes signals on Metal1 to Metal5 only.
 Power
 =====
 
-The block's grid has Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps. Its VDD and VSS pins are the TopMetal1 straps, and the chip
+The block's grid has Metal1 rails joined to vertical TopMetal1 straps, and
+Metal5 straps over the SRAM macros only. Its VDD and VSS pins are the TopMetal1 straps, and the chip
 connects to them where its own TopMetal2 straps cross them. The block's IR
 analysis places its feed points at those crossings. TopMetal2 is left
 entirely to the chip: the block draws nothing on it. The chip's TopMetal2

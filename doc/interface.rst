@@ -198,10 +198,11 @@ tdata, tkeep, tlast and tuser do not change meanwhile.
 
 Only good frames leave: frames with an error, frames whose LLID is not
 programmed, frames over their LLID's depth limit and REPORT frames do not.
-A frame is normally sent one beat per cycle while tready is high. When one
-port is served alone with long frames back to back, tvalid can fall for one
-cycle inside a frame while the data bank is yielded to the write-behind
-buffer. Frames of one LLID leave in the order received. Frames of different
+A frame is normally sent one beat per cycle while tready is high. tvalid can
+fall for one cycle inside a frame when the write-behind buffer holds 28 words
+for that frame's bank and the bank is yielded to it. This happens when one
+port is served alone with long frames back to back, and can happen in mixes of
+long and short frames. Frames of one LLID leave in the order received. Frames of different
 LLIDs or ports have no fixed order.
 
 
@@ -229,7 +230,8 @@ on the stream, the lowest byte in the lowest bits.
        FCS and are not sent)
 
 Records of different ports leave round-robin. A REPORT frame does not appear
-on the stream.
+on the stream, whether or not it has an error, and it causes no LLID counter
+update.
 
 
 Register map
@@ -289,7 +291,10 @@ addressed table.
      - 0 after the init sweep
      - octets committed for entry e
 
-Addresses 0x0100 + 0x40 p + 4 i with i from 12 to 15 are unmapped.
+Addresses 0x0100 + 0x40 p + 4 i with i from 12 to 15 read 0 and ignore
+writes. Every register, ID included, is reached through core_clk, so every
+access answers ERROR while the core is in reset (see `Collisions and
+ordering`_).
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +362,9 @@ counter, whatever the data.
      - report_sent
      - REPORT records whose last beat was taken
 
-When several errors apply to one frame, it is counted once, under the first
-of: lane_reset, code_err, giant, runt, fcs_err.
+A discarded frame is counted once, under the first reason that applies, in
+this order: lane_reset, code_err, giant, runt, fcs_err, then no_buffer,
+llid_miss and depth_limit. A REPORT frame is counted in none of them.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +398,9 @@ of: lane_reset, code_err, giant, runt, fcs_err.
      - other high bits
      - read 0
 
-A write to CONTEXT_LOW replaces bits [22:0] of the entry and leaves the queue
-state alone. Writes to CONTEXT_HIGH are ignored. After the init sweep every
+A write to CONTEXT_LOW replaces bits [22:0] of the entry, stores bits [31:23]
+as 0 and leaves the queue state alone. A write to CONTEXT_HIGH is answered
+OKAY and ignored. After the init sweep every
 entry reads 0, except entry 127 of each port, which reads 0x007FFFFF (expected
 LLID 0x7FFF, enable 1, limit 127) for the broadcast LLID. A frame with LLID
 field L on port p is accepted at entry {p, L[6:0]} only when the entry is
@@ -418,6 +425,10 @@ enabled, its expected LLID equals L[14:0] and its depth is below the limit.
      - bytes from DA to FCS of the accepted frames, wrapping
 
 A write to a counter entry replaces the half written, so writing 0 clears it.
+The octet count adds the frame's length from DA to FCS. A discard is counted
+at an entry only when the entry was enabled and expected the frame's LLID,
+and never for a frame that started before the init sweep ended. Frames
+received during the sweep are counted in the port counters only.
 
 
 Collisions and ordering
@@ -429,21 +440,28 @@ Collisions and ordering
 
    * - Requests that meet
      - Outcome
-   * - commit and dequeue on one LLID, in one cycle or up to three cycles
-       apart
-     - Order free. Both take effect and no update is lost: depth, head and
-       tail end as if one ran after the other. Every cell of a port is free,
-       in an open frame or in exactly one queue, 64 in all.
-   * - AHB write of CONTEXT_LOW and a commit or dequeue on that entry
-     - Order free. A commit uses either the old or the new setting, never a
-       mix. The queue state written by the datapath is kept.
-   * - AHB read of a context entry and a commit or dequeue on it
-     - Returns the entry before or after the update, never a mix.
+   * - commit and dequeue on one LLID in one cycle
+     - The dequeue runs first, then the commit. With one frame queued the
+       depth goes to 0 and then 1, with the new frame at the head.
+   * - commit and dequeue on one LLID up to three cycles apart
+     - The later one waits until the earlier one's write has landed, so both
+       take effect in the order of their requests. Every cell of a port is
+       free, in an open frame or in exactly one queue, 64 in all.
+   * - commit event or AHB read of a queue's depth, against the frame's data
+     - The commit, its counter event and the depth seen over AHB can come a
+       few cycles before the frame's last words and header are in the bank.
+       The frame is not sent before they are.
+   * - AHB write of CONTEXT_LOW and a commit or dequeue on that entry in one
+       cycle
+     - The datapath goes first and the AHB write after it. A commit uses the
+       old setting. The queue state written by the datapath is kept.
+   * - AHB access to a context entry whose write is in flight
+     - The access waits until the write lands, then reads or writes the
+       updated entry, never a mix.
    * - AHB access to a counter entry and a commit or discard updating it
-     - Order free from the bus, and neither is lost: the result is that of
-       one after the other. In the core, an update whose event arrives in or
-       before the cycle of the AHB request is applied first, so a write of 0
-       in the same cycle as an increment leaves 0.
+     - Neither is lost. Every event up to and including the cycle of the AHB
+       request is applied first, so a write of 0 in the same cycle as an
+       increment leaves 0, and a read returns the count with that event.
    * - AHB write to a port counter and an increment in one cycle
      - The counter ends at 1: the clear is applied first.
    * - AHB read of a port counter while it counts
@@ -455,7 +473,8 @@ Collisions and ordering
        space, the output yields one cycle (a stream bubble). No word is lost.
    * - good REPORT while its port's record buffer is busy
      - The new REPORT is dropped and counted in report_drop. The record being
-       sent is not affected.
+       sent is not affected. A REPORT whose pk_start meets the cycle in which
+       the buffer frees is dropped too.
    * - two records ready at once
      - Round-robin over the ports.
    * - frames of several ports ready at once
@@ -463,14 +482,17 @@ Collisions and ordering
    * - frame received during the init sweep
      - Discarded and counted as no_buffer, not in any LLID counter.
    * - AHB table access during the init sweep
-     - Held with wait states until the sweep ends, then done.
+     - Held with wait states until the sweep ends, then done. init_done rises
+       512 core_clk cycles after core reset release.
    * - AHB access to ID, STATUS or a port counter during the init sweep
      - Done without waiting for the sweep.
-   * - AHB access while the core is in reset
-     - ERROR, after up to four hclk cycles of wait states. No effect.
-   * - core reset during an AHB access
+   * - AHB access while the core is in reset, ID included
+     - ERROR, after four hclk cycles of wait states. No effect.
+   * - core reset during an AHB access, before the core answered
      - ERROR. A write may or may not have taken effect, and the table it
        addressed is rewritten by the init sweep anyway.
+   * - core reset during an AHB access, after the core answered
+     - OKAY with the right read data, or ERROR.
 
 
 Resets seen at the ports
@@ -499,14 +521,18 @@ Resets seen at the ports
    * - rx_lock[p] low
      - Lane p stops writing. A frame whose /T/ is already in the buffer still
        leaves, and a frame still open when the buffer is drained is
-       discarded and counted as lane_reset. If lock returns before the
-       buffer is drained, the open frame is discarded as code_err when the
-       next burst starts instead. Other lanes, the stream, the REPORT port
-       and the registers are not affected. STATUS.lane_up[p] falls.
+       discarded and counted as lane_reset, also when lock returns before
+       the buffer is drained. Other lanes, the stream, the REPORT port and
+       the registers are not affected. STATUS.lane_up[p] falls.
    * - after rx_lock[p] rises
      - Lane p hunts for a comma and reaches SYNC within six code groups of
        rx_sigdet rising, if rx_lock rises at most 2 rx_clk cycles after
        rx_sigdet. The first frame taken is the one whose /S/ follows.
+   * - rx_lock[p] high after a burst
+     - If rx_lock stays high for more than about EB_DEPTH/2 core cycles after
+       the burst's last code group while the line carries noise, the slip
+       counter of port p counts one slip at the end of every burst. This is
+       a known limit. rx_lock must fall with the end of each burst.
    * - hrst_n low
      - ahb_readyout is 1 and ahb_resp 0. An access in progress is abandoned.
        A core access that it had already issued still completes.

@@ -14,20 +14,16 @@ to the DBA engine on a port of their own. Statistics and configuration sit
 behind an AHB-Lite slave. The top module is ``ponrx``, and the signals and
 registers seen at its pins are given in the interface document.
 
-The data flow of one port, as a frame travels through it:
-
-1. The lane front end (``ponrx_lane_rx``, rx_clk) finds the comma, decodes
-   each code group and writes one entry per rx_clk cycle into the elastic
-   buffer.
-2. The elastic buffer (``ponrx_elastic_buf``) hands the entries to core_clk
-   at the same rate, since rx_clk is frequency-locked to core_clk.
-3. The parser (``ponrx_port_parser``) finds /S/, stamps it, checks the
-   preamble, runs the CRC-32 and the length count and packs the bytes.
-4. The queue manager (``ponrx_queue_mgr``) writes the words into the port's
-   data bank, commits the frame to its LLID queue, and the output
-   (``ponrx_out_arb``) sends it on the stream.
-5. The REPORT extractor (``ponrx_report_extract``) copies a REPORT frame into
-   a record buffer and sends it on the REPORT port instead of the stream.
+Within one port a frame passes the lane front end (``ponrx_lane_rx``, on
+rx_clk), which finds the comma, decodes each code group and writes one entry
+per cycle into the elastic buffer (``ponrx_elastic_buf``). The buffer hands the
+entries to core_clk at the same rate. The parser (``ponrx_port_parser``)
+finds /S/, stamps it, checks the preamble, the FCS and the length and packs
+the bytes. The queue manager (``ponrx_queue_mgr``) writes the words into the
+port's data bank and commits the frame to its LLID queue, and the output
+(``ponrx_out_arb``) sends it on the stream. A REPORT frame is copied by the
+REPORT extractor (``ponrx_report_extract``) and sent on the REPORT port
+instead.
 
 
 Clocks and modes
@@ -178,16 +174,18 @@ reset.
        core_rst_n, and every lane hunts again after release.
    * - core_rst_n
      - register bridge (hclk to core)
-     - An access in flight, or one that starts while the bus side sees the
-       core in reset, ends with ERROR. The SRAM contents survive, so the
-       init sweep rewrites every context and counter entry after release.
+     - An access that finds the core in reset waits 4 hclk cycles and ends
+       with ERROR. One cut before the core answered ends with ERROR, and one
+       cut after the answer may end OKAY or ERROR. The SRAM contents survive,
+       so the init sweep rewrites every context and counter entry after
+       release.
    * - rx_lock[p] low
      - elastic buffer p (rx to core)
      - The front end stops writing at once and the write pointer freezes. It
        is not reset. The read side keeps reading every entry already written,
        counts no slip while lane_up[p] is low and closes an open frame as a
-       lane-reset discard only once the buffer is drained. Other lanes are
-       not affected.
+       lane-reset discard only once the buffer is drained, also when lock
+       has returned before that. Other lanes are not affected.
    * - rx_lock[p] low
      - lane_up[p], in_sync[p] (rx to core)
      - lane_up[p] falls two to three core_clk edges later. in_sync[p] reads 0
@@ -223,10 +221,10 @@ word n, and n+1 is the next word.
        {code_q, code_prev}, 20 bits in time order, with bit 0 of code_prev
        the earliest.
    * - E1 to E2
-     - comma search at all ten offsets k (bits a to f and i, window[k+6:k],
-       equal to 0011111 or 1100000) and selection of window[k+9:k]. While
-       hunting, a comma found in this window sets the offset in the same
-       cycle.
+     - comma search at all ten offsets k and selection of window[k+9:k]. The
+       seven bits a to f and i (window[k+6:k], bit a in window[k]) must equal
+       0011111 or 1100000 in wire order. While hunting, a comma found in this
+       window sets the offset in the same cycle.
    * - E2 to E3
      - 8b/10b decode with running disparity
    * - E4
@@ -237,6 +235,8 @@ code group whose first bit is in word n is written at E4, four rx_clk cycles
 after the edge that captured word n, for all ten offsets. Word n is at the
 pins from 3.2 ns after the previous edge, 4.8 ns before E0, so the time from
 the lane input to the buffer write is 4.6 cycles, within the limit of five.
+``make check-realign`` measures it as 4 whole rx_clk cycles
+(``FIGURE lane_to_buffer_cycles 4``, limit 5).
 
 An entry is {burst_start, code_err, k_flag, data[7:0]}. code_err marks an
 invalid code group or a running-disparity error. burst_start marks the first
@@ -244,70 +244,64 @@ entry written after the aligner enters SYNC.
 
 The aligner is in HUNT after reset release. In HUNT the first comma at any
 offset sets the offset and the state becomes SYNC, and that group is written.
-In SYNC, four code groups in a row with code_err return it to HUNT. A rising
-edge of rx_sigdet, taken from the second stage of its synchronizer in
-rx_clk, also returns it to HUNT, but only in a lane that was already out of
-reset before the edge was seen. This rule keeps a lane whose lock and
-signal-detect rise together from throwing away the alignment it has just
-found.
+Its running disparity is taken from that comma. In SYNC, four code groups in a
+row with code_err return it to HUNT, and the group selected in the cycle of
+the fourth error is not written. A rising edge of rx_sigdet, taken from the
+second stage of its synchronizer in rx_clk, also returns it to HUNT, and the
+search restarts in the same cycle. The synchronizer and its edge register
+reset to 1, so a sigdet rise during reset or in the first cycle after release
+starts no new hunt. This keeps a lane whose lock and signal detect rise
+together from throwing away the alignment it has just found.
 
-Realignment budget
-------------------
+Realignment
+-----------
 
-Realignment is counted in code groups. Code group 1 is the first one captured
-after rx_sigdet rises at the pin, and the count ends with the group at which
-the aligner enters SYNC. The limit is six. The worst case comes from a lane
-held in reset by rx_lock, with these steps:
+Realignment is the 1-based position, among the idle code groups that reach
+the pins after rx_sigdet rises, of the first comma group written into the
+buffer. The limit is six. In the worst case the lane is held in reset by
+rx_lock, which must then pass the two-stage reset synchronizer before the
+search registers can select a comma. The integration rule is that rx_lock
+rises at most 2 rx_clk cycles after rx_sigdet.
+
+``make check-realign`` runs 16 sigdet phases, all ten bit offsets and both
+orders of the idle pair with rx_lock at that latest time. The negative run
+``make check-realign-late`` delays lock by 6 cycles and must fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 15 30
+   :widths: 50 25 25
 
-   * - Step
-     - Edges
-     - Worst edge
-   * - rx_sigdet rises, word 1 captured
-     - 0
-     - E0
-   * - rx_lock rises at most 2 rx_clk cycles after rx_sigdet
-     - 2
-     - E2, missed if coincident
-   * - reset synchronizer, two stages
-     - 2
-     - E4, lane out of reset
-   * - first search registers (comma starts in word 4)
-     - 1
-     - E5
-   * - comma spacing of /I2/, one more word (comma in word 5)
-     - 1
-     - E6, SYNC on group 5
-
-The worst case is code group 5, one group inside the limit. A lane whose lock
-is already up reaches SYNC earlier, at group 3 or 4, since only the sigdet
-synchronizer and the edge register stand in front of the search.
-
-rx_lock may therefore rise at most 2 rx_clk cycles (16 ns) after rx_sigdet.
-At 3 cycles the worst case reaches group 6, at the limit, and at 4 it fails.
-The realignment check runs every lane phase and all ten bit offsets with
-rx_lock at its latest.
+   * - rx_lock after rx_sigdet
+     - Worst realignment
+     - Result
+   * - 2 rx_clk cycles (``make check-realign``)
+     - 4 idle groups
+     - pass, limit 6
+   * - 3 rx_clk cycles
+     - 5 idle groups
+     - pass
+   * - 6 rx_clk cycles (``make check-realign-late``)
+     - 8 idle groups
+     - CHECK FAIL, as intended
 
 
 Elastic buffer
 ==============
 
-The buffer has EB_DEPTH entries of 11 bits in flip-flops. It is written every
-rx_clk cycle while the front end is in SYNC and read at most once per
-core_clk cycle. The write pointer is kept in binary and as a cyclic Gray code
-of length 2 x EB_DEPTH (EB_DEPTH even), registered in rx_clk and taken into
-core_clk through a two-stage synchronizer. The array read is a qualified
-crossing. The Gray pointer changes on the edge that writes the entry and
-needs two core edges to pass the synchronizer, so an entry is written at
-least two core cycles before the read side captures it.
+The buffer has EB_DEPTH entries of 11 bits in flip-flops, with EB_DEPTH set to
+12 (see `Sizes`_). It is written every rx_clk cycle while the front end is in
+SYNC and read at most once per core_clk cycle. The write pointer is kept in
+binary and as a cyclic Gray code of length 2 x EB_DEPTH (EB_DEPTH even),
+registered in rx_clk and taken into core_clk through a two-stage synchronizer.
+The Gray pointer changes on the same edge that writes the entry, so every
+entry is captured by the read side at least two core cycles after its write.
+This makes the array read a qualified crossing, and the unit bench asserts the
+two cycles.
 
 The read side computes the seen fill as the synchronized write position less
 the read position, modulo 2 x EB_DEPTH. The seen fill lags the true fill by
-two to three entries (the synchronizer and the read register), and every
-limit below allows for that lag.
+two to three entries, so rd_fill lies between the true fill less 3 and the
+true fill, and every limit below allows for that lag.
 
 .. list-table::
    :header-rows: 1
@@ -321,16 +315,16 @@ limit below allows for that lag.
    * - RUN
      - One read per cycle while the seen fill is at least one. A seen fill of
        0 with lane_up high is an underflow slip and returns to IDLE. A seen
-       fill above EB_DEPTH - 3 is an overflow slip, and the read position is
-       set back to the write position less EB_DEPTH/2. When the next entry
-       carries burst_start and the seen fill is below EB_DEPTH/2, reading
-       holds until it reaches EB_DEPTH/2, which centres the buffer once per
-       burst.
+       fill above EB_DEPTH - 3 is an overflow slip. No entry is read in that
+       cycle, and the read position is set back to the write position less
+       EB_DEPTH/2. When the next entry carries burst_start and the seen fill
+       is below EB_DEPTH/2, reading holds until it reaches EB_DEPTH/2, which
+       centres the buffer once per burst.
    * - drain
      - With lane_up low, reading continues while the seen fill is at least
        one, and no slip is counted. After the seen fill has been 0 for four
-       consecutive cycles with lane_up low, ``drained`` is raised and the
-       state becomes IDLE. The pointers keep their values.
+       consecutive cycles, ``drained`` is raised and the state becomes IDLE.
+       The pointers keep their values.
 
 A slip is a one-cycle pulse (rd_slip) to the parser and the port's slip
 counter. rd_fill, given with each entry, is the seen fill in the cycle that
@@ -341,10 +335,8 @@ Fill window and depth
 
 At the centre the seen fill is EB_DEPTH/2 and the true fill EB_DEPTH/2 + 2 to
 3. The overflow limit trips at a seen fill of EB_DEPTH - 2, where the true fill
-is EB_DEPTH or EB_DEPTH + 1. At EB_DEPTH the next write would overwrite the
-oldest unread entry, and at EB_DEPTH + 1 one entry is already lost, which is
-why a slip inside a frame marks it as a code error. The headroom in each
-direction is:
+is EB_DEPTH or EB_DEPTH + 1. At EB_DEPTH + 1 one entry is already lost, which
+is why a slip inside a frame marks it as a code error.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +366,10 @@ direction is:
 Because the clocks are frequency-locked the fill does not drift within a
 burst. It moves by one entry when the sampling edge of the synchronizer
 crosses the rx edge, and by the wander that the CDR follows. Every depth from
-12 to 32 keeps at least four entries above the centre for that. The depth
-therefore sets the latency and the instance count, not correctness, and it is
-chosen after the first synthesis (see `Sizes`_).
+12 to 32 keeps at least four entries above the centre for that, so the depth
+sets the latency and the instance count, not correctness. The unit bench
+passes at all three depths (8,448, 9,024 and 11,316 checks at 12, 16 and 32),
+and the Gray pointer moves one bit per step across the wrap at each of them.
 
 Lock loss
 ---------
@@ -384,17 +377,27 @@ Lock loss
 When rx_lock[p] falls, the front end stops writing and the write pointer
 stays where it is. lane_up[p] falls two to three core edges later. The read
 side keeps reading what was written, so a frame whose /T/ reached the buffer
-before lock loss is delivered normally. At EB_DEPTH 16 the last entry is read
-about 11 core cycles after it was written, and at 32 about 19. Only when the
-buffer is drained does the parser close a frame that is still open, with the
-lane-reset discard reason. After lock returns, the front end writes from the
-frozen pointer, and the read side, which is in IDLE, centres on the new burst.
+before lock loss is delivered normally. Only when the buffer is drained does
+the parser close a frame that is still open, with the lane-reset discard
+reason. After lock returns, the front end writes from the frozen pointer, and
+the read side, which is in IDLE, centres on the new burst.
 
 A lock loss can be shorter than the drain. Lock low for the minimum of 4
-rx_clk cycles keeps lane_up low for only about five core cycles, and a
-buffer holding ten entries is not drained by then. The open frame is then not
-closed as a lane-reset discard. It meets the burst_start entry of the next
-burst and is discarded as a code error instead.
+rx_clk cycles keeps lane_up low for only about five core cycles. The buffer
+then stays in drain mode and reads only up to the last write position seen
+while the lane was down, so entries of the next burst wait. ``drained`` is
+then a one-cycle pulse with lane_up already high, and the parser takes it as
+the lane-reset close of the open frame, as for a long lock loss.
+
+Underflow between bursts
+------------------------
+
+An empty buffer with lane_up high counts as an underflow slip. When rx_lock
+stays high for more than about EB_DEPTH/2 cycles after a burst's last code
+group while the aligner hunts on noise, a slip is therefore counted at every
+burst end. No frame is affected, but the slip counter then counts bursts as
+well as true slips. This is a known limit of the design, and the integration
+rule is that rx_lock falls with the end of each burst.
 
 
 Parser
@@ -458,14 +461,19 @@ Checks and errors
 -----------------
 
 A frame's length counts the bytes from DA to FCS. A runt has fewer than 64
-and a giant more than 1,518, and bytes beyond the 1,518th are not passed on.
-A K character other than /T/ inside a frame, any code_err, a slip or a
-burst_start entry is a code error. A bad preamble (no 0x55 0xD5 0x55 0x55
-after /S/, or a bad CRC-8) opens no frame: it is counted as a CRC-8 error, no
-word is sent and the parser waits for the next /S/. When several errors apply
-to one frame, the reason given is the first in this order: lane reset, code,
-giant, runt, FCS. A frame is a REPORT when bytes 12 and 13 hold the EtherType
-0x8808 and bytes 14 and 15 the opcode 0x0003.
+and a giant more than 1,518. A giant runs until its /T/, with no byte beyond
+the 1,518th passed on and its length held at 1,519. A code error is an invalid
+group, a K character other than /T/, a slip or a burst_start entry inside a
+frame. It closes the frame at once with the byte count so far as its length,
+and the rest of the frame is skipped up to the next /S/. A bad preamble (no
+0x55 0xD5 0x55 0x55 after /S/, or a bad CRC-8) opens no frame. It is counted
+as a CRC-8 error, no word is sent and the parser waits for the next /S/. A
+lane loss during the preamble returns the parser to hunting with no event.
+When several errors apply to one frame, the reason given is the first in this
+order: lane reset, code, giant, runt, FCS.
+
+A frame is a REPORT when bytes 12 and 13 hold the EtherType 0x8808 and bytes
+14 and 15 the opcode 0x0003. The REPORT flag is set whatever the error code.
 
 Packer output
 -------------
@@ -477,161 +485,76 @@ stream per port:
 * pk_valid with 8 bytes of DA to FCS, byte 0 in bits 7:0. The last partial
   word has its unused bytes at zero. A frame has at most 190 words, at most
   one per cycle and normally one every eight cycles.
-* pk_end with the length (saturating at 1,519), the error code (0 good, 1
-  code, 2 FCS, 3 runt, 4 giant, 5 lane reset) and the REPORT flag. It may
-  share a cycle with the last pk_valid. pk_start and pk_end of one frame are
-  at least 8 cycles apart, and the next pk_start follows pk_end by at least 8
-  cycles.
+* pk_end with the length, the error code (0 good, 1 code, 2 FCS, 3 runt,
+  4 giant, 5 lane reset) and the REPORT flag. It may share a cycle with the
+  last pk_valid.
+
+pk_start and pk_end of one frame are at least 8 cycles apart, and the next
+pk_start follows pk_end by at least 8 cycles. For frames under about 7 bytes
+the parser holds pk_end back to keep the first rule. An /S/ that arrives
+while such an end is pending is counted as a CRC-8 error and not started,
+which cannot happen at any legal inter-frame gap.
 
 
 Arrival timestamp
 =================
 
-Every frame is stamped with the MPCP time at which its /S/ code group reached
-the block. We take the arrival of a code group to be the rx_clk edge at the
-block's pin that captures the word holding its first bit (E0 above). The time
-base is exact at the core_clk pin: a value of mpcp_time captured at a core
-edge holds for the cycle before it, and mpcp_time steps once every two
-core_clk cycles, so every core cycle is one half quantum (8 ns).
-
-The parser keeps H = {time_q, time_phase}, a count of core cycles, where
-time_q is mpcp_time registered once and time_phase is 1 in the second cycle
-of a quantum. In the cycle in which /S/ appears on the read side with the
-seen fill f, it computes::
+Every frame is stamped with the MPCP time at which the first bit of its /S/
+code group reached the block's pins. mpcp_time steps once every two core_clk
+cycles, so every core cycle is one half quantum (8 ns). The parser keeps
+H = {time_q, time_phase}, a count of core cycles, where time_q is mpcp_time
+registered once and time_phase is 1 in the second cycle of a quantum. In the
+cycle in which /S/ appears on the read side with the seen fill f, it
+computes::
 
     stamp_half = H - f - TS_OFFSET
     stamp      = (stamp_half + 1) >> 1        (32 bits, modulo 2^32)
 
 The fill f counts the entries from /S/ to the newest one that the read side
-sees, so subtracting it removes the buffer's latency, whatever the fill. The
-rest of the path is fixed:
+sees, so subtracting it removes the buffer's latency at any fill. TS_OFFSET is
+5 core cycles, set at the top level.
+
+The constant follows from the pipeline. The /S/ group is written 4 rx_clk
+cycles after the edge that captured its first bit, and the first
+synchronizer stage takes the pointer up to 8 ns later. Eight times (H - f)
+is then the MPCP time at that core edge, between 35.2 and 43.2 ns after the
+first bit, less 0.8k ns when the first bit sits at bit offset k of its word.
+Rounding to a whole quantum adds 0 or 8 ns. The stamp therefore lies 28 to
+51.2 ns after the arrival, less 8 x TS_OFFSET ns, and 5 centres this window
+at -12 to +11.2 ns.
+
+``make check-timestamp`` runs one lane of the top from its pins to the stamp
+with both time-base parities, all ten bit offsets, fills 1 to 13 and 16 rx
+phases, at EB_DEPTH 16 (depths 12 and 32 give the same window). Its negative
+run with TS_OFFSET 8 must fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 18 30
+   :widths: 30 40 30
 
-   * - Step (newest entry seen, entry f)
-     - Clock
-     - Cycles
-   * - /S/ word captured to /S/ written
-     - rx_clk
-     - 4
-   * - /S/ written to the newest seen entry written
-     - rx_clk
-     - f - 1
-   * - write to the first synchronizer edge
-     - core_clk
-     - 0 to 1, by phase
-   * - second synchronizer stage
-     - core_clk
-     - 1
-   * - read register (entry on rd_entry)
-     - core_clk
-     - 1
-   * - time register, H lags the pin by one cycle
-     - core_clk
-     - -1
+   * - TS_OFFSET
+     - Error window
+     - Worst error (limit 16 ns)
+   * - 4
+     -
+     - 18.9 ns
+   * - 5 (chosen)
+     - -11.80 to +10.90 ns
+     - 11.80 ns (``FIGURE timestamp_worst_error_ns``)
+   * - 6
+     -
+     - 19.8 ns
+   * - 8 (negative run)
+     -
+     - 35.80 ns, CHECK FAIL
+   * - 10 (first guess)
+     -
+     - 51.80 ns
 
-H therefore runs f + 4 cycles plus a fraction of one cycle (above 0, up to
-1, by phase) ahead of the arrival. TS_OFFSET takes one cycle more than the
-whole part, 5, because the rounding adds up to half a quantum: the phase then
-spans -8 to 0 ns and the rounding 0 to +8 ns. The timestamp check confirms the
-value on the RTL, and the top level sets it.
-
-An example with core_clk edges at 0, 8, 16 ns and so on, a seen fill of 8
-and TS_OFFSET 5 shows the whole range. The core cycle from 8n to 8n + 8 ns
-has count n at the pins, so H is 13 in the cycle that starts at 112 ns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 18 22 16 10 18
-
-   * - /S/ captured (E0)
-     - newest seen entry written
-     - synchronizer edges, read register
-     - H at the read
-     - stamp
-     - error
-   * - 3.0 ns
-     - 91.0 ns
-     - 96, 104, 112 ns
-     - 13
-     - 0
-     - -3.0 ns
-   * - 7.9 ns
-     - 95.9 ns
-     - 96, 104, 112 ns
-     - 13
-     - 0
-     - -7.9 ns
-   * - 8.1 ns
-     - 96.1 ns
-     - 104, 112, 120 ns
-     - 14
-     - 1
-     - +7.9 ns
-   * - 13.0 ns
-     - 101.0 ns
-     - 104, 112, 120 ns
-     - 14
-     - 1
-     - +3.0 ns
-
-With H = 13 the sum is 13 - 8 - 5 = 0 half quanta, which rounds to quantum 0,
-and with H = 14 it is 1, which rounds up to quantum 1 (16 ns).
-
-Error budget
-------------
-
-The error is the stamp, in ns (16 ns per quantum), less the arrival.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 48 22 30
-
-   * - Term
-     - Range
-     - Note
-   * - rx phase at the synchronizer
-     - 8 ns wide
-     - the first synchronizer edge falls anywhere in one core cycle
-   * - rounding half quanta to quanta
-     - 0 or +8 ns
-     - (stamp_half + 1) >> 1 rounds up
-   * - both together, centred by TS_OFFSET
-     - -8 to +8 ns
-     - in the RTL, with ideal clocks
-   * - bit offset of /S/ in its word
-     - 0
-     - groups are always selected from the older word
-   * - buffer fill
-     - 0
-     - subtracted exactly
-   * - rx_clk insertion less core_clk insertion, plus the Gray path delay
-     - -2.7 to +6.0 ns
-     - see below
-   * - total
-     - -10.7 to +14.0 ns
-     - limit 16 ns either way
-
-The layout term is the time from an rx_clk edge at the pin to the Gray
-pointer bit at the first synchronizer flop, less the core_clk insertion. The
-first part is what the Gray bus target calls arrival, taken from the rx_clk
-pin with propagated clocks, and it must stay under 6.0 ns. The core_clk
-insertion lies between 0 and 2.7 ns. The term is therefore between -2.7 and
-+6.0 ns, and since the sampling window of the synchronizer moves by exactly
-that amount, the error stays within -10.7 to +14.0 ns for any layout that
-meets the clock and Gray bus targets. That is 2.0 ns inside the limit, from
-which the setup time of the first synchronizer flop (about 0.3 ns) is still
-taken.
-
-The plan's earlier figure, 4 ns of phase and 8 ns of rounding, assumed a
-centring that an integer TS_OFFSET cannot always reach and left out the bit
-offset, which was worth one rx_clk cycle when a group straddling two words
-was selected from the newer one. The timestamp check sweeps the rx phase in
-0.5 ns steps, every fill from 1 to EB_DEPTH - 3 and all ten bit offsets. It
-fails when its worst RTL error leaves -8 to +8 ns (plus the 0.5 ns step), or
-when that error widened by the layout term leaves the limit.
+The check uses ideal clocks. The 4.2 ns left to the limit must cover the
+difference between the rx_clk and core_clk insertion delays, taken with the
+Gray pointer's path to its first synchronizer flop, once the clock trees are
+built. That difference has not been measured yet.
 
 
 REPORT extraction
@@ -641,11 +564,12 @@ The extractor watches the four packer streams and has one record buffer of
 seven 64-bit words per port, clock-gated per word. At pk_start of a port whose
 buffer is free, it keeps the stamp and LLID field and captures words 2 to 7 of
 the frame (bytes 16 to 63). At pk_end the buffer is kept as a record if the
-frame is a REPORT with no error, and freed otherwise. A good REPORT whose port
-buffer was still holding an unsent record at pk_start is dropped and counted.
-Records leave round-robin over the ports, seven beats each, and the buffer is
-freed when the last beat is accepted. REPORT frames never enter the stream.
-The record format is given in the interface document.
+frame is a REPORT with no error, and freed otherwise. Records leave
+round-robin over the ports, seven beats each, and the buffer is freed when
+the last beat is accepted. A good REPORT whose port buffer was still busy at
+pk_start is dropped and counted. A pk_start in the very cycle in which the
+buffer frees also finds it busy. REPORT frames never enter the stream, and the
+record format is given in the interface document.
 
 
 Queue manager
@@ -658,10 +582,9 @@ Data bank p holds 64 cells of 64 bytes (eight 64-bit words) for port p, at
 address {cell[5:0], word[2:0]}. Each port has a free list (a 64-bit map) and
 every LLID a linked list of cells. The link table holds, at {port, cell}, the
 next cell of the chain. Word 0 of a frame's first cell is a header with the
-stamp in bits 31:0, the LLID field in 47:32 and the length in bytes in 58:48,
-written at commit. The frame's bytes follow from word 1, so a frame of L
-bytes takes ceil((L + 8) / 64) cells: a 64-byte frame takes two and a
-1,518-byte frame 24.
+stamp in bits 31:0, the LLID field in 47:32 and the length in bytes in 58:48.
+The frame's bytes follow from word 1, so a frame of L bytes takes
+ceil((L + 8) / 64) cells: a 64-byte frame takes two and a 1,518-byte frame 24.
 
 The LLID context at {port, llid[6:0]} holds the expected LLID, an enable, a
 depth limit in frames, and the queue's head, tail and depth. The OLT assigns
@@ -671,44 +594,66 @@ each port is kept for the broadcast LLID 0x7FFF, which discovery frames use.
 Commit and discard
 ------------------
 
-A frame of port p with LLID field L is committed to entry {p, L[6:0]} when
-the entry is enabled, its expected LLID equals L[14:0], its depth is below its
-limit, the frame has no error and is not a REPORT. Otherwise it is discarded
-with its reason, and its cells are returned to the free list at once. A frame
-that needs a cell when none is free is discarded whole as no_buffer. A REPORT
-is dropped by the queue manager without being counted as a discard. A frame
-is committed, that is linked to its LLID and visible to the output, only once
-all its words and its header are in the bank.
+A frame of port p with LLID field L is committed to entry {p, L[6:0]} when it
+has no error, is not a REPORT, finds the entry enabled with the expected LLID
+L[14:0], and the queue's depth is below its limit. Otherwise it is discarded
+with the first reason that applies, in this order:
 
-Read-modify-writes
-------------------
+1. the parser's error code,
+2. a REPORT with no error, which is dropped with no event at all,
+3. no_buffer, when a cell was needed and none was free,
+4. llid_miss,
+5. depth_limit.
 
-Commit, dequeue and AHB accesses update the context, the counter table and
-the link table by read-modify-write. A read-modify-write is open for three
-cycles: the read is issued at the first edge, the new value formed in the
-second cycle and written at the third edge. Every new access to one of these
-memories is compared with those in flight on the same entry, and it either
-takes the pending value or waits until the write lands, so no update is
-lost. A commit and a dequeue on one LLID in the same cycle may be taken in
-either order, and both take effect. For example, with LLID 5 holding one
-frame, a dequeue followed by a commit leaves depth 0 and then 1 with the new
-frame at the head, and a commit followed by a dequeue leaves depth 2 and then
-1 with the same result. A commit that finds the queue empty, because a
-dequeue in flight has just emptied it, sets the head and writes no link. In
-every cycle each cell of a port is free, in an open frame, or in exactly one
-queue, and a port always has 64.
+A discarded frame's cells return to the free list at once. The event sent to
+the statistics unit carries the frame's length (pk_len) for a discard as for a
+commit, and its match flag tells whether the entry was enabled and expected
+that LLID. The flag is 0 for a frame that started before the init sweep ended.
+
+A good frame's header is pushed into the write-behind buffer after the
+frame's end, and the frame is appended to its queue at once. The output does
+not pick a port until the last header pushed for that port has reached the
+bank, so it never reads a frame before its data is there. A commit event, or
+an AHB read of the queue's depth, can therefore come a few cycles before the
+frame's data has landed in the bank.
+
+Context pipeline
+----------------
+
+Commits, discards, dequeues and AHB accesses reach the LLID context through
+one read-modify-write pipeline. An access reads the entry when it is accepted
+and writes it back three cycles later. An access to an entry whose write is in
+flight waits until the write has landed, and no new access starts in a
+write-back cycle. When several requests wait, the order is:
+
+1. dequeue,
+2. the prefetch's read of a queue head,
+3. frame closes of the four ports, round-robin,
+4. the AHB host.
+
+A commit and a dequeue on one LLID in the same cycle therefore run dequeue
+first. With LLID 5 holding one frame, the dequeue leaves depth 0 and the
+commit then sets the new frame as head with depth 1. A commit that finds the
+queue empty sets the head and writes no link. Each port has one closing slot.
+A second frame end while the previous frame is still closing would be lost,
+and an assertion in the unit bench watches for it. It has never fired. In
+every cycle each cell of a port is free, in an open frame or in exactly one
+queue, 64 in all.
+
+An AHB write to the low word of an entry keeps bits [22:0] and stores
+[31:23] as 0. A write to the high word is answered and ignored.
 
 Init sweep
 ----------
 
 After core reset the queue manager writes all 512 context entries and the
-statistics unit all 512 counter entries, one per cycle, which takes 512 core
-cycles (4.1 us). Context entries are cleared to 0, except entry 127 of each
-port, which is set to expected LLID 0x7FFF, enable 1 and limit 127. Counters
-are cleared to 0. Until both sweeps end, frames are discarded as no_buffer
-and counted in the port's no_buffer counter but in no LLID counter, and AHB
-accesses to the tables are held with wait states. STATUS.init_done rises when
-both sweeps have ended. Software must then program the LLID contexts again.
+statistics unit all 512 counter entries, one per cycle. init_done rises 512
+core cycles (4.1 us) after the reset's release. Context entries are cleared to
+0, except entry 127 of each port, which is set to expected LLID 0x7FFF,
+enable 1 and limit 127. Until the sweep ends, frames are discarded as
+no_buffer and AHB accesses to the tables wait, to be answered after it. Such
+frames are counted in the port's no_buffer counter but in no LLID counter.
+Software must then program the LLID contexts again.
 
 Write-behind buffer
 -------------------
@@ -717,42 +662,22 @@ While the output sends a frame it reads that port's bank every cycle, and the
 port's packer still delivers a word every eight cycles. The write-behind
 buffer (``ponrx_write_buffer``) holds those words, with their bank and
 address, and writes each into its bank in a cycle when the output does not
-read that bank. Order is kept within each bank.
+read that bank.
 
-The size follows from the longest read. A 1,518-byte frame is 190 words plus
-its header, so the output reads its bank for 191 cycles. In 190 of them the
-lane delivers 190 bytes, at most 24 words, and at most one header of a frame
-that ends in that time. While bank p is read the other three banks are idle
-and take their words as they come, so each holds at most one. Two more words
-can arrive during the two-cycle read latency before the output can react:
+Each port has two staging words in front of a shared pool, because the pool
+takes one word per cycle. The staging cannot overflow, since a packer sends
+at most one word every eight cycles, the last partial word aside. The pool is
+32 words with one linked list per bank, which keeps each bank's order. It
+writes one word per cycle into a bank that the output is not reading. A bank
+that was just yielded goes first, and otherwise the banks take turns.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Words held during one long read
-     - Entries
-   * - data words of the port being read
-     - 24
-   * - header of a frame that ends meanwhile
-     - 1
-   * - one word for each other bank
-     - 3
-   * - arrivals during the read latency
-     - 2
-   * - total (buffer size 32)
-     - 30
-
-One port sending long frames back to back, with the other ports empty, would
-bring 48 words in two reads with no idle cycle of its bank between them. To
-avoid losing a word, the output yields a read cycle of the bank to the
-write-behind buffer, which writes one word in it, whenever the buffer holds
-28 words or more. The stream then shows a bubble in one cycle in nine at
-most, while that port alone is served. For the second of two long frames the
-buffer starts near 25 words and takes 24 more, so about 21 cycles are yielded
-over its 191 reads, a drain of about 0.9 beat per cycle for that frame, and no
-packer word is lost. The queue manager asserts that no word is ever refused
-or overwritten.
+When one bank holds 28 or more pool words, the output skips its read of that
+bank for one cycle so that one word drains (a yield, seen as a stream bubble).
+The case that needs it is one port served alone with two 1,518-byte frames.
+The output then reads that bank for 2 x 191 cycles while its packer sends 48
+words, with no idle cycle of the bank between the two reads.
+``make test-queue`` runs that case and loses nothing, with 7 yield cycles and
+a pool peak of 28 of 32 words.
 
 
 Output arbitration
@@ -760,47 +685,62 @@ Output arbitration
 
 The output serves ports round-robin among those with a committed frame, and
 within a port the non-empty LLIDs round-robin (128 per port). A frame is sent
-contiguously, one beat per cycle while m_axis_tready is high, and its cells
-are freed as they are read. The next frame's header and cell chain are read
-from its bank while the current frame is still being sent, so frames of
-different ports follow each other without a gap.
+contiguously, one beat per cycle while m_axis_tready is high. Up to two
+prefetched frames wait ready, with their header and cell chain already read
+from their banks, so frames of different ports follow each other without a
+gap. A port is reserved from its pick until its dequeue is written back to
+the context. A frame's last cell is freed only then, and its other cells as
+the output leaves them.
 
-With all four ports backlogged the stream drains 1.0 beat per cycle as long
-as no bank reaches the yield threshold. Round robin takes a frame from each
-port in turn, so bank p is read for its own frame and its next header, and is
-idle while the other three frames are sent. In a round of frames of N0 to N3
-beats, lane p delivers about (N0 + N1 + N2 + N3) / 8 words for bank p, and
-bank p has the other three frames' beats, less one header read, to take
-them. With equal frames of N beats that is N / 2 words against 3N - 1 idle
-cycles, and the words held for a bank peak at 24 during a long frame.
+With all four ports backlogged, bank p is read for its own frame and its next
+header and is idle while the other three frames are sent. In a round of equal
+frames of N beats, lane p delivers about N / 2 words for bank p against
+3N - 1 idle cycles, so the pool stays well below the yield level. In
+``make test-queue`` four backlogged ports with every lane at line rate drain
+1.0000 beat per cycle in all six runs, with a pool peak of 25 words. Forcing a
+yield in that test drops the figure to 0.9971, and the test fails.
 
-The worst mix is one port with 1,518-byte frames and three with 64-byte
-frames. A round is then 190 + 3 x 8 = 214 cycles, and the long-frame bank
-takes about 26.4 words in 23 idle cycles, so it keeps about 3.4 more words at
-the end of each round. Its peak, 24 words in the first round, reaches 27 in
-the second and 31 in the third, where the yield threshold costs about three
-bubbles in 214 cycles. A port can keep complete long frames queued for about
-three rounds, because its lane fills a new one only every 1,538 cycles, so
-the deficit does not grow further. This is a known limit of the 32-word
-buffer: in this mix the stream can drain slightly below 1.0 (about 0.99) for
-one round.
+The figure of 1.0 is not guaranteed for every mix. One port with 1,518-byte
+frames and three with 64-byte frames gives rounds of 190 + 3 x 8 = 214
+cycles, in which the long-frame bank takes about 26.4 words in 23 idle
+cycles. Over several rounds its pool words can reach the yield level, and a
+few bubbles follow. A port whose only queued frame still has its header in
+the pool can also cost a bubble. Both are known limits of the 32-word pool.
 
-The testbench's workload measures the figure with every lane still receiving
-at line rate (``FIGURE drain_beats_per_cycle``), as stream transfers divided
-by core cycles while all four ports have a complete frame queued and tready
-is high.
+The testbench's workload measures the figure at the top level with every lane
+still receiving at line rate (``FIGURE drain_beats_per_cycle``), as stream
+transfers divided by core cycles while all four ports have a complete frame
+queued and tready is high.
 
 
 Statistics and register bridge
 ==============================
 
-Per-port error counters are 16-bit flip-flop counters. Per-LLID counters are
-kept in the counter SRAM and updated by read-modify-write at each commit and
-at each discard whose LLID matched an enabled entry. The AHB-Lite slave
-reaches the core through a four-phase request and acknowledge handshake whose
-payload is held stable while it crosses. Reads of SRAM tables insert wait
-states. The register map and the outcome of every collision are in the
-interface document.
+Per-port counters are 16-bit flip-flop counters. Per-LLID counters are kept
+in the counter SRAM and updated at each commit and at each discard whose LLID
+matched an enabled entry. The SRAM is single-port, so one read-modify-write
+takes two cycles. Events enter an 8-entry queue that drains one event every
+second cycle. It absorbs 17 back-to-back events, one fewer for each AHB table
+access among them, while the queue manager sends at most four events in 16
+cycles. Events during the init sweep are counted in the port counters but not
+in the table.
+
+An AHB access to the counter table is applied after every event up to and
+including its own request cycle, so a write and an event in the same cycle
+take the event first. A clear of a port counter and an increment in the same
+cycle leave it at 1. Counter indices 12 to 15 of each port read 0 and ignore
+writes.
+
+The AHB-Lite slave reaches the core through a request and acknowledge
+handshake with a busy line, whose payload is held stable while it crosses.
+The hclk side synchronizes {ack, busy, core reset}, all three resetting to 1,
+and starts a request only when ack and busy are low and the core is out of
+reset. Every register, ID included, is reached through the core. An access
+that finds the core in reset waits 4 hclk cycles and ends with ERROR. An
+access cut by a core reset before the core answered ends with ERROR, and one
+cut after the answer may end OKAY with the right data or ERROR. Reads of SRAM
+tables insert wait states. The register map and the outcome of every
+collision are in the interface document.
 
 
 Memories
@@ -908,69 +848,104 @@ pins. The negative setup times leave room for them.
 Sizes
 =====
 
-The plan's instance estimate is below. The synthesized count and the chosen
-EB_DEPTH follow in this section once the first synthesis has run.
+The first synthesis of the full RTL (``make synth EB_DEPTH=N``) gives these
+cell counts, buffers and ties included:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 14 22
+   :widths: 25 25 25 25
+
+   * - EB_DEPTH
+     - Cells
+     - EB_DEPTH
+     - Cells
+   * - 12
+     - 47,108
+     - 20
+     - 49,085
+   * - 14
+     - 47,453
+     - 24
+     - 49,863
+   * - 16
+     - 47,303
+     - 28
+     - 50,622
+   * - 18
+     - 48,788
+     - 32
+     - 51,409
+
+At EB_DEPTH 16 the netlist has 44,961 cells without buffers and ties, and
+11,974 registers. The requirements' estimate is about 31,000 instances, and
+EB_DEPTH is set to 12, the depth whose count comes nearest to it. The estimate
+itself is corrected to about 47,000. Nothing was padded or cut to reach a
+number.
+
+The table compares the plan's estimate with each unit synthesized alone
+(``make synth-lane``, ``synth-parser``, ``synth-queue`` and ``synth-regs``).
+Unit counts do not add up exactly to the full netlist, whose optimization
+crosses unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
 
    * - Unit
-     - Module
-     - Clock
-     - Instances (estimate)
-   * - lane front end, x4
-     - ponrx_lane_rx
-     - rx_clk p
-     - 1,200 each
-   * - elastic buffer, x4
-     - ponrx_elastic_buf
-     - rx_clk p, core_clk
-     - 900 each at depth 16
-   * - port parser, x4
-     - ponrx_port_parser
-     - core_clk
-     - 1,500 each
+     - Plan
+     - Synthesized
+     - Main reason for the difference
+   * - lane front end, each
+     - 1,200
+     - 436
+     - smaller than planned
+   * - elastic buffer, each
+     - 900 at depth 16
+     - 860 at 12, 1,019 at 16, 1,899 at 32
+     -
+   * - port parser, each
+     - 1,500
+     - 947
+     - smaller than planned
    * - REPORT extractor
-     - ponrx_report_extract
-     - core_clk
      - 3,000
-   * - queue manager with write-behind buffer
-     - ponrx_queue_mgr
-     - core_clk
-     - 8,500
+     - 3,296
+     - 1,710 flops in the four record buffers
+   * - queue manager and output
+     - 11,000
+     - 26,687
+     - write-behind buffer (7,683, with 2,900 flops and a 32-way read
+       multiplexer), output (7,742, with the 512 non-empty bits and their
+       round-robin search), four frame writers (2,130 each), context
+       pipeline (1,375)
    * - statistics and AHB-Lite port
-     - ponrx_stats, ponrx_ahb_regs
-     - core_clk, hclk
      - 4,500
-   * - output arbiter
-     - ponrx_out_arb
-     - core_clk
-     - 2,500
+     - 6,843
+     - 48 16-bit port counters, each with its own incrementer (statistics
+       6,206 with 1,289 flops and 56 clock gates, bridge 637)
    * - wrappers, synchronizers, clock muxes
-     - ponrx_sram_*, ponrx_sync, ponrx_reset_sync, ponrx_clock_gate,
-       ponrx_clock_mux
-     -
      - 1,600
+     -
+     - not synthesized alone
    * - total
+     - 31,000
+     - 47,108 at depth 12
      -
-     -
-     - 34,500
 
-The requirements estimate about 31,000 instances, plus about 1,000 hold delay
-cells at the SRAM inputs. EB_DEPTH moves the count most, by about 28
-instances per entry and lane, so depth 12 gives about 34,050 and depth 32
-about 36,300. EB_DEPTH is set within 12 to 32 to come nearest the estimate
-once the cells are counted, and if the count is still off, the estimate here
-is corrected. Nothing is padded or cut to reach a number.
+About 1,000 hold delay cells at the SRAM inputs come on top of these counts
+(see `SRAM timing`_).
 
 
 Floorplan
 =========
 
-The outline is long and narrow, about 3:1 with the long axis east to west,
-and is fixed at RTL freeze. The core is about 2,700 um by 900 um. Lanes enter
-on the south edge and the stream and REPORT outputs leave on the north edge.
+The outline is long and narrow, with an aspect ratio of 3:1 and the long axis
+east to west, and it is fixed at RTL freeze. Lanes enter on the south edge and
+the stream and REPORT outputs leave on the north edge. The core is derived
+from the synthesized cell area with scan flops at a utilization of 52%. The
+figures below are from placement run place-3, on the first full netlist
+(47,296 cells at EB_DEPTH 16). The netlist at EB_DEPTH 12 is 195 cells
+smaller, which changes the derived core by well under 1%.
 
 .. list-table::
    :header-rows: 1
@@ -978,39 +953,41 @@ on the south edge and the stream and REPORT outputs leave on the north edge.
 
    * - Band (south to north)
      - Contents
-   * - lane band, 200 um
-     - four lane slices at their pins, west to east, each with its front end,
-       elastic buffer, parser, packer and REPORT detector. The link table sits
-       at the centre, between lanes 1 and 2.
+   * - lane band, 200.34 um
+     - lane logic at its pins, west to east, with the link table at the
+       centre between lanes 1 and 2
    * - macro row S, 191.34 um, flipped (MX) with pins to the north
      - data bank 0 (west), counters (centre), data bank 3 (east)
-   * - spine, the rest (317 um on a 900 um core)
+   * - spine, 422.46 um
      - queue manager, write-behind buffer, statistics, REPORT buffers, output
        arbiter, register bridge. Every macro's pins face it.
    * - macro row N, 191.34 um, R0 with pins to the south, flush with the north
        edge
      - data bank 1 (west), context (centre), data bank 2 (east)
 
-Each 512x64 macro is 784.48 um by 191.34 um, with all its signal pins on
-Metal2 along one long edge. A row of three holds 2,353.44 um of macro, and
-with the outer macros flush with the core's east and west edges the two inner
-gaps are (2,700 - 2,353.44) / 2 = 173.3 um each between macro outlines and
-165 um between the 4 um halos. The floorplan keeps every gap at 140 um or
-more. The macros block Metal1 to Metal4, so north-south wires cross a row
-only in its gaps, on Metal2 and Metal4 (vertical, 0.48 um pitch). A 140 um
-gap has 291 tracks on each, 582 in all. The gaps of row N carry the 194
+The core is 3006.72 um by 1005.48 um. Each 512x64 macro is 784.48 um by
+191.34 um, with all its signal pins on Metal2 along one long edge. A row of
+three holds 2,353.44 um of macro, and with the outer macros flush with the
+core's east and west edges the two inner gaps are 326.72 um in row S and
+326.56 um in row N. The floorplan check requires at least 140 um. The macros
+block Metal1 to Metal4, so north-south wires cross a row only in its gaps, on
+Metal2 and Metal4 (vertical, 0.48 um pitch). The gaps of row N carry the 194
 signals of the north edge (124 stream outputs and tready, 66 REPORT outputs
-and rpt_ready, core_clk and core_rst_n), a third of the tracks. Each gap of
-row S carries the packer streams and lane status of two lanes to the spine,
-134 wires per lane, plus some of the link table's 43, about half the
-tracks.
+and rpt_ready, core_clk and core_rst_n). Each gap of row S carries the packer
+streams and lane status of two lanes to the spine, 134 wires per lane, and
+some of the link table's 43.
 
-The link table (236.8 um by 118.78 um) does not fit in a row: with it, row N
-would hold 2,590 um and leave two gaps of about 37 um for those 194 signals.
-It sits in the lane band at the centre of the south edge with its pins facing
-north into the channel under the counters, which reaches the spine through
-the inner gaps of row S. Every macro keeps a wider halo on its pin side for
-the read registers and the hold delay cells.
+The link table (236.8 um by 118.78 um) does not fit in a row, because with it
+a row would hold 2,590 um of macro. It sits in the lane band at the centre of
+the south edge with its pins facing north into the channel under the
+counters, which reaches the spine through the inner gaps of row S. Every macro
+keeps a 4 um halo, deeper on its pin side for the read registers and the hold
+delay cells.
+
+The placer keeps each lane's input register at its pins but spreads the rest
+of the lane over the lane band. Placement regions that held the lanes in
+slices of the band broke timing and routing in every variant tried (run
+place-2), so the lane slices are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -1034,7 +1011,8 @@ Utilization
 In this project utilization is the standard-cell area, scan flops included,
 over the core area less the macro area. The sign-off report's
 utilisation_pct counts the macros as used area too, so it reads higher. The
-floorplan check prints both. The figures for the planned core are:
+floorplan check prints both. The figures are from place-3, after timing
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -1042,22 +1020,22 @@ floorplan check prints both. The figures for the planned core are:
 
    * - Quantity
      - Value
-   * - core, 2.70 mm x 0.90 mm
-     - 2.430 mm2
-   * - six 512x64 macros (0.1501 mm2 each) and the link table (0.0281 mm2)
+   * - core, 3006.72 um x 1005.48 um
+     - 3.023 mm2
+   * - six 512x64 macros and the link table
      - 0.929 mm2
    * - core less macros
-     - 1.501 mm2
-   * - standard cells at 52% of that
-     - 0.781 mm2
-   * - signoff's figure, (0.781 + 0.929) / 2.430
-     - 70%
+     - 2.094 mm2
+   * - cell area after repair (55,896 cells)
+     - 1.142 mm2
+   * - utilization, our definition
+     - 54.5%
+   * - utilisation_pct, macros counted
+     - 68.5%
 
-The 0.781 mm2 of cells corresponds to about 35,500 instances at 22 um2 each,
-which is the plan's estimate with the hold cells. At the requirements'
-31,000 instances the same average gives 0.68 mm2, which reads as 45% in our
-terms and (0.68 + 0.93) / 2.43 = 66% in signoff's. The core is sized for 52%
-on the first synthesized netlist.
+The core was sized for 52% on the synthesized cell area (1.084 mm2), and
+repair then added cells. Global routing of place-3 overflows by 24 tracks, in
+five tiles at the inner corners of row S.
 
 
 Clock plan
@@ -1077,7 +1055,7 @@ Clock plan
      - under 2.7 ns
      - under 0.6 ns
    * - rx_clk p
-     - local tree inside lane slice p
+     - local tree over the logic of lane p in the lane band
      - under 2.7 ns
      - under 0.5 ns
    * - hclk
@@ -1089,9 +1067,10 @@ Clock plan
      -
      -
 
-The core-side synchronizers of each elastic buffer sit in the lane slice next
-to its write side, so the Gray pointer crosses only a few tens of microns.
-Every Gray pointer bus is bounded by set_max_delay of 6.0 ns with hold cut,
+The core-side synchronizers of each elastic buffer should sit next to its write
+side. Since the lanes are not held in slices (run place-2), the Gray pointer's
+length is set by the placer and checked against its bounds. Every Gray pointer
+bus is bounded by set_max_delay of 6.0 ns with hold cut,
 and its bit-to-bit skew must stay under 1.0 ns. The elastic buffer's array
 and the register bridge's payload are qualified crossings, each bounded too.
 The read registers of the SRAMs take the macro's own clock branch, with no
@@ -1101,16 +1080,20 @@ deliberate delay.
 Power grid
 ==========
 
-The grid uses Metal1 rails along the rows, horizontal Metal5 straps and
-vertical TopMetal1 straps, and the block's supply pins are on TopMetal1. The
-Metal5 straps (2.0 um) and the TopMetal1 straps (2.2 um) repeat every
-75.6 um, which is 20 cell rows, and the macros get a finer Metal5 mesh of
-their own. The
-Metal5 straps cross the SRAMs' supply pins, which are on Metal4 (VDD!, VSS!
-and VDDARRAY!, with VDDARRAY! joined to VDD). Signals use Metal1 to Metal5,
-and nothing is drawn on TopMetal2, which belongs to the chip. Static IR drop
-must stay under 3% on each rail, computed with the feed points placed where
-the chip's TopMetal2 straps are expected to cross the TopMetal1 straps.
+The grid uses Metal1 rails along the rows, joined directly to vertical
+TopMetal1 straps (2.2 um wide, every 75.6 um), and the block's supply pins are
+on TopMetal1. Metal5 straps (2.0 um, every 20 um) are placed over the SRAMs
+only, where they cross the macros' supply pins on Metal4 (VDD!, VSS! and
+VDDARRAY!, with VDDARRAY! joined to VDD). We keep Metal5 off the standard-cell
+area because a Metal5 strap over a rail of its own net becomes a continuous
+via stack down to Metal1, which blocks Metal2 to Metal4 across the whole core.
+With Metal5 straps over every row, global routing overflowed by 39,035
+tracks, and with straps over the SRAMs only by 24 (run place-1).
+
+Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2, which belongs
+to the chip. Static IR drop must stay under 3% on each rail, computed with
+the feed points placed where the chip's TopMetal2 straps are expected to
+cross the TopMetal1 straps. It has not yet been analysed for this grid.
 
 
 Targets

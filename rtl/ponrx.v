@@ -5,7 +5,7 @@
 `default_nettype none
 
 module ponrx #(
-    parameter EB_DEPTH  = 16,
+    parameter EB_DEPTH  = 12,
     parameter TS_OFFSET = 5
 ) (
     // lanes

@@ -23,7 +23,8 @@ module ponrx_port_parser #(
     input  wire [5:0]  rd_fill,
     input  wire        rd_slip,
     input  wire        drained,
-    // drained is only asserted while lane_up is low, so lane_up is not used
+    // drained alone closes an open frame, also as the one-cycle pulse that
+    // follows an early return of lock, so lane_up is not needed here
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        lane_up,
     /* verilator lint_on UNUSEDSIGNAL */
