@@ -148,9 +148,11 @@ module ponrx #(
                 .rst_n_out (rx_core_rst_n)
             );
 
+            // In test mode the lane leaves reset whatever the CDR says, so
+            // that its flops shift with the rest of the chain.
             ponrx_reset_sync u_rx_lane_rst_sync (
                 .clk       (rx_clk_root[p]),
-                .rst_n_in  (core_rst_n & rx_lock[p]),
+                .rst_n_in  (core_rst_n & (rx_lock[p] | test_mode)),
                 .test_mode (test_mode),
                 .rst_n_out (rx_lane_rst_n)
             );
