@@ -1,0 +1,72 @@
+# Lane front end and elastic buffer: unit tests, realignment check, lint and synthesis
+
+LANE_BUILD     := build/lane
+LANE_SYNC      := rtl/ponrx_sync.v rtl/ponrx_reset_sync.v
+LANE_FRONT     := rtl/ponrx_decode_8b10b.v rtl/ponrx_lane_rx.v
+LANE_MODEL     := tests/lane/ponrx_8b10b_model.sv
+LANE_DEPTHS    := 12 16 32
+LANE_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal
+
+LANE_DECODE_SRC  := $(LANE_MODEL) rtl/ponrx_decode_8b10b.v tests/lane/tb_decode_8b10b.sv
+LANE_RX_SRC      := $(LANE_MODEL) $(LANE_SYNC) $(LANE_FRONT) tests/lane/tb_lane_rx.sv
+LANE_BUF_SRC     := tests/lane/ponrx_sync_meta.sv rtl/ponrx_reset_sync.v rtl/ponrx_elastic_buf.v tests/lane/tb_elastic_buf.sv
+LANE_REALIGN_SRC := $(LANE_MODEL) $(LANE_SYNC) $(LANE_FRONT) tests/realign/tb_realign.sv
+
+.PHONY: test-lane test-lane-poppy test-lane-verilator check-realign check-realign-late lint-lane synth-lane
+
+test-lane: test-lane-poppy test-lane-verilator
+
+test-lane-poppy:
+	poppy sim $(LANE_DECODE_SRC) --top tb_decode_8b10b --seed 1
+	poppy sim $(LANE_RX_SRC) --top tb_lane_rx --seed 1
+	for depth in $(LANE_DEPTHS); do \
+	    poppy sim $(LANE_BUF_SRC) --top tb_elastic_buf -G DEPTH=$$depth --seed 1 || exit 1; \
+	done
+
+test-lane-verilator:
+	mkdir -p $(LANE_BUILD)
+	$(LANE_VERILATOR) --top-module tb_decode_8b10b -Mdir $(LANE_BUILD)/vl_decode $(LANE_DECODE_SRC) > $(LANE_BUILD)/vl_decode.log 2>&1
+	$(LANE_BUILD)/vl_decode/Vtb_decode_8b10b
+	$(LANE_VERILATOR) --top-module tb_lane_rx -Mdir $(LANE_BUILD)/vl_lane_rx $(LANE_RX_SRC) > $(LANE_BUILD)/vl_lane_rx.log 2>&1
+	$(LANE_BUILD)/vl_lane_rx/Vtb_lane_rx
+	for depth in $(LANE_DEPTHS); do \
+	    $(LANE_VERILATOR) --top-module tb_elastic_buf -GDEPTH=$$depth -Mdir $(LANE_BUILD)/vl_buf$$depth \
+	        $(LANE_BUF_SRC) > $(LANE_BUILD)/vl_buf$$depth.log 2>&1 || exit 1; \
+	    $(LANE_BUILD)/vl_buf$$depth/Vtb_elastic_buf || exit 1; \
+	done
+
+# realignment against the specification's limit of six idle code groups
+check-realign:
+	mkdir -p $(LANE_BUILD)
+	poppy sim $(LANE_REALIGN_SRC) --top tb_realign --seed 1 > $(LANE_BUILD)/realign.log; \
+	    status=$$?; cat $(LANE_BUILD)/realign.log; exit $$status
+
+# rx_lock later than the specification allows: the check must fail
+check-realign-late:
+	mkdir -p $(LANE_BUILD)
+	poppy sim $(LANE_REALIGN_SRC) --top tb_realign --seed 1 +lock_delay=6 > $(LANE_BUILD)/realign_late.log; \
+	    status=$$?; cat $(LANE_BUILD)/realign_late.log; test $$status -ne 0 && grep -q "CHECK FAIL" $(LANE_BUILD)/realign_late.log
+
+lint-lane:
+	verilator --lint-only -Wall --top-module ponrx_lane_rx $(LANE_SYNC) $(LANE_FRONT)
+	for depth in $(LANE_DEPTHS); do \
+	    verilator --lint-only -Wall -GDEPTH=$$depth --top-module ponrx_elastic_buf $(LANE_SYNC) rtl/ponrx_elastic_buf.v || exit 1; \
+	done
+
+# each module alone at the slow corner, then the comma path of the front end
+LANE_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LANE_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+LANE_GATESYN := gatesyn --lib $(LANE_LIB) --lef $(LANE_LEF) --threads 4 --same-polarity
+
+synth-lane:
+	mkdir -p $(LANE_BUILD)/synth
+	$(LANE_GATESYN) --top ponrx_lane_rx --sdc tests/lane/synth/lane_rx.sdc --stat $(LANE_BUILD)/synth/lane_rx.stat \
+	    -o $(LANE_BUILD)/synth/lane_rx.v $(LANE_SYNC) $(LANE_FRONT) 2>&1 | tee $(LANE_BUILD)/synth/lane_rx.log
+	for depth in $(LANE_DEPTHS); do \
+	    $(LANE_GATESYN) --top ponrx_elastic_buf -G DEPTH=$$depth --sdc tests/lane/synth/elastic_buf.sdc \
+	        --stat $(LANE_BUILD)/synth/elastic_buf$$depth.stat -o $(LANE_BUILD)/synth/elastic_buf$$depth.v \
+	        $(LANE_SYNC) rtl/ponrx_elastic_buf.v > $(LANE_BUILD)/synth/elastic_buf$$depth.log 2>&1 || exit 1; \
+	    grep FLOW-040 $(LANE_BUILD)/synth/elastic_buf$$depth.log | sed "s/^/DEPTH $$depth: /"; \
+	done
+	LANE_NETLIST=$(LANE_BUILD)/synth/lane_rx.v sta -no_init -no_splash -exit tests/lane/synth/comma_path.tcl \
+	    > $(LANE_BUILD)/synth/comma_path.rpt 2>&1; status=$$?; grep -E "FIGURE|CHECK" $(LANE_BUILD)/synth/comma_path.rpt; exit $$status
