@@ -79,3 +79,19 @@ placed-image: build/place/ponrx_placed.png
 
 build/place/ponrx_placed.png: build/place/ponrx.odb flow/placed_image.tcl
 	$(image_stage)
+
+# own checks
+checks: check-realign check-timestamp
+
+# continuous integration
+# Sign-off's function checks on the sources, the flow through placement with
+# its floorplan check, equivalence of the placed netlist with the RTL and the
+# early sign-off run on the placed design.
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: checks ci
+ci:
+	signoff run signoff/ponrx.toml --only $(CI_CHECKS) --out build/signoff-ci
+	$(MAKE) place-report check-floorplan
+	$(MAKE) eqcheck EQ_NETLIST=build/place/ponrx.v
+	signoff run signoff/ponrx.toml --early build/place/ponrx.def --out build/signoff-early

@@ -26,11 +26,34 @@ check_setup -unconstrained_endpoints -verbose > $build_dir/place/reports/unconst
 set unconstrained [open $build_dir/place/reports/unconstrained.txt]
 set text [read $unconstrained]
 close $unconstrained
-if {[string trim $text] ne ""} {
-    if {[regexp {There are (\d+) unconstrained endpoints} $text - count]} {
-        error "$count unconstrained endpoints, listed in reports/unconstrained.txt"
+# check_setup also lists the first flops of synchronizers on asynchronous
+# inputs, whose only path is bounded by set_max_delay. Such an endpoint
+# counts as constrained when the timer finds that bound; any other listed
+# endpoint, or any line not understood, stops the flow.
+set unbounded {}
+foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
     }
-    error "check_setup printed what this script cannot read, see reports/unconstrained.txt"
+    if {[regexp {There are \d+ unconstrained endpoints} $line]} {
+        continue
+    }
+    if {![regexp {^\s+(\S+)$} $line - endpoint]} {
+        error "check_setup printed what this script cannot read: $line"
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to [get_pins $endpoint] -path_delay max] {
+        set slack [get_property $path_end slack]
+        if {[string is double -strict $slack] && ![string match -nocase *inf* $slack]} {
+            set bounded 1
+        }
+    }
+    if {!$bounded} {
+        lappend unbounded $endpoint
+    }
+}
+if {[llength $unbounded] > 0} {
+    error "[llength $unbounded] unconstrained endpoints: [join $unbounded { }]"
 }
 
 # first placement
@@ -51,3 +74,4 @@ check_placement -verbose -report_file_name $build_dir/place/reports/placement.tx
 
 write_db $build_dir/place/ponrx.odb
 write_def $build_dir/place/ponrx.def
+write_verilog $build_dir/place/ponrx.v
