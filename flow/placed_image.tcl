@@ -10,7 +10,7 @@ read_def $build_dir/place/ponrx.def
 
 # The offscreen session draws with the viewer's own settings, which are
 # changed only through save_image.
-save_image -width 2000 \
+save_image -width 900 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \

@@ -1,0 +1,269 @@
+`timescale 1ns / 1ps
+// One SerDes lane: recovered clock, 10-bit code groups, signal detect and lock
+module ponrx_lane_driver
+    import ponrx_tb_pkg::*;
+(
+    output logic       rx_clk,
+    output logic [9:0] rx_code,
+    output logic       rx_sigdet,
+    output logic       rx_lock
+);
+
+    real period_ns = 8.0;
+    real phase_ns = 0.0;
+    real stretch_ns = 0.0;
+    bit  running = 0;
+
+    // symbols: [9] K, [8] invalid group, [7:0] value
+    int     symbol_queue[$];
+    frame_t symbol_frame[$];
+    int     symbol_mark[$];
+    frame_t frame_queue[$];
+    bit     bit_queue[$];
+    bit     disparity = 0;
+    int     idle_before = 0;
+    bit     line_on = 0;
+    frame_t current = null;
+
+    // marks of the first bit of /S/ (1) and the last bit of /T/ (2)
+    longint bits_pushed = 0;
+    longint bits_popped = 0;
+    longint mark_position[$];
+    int     mark_kind[$];
+    frame_t mark_frame[$];
+    int     pins_kind[$];
+    frame_t pins_frame[$];
+
+    tb_random source = new(1);
+
+    initial begin
+        rx_clk = 0;
+        rx_code = 10'd0;
+        rx_sigdet = 0;
+        rx_lock = 0;
+    end
+
+    // clock, with one stretched low phase when the tb moves the phase
+    initial begin
+        wait (running);
+        #(phase_ns);
+        forever begin
+            rx_clk = 1;
+            #(period_ns / 2.0);
+            rx_clk = 0;
+            #(period_ns / 2.0 + stretch_ns);
+            stretch_ns = 0.0;
+        end
+    end
+
+    function automatic void push_symbol(bit is_k, bit [7:0] value, bit invalid, frame_t owner, int mark);
+        symbol_queue.push_back({22'd0, is_k, invalid, value});
+        symbol_frame.push_back(owner);
+        symbol_mark.push_back(mark);
+    endfunction
+
+    function automatic void push_idle();
+        // /I1/ restores negative disparity, /I2/ keeps it
+        push_symbol(1, 8'hBC, 0, null, 0);
+        push_symbol(0, 8'h50, 0, null, 0);
+    endfunction
+
+    function automatic void expand_frame(frame_t f);
+        bit [7:0] preamble[5];
+        bit [7:0] crc;
+        int count = f.data.size();
+        int total;
+
+        preamble[0] = 8'hD5;
+        preamble[1] = 8'h55;
+        preamble[2] = 8'h55;
+        preamble[3] = f.llid[15:8];
+        preamble[4] = f.llid[7:0];
+        crc = crc8_preamble(preamble);
+        if (f.fault == FAULT_CRC8)
+            crc = crc ^ 8'h10;
+
+        push_symbol(1, 8'hFB, 0, f, 1);
+        push_symbol(0, 8'h55, 0, f, 0);
+        push_symbol(0, (f.fault == FAULT_PREAMBLE) ? 8'h57 : 8'hD5, 0, f, 0);
+        push_symbol(0, 8'h55, 0, f, 0);
+        push_symbol(0, 8'h55, 0, f, 0);
+        push_symbol(0, f.llid[15:8], 0, f, 0);
+        push_symbol(0, f.llid[7:0], 0, f, 0);
+        push_symbol(0, crc, 0, f, 0);
+        for (int i = 0; i < count; i++) begin
+            if (f.fault == FAULT_K_IN_FRAME && i == f.fault_at)
+                push_symbol(1, 8'h1C, 0, f, 0);
+            else if (f.fault == FAULT_BAD_CODE && i == f.fault_at)
+                push_symbol(0, f.data[i], 1, f, 0);
+            else if (f.line_error && i == count - 1)
+                push_symbol(0, f.data[i] ^ 8'h01, 0, f, 0);
+            else
+                push_symbol(0, f.data[i], 0, f, 0);
+        end
+        push_symbol(1, 8'hFD, 0, f, 2);
+        push_symbol(1, 8'hF7, 0, f, 0);
+        total = 8 + count + 2;
+        if (total % 2 == 1)
+            push_symbol(1, 8'hF7, 0, f, 0);
+        for (int i = 0; i < 6; i++)
+            push_idle();
+    endfunction
+
+    function automatic void refill_symbols();
+        if (symbol_queue.size() > 0)
+            return;
+        if (idle_before > 0) begin
+            push_idle();
+            idle_before -= 2;
+            return;
+        end
+        if (line_on && frame_queue.size() > 0) begin
+            frame_t f = frame_queue.pop_front();
+            expand_frame(f);
+            return;
+        end
+        push_idle();
+    endfunction
+
+    function automatic void encode_next();
+        int symbol;
+        frame_t owner;
+        int mark;
+        bit [9:0] word;
+
+        refill_symbols();
+        symbol = symbol_queue.pop_front();
+        owner = symbol_frame.pop_front();
+        mark = symbol_mark.pop_front();
+        if (symbol[8])
+            word = invalid_code(disparity);
+        else
+            word = encode_8b10b(symbol[9], symbol[7:0], disparity);
+        if (mark == 1) begin
+            mark_position.push_back(bits_pushed);
+            mark_kind.push_back(1);
+            mark_frame.push_back(owner);
+        end
+        if (mark == 2) begin
+            mark_position.push_back(bits_pushed + 9);
+            mark_kind.push_back(2);
+            mark_frame.push_back(owner);
+        end
+        if (owner != null && mark == 1)
+            current = owner;
+        for (int i = 0; i < 10; i++)
+            bit_queue.push_back(word[i]);
+        bits_pushed += 10;
+    endfunction
+
+    always @(posedge rx_clk) begin
+        bit [9:0] word;
+
+        // the word on the pins is captured at this edge
+        while (pins_kind.size() > 0) begin
+            int kind;
+            frame_t f;
+            kind = pins_kind.pop_front();
+            f = pins_frame.pop_front();
+            if (f != null) begin
+                if (kind == 1 && !f.cut) begin
+                    f.started = 1;
+                    f.start_time = $realtime;
+                end
+                if (kind == 2 && !f.cut) begin
+                    f.ended = 1;
+                    f.end_time = $realtime;
+                    if (current == f)
+                        current = null;
+                end
+            end
+        end
+
+        while (bit_queue.size() < 10)
+            encode_next();
+        for (int i = 0; i < 10; i++)
+            word[i] = bit_queue.pop_front();
+        while (mark_position.size() > 0 && mark_position[0] < bits_popped + 10) begin
+            void'(mark_position.pop_front());
+            pins_kind.push_back(mark_kind.pop_front());
+            pins_frame.push_back(mark_frame.pop_front());
+        end
+        bits_popped += 10;
+        rx_code <= #(0.5) word;
+    end
+
+    // control from the testbench
+
+    task automatic start_clock(real period, real phase);
+        period_ns = period;
+        phase_ns = phase;
+        running = 1;
+    endtask
+
+    task automatic wait_edges(int count);
+        repeat (count)
+            @(posedge rx_clk);
+    endtask
+
+    function automatic void push_frame(frame_t f);
+        frame_queue.push_back(f);
+    endfunction
+
+    function automatic bit busy();
+        return current != null || frame_queue.size() > 0;
+    endfunction
+
+    // Drop lock and signal detect. The frame on the line is cut and the
+    // symbols behind it are lost; frames not yet begun wait for the next burst.
+    task automatic lock_down(bit with_sigdet, output frame_t cut);
+        cut = null;
+        @(posedge rx_clk);
+        rx_lock <= #(0.5) 0;
+        if (with_sigdet)
+            rx_sigdet <= #(0.5) 0;
+        line_on = 0;
+        if (current != null)
+            if (!current.ended) begin
+                current.cut = 1;
+                cut = current;
+            end
+        current = null;
+        symbol_queue.delete();
+        symbol_frame.delete();
+        symbol_mark.delete();
+        mark_position.delete();
+        mark_kind.delete();
+        mark_frame.delete();
+        pins_kind.delete();
+        pins_frame.delete();
+        idle_before = 0;
+    endtask
+
+    // Start a burst: move the clock phase by stretch, slip the bit stream by
+    // offset bits, raise signal detect and lock lock_delay edges later and
+    // send idles code groups before the first frame.
+    task automatic burst_up(real stretch, int offset, int lock_delay, int idles, bit raise_sigdet);
+        stretch_ns = stretch;
+        @(posedge rx_clk);
+        if (stretch > 0.0)
+            @(posedge rx_clk);
+        bit_queue.delete();
+        for (int i = 0; i < offset; i++)
+            bit_queue.push_back(source.next() & 1);
+        bits_popped = 0;
+        bits_pushed = offset;
+        disparity = 0;
+        symbol_queue.delete();
+        symbol_frame.delete();
+        symbol_mark.delete();
+        idle_before = idles;
+        line_on = 1;
+        if (raise_sigdet)
+            rx_sigdet <= #(0.5) 1;
+        repeat (lock_delay)
+            @(posedge rx_clk);
+        rx_lock <= #(0.5) 1;
+    endtask
+
+endmodule

@@ -1,0 +1,1563 @@
+// Top-level testbench of ponrx, one run per +test=NAME
+`timescale 1ns / 1ps
+
+module ponrx_tb;
+    import ponrx_tb_pkg::*;
+
+    localparam bit [15:0] ADDR_ID = 16'h0000;
+    localparam bit [15:0] ADDR_STATUS = 16'h0004;
+
+    // Inputs change 1 ns after the clock edge. Every domain clock passes a
+    // mux cell at its root, and Verilator can let those flip-flops take a
+    // value driven on the edge itself.
+    real core_period = 8.0;
+    real hclk_period = 10.0;
+
+    logic        core_clk = 0;
+    logic        core_rst_n = 1;
+    logic [31:0] mpcp_time = 32'd0;
+    logic        hclk = 0;
+    logic        hrst_n = 1;
+    logic        m_axis_tready = 0;
+    logic        rpt_ready = 1;
+
+    wire [3:0]  rx_clk;
+    wire [39:0] rx_code;
+    wire [3:0]  rx_sigdet;
+    wire [3:0]  rx_lock;
+
+    wire        m_axis_tvalid;
+    wire [63:0] m_axis_tdata;
+    wire [7:0]  m_axis_tkeep;
+    wire        m_axis_tlast;
+    wire [49:0] m_axis_tuser;
+    wire        rpt_valid;
+    wire [63:0] rpt_data;
+    wire        rpt_last;
+
+    wire        ahb_sel;
+    wire [15:0] ahb_addr;
+    wire [1:0]  ahb_trans;
+    wire        ahb_write;
+    wire [2:0]  ahb_size;
+    wire [31:0] ahb_wdata;
+    wire        ahb_readyout;
+    wire [31:0] ahb_rdata;
+    wire        ahb_resp;
+    wire [7:0]  scan_out;
+
+    ponrx dut (
+        .rx_clk        (rx_clk),
+        .rx_code       (rx_code),
+        .rx_sigdet     (rx_sigdet),
+        .rx_lock       (rx_lock),
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .mpcp_time     (mpcp_time),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tkeep  (m_axis_tkeep),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tuser  (m_axis_tuser),
+        .rpt_valid     (rpt_valid),
+        .rpt_ready     (rpt_ready),
+        .rpt_data      (rpt_data),
+        .rpt_last      (rpt_last),
+        .hclk          (hclk),
+        .hrst_n        (hrst_n),
+        .ahb_sel       (ahb_sel),
+        .ahb_addr      (ahb_addr),
+        .ahb_trans     (ahb_trans),
+        .ahb_write     (ahb_write),
+        .ahb_size      (ahb_size),
+        .ahb_wdata     (ahb_wdata),
+        .ahb_ready     (ahb_readyout),
+        .ahb_readyout  (ahb_readyout),
+        .ahb_rdata     (ahb_rdata),
+        .ahb_resp      (ahb_resp),
+        .scan_clk      (1'b0),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (8'd0),
+        .scan_out      (scan_out)
+    );
+
+    ponrx_lane_driver u_lane0 (.rx_clk(rx_clk[0]), .rx_code(rx_code[9:0]),   .rx_sigdet(rx_sigdet[0]), .rx_lock(rx_lock[0]));
+    ponrx_lane_driver u_lane1 (.rx_clk(rx_clk[1]), .rx_code(rx_code[19:10]), .rx_sigdet(rx_sigdet[1]), .rx_lock(rx_lock[1]));
+    ponrx_lane_driver u_lane2 (.rx_clk(rx_clk[2]), .rx_code(rx_code[29:20]), .rx_sigdet(rx_sigdet[2]), .rx_lock(rx_lock[2]));
+    ponrx_lane_driver u_lane3 (.rx_clk(rx_clk[3]), .rx_code(rx_code[39:30]), .rx_sigdet(rx_sigdet[3]), .rx_lock(rx_lock[3]));
+
+    ponrx_ahb_master u_ahb (
+        .hclk         (hclk),
+        .hrst_n       (hrst_n),
+        .ahb_sel      (ahb_sel),
+        .ahb_addr     (ahb_addr),
+        .ahb_trans    (ahb_trans),
+        .ahb_write    (ahb_write),
+        .ahb_size     (ahb_size),
+        .ahb_wdata    (ahb_wdata),
+        .ahb_readyout (ahb_readyout),
+        .ahb_rdata    (ahb_rdata),
+        .ahb_resp     (ahb_resp)
+    );
+
+    ponrx_model u_model (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tkeep  (m_axis_tkeep),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tuser  (m_axis_tuser),
+        .rpt_valid     (rpt_valid),
+        .rpt_ready     (rpt_ready),
+        .rpt_data      (rpt_data),
+        .rpt_last      (rpt_last)
+    );
+
+    string     test_name = "workload";
+    int        seed = 1;
+    bit        verbose = 0;
+    string     inject = "";
+    tb_random  source;
+    int        serial = 0;
+    int        watchdog_cycles = 200000;
+    bit        started_clocks = 0;
+    int        core_edges = 0;
+    bit [31:0] time_base = 32'hFFFF_F000;
+
+    // clocks and time base
+    initial begin
+        wait (started_clocks);
+        forever begin
+            #(core_period / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        wait (started_clocks);
+        #(0.37);
+        forever begin
+            #(hclk_period / 2.0);
+            hclk = ~hclk;
+        end
+    end
+
+    // +inject=time presents the time base three quanta late, unknown to the
+    // model, to show that the stamp check fires
+    bit [31:0] time_skew = 32'd0;
+
+    always @(posedge core_clk) begin
+        if (core_edges == 0)
+            u_model.edge0_ns = $realtime;
+        mpcp_time <= #(1) time_base + 32'(core_edges >> 1) - time_skew;
+        core_edges <= core_edges + 1;
+    end
+
+    // lanes by index
+
+    function automatic void lane_push(int p, frame_t f);
+        case (p)
+            0: u_lane0.push_frame(f);
+            1: u_lane1.push_frame(f);
+            2: u_lane2.push_frame(f);
+            default: u_lane3.push_frame(f);
+        endcase
+        u_model.add_frame(f);
+    endfunction
+
+    function automatic bit lane_busy(int p);
+        case (p)
+            0: return u_lane0.busy();
+            1: return u_lane1.busy();
+            2: return u_lane2.busy();
+            default: return u_lane3.busy();
+        endcase
+    endfunction
+
+    task automatic lane_edges(int p, int count);
+        case (p)
+            0: u_lane0.wait_edges(count);
+            1: u_lane1.wait_edges(count);
+            2: u_lane2.wait_edges(count);
+            default: u_lane3.wait_edges(count);
+        endcase
+    endtask
+
+    // A frame cut other than the one a test aims at is a frame just begun,
+    // which may vanish or be counted as a preamble or lane-reset discard.
+    task automatic lane_down(int p, bit with_sigdet, frame_t aimed = null);
+        frame_t cut;
+        case (p)
+            0: u_lane0.lock_down(with_sigdet, cut);
+            1: u_lane1.lock_down(with_sigdet, cut);
+            2: u_lane2.lock_down(with_sigdet, cut);
+            default: u_lane3.lock_down(with_sigdet, cut);
+        endcase
+        if (cut != null && cut != aimed)
+            u_model.force_outcome(cut, 0, 0, MASK_NONE | (1 << REASON_CRC8) | (1 << REASON_LANE_RESET));
+    endtask
+
+    task automatic lane_up(int p, real stretch, int offset, int lock_delay, int idles, bit raise_sigdet);
+        case (p)
+            0: u_lane0.burst_up(stretch, offset, lock_delay, idles, raise_sigdet);
+            1: u_lane1.burst_up(stretch, offset, lock_delay, idles, raise_sigdet);
+            2: u_lane2.burst_up(stretch, offset, lock_delay, idles, raise_sigdet);
+            default: u_lane3.burst_up(stretch, offset, lock_delay, idles, raise_sigdet);
+        endcase
+    endtask
+
+    task automatic lanes_start();
+        real phase[4] = '{1.3, 3.1, 5.7, 7.2};
+        u_lane0.start_clock(core_period, phase[0] * core_period / 8.0);
+        u_lane1.start_clock(core_period, phase[1] * core_period / 8.0);
+        u_lane2.start_clock(core_period, phase[2] * core_period / 8.0);
+        u_lane3.start_clock(core_period, phase[3] * core_period / 8.0);
+    endtask
+
+    task automatic all_lanes_up();
+        int offset[4];
+        int delay[4];
+        for (int p = 0; p < 4; p++) begin
+            offset[p] = source.range(0, 9);
+            delay[p] = source.range(0, 2);
+        end
+        fork
+            lane_up(0, 0.0, offset[0], delay[0], 16, 1);
+            lane_up(1, 0.0, offset[1], delay[1], 16, 1);
+            lane_up(2, 0.0, offset[2], delay[2], 16, 1);
+            lane_up(3, 0.0, offset[3], delay[3], 16, 1);
+        join
+    endtask
+
+    // failures
+
+    function automatic void fail(string message);
+        u_model.fail(message);
+    endfunction
+
+    task automatic finish_run();
+        u_model.close_stamps();
+        $display("FIGURE cycles %0d", core_edges);
+        if (u_model.errors > 0) begin
+            $display("BENCH FAIL %s (%0d errors)", u_model.first_error, u_model.errors);
+            $error("bench failed");
+            $finish;
+        end
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+    initial begin
+        wait (started_clocks);
+        repeat (watchdog_cycles)
+            @(posedge core_clk);
+        $display("FIGURE cycles %0d", core_edges);
+        $display("BENCH FAIL watchdog after %0d core cycles in %s", watchdog_cycles, test_name);
+        $error("watchdog");
+        $finish;
+    end
+
+    // AHB access
+
+    bit ahb_busy = 0;
+
+    task automatic ahb_transfer(bit write, bit [15:0] addr, bit [2:0] size, bit [31:0] wdata,
+                                output bit [31:0] rdata, output int result);
+        while (ahb_busy)
+            @(posedge hclk);
+        ahb_busy = 1;
+        u_ahb.transfer(write, addr, size, wdata, rdata, result);
+        ahb_busy = 0;
+        if (result == AHB_HUNG)
+            fail($sformatf("AHB access to %h never completed", addr));
+    endtask
+
+    task automatic ahb_read_word(bit [15:0] addr, output bit [31:0] rdata);
+        int result;
+        ahb_transfer(0, addr, 3'd2, 32'd0, rdata, result);
+        if (result != AHB_OKAY)
+            fail($sformatf("AHB read of %h ended with response %0d", addr, result));
+    endtask
+
+    task automatic ahb_write_word(bit [15:0] addr, bit [31:0] wdata);
+        int result;
+        bit [31:0] unused;
+        ahb_transfer(1, addr, 3'd2, wdata, unused, result);
+        if (result != AHB_OKAY)
+            fail($sformatf("AHB write of %h ended with response %0d", addr, result));
+    endtask
+
+    task automatic ahb_expect(bit [15:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
+        bit [31:0] value;
+        ahb_read_word(addr, value);
+        if ((value & mask) != (expected & mask))
+            fail($sformatf("%s: read %h from %h, expected %h", what, value, addr, expected & mask));
+    endtask
+
+    // resets at their minimum lengths
+
+    task automatic core_reset(int cycles);
+        @(posedge core_clk);
+        core_rst_n <= #(1) 0;
+        repeat (cycles)
+            @(posedge core_clk);
+        core_rst_n <= #(1) 1;
+    endtask
+
+    task automatic ahb_reset(int cycles);
+        @(posedge hclk);
+        hrst_n <= #(1) 0;
+        repeat (cycles)
+            @(posedge hclk);
+        hrst_n <= #(1) 1;
+    endtask
+
+    task automatic wait_core(int cycles);
+        repeat (cycles)
+            @(posedge core_clk);
+    endtask
+
+    task automatic wait_init_done();
+        bit [31:0] status;
+        for (int i = 0; i < 200; i++) begin
+            ahb_read_word(ADDR_STATUS, status);
+            if (status[0])
+                return;
+            wait_core(20);
+        end
+        fail("init_done never rose");
+    endtask
+
+    // context and counters
+
+    function automatic bit [15:0] ctx_addr(int entry);
+        return 16'h1000 + 16'(8 * entry);
+    endfunction
+
+    function automatic bit [15:0] count_addr(int entry);
+        return 16'h2000 + 16'(8 * entry);
+    endfunction
+
+    function automatic bit [15:0] port_count_addr(int p, int i);
+        return 16'h0100 + 16'(64 * p + 4 * i);
+    endfunction
+
+    task automatic program_llid(int p, bit [14:0] llid, bit enable, int limit);
+        int entry = p * 128 + int'(llid[6:0]);
+        ahb_write_word(ctx_addr(entry), {9'd0, 7'(limit), enable, llid});
+        u_model.set_context(entry, llid, enable, limit);
+    endtask
+
+    // LLIDs of each port, kept off index 127
+    bit [14:0] llids[4][$];
+
+    task automatic program_llids(int per_port, int limit);
+        for (int p = 0; p < 4; p++) begin
+            llids[p].delete();
+            for (int n = 0; n < per_port; n++) begin
+                bit [14:0] value;
+                value = {8'(source.next()), 7'(n * 29 + p * 7 + 3)};
+                if (value[6:0] == 7'd127)
+                    value[6:0] = 7'd126;
+                llids[p].push_back(value);
+                program_llid(p, value, 1, limit);
+            end
+        end
+    endtask
+
+    int base_port[4][12];
+    bit [31:0] base_low[512];
+    bit [31:0] base_high[512];
+    int used_entries[$];
+
+    task automatic clear_baseline();
+        for (int p = 0; p < 4; p++)
+            for (int i = 0; i < 12; i++)
+                base_port[p][i] = 0;
+        for (int e = 0; e < 512; e++) begin
+            base_low[e] = 32'd0;
+            base_high[e] = 32'd0;
+        end
+        u_model.new_accounts();
+    endtask
+
+    function automatic void use_entry(int entry);
+        foreach (used_entries[i])
+            if (used_entries[i] == entry)
+                return;
+        used_entries.push_back(entry);
+    endfunction
+
+    task automatic use_all_llids();
+        for (int p = 0; p < 4; p++) begin
+            for (int n = 0; n < llids[p].size(); n++)
+                use_entry(p * 128 + int'(llids[p][n][6:0]));
+            use_entry(p * 128 + 127);
+        end
+    endtask
+
+    // read the counters as the start of a new account
+    task automatic snapshot_counters();
+        bit [31:0] value;
+        for (int p = 0; p < 4; p++)
+            for (int i = 0; i < 12; i++) begin
+                ahb_read_word(port_count_addr(p, i), value);
+                base_port[p][i] = int'(value[15:0]);
+            end
+        foreach (used_entries[n]) begin
+            ahb_read_word(count_addr(used_entries[n]), base_low[used_entries[n]]);
+            ahb_read_word(count_addr(used_entries[n]) + 16'd4, base_high[used_entries[n]]);
+        end
+        u_model.new_accounts();
+    endtask
+
+    task automatic check_counters();
+        bit [31:0] value;
+        u_model.close_accounts();
+        for (int p = 0; p < 4; p++) begin
+            int sum = 0;
+            for (int i = 0; i < 12; i++) begin
+                int delta;
+                ahb_read_word(port_count_addr(p, i), value);
+                if (value[31:16] != 0)
+                    fail($sformatf("port %0d counter %0d has upper bits %h", p, i, value[31:16]));
+                delta = int'(16'(value[15:0] - 16'(base_port[p][i])));
+                if (verbose)
+                    $display("port %0d counter %0d moved by %0d, model %0d to %0d", p, i, delta,
+                             u_model.count_min[p][i], u_model.count_max[p][i]);
+                if (i <= 8)
+                    sum += delta;
+                if (delta < u_model.count_min[p][i] || delta > u_model.count_max[p][i])
+                    fail($sformatf("port %0d counter %0d moved by %0d, expected %0d to %0d",
+                                   p, i, delta, u_model.count_min[p][i], u_model.count_max[p][i]));
+            end
+            if (sum < u_model.discard_min[p] || sum > u_model.discard_max[p])
+                fail($sformatf("port %0d discards add up to %0d, expected %0d to %0d",
+                               p, sum, u_model.discard_min[p], u_model.discard_max[p]));
+        end
+        foreach (used_entries[n]) begin
+            int entry = used_entries[n];
+            int committed, octets, low_disc, high_disc;
+            bit [31:0] low, high;
+            int got_committed, got_discarded;
+            u_model.entry_expected(entry, committed, octets, low_disc, high_disc);
+            ahb_read_word(count_addr(entry), low);
+            ahb_read_word(count_addr(entry) + 16'd4, high);
+            got_committed = int'(20'(low[19:0] - base_low[entry][19:0]));
+            got_discarded = int'(12'(low[31:20] - base_low[entry][31:20]));
+            if (got_committed != committed)
+                fail($sformatf("entry %0d counted %0d frames committed, expected %0d", entry, got_committed, committed));
+            if (high - base_high[entry] != 32'(octets))
+                fail($sformatf("entry %0d counted %0d octets, expected %0d", entry, high - base_high[entry], octets));
+            if (got_discarded < low_disc || got_discarded > high_disc)
+                fail($sformatf("entry %0d counted %0d discards, expected %0d to %0d",
+                               entry, got_discarded, low_disc, high_disc));
+        end
+    endtask
+
+    // frames
+
+    function automatic frame_t new_frame(int p, bit [15:0] llid, int length);
+        frame_t f = new();
+        serial++;
+        f.serial = serial;
+        f.port = p;
+        f.llid = llid;
+        f.fill(source, length);
+        return f;
+    endfunction
+
+    function automatic bit [15:0] any_llid(int p);
+        bit [14:0] value = llids[p][source.range(0, llids[p].size() - 1)];
+        return {source.chance(50) ? 1'b1 : 1'b0, value};
+    endfunction
+
+    int report_share = 0;
+
+    function automatic frame_t mixed_frame(int p, int longest);
+        int pick = source.range(0, 99);
+        if (pick >= 100 - report_share)
+            return new_report(p);
+        if (pick < 5)
+            return new_frame(p, {source.chance(50) ? 1'b1 : 1'b0, 15'h7FFF}, source.range(64, 200));
+        if (pick < 20)
+            return new_frame(p, any_llid(p), 64);
+        return new_frame(p, any_llid(p), source.range(64, longest));
+    endfunction
+
+    // Each lane keeps one frame ahead while traffic_on is set.
+    bit traffic_on[4] = '{0, 0, 0, 0};
+    int traffic_longest = 1518;
+
+    // +inject=fcs corrupts the fifth frame of lane 0 on the line only, to
+    // show that a lost frame fails the run
+    task automatic traffic(int p);
+        int count = 0;
+        while (traffic_on[p]) begin
+            if (!lane_busy(p)) begin
+                frame_t f = mixed_frame(p, traffic_longest);
+                count++;
+                if (inject == "fcs" && p == 0 && count == 5)
+                    f.line_error = 1;
+                lane_push(p, f);
+            end
+            wait_core(8);
+        end
+    endtask
+
+    task automatic traffic_start();
+        for (int i = 0; i < 4; i++) begin
+            automatic int p = i;
+            traffic_on[p] = 1;
+            fork
+                traffic(p);
+            join_none
+        end
+    endtask
+
+    task automatic traffic_stop();
+        for (int p = 0; p < 4; p++)
+            traffic_on[p] = 0;
+    endtask
+
+    // Wait until every lane has sent its frames and the outputs are idle.
+    task automatic quiesce();
+        int idle = 0;
+        traffic_stop();
+        m_axis_tready <= #(1) 1;
+        rpt_ready <= #(1) 1;
+        for (int i = 0; i < 40000 && idle < 400; i++) begin
+            @(posedge core_clk);
+            if (lane_busy(0) || lane_busy(1) || lane_busy(2) || lane_busy(3) ||
+                m_axis_tvalid || rpt_valid || !u_model.all_quiet())
+                idle = 0;
+            else
+                idle++;
+        end
+        if (idle < 400)
+            fail("the design did not go quiet");
+    endtask
+
+    // wait for idle outputs without stopping the lanes
+    task automatic drain_outputs();
+        int idle = 0;
+        m_axis_tready <= #(1) 1;
+        rpt_ready <= #(1) 1;
+        for (int i = 0; i < 20000 && idle < 300; i++) begin
+            @(posedge core_clk);
+            if (m_axis_tvalid || rpt_valid || !u_model.all_quiet())
+                idle = 0;
+            else
+                idle++;
+        end
+        if (idle < 300)
+            fail("the outputs did not go idle");
+        u_model.settle();
+    endtask
+
+    task automatic wait_frame_end(frame_t f);
+        while (!f.ended && !f.cut)
+            @(posedge core_clk);
+    endtask
+
+    task automatic wait_frame_start(frame_t f);
+        while (!f.started && !f.cut)
+            @(posedge core_clk);
+    endtask
+
+    task automatic wait_delivered(frame_t f, int limit);
+        for (int i = 0; i < limit && !f.delivered; i++)
+            @(posedge core_clk);
+        if (!f.delivered)
+            fail($sformatf("serial %0d not delivered within %0d cycles", f.serial, limit));
+    endtask
+
+    function automatic int cycle_of(real t);
+        return int'($floor((t - u_model.edge0_ns) / core_period));
+    endfunction
+
+    // common start: resets at minimum length from whatever state the design holds
+    task automatic start_up(int per_port, int limit);
+        started_clocks = 1;
+        lanes_start();
+        fork
+            core_reset(16);
+            ahb_reset(4);
+        join
+        wait_core(4);
+        wait_init_done();
+        clear_baseline();
+        program_llids(per_port, limit);
+        use_all_llids();
+        all_lanes_up();
+    endtask
+
+    // workload run
+
+    bit measuring = 0;
+    bit ready_log[$];
+    bit transfer_log[$];
+    int measure_from = 0;
+
+    always @(posedge core_clk)
+        if (measuring) begin
+            ready_log.push_back(m_axis_tready);
+            transfer_log.push_back(m_axis_tvalid && m_axis_tready);
+        end
+
+    // Transfers per cycle over the cycles in which every port holds a frame
+    // that has been complete for 200 cycles and is not yet fully sent.
+    task automatic report_drain();
+        int covered[4][$];
+        int cycles = 0;
+        int transfers = 0;
+        int length = ready_log.size();
+        for (int p = 0; p < 4; p++)
+            for (int c = 0; c <= length; c++)
+                covered[p].push_back(0);
+        foreach (u_model.accounted[i]) begin
+            frame_t f = u_model.accounted[i];
+            int from, to;
+            if (!f.delivered || f.uncounted)
+                continue;
+            from = cycle_of(f.end_time) + 200 - measure_from;
+            to = f.done_cycle - measure_from;
+            if (from < 0)
+                from = 0;
+            if (to >= length)
+                to = length - 1;
+            if (from > to)
+                continue;
+            covered[f.port][from]++;
+            covered[f.port][to + 1]--;
+        end
+        for (int p = 0; p < 4; p++)
+            for (int c = 1; c <= length; c++)
+                covered[p][c] += covered[p][c - 1];
+        for (int c = 0; c < length; c++)
+            if (ready_log[c] && covered[0][c] > 0 && covered[1][c] > 0 && covered[2][c] > 0 && covered[3][c] > 0) begin
+                cycles++;
+                transfers += transfer_log[c];
+            end
+        $display("drain window %0d cycles, %0d transfers", cycles, transfers);
+        if (cycles < 500)
+            fail($sformatf("drain window of %0d cycles is too short to measure", cycles));
+        else
+            $display("FIGURE drain_beats_per_cycle %.3f", real'(transfers) / real'(cycles));
+    endtask
+
+    function automatic int complete_frames(int p);
+        int count = 0;
+        foreach (u_model.accounted[i]) begin
+            frame_t f = u_model.accounted[i];
+            if (f.port == p && f.ended && f.may_deliver && !f.delivered &&
+                cycle_of(f.end_time) + 200 <= core_edges)
+                count++;
+        end
+        return count;
+    endfunction
+
+    task automatic test_workload();
+        start_up(4, 127);
+        m_axis_tready <= #(1) 0;
+        traffic_start();
+        wait_core(4500);
+        for (int i = 0; i < 20000; i++) begin
+            wait_core(16);
+            if (complete_frames(0) >= 2 && complete_frames(1) >= 2 &&
+                complete_frames(2) >= 2 && complete_frames(3) >= 2)
+                break;
+        end
+        @(posedge core_clk);
+        measure_from = core_edges + 1;
+        measuring = 1;
+        m_axis_tready <= #(1) 1;
+        wait_core(6000);
+        traffic_stop();
+        quiesce();
+        measuring = 0;
+        report_drain();
+        check_counters();
+    endtask
+
+    // single port run
+
+    task automatic test_single_port();
+        frame_t first, second, third;
+        start_up(2, 127);
+        m_axis_tready <= #(1) 0;
+        first = new_frame(1, any_llid(1), 1518);
+        second = new_frame(1, any_llid(1), 1518);
+        third = new_frame(1, any_llid(1), 64);
+        lane_push(1, first);
+        lane_push(1, second);
+        lane_push(1, third);
+        wait_frame_end(third);
+        wait_core(200);
+        m_axis_tready <= #(1) 1;
+        traffic_longest = 1518;
+        traffic_on[1] = 1;
+        fork
+            traffic(1);
+        join_none
+        wait_delivered(third, 2000);
+        for (int i = 0; i < 3000; i++) begin
+            @(posedge core_clk);
+            m_axis_tready <= #(1) source.chance(85);
+        end
+        traffic_on[1] = 0;
+        drain_outputs();
+        if (!first.delivered || !second.delivered)
+            fail("a backlogged 1518-byte frame did not come out");
+
+        // longest frames back to back with the output always ready, so that
+        // the bank being read keeps the write-behind buffer filling
+        m_axis_tready <= #(1) 0;
+        for (int i = 0; i < 9; i++) begin
+            frame_t f = new_frame(1, any_llid(1), 1518);
+            while (lane_busy(1))
+                @(posedge core_clk);
+            lane_push(1, f);
+            if (i == 1) begin
+                wait_frame_end(f);
+                wait_core(100);
+                m_axis_tready <= #(1) 1;
+            end
+        end
+        quiesce();
+        check_counters();
+    endtask
+
+    // errors run
+
+    task automatic error_sequence(int p, bit [14:0] good, bit [14:0] other, bit [14:0] disabled);
+        frame_t f;
+        int fault_list[6] = '{FAULT_K_IN_FRAME, FAULT_BAD_CODE, FAULT_CRC8, FAULT_PREAMBLE, FAULT_FCS, FAULT_NONE};
+        frame_t last;
+
+        lane_push(p, new_frame(p, {1'b0, good}, 100));
+        lane_push(p, new_frame(p, {1'b0, good}, 60));
+        lane_push(p, new_frame(p, {1'b1, good}, 1530));
+        foreach (fault_list[i]) begin
+            f = new_frame(p, {1'b0, good}, source.range(64, 200));
+            f.fault = fault_list[i];
+            f.fault_at = source.range(0, 63);
+            if (f.fault == FAULT_FCS)
+                f.data[f.data.size() - 1] ^= 8'h20;
+            lane_push(p, f);
+        end
+        lane_push(p, new_frame(p, {1'b0, other}, 80));
+        lane_push(p, new_frame(p, {1'b0, disabled}, 80));
+        last = new_frame(p, {1'b0, good}, 64);
+        lane_push(p, last);
+        wait_frame_end(last);
+    endtask
+
+    // Fill a port with exactly 64 cells while the output is held, then send
+    // a frame that cannot fit.
+    task automatic capacity_probe(int p, bit [14:0] llid);
+        frame_t fill[3];
+        frame_t over;
+        fill[0] = new_frame(p, {1'b0, llid}, 1518);
+        fill[1] = new_frame(p, {1'b0, llid}, 1518);
+        fill[2] = new_frame(p, {1'b0, llid}, 1016);
+        over = new_frame(p, {1'b0, llid}, 1518);
+        foreach (fill[i])
+            lane_push(p, fill[i]);
+        lane_push(p, over);
+        wait_frame_start(over);
+        u_model.force_outcome(over, 0, 0, 1 << REASON_NO_BUFFER);
+        foreach (fill[i])
+            if (!fill[i].must_deliver)
+                fail($sformatf("probe frame %0d of port %0d was not expected to fit", i, p));
+        wait_frame_end(over);
+    endtask
+
+    task automatic depth_probe(int p, bit [14:0] llid);
+        frame_t f[6];
+        for (int i = 0; i < 6; i++) begin
+            f[i] = new_frame(p, {1'b0, llid}, 64);
+            lane_push(p, f[i]);
+        end
+        for (int i = 3; i < 6; i++) begin
+            wait_frame_start(f[i]);
+            u_model.force_outcome(f[i], 0, 0, 1 << REASON_DEPTH);
+        end
+        wait_frame_end(f[5]);
+    endtask
+
+    task automatic test_errors();
+        bit [14:0] limited[4];
+        start_up(1, 127);
+        for (int p = 0; p < 4; p++) begin
+            program_llid(p, 15'h0105 + 15'(p), 1, 127);
+            program_llid(p, 15'h0211 + 15'(p), 0, 127);
+            limited[p] = 15'h0340 + 15'(p);
+            program_llid(p, limited[p], 1, 2);
+            use_entry(p * 128 + 5 + p);
+            use_entry(p * 128 + 17 + p);
+            use_entry(p * 128 + 64 + p);
+        end
+        m_axis_tready <= #(1) 1;
+        fork
+            error_sequence(0, llids[0][0], 15'h0405, 15'h0211);
+            error_sequence(1, llids[1][0], 15'h0406, 15'h0212);
+            error_sequence(2, llids[2][0], 15'h0407, 15'h0213);
+            error_sequence(3, llids[3][0], 15'h0408, 15'h0214);
+        join
+        drain_outputs();
+
+        // depth limit with the output held
+        m_axis_tready <= #(1) 0;
+        fork
+            depth_probe(0, limited[0]);
+            depth_probe(1, limited[1]);
+            depth_probe(2, limited[2]);
+            depth_probe(3, limited[3]);
+        join
+        wait_core(200);
+        drain_outputs();
+
+        // buffer overflow with the output held
+        m_axis_tready <= #(1) 0;
+        fork
+            capacity_probe(0, llids[0][0]);
+            capacity_probe(1, llids[1][0]);
+            capacity_probe(2, llids[2][0]);
+            capacity_probe(3, llids[3][0]);
+        join
+        wait_core(200);
+        m_axis_tready <= #(1) 1;
+        for (int p = 0; p < 4; p++)
+            lane_push(p, new_frame(p, {1'b0, llids[p][0]}, 500));
+        quiesce();
+        check_counters();
+    endtask
+
+    // report run
+
+    function automatic frame_t new_report(int p);
+        frame_t f = new();
+        serial++;
+        f.serial = serial;
+        f.port = p;
+        f.llid = any_llid(p);
+        f.fill_report(source);
+        return f;
+    endfunction
+
+    task automatic report_sequence(int p);
+        frame_t r[8];
+        for (int i = 0; i < 8; i++)
+            r[i] = new_report(p);
+
+        // held output: the first record waits, the next two find it busy
+        r[0].must_deliver = 1;
+        lane_push(p, r[0]);
+        lane_push(p, new_frame(p, any_llid(p), 120));
+        lane_push(p, r[1]);
+        lane_push(p, r[2]);
+        lane_push(p, new_frame(p, any_llid(p), 64));
+        wait_frame_end(r[2]);
+        wait_core(300);
+    endtask
+
+    task automatic report_sequence_free(int p);
+        frame_t r;
+        for (int i = 0; i < 3; i++) begin
+            r = new_report(p);
+            r.must_deliver = 1;
+            lane_push(p, r);
+            lane_push(p, new_frame(p, any_llid(p), 200));
+        end
+        wait_frame_end(r);
+        for (int i = 0; i < 4; i++) begin
+            lane_push(p, new_report(p));
+            lane_push(p, new_frame(p, any_llid(p), 64));
+        end
+    endtask
+
+    task automatic test_report();
+        frame_t r;
+        start_up(2, 127);
+        m_axis_tready <= #(1) 1;
+        rpt_ready <= #(1) 0;
+        fork
+            report_sequence(0);
+            report_sequence(1);
+            report_sequence(2);
+            report_sequence(3);
+        join
+
+        // two REPORTs of each port were dropped
+        for (int p = 0; p < 4; p++)
+            for (int i = 0; i < u_model.reports[p].size(); i++)
+                if (!u_model.reports[p][i].must_deliver)
+                    u_model.reports[p][i].may_deliver = 0;
+        rpt_ready <= #(1) 1;
+        wait_core(200);
+        for (int p = 0; p < 4; p++)
+            if (u_model.reports[p].size() != 2)
+                fail($sformatf("port %0d holds %0d REPORTs after the first record", p, u_model.reports[p].size()));
+
+        // free flow, then a toggling rpt_ready
+        fork
+            report_sequence_free(0);
+            report_sequence_free(1);
+            report_sequence_free(2);
+            report_sequence_free(3);
+        join
+        for (int i = 0; i < 2500; i++) begin
+            @(posedge core_clk);
+            rpt_ready <= #(1) source.chance(30);
+        end
+        quiesce();
+        check_counters();
+    endtask
+
+    // collide run
+
+    int latency = 24;
+
+    // one trial: a queue of depth frames, one more frame, and tready raised
+    // offset cycles from the expected commit of the last
+    task automatic collide_trial(int p, bit [14:0] llid, int depth, int offset, bit at_limit);
+        frame_t f[$];
+        frame_t last;
+        m_axis_tready <= #(1) 0;
+        for (int i = 0; i < depth; i++) begin
+            f.push_back(new_frame(p, {1'b0, llid}, 64));
+            lane_push(p, f[i]);
+        end
+        last = new_frame(p, {1'b0, llid}, 64);
+        lane_push(p, last);
+        wait_frame_end(last);
+        repeat (latency + offset)
+            @(posedge core_clk);
+        m_axis_tready <= #(1) 1;
+        foreach (f[i])
+            wait_delivered(f[i], 2000);
+        if (!at_limit)
+            wait_delivered(last, 2000);
+        wait_core(40);
+    endtask
+
+    task automatic clear_sweep(int p, bit [14:0] llid);
+        int entry = p * 128 + int'(llid[6:0]);
+        frame_t f;
+        frame_t sent[$];
+        for (int step = 0; step < 86; step++) begin
+            int clear_from, clear_to, read_from, read_to;
+            int low_bound, high_bound;
+            bit [31:0] value;
+            f = new_frame(p, {1'b0, llid}, 64);
+            lane_push(p, f);
+            sent.push_back(f);
+            wait_frame_end(f);
+            wait_core(step);
+            clear_from = core_edges;
+            ahb_write_word(count_addr(entry), 32'd0);
+            clear_to = core_edges;
+            wait_core(30);
+            read_from = core_edges;
+            ahb_read_word(count_addr(entry), value);
+            read_to = core_edges;
+
+            // frames that surely count after the clear, and those that may
+            low_bound = 0;
+            high_bound = 0;
+            foreach (sent[i]) begin
+                int end_cycle = cycle_of(sent[i].end_time);
+                bit first_known = sent[i].delivered;
+                if (end_cycle >= clear_to && first_known && sent[i].first_cycle <= read_from)
+                    low_bound++;
+                if ((!first_known || sent[i].first_cycle >= clear_from) && end_cycle <= read_to)
+                    high_bound++;
+            end
+            if (int'(value[19:0]) < low_bound || int'(value[19:0]) > high_bound)
+                fail($sformatf("counter of entry %0d read %0d after a clear %0d cycles past a frame end, expected %0d to %0d",
+                               entry, value[19:0], step, low_bound, high_bound));
+        end
+    endtask
+
+    // Runts counted while the runt counter is cleared at every offset from a
+    // frame end. The discard follows the end within the pipeline latency.
+    task automatic port_clear_sweep(int p, bit [14:0] llid);
+        frame_t f;
+        frame_t sent[$];
+        int reach = latency + 8;
+        for (int step = 0; step < 86; step++) begin
+            int clear_from, clear_to, read_from, read_to;
+            int low_bound, high_bound;
+            bit [31:0] value;
+            f = new_frame(p, {1'b0, llid}, 60);
+            f.uncounted = 1;
+            lane_push(p, f);
+            sent.push_back(f);
+            wait_frame_end(f);
+            wait_core(step);
+            clear_from = core_edges;
+            ahb_write_word(port_count_addr(p, 3), 32'd0);
+            clear_to = core_edges;
+            wait_core(30);
+            read_from = core_edges;
+            ahb_read_word(port_count_addr(p, 3), value);
+            read_to = core_edges;
+            low_bound = 0;
+            high_bound = 0;
+            foreach (sent[i]) begin
+                int end_cycle = cycle_of(sent[i].end_time);
+                if (end_cycle >= clear_to && end_cycle + reach <= read_from)
+                    low_bound++;
+                if (end_cycle + reach >= clear_from && end_cycle <= read_to)
+                    high_bound++;
+            end
+            if (int'(value) < low_bound || int'(value) > high_bound)
+                fail($sformatf("runt counter of port %0d read %0d after a clear %0d cycles past a frame end, expected %0d to %0d",
+                               p, value, step, low_bound, high_bound));
+        end
+    endtask
+
+    task automatic context_sweep(int p, bit [14:0] llid);
+        int entry = p * 128 + int'(llid[6:0]);
+        frame_t f;
+        for (int step = 0; step < 86; step += 2) begin
+            f = new_frame(p, {1'b0, llid}, 64);
+            lane_push(p, f);
+            wait_frame_end(f);
+            wait_core(step);
+            program_llid(p, llid, 1, (step % 4 == 0) ? 126 : 127);
+        end
+        wait_core(200);
+        ahb_expect(ctx_addr(entry), {9'd0, 7'd126, 1'b1, llid}, 32'hFFFF_FFFF, "context low word after the sweep");
+    endtask
+
+    task automatic collide_sequence();
+        frame_t f;
+        int start;
+
+        // latency from frame end to its first beat with the output free
+        m_axis_tready <= #(1) 1;
+        f = new_frame(0, {1'b0, llids[0][0]}, 64);
+        lane_push(0, f);
+        wait_frame_end(f);
+        start = core_edges;
+        wait_delivered(f, 2000);
+        latency = f.first_cycle - cycle_of(f.end_time);
+        $display("frame end to first beat: %0d cycles", latency);
+
+        for (int offset = -12; offset <= 12; offset += 2)
+            collide_trial(0, llids[0][0], 0, offset, 0);
+        for (int offset = -12; offset <= 12; offset++)
+            collide_trial(0, llids[0][0], 1, offset, 0);
+        for (int offset = -12; offset <= 12; offset += 2)
+            collide_trial(1, llids[1][1], 2, offset, 1);
+        m_axis_tready <= #(1) 1;
+    endtask
+
+    bit [31:0] port_count_after_sweep = 32'd0;
+
+    task automatic test_collide();
+        start_up(2, 127);
+        program_llid(1, llids[1][1], 1, 2);
+        fork
+            collide_sequence();
+            begin
+                clear_sweep(2, llids[2][0]);
+                fork
+                    port_clear_sweep(2, llids[2][1]);
+                    context_sweep(3, llids[3][0]);
+                join
+                wait_core(200);
+                ahb_read_word(port_count_addr(2, 3), port_count_after_sweep);
+            end
+        join
+        drain_outputs();
+
+        // every cell came back
+        m_axis_tready <= #(1) 0;
+        fork
+            capacity_probe(0, llids[0][0]);
+            capacity_probe(1, llids[1][0]);
+            capacity_probe(2, llids[2][0]);
+            capacity_probe(3, llids[3][0]);
+        join
+        wait_core(200);
+        quiesce();
+
+        // the clear sweeps left their counters out of the account
+        for (int i = used_entries.size() - 1; i >= 0; i--)
+            if (used_entries[i] == 2 * 128 + int'(llids[2][0][6:0]) ||
+                used_entries[i] == 2 * 128 + int'(llids[2][1][6:0]))
+                used_entries.delete(i);
+        base_port[2][3] = int'(port_count_after_sweep);
+        check_counters();
+    endtask
+
+    // lock loss run
+
+    // Cut a frame k rx edges after its /S/ was captured. The preamble is
+    // written within 14 edges and /T/ is captured from edge 8 + length - 1 on.
+    task automatic cut_frame(int p, frame_t f, int k);
+        int length = f.data.size();
+        int cut_edge = k + 1;
+        wait_frame_start(f);
+        lane_edges(p, k);
+        lane_down(p, source.chance(70), f);
+        if (cut_edge <= 13)
+            u_model.force_outcome(f, 0, 0, MASK_NONE | (1 << REASON_CRC8) | (1 << REASON_LANE_RESET));
+        else if (cut_edge < 8 + length - 1)
+            u_model.force_outcome(f, 0, 0, 1 << REASON_LANE_RESET);
+        else if (cut_edge < 8 + length + 7)
+            u_model.force_outcome(f, 1, 0, 1 << REASON_LANE_RESET);
+        else
+            u_model.force_outcome(f, 1, 1, 0);
+        lane_edges(p, source.range(10, 50));
+    endtask
+
+    task automatic lock_loss_lane(int p);
+        for (int burst = 0; burst < 6; burst++) begin
+            frame_t f[3];
+            int kind = (burst + p) % 6;
+            int length;
+            for (int i = 0; i < 3; i++) begin
+                f[i] = new_frame(p, any_llid(p), source.range(64, 256));
+                lane_push(p, f[i]);
+            end
+            length = f[1].data.size();
+            case (kind)
+                0: cut_frame(p, f[1], source.range(14, 8 + length - 3));
+                1: cut_frame(p, f[1], source.range(0, 12));
+                2: cut_frame(p, f[1], 8 + length + 7 + source.range(0, 4));
+                3: cut_frame(p, f[1], source.range(8 + length - 2, 8 + length + 5));
+                4: cut_frame(p, f[1], source.range(14, 40));
+                default: begin
+                    wait_frame_end(f[2]);
+                    lane_edges(p, source.range(4, 40));
+                    lane_down(p, 1);
+                    lane_edges(p, source.range(10, 50));
+                end
+            endcase
+            lane_up(p, 0.0, source.range(0, 9), source.range(0, 2), 16, 1);
+            wait_frame_end(f[2]);
+            wait_core(source.range(0, 60));
+        end
+    endtask
+
+    task automatic test_lock_loss();
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        fork
+            lock_loss_lane(0);
+            lock_loss_lane(1);
+            lock_loss_lane(2);
+            lock_loss_lane(3);
+        join
+        quiesce();
+        check_counters();
+    endtask
+
+    // reset runs
+
+    // Start a read and assert a reset after k hclk edges. The result is
+    // returned once the access ends.
+    task automatic read_with_reset(bit [15:0] addr, int k, bit do_core, bit do_ahb, output int result,
+                                   output bit [31:0] value);
+        result = AHB_OKAY;
+        value = 32'd0;
+        fork
+            u_ahb.transfer(0, addr, 3'd2, 32'd0, value, result);
+            begin
+                repeat (k)
+                    @(posedge hclk);
+                fork
+                    if (do_core)
+                        core_reset(16);
+                    if (do_ahb)
+                        ahb_reset(4);
+                join
+            end
+        join
+    endtask
+
+    // After a core reset the LLIDs are gone: program again and take a new account.
+    task automatic recover_core();
+        bit [31:0] value;
+
+        // a table read during the init sweep waits for its end
+        repeat (8)
+            @(posedge hclk);
+        ahb_read_word(ctx_addr(127), value);
+        if (value != 32'h007F_FFFF)
+            fail($sformatf("broadcast entry read %h during the init sweep", value));
+        wait_init_done();
+        ahb_expect(ctx_addr(int'(llids[0][0][6:0])), 32'd0, 32'hFFFF_FFFF, "context after core reset");
+        ahb_expect(ctx_addr(127), 32'h007F_FFFF, 32'hFFFF_FFFF, "broadcast entry after core reset");
+        for (int p = 0; p < 4; p++)
+            for (int n = 0; n < llids[p].size(); n++)
+                program_llid(p, llids[p][n], 1, 127);
+    endtask
+
+    task automatic settle_and_snapshot();
+        traffic_stop();
+        quiesce();
+        u_model.unknown_window = 0;
+        snapshot_counters();
+    endtask
+
+    task automatic test_reset_core();
+        int result;
+        bit [31:0] value;
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        traffic_longest = 400;
+        report_share = 10;
+        traffic_start();
+        wait_core(1500);
+
+        // output and records held, so that the reset meets them mid-way
+        m_axis_tready <= #(1) 0;
+        rpt_ready <= #(1) 0;
+        wait_core(400);
+
+        // an access during a long core reset ends with ERROR, and the outputs
+        // are ready in the first cycle after it
+        u_model.unknown_window = 1;
+        u_model.core_reset_seen();
+        fork
+            begin
+                core_reset(60);
+                m_axis_tready <= #(1) 1;
+                rpt_ready <= #(1) 1;
+            end
+            begin
+                wait_core(4);
+                ahb_transfer(0, ADDR_ID, 3'd2, 0, value, result);
+                if (result != AHB_ERROR)
+                    fail($sformatf("AHB read during core reset ended with %0d", result));
+            end
+        join
+
+        // a core reset in each cycle of a transfer, each at minimum length
+        for (int k = 0; k < 16; k++) begin
+            while (ahb_busy)
+                @(posedge hclk);
+            ahb_busy = 1;
+            read_with_reset(port_count_addr(k % 4, 0), k, 1, 0, result, value);
+            if (result != AHB_OKAY && result != AHB_ERROR)
+                fail($sformatf("read cut by core reset at hclk %0d ended with %0d", k, result));
+
+            // an access in the first cycle after the reset
+            u_ahb.transfer(0, ADDR_ID, 3'd2, 0, value, result, 1);
+            if (result == AHB_OKAY && value != 32'h504F_4E58)
+                fail($sformatf("ID read %h right after core reset", value));
+            if (result != AHB_OKAY && result != AHB_ERROR)
+                fail("access after core reset did not end");
+            ahb_busy = 0;
+            ahb_expect(ADDR_ID, 32'h504F_4E58, 32'hFFFF_FFFF, "ID after core reset");
+            u_model.core_reset_seen();
+        end
+        m_axis_tready <= #(1) 1;
+        recover_core();
+        settle_and_snapshot();
+        traffic_start();
+        wait_core(3000);
+        quiesce();
+        check_counters();
+    endtask
+
+    task automatic test_reset_ahb();
+        int result;
+        bit [31:0] value;
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        traffic_longest = 400;
+        report_share = 10;
+        traffic_start();
+        for (int k = 0; k < 20; k++) begin
+            while (ahb_busy)
+                @(posedge hclk);
+            ahb_busy = 1;
+            read_with_reset(port_count_addr(k % 4, 3), k, 0, 1, result, value);
+
+            // an access in the first cycle after the reset
+            u_ahb.transfer(0, ADDR_ID, 3'd2, 0, value, result, 1);
+            if (result != AHB_OKAY || value != 32'h504F_4E58)
+                fail($sformatf("ID read right after AHB reset %0d gave %h with response %0d", k, value, result));
+            ahb_busy = 0;
+            ahb_expect(ctx_addr(int'(llids[1][0][6:0]) + 128), {9'd0, 7'd127, 1'b1, llids[1][0]},
+                       32'hFFFF_FFFF, "context after AHB reset");
+            wait_core(source.range(0, 40));
+        end
+        wait_core(1000);
+        quiesce();
+        check_counters();
+    endtask
+
+    task automatic reset_lane_once(int p);
+        frame_t f, after;
+        int length;
+        f = new_frame(p, any_llid(p), source.range(100, 300));
+        lane_push(p, f);
+        wait_frame_start(f);
+        length = f.data.size();
+        lane_edges(p, source.range(14, 8 + length - 3));
+        lane_down(p, 0, f);
+        u_model.force_outcome(f, 0, 0, (1 << REASON_LANE_RESET) | (1 << REASON_CODE));
+        u_model.slip_allowed[p]++;
+
+        // lock low for four edges, then a burst at once with the shortest preamble of idles
+        lane_edges(p, 3);
+        after = new_frame(p, any_llid(p), 64);
+        lane_push(p, after);
+        lane_up(p, 0.0, source.range(0, 9), 0, 8, 0);
+        wait_frame_end(after);
+    endtask
+
+    task automatic test_reset_lane();
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        traffic_longest = 300;
+        report_share = 10;
+        traffic_start();
+        for (int round = 0; round < 3; round++)
+            for (int i = 0; i < 4; i++) begin
+                automatic int p = i;
+                traffic_on[p] = 0;
+                reset_lane_once(p);
+                traffic_on[p] = 1;
+                fork
+                    traffic(p);
+                join_none
+            end
+        wait_core(500);
+        quiesce();
+        check_counters();
+    endtask
+
+    task automatic lane_blink(int p);
+        lane_down(p, 0);
+        lane_edges(p, 3);
+        lane_up(p, 0.0, source.range(0, 9), 0, 8, 0);
+    endtask
+
+    task automatic test_reset_all();
+        int result;
+        int late_result;
+        bit [31:0] value;
+        bit [31:0] late_value;
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        traffic_longest = 300;
+        report_share = 10;
+        traffic_start();
+        wait_core(800);
+        for (int k = 0; k < 14; k++) begin
+            while (ahb_busy)
+                @(posedge hclk);
+            ahb_busy = 1;
+            u_model.unknown_window = 1;
+            fork
+                u_ahb.transfer(0, port_count_addr(k % 4, 1), 3'd2, 0, value, result);
+                begin
+                    repeat (k)
+                        @(posedge hclk);
+                    fork
+                        core_reset(16);
+                        begin
+                            // first cycle after the AHB reset, with the core still in reset
+                            ahb_reset(4);
+                            u_ahb.transfer(0, ADDR_ID, 3'd2, 0, late_value, late_result, 1);
+                            if (late_result != AHB_ERROR)
+                                fail($sformatf("access during core reset after reset %0d ended with %0d", k,
+                                               late_result));
+                        end
+                        lane_blink(0);
+                        lane_blink(1);
+                        lane_blink(2);
+                        lane_blink(3);
+                    join
+                end
+            join
+            u_model.core_reset_seen();
+            ahb_busy = 0;
+            ahb_expect(ADDR_ID, 32'h504F_4E58, 32'hFFFF_FFFF, "ID after all resets");
+        end
+        recover_core();
+        settle_and_snapshot();
+        traffic_start();
+        wait_core(2500);
+        quiesce();
+        check_counters();
+    endtask
+
+    // register map run
+
+    task automatic test_ahb();
+        int result;
+        bit [31:0] value;
+        bit [15:0] unmapped[6] = '{16'h0008, 16'h0130, 16'h0200, 16'h3000, 16'h8000, 16'hFFFC};
+        frame_t held[4];
+
+        start_up(2, 127);
+        m_axis_tready <= #(1) 1;
+        ahb_expect(ADDR_ID, 32'h504F_4E58, 32'hFFFF_FFFF, "ID");
+        wait_core(400);
+        ahb_expect(ADDR_STATUS, 32'h0000_0FF1, 32'h0000_0FF1, "STATUS with every lane in sync");
+
+        // sizes other than a word, and unaligned words, end with ERROR
+        for (int size = 0; size < 4; size++) begin
+            if (size == 2)
+                continue;
+            ahb_transfer(0, ADDR_ID, 3'(size), 0, value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("read of size %0d ended with %0d", size, result));
+            ahb_transfer(1, count_addr(3), 3'(size), 32'h1234_5678, value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("write of size %0d ended with %0d", size, result));
+        end
+        ahb_transfer(1, count_addr(3) + 16'd2, 3'd2, 32'h1234_5678, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("unaligned word write ended with %0d", result));
+        ahb_transfer(0, ADDR_ID + 16'd1, 3'd2, 0, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("unaligned word read ended with %0d", result));
+        ahb_expect(count_addr(3), 32'd0, 32'hFFFF_FFFF, "counter after refused writes");
+
+        // unmapped addresses read 0 and ignore writes
+        foreach (unmapped[i]) begin
+            ahb_write_word(unmapped[i], 32'hDEAD_BEEF);
+            ahb_expect(unmapped[i], 32'd0, 32'hFFFF_FFFF, "unmapped address");
+        end
+        ahb_write_word(ADDR_ID, 32'd0);
+        ahb_expect(ADDR_ID, 32'h504F_4E58, 32'hFFFF_FFFF, "ID after a write");
+
+        // init sweep values, table halves, read-only fields
+        ahb_expect(ctx_addr(0), 32'd0, 32'hFFFF_FFFF, "context entry 0");
+        ahb_expect(ctx_addr(255), 32'h007F_FFFF, 32'hFFFF_FFFF, "broadcast entry of port 1");
+        ahb_expect(ctx_addr(255) + 16'd4, 32'd0, 32'hFFFF_FFFF, "broadcast entry high word");
+        ahb_write_word(ctx_addr(300), 32'hFFFF_FFFF);
+        ahb_expect(ctx_addr(300), 32'h007F_FFFF, 32'hFFFF_FFFF, "context low word keeps bits 22:0");
+        ahb_write_word(ctx_addr(300) + 16'd4, 32'hFFFF_FFFF);
+        ahb_expect(ctx_addr(300) + 16'd4, 32'd0, 32'hFFFF_FFFF, "context high word is read only");
+        ahb_write_word(ctx_addr(300), 32'd0);
+        ahb_write_word(count_addr(511), 32'hA5A5_1234);
+        ahb_write_word(count_addr(511) + 16'd4, 32'h5A5A_4321);
+        ahb_write_word(count_addr(0) + 16'd4, 32'h0000_0042);
+        ahb_expect(count_addr(511), 32'hA5A5_1234, 32'hFFFF_FFFF, "counter entry 511 low");
+        ahb_expect(count_addr(511) + 16'd4, 32'h5A5A_4321, 32'hFFFF_FFFF, "counter entry 511 high");
+        ahb_expect(count_addr(0), 32'd0, 32'hFFFF_FFFF, "counter entry 0 low");
+        ahb_expect(count_addr(0) + 16'd4, 32'h42, 32'hFFFF_FFFF, "counter entry 0 high");
+        ahb_write_word(count_addr(511), 32'd0);
+        ahb_write_word(count_addr(511) + 16'd4, 32'd0);
+        ahb_write_word(count_addr(0) + 16'd4, 32'd0);
+
+        // depth shows in the high word while the output is held
+        m_axis_tready <= #(1) 0;
+        for (int p = 0; p < 4; p++) begin
+            held[p] = new_frame(p, {1'b0, llids[p][1]}, 64);
+            lane_push(p, new_frame(p, {1'b0, llids[p][1]}, 64));
+            lane_push(p, held[p]);
+            lane_push(p, new_frame(p, {1'b0, llids[p][0]}, 40));
+        end
+        for (int p = 0; p < 4; p++)
+            wait_frame_end(held[p]);
+        wait_core(300);
+        for (int p = 0; p < 4; p++) begin
+            ahb_read_word(ctx_addr(p * 128 + int'(llids[p][1][6:0])) + 16'd4, value);
+            if (value[22:16] < 1 || value[22:16] > 2)
+                fail($sformatf("port %0d queue depth reads %0d with two frames held", p, value[22:16]));
+            if (value[31:23] != 0 || value[15:14] != 0 || value[7:6] != 0)
+                fail($sformatf("context high word %h has bits outside head, tail and depth", value));
+        end
+        m_axis_tready <= #(1) 1;
+        quiesce();
+        check_counters();
+
+        // any write clears a port counter
+        for (int p = 0; p < 4; p++) begin
+            ahb_write_word(port_count_addr(p, 3), 32'h0000_0001);
+            ahb_expect(port_count_addr(p, 3), 32'd0, 32'hFFFF_FFFF, "runt counter after a write");
+        end
+
+        // STATUS shows a lane without lock
+        lane_down(2, 1);
+        wait_core(20);
+        ahb_expect(ADDR_STATUS, 32'h0000_0BB1, 32'h0000_0FF1, "STATUS with lane 2 down");
+    endtask
+
+    // phase run
+
+    task automatic phase_lane(int p);
+        for (int burst = 0; burst < 8; burst++) begin
+            frame_t f[2];
+            for (int i = 0; i < 2; i++) begin
+                f[i] = new_frame(p, any_llid(p), source.range(64, 200));
+                lane_push(p, f[i]);
+            end
+            wait_frame_end(f[1]);
+            lane_edges(p, 8);
+            lane_down(p, 1);
+            lane_edges(p, source.range(6, 30));
+            // every fourth burst has lock at its latest and the fewest idles
+            if (burst % 4 == 3)
+                lane_up(p, real'(source.range(0, 79)) * core_period / 80.0, source.range(0, 9), 2, 6, 1);
+            else
+                lane_up(p, real'(source.range(0, 79)) * core_period / 80.0, source.range(0, 9),
+                        source.range(0, 2), 2 * source.range(4, 12), 1);
+        end
+    endtask
+
+    task automatic test_phase();
+        start_up(2, 127);
+        m_axis_tready <= #(1) 1;
+        fork
+            phase_lane(0);
+            phase_lane(1);
+            phase_lane(2);
+            phase_lane(3);
+        join
+        quiesce();
+        $display("FIGURE stamp_error_max_ns %.2f", u_model.stamp_error_max_ns);
+        check_counters();
+    endtask
+
+    // run selection
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        if ($value$plusargs("inject=%s", inject)) begin
+            $display("injected fault: %s", inject);
+            if (inject == "time")
+                time_skew = 32'd3;
+        end
+        void'($value$plusargs("period_ns=%f", core_period));
+        source = new(seed);
+        u_model.period_ns = core_period;
+        u_model.time_base = time_base;
+        $display("run %s, seed %0d, core period %.2f ns", test_name, seed, core_period);
+        case (test_name)
+            "workload":    begin watchdog_cycles = 60000;  test_workload();    end
+            "single_port": begin watchdog_cycles = 30000;  test_single_port(); end
+            "errors":      begin watchdog_cycles = 60000;  test_errors();      end
+            "report":      begin watchdog_cycles = 30000;  test_report();      end
+            "collide":     begin watchdog_cycles = 80000;  test_collide();     end
+            "lock_loss":   begin watchdog_cycles = 40000;  test_lock_loss();   end
+            "reset_core":  begin watchdog_cycles = 60000;  test_reset_core();  end
+            "reset_lane":  begin watchdog_cycles = 40000;  test_reset_lane();  end
+            "reset_ahb":   begin watchdog_cycles = 40000;  test_reset_ahb();   end
+            "reset_all":   begin watchdog_cycles = 60000;  test_reset_all();   end
+            "ahb":         begin watchdog_cycles = 30000;  test_ahb();         end
+            "phase":       begin watchdog_cycles = 40000;  test_phase();       end
+            default:       fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
