@@ -1,0 +1,78 @@
+# Top-level testbench: every run in Poppy, in Verilator as sign-off builds it,
+# from random and all-ones start states, and on injected faults
+
+BENCH_BUILD := build/bench
+BENCH_TB    := tb/ponrx_tb_pkg.sv tb/ponrx_lane_driver.sv tb/ponrx_ahb_master.sv tb/ponrx_model.sv tb/ponrx_tb.sv
+BENCH_RTL   := $(shell cat flow/rtl.f)
+BENCH_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_CELLS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+               $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_SRC   := $(BENCH_TB) $(BENCH_RTL) $(BENCH_CELLS)
+BENCH_RUNS  := workload single_port errors report collide lock_loss \
+               reset_core reset_lane reset_ahb reset_all ahb phase
+
+BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+                   --top-module ponrx_tb
+
+# A run passes when the simulator exits 0 and its last line, leaving out the
+# simulators' own closing lines, is BENCH PASS. An injected fault passes only when
+# the run fails with the named message.
+BENCH_CHECK := check() { log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(grep -v '^- \|^poppy: ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+        echo "pass $$log $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+    else echo "FAIL $$log"; grep -v '^- ' $$log | tail -n 5; failed=1; fi; }; \
+    caught() { log=$$1; message=$$2; shift 2; "$$@" > $$log 2>&1; \
+    if grep -q "BENCH FAIL.*$$message" $$log; then echo "pass $$log (caught)"; \
+    else echo "FAIL $$log: the check did not fire"; failed=1; fi; }; failed=0
+
+.PHONY: bench bench-verilator bench-random bench-inject
+
+bench:
+	@mkdir -p $(BENCH_BUILD)/logs
+	@$(BENCH_CHECK); \
+	for run in $(BENCH_RUNS); do \
+	    check $(BENCH_BUILD)/logs/poppy_$$run.log \
+	        poppy sim $(BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1 +test=$$run; \
+	done; exit $$failed
+
+$(BENCH_BUILD)/obj/Vponrx_tb: $(BENCH_SRC)
+	@mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/obj $(BENCH_SRC) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	    || (tail -n 20 $(BENCH_BUILD)/verilator.log; exit 1)
+
+$(BENCH_BUILD)/obj_random/Vponrx_tb: $(BENCH_SRC)
+	@mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) --x-assign unique --x-initial unique -Mdir $(BENCH_BUILD)/obj_random $(BENCH_SRC) \
+	    > $(BENCH_BUILD)/verilator_random.log 2>&1 || (tail -n 20 $(BENCH_BUILD)/verilator_random.log; exit 1)
+
+# sign-off adds +period_ns of the first clock last, and allows 40 s for all runs
+bench-verilator: $(BENCH_BUILD)/obj/Vponrx_tb
+	@mkdir -p $(BENCH_BUILD)/logs
+	@$(BENCH_CHECK); start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	    check $(BENCH_BUILD)/logs/verilator_$$run.log $< +test=$$run +period_ns=8.0; \
+	done; \
+	echo "all runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$failed
+
+# every register and memory from random values (2) and from all ones (1)
+bench-random: $(BENCH_BUILD)/obj_random/Vponrx_tb
+	@mkdir -p $(BENCH_BUILD)/logs
+	@$(BENCH_CHECK); \
+	for start in 1 2; do \
+	    for run in $(BENCH_RUNS); do \
+	        check $(BENCH_BUILD)/logs/random$${start}_$$run.log $< +test=$$run +period_ns=8.0 \
+	            +verilator+rand+reset+$$start +verilator+seed+$$start$$start; \
+	    done; \
+	done; exit $$failed
+
+# faults the model does not know about: a frame corrupted on the line and a
+# late time base
+bench-inject: $(BENCH_BUILD)/obj/Vponrx_tb
+	@mkdir -p $(BENCH_BUILD)/logs
+	@$(BENCH_CHECK); \
+	caught $(BENCH_BUILD)/logs/inject_fcs.log "lost\|never came out" $< +test=workload +inject=fcs; \
+	caught $(BENCH_BUILD)/logs/inject_time.log "stamps are more than one quantum" $< +test=workload +inject=time; \
+	exit $$failed
