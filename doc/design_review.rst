@@ -229,6 +229,80 @@ stood.
        check sweeps all ten offsets.
      - ``make check-timestamp``, ``make check-realign``, ``test=phase``
 
+Review of the built specification
+=================================
+
+The specification as built (hrst_n taken directly, EB_DEPTH 12, commit on
+header entry, staging words, the test-mode lane reset, TS_OFFSET 5) was
+given with the requirements alone to a reviewer who had no part in it. The
+review was cut short after eight findings, so the later parts of the
+specification (clock and power plans in full) were not reviewed in this
+round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - With clock insertion, the crossing shift between rx_clk and core_clk
+       can use up the 4.2 ns left by the ideal-clock timestamp window while
+       every stated clock and Gray target still passes (16.5 to 16.8 ns).
+     - serious
+     - Open. The timestamp error must be measured again with the clock
+       latencies of the built trees, per lane and corner.
+     - ``make check-timestamp`` (ideal clocks only, 11.80 ns). Listed in
+       signoff/pending until a run with the layout's latencies exists.
+   * - Four ports end frames of 8m+1 bytes in one cycle. The fourth port
+       in the intake's turn would hold its last full word, its last partial
+       word and its header in two staging words.
+     - serious
+     - Already handled. The header waits in the frame writer until its
+       port has a free staging word, so staging holds at most the two data
+       words, which the intake clears at one word per cycle.
+     - staging overflow assertion in ``make test-queue``. No directed case
+       with four aligned ends yet.
+   * - hrst_n resets the bridge payload while the core may still take a
+       withdrawn request.
+     - serious
+     - Already handled in the RTL. The payload registers have no reset and
+       load only when the bus side accepts a new transfer, which hrst_n's
+       minimum length of 4 hclk cycles keeps clear of the core's window.
+       The specification now says so.
+     - ``make test-regs`` (hrst_n in each cycle of an access)
+   * - The rules for an access in the first hclk cycle after hrst_n
+       differed between the specification and the interface.
+     - minor
+     - Wording. The core-state synchronizer resets to "core up", so the
+       access goes ahead and completes. Both documents now say so.
+     - ``test=reset_ahb``
+   * - hrst_n, now used directly, needs a timing budget.
+     - minor
+     - Already handled. The functional constraints give hrst_n the AHB
+       budget of 5.0 ns on hclk, with recovery and removal timed.
+     - sign-off's sdc and constrained checks (early run)
+   * - Two 1,518-byte frames of one port, lane receiving throughout: the
+       hand count gives about 21 yields, against the 7 reported by the
+       unit bench.
+     - minor
+     - Open. The unit bench's case is to be rerun with the lane receiving
+       through both reads and the figure corrected. A single backlogged
+       port may bubble; the drain target is stated for all four ports
+       backlogged.
+     - ``make test-queue`` single-port case, ``test=single_port``
+   * - A clock gate with six loads gives about 175 to 200 ps of slew at the
+       slow corner, against the 150 ps limit derived at typical.
+     - minor
+     - Open. The clock tree must meet the limit at the slow corner, by
+       buffering gate outputs.
+     - the clock slew report on the built tree
+   * - The test-mode lane reset was in neither document.
+     - minor
+     - Fixed in the specification's modes table.
+     - scan shift simulation
+
 Known limits
 ============
 

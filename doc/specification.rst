@@ -75,7 +75,9 @@ Sign-off derates are 5% early and late.
      - 1, 1
      - scan_clk only. A clock mux (``ponrx_clock_mux``) at the root of every
        domain selects scan_clk, and the reset synchronizers pass their input
-       straight through, so the tester holds every reset inactive.
+       straight through, so the tester holds core_rst_n and hrst_n inactive.
+       A lane also leaves reset with rx_lock low in this mode, so its chain
+       shifts whatever the CDR reports.
 
 The design has full scan with eight chains, and a chain never mixes clock
 domains: one chain for each lane, one for hclk and three balanced core
@@ -733,6 +735,10 @@ writes.
 
 The AHB-Lite slave reaches the core through a request and acknowledge
 handshake with a busy line, whose payload is held stable while it crosses.
+The payload registers have no reset and load only while the bus side is
+idle, so an hrst_n that withdraws a request leaves them unchanged, and a
+withdrawn request that the core still takes is done with its original
+payload or not at all.
 The hclk side synchronizes {ack, busy, core reset}, all three resetting to 1,
 and starts a request only when ack and busy are low and the core is out of
 reset. Every register, ID included, is reached through the core. An access
