@@ -1,0 +1,163 @@
+# Specification targets for clock insertion and skew, and the SDC's clock-path slew limit
+
+# The timer keeps set_max_transition -clock_path but offers no query for it,
+# so the command is wrapped to record each limit while the SDC is read.
+set slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    global slew_limits
+    if {[lsearch -exact $args -clock_path] >= 0} {
+        lassign [lsearch -inline -all -not -glob $args -*] value objects
+        if {![string is double -strict $value] || [llength $objects] == 0} {
+            puts "CHECK FAIL cannot read set_max_transition $args"
+            exit 1
+        }
+        foreach clock $objects {
+            lappend slew_limits [get_name $clock] $value
+        }
+    }
+    uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+
+source [file dirname [info script]]/load_layout.tcl
+
+# Limits of the specification's clock plan, in ns. hclk has none and is
+# reported only.
+set insertion_limit {core_clk 2.7 rx_clk0 2.7 rx_clk1 2.7 rx_clk2 2.7 rx_clk3 2.7}
+set skew_limit {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk3 0.5}
+set measured_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+
+# insertion and skew
+# Only the functional mode carries these targets. A sink is every register
+# clock pin and every macro clock pin that the clock reaches.
+if {$mode eq "func"} {
+    foreach clock_name $measured_clocks {
+        set clock [get_clocks -quiet $clock_name]
+        if {[llength $clock] != 1} {
+            check_fail "clock $clock_name is not defined in $sdc"
+        }
+        set sinks [all_registers -clock $clock_name -clock_pins]
+        if {[llength $sinks] == 0} {
+            check_fail "clock $clock_name reaches no register"
+        }
+        set arrivals {}
+        set macro_sinks 0
+        foreach pin $sinks {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                check_fail "no clock arrival at [get_full_name $pin]"
+            }
+            lappend arrivals [list $arrival [get_full_name $pin]]
+            if {[string match {RM_*} [get_property [get_property $pin instance] ref_name]]} {
+                incr macro_sinks
+            }
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        lassign [lindex $arrivals 0] earliest earliest_pin
+        lassign [lindex $arrivals end] latest latest_pin
+        set total 0.0
+        foreach entry $arrivals {
+            set total [expr {$total + [lindex $entry 0]}]
+        }
+        set mean [expr {$total / [llength $arrivals]}]
+        set skew [expr {$latest - $earliest}]
+
+        puts [format "%-8s %5d sinks (%d macro), insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
+            $clock_name [llength $arrivals] $macro_sinks $earliest $mean $latest $skew]
+        puts "         earliest $earliest_pin"
+        puts "         latest   $latest_pin"
+        puts [format "FIGURE clock_insertion_ns_%s_%s %.3f" $clock_name $corner $latest]
+        puts [format "FIGURE clock_skew_ns_%s_%s %.3f" $clock_name $corner $skew]
+        if {[dict exists $insertion_limit $clock_name]} {
+            set limit [dict get $insertion_limit $clock_name]
+            verdict [expr {$latest < $limit}] [format "%s insertion at %s %.3f ns, limit %.1f ns" \
+                $clock_name $corner $latest $limit]
+            set limit [dict get $skew_limit $clock_name]
+            verdict [expr {$skew < $limit}] [format "%s skew at %s %.3f ns, limit %.1f ns" \
+                $clock_name $corner $skew $limit]
+        }
+    }
+}
+
+# clock-path slew
+if {[llength $slew_limits] == 0} {
+    puts "note: [file tail $sdc] sets no set_max_transition -clock_path, so the slews below are reported only"
+}
+
+# Every pin from the clock port to the sinks is taken: buffers, inverters,
+# clock gates and muxes on both sides, and the sink pins.
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set front [get_property $clock sources]
+    set tree_pins {}
+    set seen [dict create]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach pin $front {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set name [get_full_name $load]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                lappend tree_pins $load
+                set cell [get_property $load instance]
+                if {[get_property $load is_register_clock] || [string match {RM_*} [get_property $cell ref_name]]} {
+                    continue
+                }
+                foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                    set name [get_full_name $output]
+                    if {![dict exists $seen $name]} {
+                        dict set seen $name 1
+                        lappend tree_pins $output
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $tree_pins] == 0} {
+        check_fail "clock $clock_name reaches no pin"
+    }
+
+    set worst 0.0
+    set worst_pin none
+    foreach pin $tree_pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            check_fail "no slew at [get_full_name $pin]"
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "%-8s %5d clock-path pins, worst slew %.3f ns at %s" $clock_name [llength $tree_pins] $worst $worst_pin]
+    puts [format "FIGURE clock_slew_ns_%s_%s_%s %.3f" $clock_name $mode $corner $worst]
+
+    if {[dict exists $slew_limits $clock_name]} {
+        set limit [dict get $slew_limits $clock_name]
+        set over 0
+        foreach pin $tree_pins {
+            if {[get_property $pin slew_max] > $limit} {
+                incr over
+                if {$over <= 10} {
+                    puts [format "         over: %s %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+                }
+            }
+        }
+        verdict [expr {$over == 0}] [format "%s clock-path slew at %s in %s: %d pins, worst %.3f ns, %d over %.3f ns" \
+            $clock_name $corner $mode [llength $tree_pins] $worst $over $limit]
+    }
+}
+
+if {$misses > 0} {
+    puts "CHECK FAIL clocks: $misses misses in mode $mode at $corner"
+    exit 1
+}
+puts "CHECK PASS clocks in mode $mode at $corner"

@@ -1,0 +1,112 @@
+# One corner of the layout for the own checks: libraries, database, SDC and parasitics
+
+proc check_fail {message} {
+    puts "CHECK FAIL $message"
+    exit 1
+}
+
+set misses 0
+
+proc verdict {passed message} {
+    global misses
+    if {$passed} {
+        puts "ok   $message"
+    } else {
+        puts "CHECK FAIL $message"
+        incr misses
+    }
+}
+
+proc require_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        check_fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc require_file {path} {
+    if {![file readable $path]} {
+        check_fail "cannot read $path"
+    }
+    return $path
+}
+
+# kit views
+set platform_dir [require_env FLOW_HOME]/platforms/ihp-sg13g2
+set kit_dir [require_env PDK_ROOT]/ihp-sg13g2/libs.ref
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+set corner [require_env CHECK_CORNER]
+switch -- $corner {
+    slow    { set cell_view slow_1p08V_125C; set macro_view slow_1p08V_125C }
+    typical { set cell_view typ_1p20V_25C;   set macro_view typ_1p20V_25C }
+    fast    { set cell_view fast_1p32V_m40C; set macro_view fast_1p32V_m55C }
+    default { check_fail "unknown corner $corner" }
+}
+
+read_liberty [require_file $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+foreach master $macro_masters {
+    read_liberty [require_file $kit_dir/sg13g2_sram/lib/${master}_$macro_view.lib]
+}
+
+# database or DEF
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+    set layout [require_file [file normalize $::env(CHECK_ODB)]]
+    read_db $layout
+} else {
+    set layout [require_file [file normalize [require_env CHECK_DEF]]]
+    read_lef [require_file $platform_dir/lef/sg13g2_tech.lef]
+    read_lef [require_file $platform_dir/lef/sg13g2_stdcell.lef]
+    foreach master $macro_masters {
+        read_lef [require_file $kit_dir/sg13g2_sram/lef/$master.lef]
+    }
+    read_def $layout
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+    check_fail "$layout holds no placed design"
+}
+
+set sdc [require_file [file normalize [require_env CHECK_SDC]]]
+read_sdc $sdc
+set mode [require_env CHECK_MODE]
+
+# parasitics
+# A routed database is extracted with the platform's rules, which hold one
+# model, so every corner gets the same wires. Before detailed routing the
+# wires are estimated from the global route guides, or else from the
+# placement.
+set routed_nets 0
+set guided_nets 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed_nets
+    } elseif {[llength [$net getGuides]] > 0} {
+        incr guided_nets
+    }
+}
+source $platform_dir/setRC.tcl
+if {$routed_nets > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [require_file $platform_dir/IHP_rcx_patterns.rules]
+    set spef [file join [require_env CHECK_OUT] $mode.$corner.spef]
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted ($routed_nets routed nets)"
+} elseif {$guided_nets > 0} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routing ($guided_nets nets)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# Clocks are propagated through whatever tree the layout has. The SDC's
+# derates are taken off, so that the figures are the layout's own delays;
+# sign-off times the paths with them.
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+puts "layout $layout, mode $mode, corner $corner, parasitics $parasitics"
