@@ -1,0 +1,111 @@
+# Own sign-off checks on laypnr and Poppy: clock trees, Gray pointers, scan
+# shift and the four-state reset run
+
+CHECK_BUILD   := build/checks
+CHECK_CORNERS := slow typical fast
+CHECK_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_CELLS   := -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                 -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+CHECK_POPPY   := poppy sim -nospecify --timescale 1ns/1ps --threads 4 $(CHECK_CELLS)
+SHIFT_SDC     ?= sdc/ponrx_shift.sdc
+
+# Layout and netlist: the latest stage built, unless ODB, DEF or NETLIST is
+# given on the command line. The Makefile's own NETLIST is the flow's input
+# netlist, so here it counts only when given on the command line.
+CHECK_LAYOUT  := $(firstword $(wildcard build/route/ponrx.odb build/groute/ponrx.odb build/cts/ponrx.odb build/place/ponrx.odb))
+DEF           ?=
+ODB           ?= $(if $(DEF),,$(CHECK_LAYOUT))
+CHECK_STAGE_NETLIST := $(firstword $(wildcard build/route/ponrx.v build/cts/ponrx.v build/place/ponrx.v))
+CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(CHECK_STAGE_NETLIST))
+SCAN_CHAINS   ?= build/place/scan_chains.txt
+XPROP_ARGS    ?=
+
+.PHONY: check-clocks check-gray check-scan check-xprop own-checks own-checks-negative
+
+# One laypnr run a mode and corner. A run passes only when it exits 0 and
+# prints CHECK PASS, and one that stops without a verdict fails.
+# $(1) check, $(2) pairs of mode and SDC as MODE:FILE, $(3) log folder
+define layout_check
+	@mkdir -p $(3); failed=0; \
+	for pair in $(2); do \
+	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	    for corner in $(CHECK_CORNERS); do \
+	        log=$(3)/$${mode}_$$corner.log; \
+	        CHECK_ODB="$(ODB)" CHECK_DEF="$(DEF)" CHECK_SDC="$$sdc" CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            CHECK_OUT=$(3) laypnr -exit signoff/scripts/check_$(1).tcl > $$log 2>&1; status=$$?; \
+	        grep -E '^(FIGURE|CHECK|ok  |note|layout|[a-z_0-9]+ +[0-9]+ (sinks|clock-path))' $$log; \
+	        if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
+	            failed=1; \
+	            grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL $(1) in $$mode at $$corner ended without a verdict, see $$log"; \
+	        fi; \
+	    done; \
+	done; exit $$failed
+endef
+
+# A simulation passes only when Poppy exits 0 and the bench prints CHECK PASS.
+# $(1) log, $(2) command
+define simulation_check
+	@mkdir -p $(dir $(1))
+	@test -r "$(CHECK_NETLIST)" || { echo "CHECK FAIL cannot read the netlist '$(CHECK_NETLIST)'"; exit 1; }
+	@echo "netlist $(CHECK_NETLIST)"
+	@$(2) > $(1) 2>&1; status=$$?; \
+	grep -E '^(FIGURE|CHECK|ok  |chain|mismatch|resets|last reset|ERROR)' $(1); \
+	if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $(1); then \
+	    grep -q '^CHECK FAIL' $(1) || echo "CHECK FAIL the run ended without a verdict, see $(1)"; \
+	    exit 1; \
+	fi
+endef
+
+# clock insertion and skew in the functional mode, clock-path slew in both
+check-clocks:
+	$(call layout_check,clocks,func:$(FUNC_SDC) shift:$(SHIFT_SDC),$(CHECK_BUILD)/clocks)
+
+check-gray:
+	$(call layout_check,gray,func:$(FUNC_SDC),$(CHECK_BUILD)/gray)
+
+# Each chain's length is counted from the stitched order.
+check-scan:
+	@test -r "$(SCAN_CHAINS)" || { echo "CHECK FAIL cannot read the chain list '$(SCAN_CHAINS)'"; exit 1; }
+	$(call simulation_check,$(CHECK_BUILD)/scan/shift.log,\
+	    $(CHECK_POPPY) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) --top scan_shift_tb \
+	    $$(awk '{ length_of[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, length_of[chain] }' $(SCAN_CHAINS)))
+
+check-xprop:
+	$(call simulation_check,$(CHECK_BUILD)/xprop/reset.log,\
+	    $(CHECK_POPPY) tests/xprop/xprop_reset_tb.sv $(CHECK_NETLIST) --top xprop_reset_tb $(XPROP_ARGS))
+
+own-checks:
+	@failed=""; \
+	for check in check-clocks check-gray check-scan check-xprop; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL own checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS own checks"
+
+# Every check on a bad input, which it must reject: a clock-path slew limit
+# that no tree meets, an rx_clk0 that reaches the pin 5 ns late, one Gray
+# pointer flop of lane 0 made 2 ns slower, a chain list that is one flop
+# short and a netlist run without its core reset.
+NEGATIVE := $(CHECK_BUILD)/negative
+
+own-checks-negative:
+	@mkdir -p $(NEGATIVE)
+	@{ cat $(FUNC_SDC); echo "set_max_transition 0.05 -clock_path [all_clocks]"; } > $(NEGATIVE)/slew_limit.sdc
+	@{ cat $(FUNC_SDC); echo "set_clock_latency -source 5.0 [get_clocks rx_clk0]"; } > $(NEGATIVE)/late_rx_clk0.sdc
+	@{ cat $(FUNC_SDC); echo "set_assigned_delay -cell -from [get_pins {g_lane[0].u_elastic_buf.wr_gray[0]*/CLK}]" \
+	    "-to [get_pins {g_lane[0].u_elastic_buf.wr_gray[0]*/Q}] 2.0"; } > $(NEGATIVE)/slow_gray_bit.sdc
+	@awk '!($$1 == 5 && ++seen == 1)' $(SCAN_CHAINS) > $(NEGATIVE)/scan_chains_short.txt
+	@failed=""; \
+	caught() { name=$$1; message=$$2; shift 2; "$$@" > $(NEGATIVE)/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log; then \
+	        echo "caught $$name: $$(grep -m 1 "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log)"; \
+	    else echo "CHECK FAIL $$name was not caught, see $(NEGATIVE)/$$name.log"; failed="$$failed $$name"; fi; }; \
+	caught slew "clock-path slew" $(MAKE) --no-print-directory check-clocks FUNC_SDC=$(NEGATIVE)/slew_limit.sdc CHECK_BUILD=$(NEGATIVE); \
+	caught gray_arrival "Gray arrival" $(MAKE) --no-print-directory check-gray FUNC_SDC=$(NEGATIVE)/late_rx_clk0.sdc CHECK_BUILD=$(NEGATIVE); \
+	caught gray_skew "Gray bit-to-bit skew" $(MAKE) --no-print-directory check-gray FUNC_SDC=$(NEGATIVE)/slow_gray_bit.sdc CHECK_BUILD=$(NEGATIVE); \
+	caught scan "scan chain" $(MAKE) --no-print-directory check-scan SCAN_CHAINS=$(NEGATIVE)/scan_chains_short.txt CHECK_BUILD=$(NEGATIVE); \
+	caught xprop "X or Z" $(MAKE) --no-print-directory check-xprop XPROP_ARGS=+core_reset_cycles=0 CHECK_BUILD=$(NEGATIVE); \
+	test -z "$$failed"
