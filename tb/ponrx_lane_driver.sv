@@ -43,7 +43,8 @@ module ponrx_lane_driver
         rx_lock = 0;
     end
 
-    // clock, with one stretched low phase when the tb moves the phase
+    // Clock, with one stretched low phase when a new burst moves the phase.
+    // A negative stretch shortens it, which lets a lane run ahead of core_clk.
     initial begin
         wait (running);
         #(phase_ns);
@@ -199,6 +200,13 @@ module ponrx_lane_driver
         period_ns = period;
         phase_ns = phase;
         running = 1;
+    endtask
+
+    // move the clock by one low phase within a burst
+    task automatic skew(real amount);
+        stretch_ns = amount;
+        @(posedge rx_clk);
+        @(posedge rx_clk);
     endtask
 
     task automatic wait_edges(int count);

@@ -43,6 +43,7 @@ module ponrx_model
     int     port_cells[4];
     bit     unknown_window = 0;
     int     slip_allowed[4];
+    int     slip_needed[4];
 
     // stream and record assembly
     byte unsigned beat_bytes[$];
@@ -69,6 +70,7 @@ module ponrx_model
     int  frames_delivered = 0;
     int  records_delivered = 0;
     int  beats_total = 0;
+    int  bubbles = 0;
     real stamp_error_max_ns = 0.0;
     real stamp_error_low = 1.0e9;
     real stamp_error_high = -1.0e9;
@@ -84,6 +86,7 @@ module ponrx_model
         for (int p = 0; p < 4; p++) begin
             port_cells[p] = 0;
             slip_allowed[p] = 0;
+            slip_needed[p] = 0;
         end
         init_contexts();
     end
@@ -213,6 +216,8 @@ module ponrx_model
 
     // A core reset loses every queued frame; those still arriving are unknown.
     function automatic void core_reset_seen();
+        for (int p = 0; p < 4; p++)
+            last_index[p] = -1;
         for (int e = 0; e < 512; e++) begin
             for (int i = 0; i < pending[e].size(); i++) begin
                 pending[e][i].may_deliver = 1;
@@ -331,6 +336,7 @@ module ponrx_model
                 fail($sformatf("port %0d LLID %h serial %0d was lost: a later frame of its queue came first",
                                skipped.port, skipped.llid, skipped.serial));
         end
+        check_llid_order(port, int'(llid[6:0]));
         begin
             frame_t f = pending[entry].pop_front();
             if (!f.may_deliver)
@@ -345,6 +351,42 @@ module ponrx_model
                 check_stamp(f, frame_user[49:18], "stream");
             frames_delivered++;
         end
+    endfunction
+
+    // Within a port the non-empty LLIDs take turns in index order. A frame
+    // that had surely been committed when the previous frame of its port was
+    // picked must not be passed over. Picks run up to two frames ahead and
+    // commits lag frame ends, hence the margins.
+    int last_index[4] = '{-1, -1, -1, -1};
+    int last_first[4] = '{0, 0, 0, 0};
+    localparam int COMMIT_MARGIN = 400;
+    localparam int PICK_MARGIN = 400;
+
+    function automatic int cycle_at(real t);
+        return int'($floor((t - edge0_ns) / period_ns));
+    endfunction
+
+    function automatic void check_llid_order(int port, int index);
+        int previous = last_index[port];
+        if (previous >= 0) begin
+            for (int step = 1; step < 128; step++) begin
+                int between = (previous + step) % 128;
+                if (between == index)
+                    break;
+                for (int i = 0; i < pending[port * 128 + between].size(); i++) begin
+                    frame_t g;
+                    g = pending[port * 128 + between][i];
+                    if (g.must_deliver && g.ended &&
+                        cycle_at(g.end_time) + COMMIT_MARGIN + PICK_MARGIN <= last_first[port]) begin
+                        fail($sformatf("port %0d served LLID index %0d after %0d while index %0d waited (serial %0d)",
+                                       port, index, previous, between, g.serial));
+                        break;
+                    end
+                end
+            end
+        end
+        last_index[port] = index;
+        last_first[port] = first_beat_cycle;
     endfunction
 
     function automatic void record_seen();
@@ -452,6 +494,8 @@ module ponrx_model
             last_rpt_data <= rpt_data;
             last_rpt_last <= rpt_last;
 
+            if (in_frame && !m_axis_tvalid)
+                bubbles++;
             if (m_axis_tvalid && m_axis_tready) begin
                 beats_total++;
                 if (!in_frame)
@@ -507,6 +551,7 @@ module ponrx_model
             discard_min[p] = 0;
             discard_max[p] = 0;
             count_max[p][9] = slip_allowed[p];
+            count_min[p][9] = slip_needed[p];
         end
         foreach (accounted[i]) begin
             frame_t f = accounted[i];
@@ -594,8 +639,10 @@ module ponrx_model
 
     function automatic void new_accounts();
         accounted.delete();
-        for (int p = 0; p < 4; p++)
+        for (int p = 0; p < 4; p++) begin
             slip_allowed[p] = 0;
+            slip_needed[p] = 0;
+        end
     endfunction
 
 endmodule

@@ -360,9 +360,8 @@ module ponrx_tb;
             llids[p].delete();
             for (int n = 0; n < per_port; n++) begin
                 bit [14:0] value;
-                value = {8'(source.next()), 7'(n * 29 + p * 7 + 3)};
-                if (value[6:0] == 7'd127)
-                    value[6:0] = 7'd126;
+                // pairs of neighbouring indices share a group of the search
+                value = {8'(source.next()), 7'((n / 2) * 37 + p * 5 + 3 + (n % 2))};
                 llids[p].push_back(value);
                 program_llid(p, value, 1, limit);
             end
@@ -662,7 +661,7 @@ module ponrx_tb;
     endfunction
 
     task automatic test_workload();
-        start_up(4, 127);
+        start_up(8, 127);
         m_axis_tready <= #(1) 0;
         traffic_start();
         wait_core(4500);
@@ -688,6 +687,7 @@ module ponrx_tb;
 
     task automatic test_single_port();
         frame_t first, second, third;
+        int bubbles_before;
         start_up(2, 127);
         m_axis_tready <= #(1) 0;
         first = new_frame(1, any_llid(1), 1518);
@@ -716,6 +716,7 @@ module ponrx_tb;
 
         // longest frames back to back with the output always ready, so that
         // the bank being read keeps the write-behind buffer filling
+        bubbles_before = u_model.bubbles;
         m_axis_tready <= #(1) 0;
         for (int i = 0; i < 9; i++) begin
             frame_t f = new_frame(1, any_llid(1), 1518);
@@ -729,6 +730,7 @@ module ponrx_tb;
             end
         end
         quiesce();
+        $display("stream bubbles inside frames of one port: %0d", u_model.bubbles - bubbles_before);
         check_counters();
     endtask
 
@@ -783,7 +785,8 @@ module ponrx_tb;
             f[i] = new_frame(p, {1'b0, llid}, 64);
             lane_push(p, f[i]);
         end
-        for (int i = 3; i < 6; i++) begin
+        // two frames can be picked ahead of a held output
+        for (int i = 4; i < 6; i++) begin
             wait_frame_start(f[i]);
             u_model.force_outcome(f[i], 0, 0, 1 << REASON_DEPTH);
         end
@@ -1120,7 +1123,7 @@ module ponrx_tb;
     endtask
 
     task automatic lock_loss_lane(int p);
-        for (int burst = 0; burst < 6; burst++) begin
+        for (int burst = 0; burst < 12; burst++) begin
             frame_t f[3];
             int kind = (burst + p) % 6;
             int length;
@@ -1512,6 +1515,27 @@ module ponrx_tb;
         end
     endtask
 
+    // Lane 1 loses write cycles until its buffer runs dry, then gains them
+    // until it overflows. Each end is a slip, taken in idles between frames.
+    task automatic drift_lane();
+        frame_t f;
+        for (int i = 0; i < 14; i++) begin
+            u_lane1.skew(core_period);
+            u_lane1.wait_edges(12);
+        end
+        for (int i = 0; i < 40; i++) begin
+            u_lane1.skew(-core_period * 0.375);
+            u_lane1.wait_edges(12);
+        end
+        u_model.slip_needed[1] = 2;
+        u_model.slip_allowed[1] = 8;
+        for (int i = 0; i < 2; i++) begin
+            f = new_frame(1, any_llid(1), source.range(64, 200));
+            lane_push(1, f);
+        end
+        wait_frame_end(f);
+    endtask
+
     task automatic test_phase();
         start_up(2, 127);
         m_axis_tready <= #(1) 1;
@@ -1521,6 +1545,7 @@ module ponrx_tb;
             phase_lane(2);
             phase_lane(3);
         join
+        drift_lane();
         quiesce();
         $display("FIGURE stamp_error_max_ns %.2f", u_model.stamp_error_max_ns);
         check_counters();
