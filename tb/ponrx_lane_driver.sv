@@ -22,6 +22,7 @@ module ponrx_lane_driver
     bit     bit_queue[$];
     bit     disparity = 0;
     int     idle_before = 0;
+    int     idles_after = 6;
     bit     line_on = 0;
     frame_t current = null;
 
@@ -107,7 +108,7 @@ module ponrx_lane_driver
         total = 8 + count + 2;
         if (total % 2 == 1)
             push_symbol(1, 8'hF7, 0, f, 0);
-        for (int i = 0; i < 6; i++)
+        for (int i = 0; i < idles_after; i++)
             push_idle();
     endfunction
 
@@ -216,6 +217,18 @@ module ponrx_lane_driver
 
     function automatic void push_frame(frame_t f);
         frame_queue.push_back(f);
+    endfunction
+
+    // Idles after /T/R/, six by default. Three give the shortest gap that a
+    // gigabit receiver must take, 64 bit times from the FCS to /S/.
+    function automatic void set_gap(int idles);
+        idles_after = idles;
+    endfunction
+
+    // invalid code groups behind whatever is queued
+    function automatic void push_noise(int count);
+        for (int i = 0; i < count; i++)
+            push_symbol(0, 8'h00, 1, null, 0);
     endfunction
 
     function automatic bit busy();

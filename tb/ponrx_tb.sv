@@ -169,6 +169,15 @@ module ponrx_tb;
         u_model.add_frame(f);
     endfunction
 
+    function automatic void lane_gap(int p, int idles);
+        case (p)
+            0: u_lane0.set_gap(idles);
+            1: u_lane1.set_gap(idles);
+            2: u_lane2.set_gap(idles);
+            default: u_lane3.set_gap(idles);
+        endcase
+    endfunction
+
     function automatic bit lane_busy(int p);
         case (p)
             0: return u_lane0.busy();
@@ -608,13 +617,13 @@ module ponrx_tb;
             transfer_log.push_back(m_axis_tvalid && m_axis_tready);
         end
 
-    // Transfers per cycle over the cycles in which every port holds a frame
+    // Transfers and cycles over the cycles in which every port holds a frame
     // that has been complete for 200 cycles and is not yet fully sent.
-    task automatic report_drain();
+    task automatic drain_window(output int cycles, output int transfers);
         int covered[4][$];
-        int cycles = 0;
-        int transfers = 0;
         int length = ready_log.size();
+        cycles = 0;
+        transfers = 0;
         for (int p = 0; p < 4; p++)
             for (int c = 0; c <= length; c++)
                 covered[p].push_back(0);
@@ -642,6 +651,12 @@ module ponrx_tb;
                 cycles++;
                 transfers += transfer_log[c];
             end
+    endtask
+
+    task automatic report_drain();
+        int cycles;
+        int transfers;
+        drain_window(cycles, transfers);
         $display("drain window %0d cycles, %0d transfers", cycles, transfers);
         if (cycles < 500)
             fail($sformatf("drain window of %0d cycles is too short to measure", cycles));
@@ -659,6 +674,65 @@ module ponrx_tb;
         end
         return count;
     endfunction
+
+    // Drain of four ports backlogged with 64-byte frames, printed as a figure.
+    // The LLIDs sit at indices 2 and 6, so every second pick of a port wraps
+    // round to the lowest index of the first search group.
+    task automatic group_drain();
+        int cycles;
+        int transfers;
+        frame_t last[4];
+        for (int p = 0; p < 4; p++) begin
+            program_llid(p, {8'(8'hA0 + p), 7'd2}, 1, 127);
+            program_llid(p, {8'(8'hB0 + p), 7'd6}, 1, 127);
+            use_entry(p * 128 + 2);
+            use_entry(p * 128 + 6);
+        end
+        m_axis_tready <= #(1) 0;
+        for (int n = 0; n < 12; n++)
+            for (int p = 0; p < 4; p++) begin
+                last[p] = new_frame(p, (n % 2 == 0) ? {1'b0, 8'(8'hA0 + p), 7'd2} : {1'b0, 8'(8'hB0 + p), 7'd6}, 64);
+                lane_push(p, last[p]);
+            end
+        for (int p = 0; p < 4; p++)
+            wait_frame_end(last[p]);
+        wait_core(250);
+
+        ready_log.delete();
+        transfer_log.delete();
+        @(posedge core_clk);
+        measure_from = core_edges + 1;
+        measuring = 1;
+        m_axis_tready <= #(1) 1;
+        wait_core(800);
+        measuring = 0;
+        drain_window(cycles, transfers);
+        $display("short frame drain window %0d cycles, %0d transfers", cycles, transfers);
+        if (cycles < 300)
+            fail($sformatf("short frame drain window of %0d cycles is too short to measure", cycles));
+        else
+            $display("FIGURE short_drain_beats_per_cycle %.3f", real'(transfers) / real'(cycles));
+    endtask
+
+    // Frames back to back at the shortest gap on every lane, so that each
+    // frame's stamp and close meet the next frame's start as early as the
+    // line allows.
+    task automatic short_gap_burst();
+        frame_t last[4];
+        m_axis_tready <= #(1) 1;
+        for (int p = 0; p < 4; p++)
+            lane_gap(p, 3);
+        for (int n = 0; n < 24; n++)
+            for (int p = 0; p < 4; p++) begin
+                last[p] = new_frame(p, any_llid(p), source.range(64, 100));
+                lane_push(p, last[p]);
+            end
+        for (int p = 0; p < 4; p++)
+            wait_frame_end(last[p]);
+        for (int p = 0; p < 4; p++)
+            lane_gap(p, 6);
+        drain_outputs();
+    endtask
 
     task automatic test_workload();
         start_up(8, 127);
@@ -680,6 +754,9 @@ module ponrx_tb;
         quiesce();
         measuring = 0;
         report_drain();
+        group_drain();
+        short_gap_burst();
+        quiesce();
         check_counters();
     endtask
 
@@ -1536,6 +1613,36 @@ module ponrx_tb;
         wait_frame_end(f);
     endtask
 
+    // Lane 2 sees a few invalid code groups between two frames, with lock
+    // held. Its aligner returns to HUNT and then to SYNC, and the buffer
+    // centres on the first entry after SYNC. Losing four write cycles after
+    // that must not slip, because the headroom down is six entries.
+    task automatic resync_lane();
+        frame_t f;
+        for (int round = 0; round < 4; round++) begin
+            f = new_frame(2, any_llid(2), 100);
+            lane_push(2, f);
+            wait_frame_end(f);
+            lane_edges(2, 20);
+            u_lane2.push_noise(6 + round % 3);
+            lane_edges(2, 40);
+            for (int i = 0; i < 4; i++) begin
+                u_lane2.skew(core_period);
+                u_lane2.wait_edges(12);
+            end
+            f = new_frame(2, any_llid(2), 100);
+            lane_push(2, f);
+            wait_frame_end(f);
+            lane_edges(2, 30);
+
+            // win the cycles back a quarter period at a time
+            for (int i = 0; i < 16; i++) begin
+                u_lane2.skew(-core_period / 4.0);
+                u_lane2.wait_edges(12);
+            end
+        end
+    endtask
+
     task automatic test_phase();
         start_up(2, 127);
         m_axis_tready <= #(1) 1;
@@ -1546,6 +1653,7 @@ module ponrx_tb;
             phase_lane(3);
         join
         drift_lane();
+        resync_lane();
         quiesce();
         $display("FIGURE stamp_error_max_ns %.2f", u_model.stamp_error_max_ns);
         check_counters();
