@@ -180,7 +180,7 @@ stood.
        skips its read of that bank for one cycle so that one word drains, at
        the cost of a stream bubble.
      - ``make test-queue``, single-port case (two 1,518-byte frames, nothing
-       lost, 7 yield cycles, peak 28 of 32 words), ``test=single_port``
+       lost, 9 yield cycles, peak 28 of 32 words), ``test=single_port``
    * - S2
      - rx_lock falls just before a core_clk edge while a frame is open. The
        core-side lane reset was asserted asynchronously but used to hold the
@@ -284,7 +284,7 @@ round.
        budget of 5.0 ns on hclk, with recovery and removal timed.
      - sign-off's sdc and constrained checks (early run)
    * - Two 1,518-byte frames of one port, lane receiving throughout: the
-       hand count gives about 21 yields, against the 7 reported by the
+       hand count gives about 21 yields, against the 9 reported by the
        unit bench.
      - minor
      - Open. The unit bench's case is to be rerun with the lane receiving

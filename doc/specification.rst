@@ -678,7 +678,7 @@ bank for one cycle so that one word drains (a yield, seen as a stream bubble).
 The case that needs it is one port served alone with two 1,518-byte frames.
 The output then reads that bank for 2 x 191 cycles while its packer sends 48
 words, with no idle cycle of the bank between the two reads.
-``make test-queue`` runs that case and loses nothing, with 7 yield cycles and
+``make test-queue`` runs that case and loses nothing, with 9 yield cycles and
 a pool peak of 28 of 32 words.
 
 
@@ -687,20 +687,50 @@ Output arbitration
 
 The output serves ports round-robin among those with a committed frame, and
 within a port the non-empty LLIDs round-robin (128 per port). A frame is sent
-contiguously, one beat per cycle while m_axis_tready is high. Up to two
-prefetched frames wait ready, with their header and cell chain already read
-from their banks, so frames of different ports follow each other without a
-gap. A port is reserved from its pick until its dequeue is written back to
-the context. A frame's last cell is freed only then, and its other cells as
-the output leaves them.
+contiguously, one beat per cycle while m_axis_tready is high. A port is
+reserved from its pick until its dequeue is written back to the context, so
+each port has at most one frame between pick and dequeue. A frame's last cell
+is freed only then, and its other cells as the output leaves them.
+
+Frames wait for the streamer as descriptors (port, LLID, head and next cell,
+length and user field) in a ready FIFO of three. A pick runs in two stages.
+The search stage takes a cycle each to choose the port, to scan the port's
+non-empty bits in groups of 16 and to choose the LLID, and then asks the
+context pipeline for the queue's head. The collect stage gets the head three
+cycles after the request is granted. In that same cycle it reads the header
+from the bank and asks the link table for the head cell's link, and it writes
+the descriptor as soon as both have arrived, normally two cycles later. The
+search stage works on the next pick while the collect stage waits, and it
+asks for the context only once the collect stage is free, so a pick can
+complete every six cycles. A pick starts only while the ready descriptors and
+the pick in the collect stage number fewer than three, so a finished pick
+always finds room.
+
+Take four ports backlogged with 64-byte frames, eight beats each. The frame of
+port 0 ends in cycle t, its dequeue is written back about five cycles later,
+and port 0 can then be picked again. Its descriptor is ready about ten
+cycles after that, while its next turn comes at t + 24, after ports 1, 2
+and 3. The third descriptor covers the cycles in which no pick can start. When all
+four lanes end frames together, every port waits for its header to reach the
+bank, and the write-behind buffer drains only one word per cycle. Dequeues and
+write-backs also take the context ahead of the head read.
 
 With all four ports backlogged, bank p is read for its own frame and its next
 header and is idle while the other three frames are sent. In a round of equal
 frames of N beats, lane p delivers about N / 2 words for bank p against
-3N - 1 idle cycles, so the pool stays well below the yield level. In
-``make test-queue`` four backlogged ports with every lane at line rate drain
-1.0000 beat per cycle in all six runs, with a pool peak of 25 words. Forcing a
-yield in that test drops the figure to 0.9971, and the test fails.
+3N - 1 idle cycles, so the pool stays well below the yield level.
+
+The drain case of ``make test-queue`` measures the figure in two parts, with
+every lane at line rate. Four ports backlogged with frames of random length
+drain 1.0000 beat per cycle in all six runs, with a pool peak of 25 words.
+Four ports backlogged with 64-byte frames on two LLIDs each then drain 1.0000
+in all six runs, over windows of 575 to 591 cycles, with the lanes still
+receiving. Seed 1 starts the four lanes together and the other seeds spread
+them over a frame time. Here a frame counts as queued 200 cycles after its
+commit, as in the top-level testbench, because a frame whose header is still
+in the pool cannot be picked. Forcing a yield drops the two figures to 0.9971
+and 0.9917, and both runs fail. With only two descriptors the 64-byte part of
+seed 1 measured 0.9948.
 
 The figure of 1.0 is not guaranteed for every mix. One port with 1,518-byte
 frames and three with 64-byte frames gives rounds of 190 + 3 x 8 = 214
@@ -712,7 +742,9 @@ the pool can also cost a bubble. Both are known limits of the 32-word pool.
 The testbench's workload measures the figure at the top level with every lane
 still receiving at line rate (``FIGURE drain_beats_per_cycle``), as stream
 transfers divided by core cycles while all four ports have a complete frame
-queued and tready is high.
+queued and tready is high. It then drains four ports backlogged with 64-byte
+frames (``FIGURE short_drain_beats_per_cycle``) and fails below 1.0. That
+figure is 1.000 in sign-off's bench run test=workload.
 
 
 Statistics and register bridge

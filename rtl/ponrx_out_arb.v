@@ -1,11 +1,12 @@
 // Output arbiter: frame prefetch, cell-chain streamer and AXI4-Stream FIFO
 //
-// A prefetcher picks the next port round robin, then the next non-empty LLID
-// of that port round robin, reads its head cell from the context and the
-// frame's header and first link from the bank and the link table. Up to two
-// such descriptors wait while the streamer reads the current frame at one
-// word per cycle, so frames from different ports follow without a gap. A
-// port stays reserved from its pick until its dequeue is written back.
+// A search stage picks the next port round robin, then the next non-empty
+// LLID of that port round robin, and reads its head cell from the context. A
+// collect stage then reads the frame's header and first link while the search
+// already works on the following pick. Up to three descriptors wait while the
+// streamer reads the current frame at one word per cycle, so frames from
+// different ports follow without a gap. A port stays reserved from its pick
+// until its dequeue is written back.
 `default_nettype none
 
 module ponrx_out_arb (
@@ -61,13 +62,10 @@ module ponrx_out_arb (
     output wire [49:0]  m_axis_tuser
 );
 
-    localparam PICK    = 3'd0;
-    localparam SCAN    = 3'd1;
-    localparam CHOOSE  = 3'd2;
-    localparam FETCH   = 3'd3;
-    localparam CONTEXT = 3'd4;
-    localparam HEADER  = 3'd5;
-    localparam COLLECT = 3'd6;
+    localparam PICK   = 2'd0;
+    localparam SCAN   = 2'd1;
+    localparam CHOOSE = 2'd2;
+    localparam FETCH  = 2'd3;
 
     // non-empty LLIDs per port
     reg [127:0] nonempty [0:3];
@@ -91,21 +89,27 @@ module ponrx_out_arb (
     end
 
     // descriptor FIFO
-    reg  [81:0] ready_entry [0:1];
+    reg  [81:0] ready_entry [0:2];
     reg  [1:0]  ready_count;
-    reg         ready_read;
-    reg         ready_write;
+    reg  [1:0]  ready_read;
+    reg  [1:0]  ready_write;
     wire [81:0] ready_head = ready_entry[ready_read];
 
-    // prefetcher
-    reg  [2:0]  fetch_state;
+    // search stage
+    reg  [1:0]  fetch_state;
     reg  [1:0]  pick_port;
     reg  [6:0]  pick_index;
-    reg  [5:0]  pick_head;
     reg  [7:0]  scan_above_any;
     reg  [7:0]  scan_all_any;
     reg  [31:0] scan_above_first;
     reg  [31:0] scan_all_first;
+
+    // collect stage
+    reg         fetch_waiting;
+    reg         collecting;
+    reg  [1:0]  collect_port;
+    reg  [6:0]  collect_index;
+    reg  [5:0]  collect_head;
     reg  [1:0]  header_wait;
     reg         header_ok;
     reg  [63:0] header_word;
@@ -130,7 +134,11 @@ module ponrx_out_arb (
         end
     end
 
-    wire start_pick = (fetch_state == PICK) & (ready_count != 2'd2) & port_found;
+    // A pick starts only while a FIFO slot is left for it beside the ready
+    // descriptors and the pick being collected, so it always finds room.
+    wire collect_busy = fetch_waiting | collecting;
+    wire [1:0] slots_used = ready_count + {1'b0, collect_busy};
+    wire start_pick = (fetch_state == PICK) & (slots_used != 2'd3) & port_found;
 
     // LLID search, first stage: per group of 16, any bit and the first bit,
     // among all and among those after the last served index
@@ -242,47 +250,50 @@ module ponrx_out_arb (
 
     // link reads, streamer first
     wire stream_link_want = stream_link_need & ~stream_link_asked;
-    wire pick_link_want = (fetch_state == HEADER || fetch_state == COLLECT) & ~pick_link_ok & ~pick_link_asked;
+    wire collect_start = fetch_done & fetch_ok;
+    wire [5:0] collect_head_now = fetch_done ? fetch_head : collect_head;
+    wire pick_link_want = (collect_start | collecting) & ~pick_link_ok & ~pick_link_asked;
     assign link_request = stream_link_want | pick_link_want;
-    assign link_addr = stream_link_want ? {stream_port, stream_cell} : {pick_port, pick_head};
+    assign link_addr = stream_link_want ? {stream_port, stream_cell} : {collect_port, collect_head_now};
     wire stream_link_granted = link_grant & stream_link_want;
     wire pick_link_granted = link_grant & ~stream_link_want;
 
     reg [1:0] link_wait_stream;
     reg [1:0] link_wait_pick;
 
-    // prefetcher state machine
-    assign fetch_request = fetch_state == FETCH;
+    // search state machine
+    assign fetch_request = (fetch_state == FETCH) & ~collect_busy;
     assign fetch_port = pick_port;
     assign fetch_index = pick_index;
-    assign header_read = fetch_state == HEADER;
-    assign header_bank = pick_port;
-    assign header_addr = {pick_head, 3'd0};
 
-    wire pick_done = (fetch_state == COLLECT) & header_ok & pick_link_ok;
-    wire pick_abort = ((fetch_state == CHOOSE) & ~choice_found)
-                    | ((fetch_state == CONTEXT) & fetch_done & ~fetch_ok);
+    // The header is read in the cycle the head cell comes back. The port is
+    // reserved, so the streamer is never in the same bank.
+    assign header_read = collect_start;
+    assign header_bank = collect_port;
+    assign header_addr = {fetch_head, 3'd0};
 
-    wire [10:0] frame_bytes_rounded = header_word[58:48] + 11'd7;
-    wire [7:0]  frame_words = frame_bytes_rounded[10:3];
+    // header and link are taken straight from the memories as they arrive
+    wire        header_arrive = header_wait[1];
+    wire        link_arrive = link_wait_pick[1];
+    wire [63:0] header_now = header_arrive ? bank_rdata[64 * collect_port +: 64] : header_word;
+    wire [5:0]  next_now = link_arrive ? link_rdata[5:0] : pick_next;
+
+    wire pick_done = collecting & (header_ok | header_arrive) & (pick_link_ok | link_arrive);
+    wire search_abort = (fetch_state == CHOOSE) & ~choice_found;
+    wire collect_abort = fetch_done & ~fetch_ok;
+
+    wire [7:0] frame_words = header_now[58:51] + {7'd0, header_now[50:48] != 3'd0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_state <= PICK;
             pick_port <= 2'd0;
             pick_index <= 7'd0;
-            pick_head <= 6'd0;
             port_pointer <= 2'd0;
             scan_above_any <= 8'd0;
             scan_all_any <= 8'd0;
             scan_above_first <= 32'd0;
             scan_all_first <= 32'd0;
-            header_wait <= 2'd0;
-            header_ok <= 1'b0;
-            header_word <= 64'd0;
-            pick_link_ok <= 1'b0;
-            pick_link_asked <= 1'b0;
-            pick_next <= 6'd0;
             for (k = 0; k < 4; k = k + 1)
                 last_index[k] <= 7'd0;
         end else begin
@@ -310,42 +321,59 @@ module ponrx_out_arb (
                         fetch_state <= PICK;
                     end
                 end
-                FETCH: begin
+                default: begin
                     if (fetch_grant)
-                        fetch_state <= CONTEXT;
-                end
-                CONTEXT: begin
-                    if (fetch_done) begin
-                        pick_head <= fetch_head;
-                        fetch_state <= fetch_ok ? HEADER : PICK;
-                    end
-                end
-                HEADER: begin
-                    fetch_state <= COLLECT;
-                end
-                COLLECT: begin
-                    if (pick_done)
                         fetch_state <= PICK;
                 end
-                default: fetch_state <= PICK;
             endcase
+        end
+    end
 
-            // header word two cycles after its read
+    // collect: head cell from the context, then header and first link
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_waiting <= 1'b0;
+            collecting <= 1'b0;
+            collect_port <= 2'd0;
+            collect_index <= 7'd0;
+            collect_head <= 6'd0;
+            header_wait <= 2'd0;
+            header_ok <= 1'b0;
+            header_word <= 64'd0;
+            pick_link_ok <= 1'b0;
+            pick_link_asked <= 1'b0;
+            pick_next <= 6'd0;
+        end else begin
+            if (fetch_grant) begin
+                fetch_waiting <= 1'b1;
+                collect_port <= pick_port;
+                collect_index <= pick_index;
+            end else if (fetch_done) begin
+                fetch_waiting <= 1'b0;
+            end
+
+            if (collect_start) begin
+                collecting <= 1'b1;
+                collect_head <= fetch_head;
+            end else if (pick_done) begin
+                collecting <= 1'b0;
+            end
+
             header_wait <= {header_wait[0], header_read};
-            if (header_wait[1]) begin
-                header_word <= bank_rdata[64 * pick_port +: 64];
+            if (header_arrive & ~pick_done) begin
+                header_word <= header_now;
                 header_ok <= 1'b1;
             end else if (pick_done) begin
                 header_ok <= 1'b0;
             end
 
-            // first link of the frame
             if (pick_link_granted)
                 pick_link_asked <= 1'b1;
-            if (link_wait_pick[1]) begin
-                pick_next <= link_rdata[5:0];
-                pick_link_ok <= 1'b1;
+            else if (link_arrive)
                 pick_link_asked <= 1'b0;
+            if (link_arrive & ~pick_done) begin
+                pick_next <= next_now;
+                pick_link_ok <= 1'b1;
             end else if (pick_done) begin
                 pick_link_ok <= 1'b0;
             end
@@ -369,14 +397,15 @@ module ponrx_out_arb (
         end else begin
             in_service <= (in_service
                            | (start_pick ? (4'd1 << port_choice) : 4'd0))
-                        & ~(pick_abort ? (4'd1 << pick_port) : 4'd0)
+                        & ~(search_abort ? (4'd1 << pick_port) : 4'd0)
+                        & ~(collect_abort ? (4'd1 << collect_port) : 4'd0)
                         & ~(dequeue_done ? (4'd1 << dequeue_done_port) : 4'd0);
         end
     end
 
     // descriptor FIFO: port, index, head, next, words, tail bytes, user
-    wire [49:0] pick_user = {header_word[31:0], pick_port, header_word[47:32]};
-    wire [81:0] pick_entry = {pick_port, pick_index, pick_head, pick_next, frame_words, header_word[50:48], pick_user};
+    wire [49:0] pick_user = {header_now[31:0], collect_port, header_now[47:32]};
+    wire [81:0] pick_entry = {collect_port, collect_index, collect_head, next_now, frame_words, header_now[50:48], pick_user};
 
     always @(posedge clk) begin
         if (pick_done)
@@ -386,13 +415,13 @@ module ponrx_out_arb (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_count <= 2'd0;
-            ready_read <= 1'b0;
-            ready_write <= 1'b0;
+            ready_read <= 2'd0;
+            ready_write <= 2'd0;
         end else begin
             if (pick_done)
-                ready_write <= ~ready_write;
+                ready_write <= (ready_write == 2'd2) ? 2'd0 : ready_write + 2'd1;
             if (load)
-                ready_read <= ~ready_read;
+                ready_read <= (ready_read == 2'd2) ? 2'd0 : ready_read + 2'd1;
             ready_count <= ready_count + {1'b0, pick_done} - {1'b0, load};
         end
     end

@@ -69,10 +69,74 @@ reasons:
 The short-frame drain
 ---------------------
 
-With four ports backlogged by 64-byte frames, 359 beats left in 481
-cycles: 0.746 beat per cycle, against the specification's 1.0. The
-workload's mix of lengths still measures 1.000, which is the locked
-figure. The output keeps two prefetched frames, and each needs its
-context, header and link reads, about ten cycles, so eight-beat frames
-leave a gap of two to three cycles each. The figure stands in
-signoff/pending as ``short_drain_beats_per_cycle``.
+With four ports backlogged by 64-byte frames, 359 beats left in 481 cycles
+(0.746 beat per cycle) against the specification's 1.0. The workload's mix
+of lengths measured 1.000, which is the locked figure. The
+output prefetched one frame at a time into two descriptor slots. Each pick
+took about eleven serial cycles (port choice, LLID search, context read,
+header and link reads), so eight-beat frames left a gap of two to three
+cycles each.
+
+We split the prefetch into a search stage and a collect stage, so the next
+pick searches while the previous one waits for its header and link. The
+header is now read in the cycle the head cell returns from the context, and
+the header and link go into the descriptor as they arrive, which gives one
+finished pick every six cycles. The ready FIFO grew from two descriptors to
+three. With two, the unit bench's 64-byte case with the four lanes ending
+frames together still measured 0.9948, because every port then waits for
+its header to leave the write-behind buffer.
+
+The workload run now fails when the short-frame figure is below 1.0. Built
+with the output arbiter from before the change, it ends with::
+
+    FIGURE short_drain_beats_per_cycle 0.746
+    BENCH FAIL short frame drain of 359 transfers in 481 cycles is below one beat per cycle (1 errors)
+
+The workload run (``signoff run signoff/ponrx.toml --only design,bench -j 4``)
+prints::
+
+    short frame drain window 359 cycles, 359 transfers
+    FIGURE short_drain_beats_per_cycle 1.000
+    BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - After
+   * - short_drain_beats_per_cycle, bench run test=workload
+     - 0.746
+     - 1.000
+   * - drain_beats_per_cycle, bench run test=workload
+     - 1.000
+     - 1.000
+   * - 64-byte drain in ``make test-queue``, six runs
+     - not measured
+     - 1.0000
+   * - Yield cycles, single port with two 1,518-byte frames
+     - 7
+     - 9
+   * - Queue manager cells in ``make synth-queue``
+     - 26,687
+     - 27,378
+   * - Queue manager registers
+     - 6,745
+     - 6,839
+   * - Worst setup slack in ``make synth-queue``
+     - 0.89 ns
+     - 0.88 ns
+
+The worst path is still an SRAM read into its wrapper register, and hold
+without the flow's SRAM delay cells stays at -0.68 ns. Paths that start in
+the output arbiter keep at least 2.5 ns of slack. The single-port case still
+loses nothing, with a pool peak of 28 of 32 words.
+
+The mutant check was run again on the new RTL
+(``signoff run signoff/ponrx.toml --only mutants -j 4``). It catches 26 of
+30 (86.7%) and 17 of 20 in control logic (85%). The draw moved with the
+edits, so the link-wait mutant of the survivors table is no longer drawn,
+and the other survivors are the same. Coverage, gate-level simulation and
+the layout flow were not run on this change. The short-frame row was
+removed from signoff/pending.

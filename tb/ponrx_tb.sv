@@ -675,9 +675,9 @@ module ponrx_tb;
         return count;
     endfunction
 
-    // Drain of four ports backlogged with 64-byte frames, printed as a figure.
-    // The LLIDs sit at indices 2 and 6, so every second pick of a port wraps
-    // round to the lowest index of the first search group.
+    // Drain of four ports backlogged with 64-byte frames, which must reach
+    // one beat per cycle. The LLIDs sit at indices 2 and 6, so every second
+    // pick of a port wraps round to the lowest index of the first search group.
     task automatic group_drain();
         int cycles;
         int transfers;
@@ -712,6 +712,8 @@ module ponrx_tb;
             fail($sformatf("short frame drain window of %0d cycles is too short to measure", cycles));
         else
             $display("FIGURE short_drain_beats_per_cycle %.3f", real'(transfers) / real'(cycles));
+        if (transfers != cycles)
+            fail($sformatf("short frame drain of %0d transfers in %0d cycles is below one beat per cycle", transfers, cycles));
     endtask
 
     // Frames back to back at the shortest gap on every lane, so that each

@@ -8,4 +8,4 @@ lint_off -rule UNUSEDSIGNAL -file "*/ponrx_queue_context.v" -match "*host_wdata*
 lint_off -rule UNUSEDSIGNAL -file "*/ponrx_queue_context.v" -match "*link_rdata*"
 lint_off -rule UNUSEDSIGNAL -file "*/ponrx_out_arb.v" -match "*link_rdata*"
 // header bits [63:59] are zero
-lint_off -rule UNUSEDSIGNAL -file "*/ponrx_out_arb.v" -match "*header_word*"
+lint_off -rule UNUSEDSIGNAL -file "*/ponrx_out_arb.v" -match "*header_now*"

@@ -101,6 +101,7 @@ module queue_mgr_tb;
         int          len;
         int          error;
         bit          report;
+        longint      queued_at;
         byte         bytes [];
     } frame_t;
 
@@ -245,6 +246,7 @@ module queue_mgr_tb;
                     if (!match || depth[entry] >= cfg_limit[entry])
                         fail($sformatf("commit on entry %0d, match %0d depth %0d limit %0d",
                                        entry, match, depth[entry], cfg_limit[entry]));
+                    frame.queued_at = cycle;
                     expected[entry].push_back(frame);
                     depth[entry]++;
                     ncells_queue[entry].push_back(frame_cells(frame.len));
@@ -419,10 +421,12 @@ module queue_mgr_tb;
     end
 
     // drain measurement: beats per cycle while every port holds a complete
-    // frame and tready is high
+    // frame and tready is high; a frame counts once it has been queued for
+    // min_age cycles
     int window_cycles = 0;
     int window_beats = 0;
     bit measure = 0;
+    int min_age = 0;
     int frames_waiting [4];
 
     always @(posedge clk) begin
@@ -431,7 +435,9 @@ module queue_mgr_tb;
             for (int p = 0; p < 4; p++)
                 frames_waiting[p] = 0;
             for (int e = 0; e < 512; e++)
-                frames_waiting[e / 128] += expected[e].size();
+                for (int i = 0; i < expected[e].size(); i++)
+                    if (expected[e][i].queued_at + min_age <= cycle)
+                        frames_waiting[e / 128]++;
             all_ports = 1;
             for (int p = 0; p < 4; p++)
                 if (frames_waiting[p] == 0)
@@ -576,6 +582,14 @@ module queue_mgr_tb;
         check_empty();
     endtask
 
+    // Seed 1 starts the four lanes together, so that their headers meet in
+    // the pool, and the other seeds spread them over a frame time.
+    task automatic short_port(input int p, input int frames);
+        repeat (((seed - 1) * 17 * p) % 84) @(negedge clk);
+        for (int f = 0; f < frames; f++)
+            send_frame(p, llid_of(p, f % 2), 64, 0, 0, 52);
+    endtask
+
     task automatic run_drain();
         setup_llids(8);
         allow_no_buffer = 1;
@@ -607,6 +621,39 @@ module queue_mgr_tb;
             fail("drain window too short");
         if (window_beats != window_cycles)
             fail("drain below one beat per cycle");
+
+        // 64-byte frames on two LLIDs a port, lanes still at line rate; as in
+        // the top-level bench, a frame counts 200 cycles after its commit
+        window_cycles = 0;
+        window_beats = 0;
+        min_age = 200;
+        tready = 0;
+        fork
+            short_port(0, 26);
+            short_port(1, 26);
+            short_port(2, 26);
+            short_port(3, 26);
+            begin
+                repeat (1300) @(posedge clk);
+                measure = 1;
+                @(negedge clk);
+                tready = 1;
+                if (inject == "short") begin
+                    repeat (200) @(negedge clk);
+                    force dut.u_out_arb.bank_heavy = 4'hf;
+                    repeat (4) @(negedge clk);
+                    release dut.u_out_arb.bank_heavy;
+                end
+            end
+        join
+        check_empty();
+        measure = 0;
+        $display("FIGURE short_drain_beats_per_cycle %0.4f (%0d beats in %0d cycles)",
+                 window_cycles ? real'(window_beats) / window_cycles : 0.0, window_beats, window_cycles);
+        if (window_cycles < 400)
+            fail("short-frame drain window too short");
+        if (window_beats != window_cycles)
+            fail("short-frame drain below one beat per cycle");
     endtask
 
     task automatic run_single();
