@@ -71,6 +71,8 @@ test-queue-negative: $(QUEUE_BUILD)/verilator/queue_mgr_tb
 	    $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=depth +inject=limit; \
 	caught $(QUEUE_BUILD)/logs/bad_drain.log "drain below one beat per cycle" \
 	    $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=drain +inject=yield; \
+	caught $(QUEUE_BUILD)/logs/bad_short_drain.log "short-frame drain below one beat per cycle" \
+	    $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=drain +inject=short; \
 	exit $$failed
 
 test-queue: lint-queue test-queue-poppy test-queue-verilator test-queue-negative
