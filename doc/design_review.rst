@@ -303,6 +303,51 @@ round.
      - Fixed in the specification's modes table.
      - scan shift simulation
 
+Review of the overlapped output picks
+=====================================
+
+The output's change to overlapped picks with three prefetched frames
+(made to drain 64-byte frames at 1.0 beat per cycle) was reviewed in the
+same way, from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Only one or two ports backlogged with 64-byte frames: a port stays
+       reserved from its pick until its dequeue is written back, so the
+       stream drains about 0.35 (one port) or 0.70 (two ports) beat per
+       cycle. With 1,518-byte frames one port gives about 0.93.
+     - serious
+     - Not fixed. The drain target is stated, as in the plan, for all four
+       ports holding frames. With fewer ports every port is drained far
+       faster than its lane fills it (one port's lane brings 0.125 word a
+       cycle), and one bank can never exceed 8/9 for 64-byte frames, which
+       need nine words with their header. Listed as a known limit.
+     - none yet. The bench's drain measures only windows in which all four
+       ports have a frame queued.
+   * - The write-behind section said two long frames of one port are read
+       back to back, but the reservation leaves about 15 idle bank cycles
+       between them.
+     - minor
+     - Wording. The yield count of the single-port case (9) includes those
+       idle cycles; the worst case for the pool is one port of long frames
+       among three of short ones.
+     - ``make test-queue`` single-port case
+   * - A commit to an empty LLID just after its port was chosen could let
+       the pick read a header still in the buffer.
+     - minor (open point)
+     - Held. The header is pushed before the frame's close is requested, and
+       the port's settled flag drops at the push. A pick whose port was
+       chosen before the push snapshots the non-empty bits at least three
+       cycles before the commit's write-back sets the new bit, and a later
+       pick waits for the header to reach the bank.
+     - drain and collision cases of ``make test-queue``
+
 Known limits
 ============
 
