@@ -4,7 +4,7 @@ NETLIST ?= build/synth/ponrx.v
 FUNC_SDC ?= sdc/ponrx_func.sdc
 export NETLIST FUNC_SDC
 
-.PHONY: all floorplan scan pdn place place-report check-floorplan placed-image FORCE
+.PHONY: all floorplan scan pdn place place-report check-floorplan placed-image cts groute route route-report routed-image gds views FORCE
 .DELETE_ON_ERROR:
 
 all: place-report check-floorplan
@@ -60,6 +60,36 @@ build/place/ponrx.odb: build/place/inputs.sha256
 	$(call pnr_stage,place,place)
 	$(call sdc_match_check,place,place)
 
+# clock trees and repair
+cts: build/cts/ponrx.odb
+
+build/cts/inputs.sha256: build/place/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/cts.tcl tools/cts_hook.tcl FORCE
+	$(stamp)
+
+build/cts/ponrx.odb: build/cts/inputs.sha256
+	$(call pnr_stage,cts,cts)
+	$(call sdc_match_check,cts,cts)
+
+# global routing
+groute: build/groute/ponrx.odb
+
+build/groute/inputs.sha256: build/cts/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/global_route.tcl FORCE
+	$(stamp)
+
+build/groute/ponrx.odb: build/groute/inputs.sha256
+	$(call pnr_stage,groute,global_route)
+	$(call sdc_match_check,groute,global_route)
+
+# detailed routing and fill
+route: build/route/ponrx.odb
+
+build/route/inputs.sha256: build/groute/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/route.tcl FORCE
+	$(stamp)
+
+build/route/ponrx.odb: build/route/inputs.sha256
+	$(call pnr_stage,route,route)
+	$(call sdc_match_check,route,route)
+
 # placement report
 place-report: build/place/reports/summary.txt
 
@@ -78,7 +108,57 @@ check-floorplan: build/place/ponrx.odb
 placed-image: build/place/ponrx_placed.png
 
 build/place/ponrx_placed.png: build/place/ponrx.odb flow/placed_image.tcl
-	$(image_stage)
+	$(call image_stage,place,placed_image)
+
+# routed report
+route-report: build/route/reports/summary.txt
+
+build/route/report.sha256: build/route/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/report_route.tcl FORCE
+	$(stamp)
+
+build/route/reports/summary.txt: build/route/report.sha256
+	$(call pnr_stage,route,report_route)
+	$(call sdc_match_check,route,report_route)
+
+# picture of the routed design
+routed-image: build/route/ponrx_routed.png
+
+build/route/ponrx_routed.png: build/route/ponrx.odb flow/routed_image.tcl
+	$(call image_stage,route,routed_image)
+
+# GDS
+# KLayout merges the final DEF with the kit's cell and SRAM layouts, read
+# from the kit in place.
+PYTHON_EXE ?= python3
+
+gds: build/gds/ponrx.gds
+
+build/gds/ponrx.gds: build/route/ponrx.odb flow/gds.py
+	@mkdir -p build/gds
+	$(PYTHON_EXE) flow/gds.py --def build/route/ponrx.def --out $@ > build/gds/gds.log 2>&1 \
+		|| { tail -20 build/gds/gds.log; exit 1; }
+
+# hand-off views
+# Each corner's session writes its Liberty model and SPEF, and the typical
+# one also the LEF abstract and the final netlist.
+VIEW_CORNERS := slow typical fast
+
+.PHONY: liberty spef lef netlist constraints
+liberty spef: $(foreach corner,$(VIEW_CORNERS),build/views/ponrx_$(corner).lib)
+lef netlist: build/views/ponrx_typical.lib
+constraints: build/views/ponrx_func.sdc build/views/ponrx_shift.sdc
+views: liberty constraints
+
+build/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p build/views
+	grep -v '^set_driving_cell' $< > $@
+
+build/views/ponrx_%.lib: build/route/ponrx.odb build/views/ponrx_func_model.sdc flow/settings.tcl flow/views.tcl
+	$(call view_stage,$*)
+
+build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc: \
+		build/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*)
 
 # own checks
 checks: check-realign check-timestamp

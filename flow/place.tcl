@@ -56,6 +56,14 @@ if {[llength $unbounded] > 0} {
     error "[llength $unbounded] unconstrained endpoints: [join $unbounded { }]"
 }
 
+# tie cells
+# Every flop without a reset has its RESET_B tied high, about 6,800 pins on
+# 408 shared tie cells. Repair then grows buffer trees of sg13g2_buf_1 on
+# these constant nets whose slew reached 3.25 ns at sign-off (run route-3),
+# so each tied pin gets a tie cell of its own before placement.
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 # first placement
 global_placement -timing_driven -density $place_density
 

@@ -10,6 +10,12 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
     lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
+set typical_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+    lappend typical_libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
+    lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -24,6 +30,7 @@ set func_sdc $root/sdc/ponrx_func.sdc
 if {[info exists ::env(FUNC_SDC)]} {
     set func_sdc [file normalize $::env(FUNC_SDC)]
 }
+set shift_sdc $root/sdc/ponrx_shift.sdc
 set build_dir $root/build
 set thread_count 4
 
@@ -85,6 +92,7 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # placement
 set place_density 0.60
+set tie_separation 1.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # scan
@@ -95,3 +103,42 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set core_chain_count 3
+
+# clock trees
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster
+# takes at most eight sinks. The slew aim is set at the slow corner, which
+# leaves the typical corner well inside its 150 ps limit.
+set cts_cluster_size 8
+# A leaf cluster that spans a macro row is routed round the macro, far
+# longer than the tree builder estimates, and its clock pins slew past
+# 300 ps (run route-1), so every cluster is held to 50 um across.
+set cts_cluster_diameter 50
+set cts_max_skew 0.20
+set cts_max_slew 0.15
+
+# repair after the tree
+# The flow estimates and extracts with the kit's nominal wires, while
+# sign-off takes 1.12 times their capacitance at the slow corner and 0.88
+# at the fast one. Repair keeps that difference in hand, measured as 0.32 ns
+# of setup on the longest wires into the SRAMs and 0.04 ns of hold at the
+# time base inputs (run route-1). Detailed routing takes another 0.26 ns
+# from the write data into the banks (run route-3).
+set setup_margin 0.60
+set hold_margin 0.15
+# The same difference puts long reset nets over their slew limit at the
+# slow corner (2.755 ns against 2.507 in run route-2), so slew and load
+# are repaired with a fifth in hand.
+set slew_margin 20
+set cap_margin 20
+# After detailed routing the wires are extracted, so only sign-off's own
+# extraction is left to cover.
+set routed_setup_margin 0.30
+set routed_hold_margin 0.05
+
+# routing
+set route_thread_count 8
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# Decap cells break the kit's Metal1 rule M1.b, so the rows are filled with
+# plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,3 +6,10 @@ place-2c,2026-12-25,d7f5a99-dirty,place,-1.304,-17.137,,59230,,1149252,place-2b 
 place-2d,2026-12-25,d7f5a99-dirty,place,-8.700,-882.633,,56787,,1149909,place-2b with unnamed logic joined to the slices; rejected
 place-3,2026-12-25,d7f5a99-dirty,place,0.355,0.000,,24,,1142256,reference placement; Metal5 over SRAMs only; no regions; SDC plus rx_sigdet input delay
 place-4,2026-12-25,f5aff39,place,0.375,0.000,,165,,1124141,committed RTL SDC and flow at EB_DEPTH 12; coverage check accepts max-delay bounded synchronizer inputs
+route-1,2026-12-25,b8dbc74-dirty,signoff,-0.237,-0.294,-4.493,0,0,1166906,trees and repair in functional mode only; sign-off setup and shift-mode hold failed; no port buffers
+route-2,2026-12-25,b2e6953-dirty,signoff-timing,0.281,0.000,0.042,0,0,1216047,both modes loaded from the tree on and port buffers; 7 reset pins over the slew limit
+route-3,2026-12-25,c17a964-dirty,signoff-timing,-0.159,-0.901,0.060,0,0,1218956,slew and load margin 20%; 45 tied reset pins over the slew limit; write data into the banks missed setup
+route-4,2026-12-25,c17a964-dirty,route,0.435,0.000,0.039,0,0,,own tie cell for every tied pin; setup margin 0.6 before routing; flow figures on extracted wires only
+route-5,2026-12-25,7968837-dirty,signoff,0.265,0.000,0.090,0,0,1265916,route-4 with one round of repair on the extracted detailed route; whole sign-off passed timing layout drc and lvs; bench phase run fails on the RTL
+route-6,2026-12-25,7968837-dirty,groute,0.523,0.000,-0.018,0,,,leaf clusters of 80 um; stopped at the global route gate on shift-mode hold; not adopted
+route-7,2026-12-25,33e9880-dirty,signoff-timing,0.005,0.000,0.105,0,0,1262367,route-5 flow on the overlapped output picks; timing group passed; whole sign-off not run

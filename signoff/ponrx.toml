@@ -1,10 +1,10 @@
 include = "signoff/ponrx.limits.toml"
 design = "design.json"
 
-# The routed database and GDS are added once the layout flow writes them.
 [files]
 synth = "build/synth/ponrx.v"
-def = "build/place/ponrx.def"
+def = "build/route/ponrx.def"
+gds = "build/gds/ponrx.gds"
 
 # modes
 [[mode]]
@@ -107,3 +107,14 @@ reason = "request payload, held from the raise of request until ack returns and 
 scheme = "qualified"
 from = ["u_ahb_regs.response_data"]
 reason = "read data, held while ack is high and copied after the synchronized ack"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]"]
+reason = "every beat carries at least its first byte, so the keep bit of byte 0 is always 1"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or BUSY; NONSEQ and SEQ are served alike"
