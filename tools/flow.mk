@@ -23,8 +23,20 @@ define sdc_match_check
 		|| { echo "$(FUNC_SDC): a constraint matches nothing, see build/$(1)/$(2).log"; exit 1; }
 endef
 
-# laypnr draws no picture, so the viewer renders the placed DEF offscreen.
+# laypnr draws no picture, so the viewer renders a stage's DEF offscreen.
 define image_stage
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit flow/placed_image.tcl > build/place/placed_image.log 2>&1 \
-		|| { tail -20 build/place/placed_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
+		|| { tail -20 build/$(1)/$(2).log; exit 1; }
+endef
+
+# Each view session loads one corner's Liberty, so that no corner's delays
+# leak into another's model.
+define view_stage
+	@mkdir -p build/views
+	VIEW_CORNER=$(1) $(LAYPNR) -exit flow/views.tcl > build/views/views_$(1).log 2>&1 || { tail -30 build/views/views_$(1).log; exit 1; }
+endef
+
+define mode_sdc_stage
+	@mkdir -p build/views
+	VIEW_MODE=$(1) $(LAYPNR) -exit flow/mode_sdc.tcl > build/views/mode_sdc_$(1).log 2>&1 || { tail -30 build/views/mode_sdc_$(1).log; exit 1; }
 endef
