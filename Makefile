@@ -167,7 +167,7 @@ checks: check-realign check-timestamp
 # Sign-off's function checks on the sources, the flow through placement with
 # its floorplan check, equivalence of the placed netlist with the RTL and the
 # early sign-off run on the placed design.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
 ci:

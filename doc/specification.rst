@@ -971,7 +971,35 @@ crosses unit boundaries.
      -
 
 About 1,000 hold delay cells at the SRAM inputs come on top of these counts
-(see `SRAM timing`_).
+(see `SRAM timing`_). The layout added far more than that: 3,357 hold
+buffers once the shift mode's paths between domains were repaired too, and
+a tie cell for each of the 8,119 tied pins (runs route-2 and route-5).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 24c2751, the change that overlapped the
+output's picks. Its synthesized netlist has 47,204 cells and 11,892
+registers at EB_DEPTH 12 (run route-7). From then on an RTL change needs a
+reason from a report, a review or a failing test, and the coverage check
+runs with every landing.
+
+The outline that 52% utilization gives on that netlist is fixed in the
+floorplan settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Width x height
+     - Area
+   * - core
+     - 3000.96 x 1001.70 um
+     - 3.006 mm2
+   * - die (10 um margin, rounded to rows and sites)
+     - 3021.12 x 1024.38 um
+     - 3.095 mm2
 
 
 Floorplan

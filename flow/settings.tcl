@@ -35,9 +35,9 @@ set build_dir $root/build
 set thread_count 4
 
 # outline
-# The core is derived from the netlist's area until the outline is frozen,
-# after which core_size holds its width and height in microns.
-set core_size {}
+# The core was derived from the netlist's area until RTL freeze. It is now
+# fixed at the size that the frozen netlist gave for 52% (47,204 cells).
+set core_size {3000.96 1001.70}
 if {[info exists ::env(CORE_SIZE)]} {
     set core_size $::env(CORE_SIZE)
 }
