@@ -7,7 +7,7 @@ export NETLIST FUNC_SDC
 .PHONY: all floorplan scan pdn place place-report check-floorplan placed-image cts groute route route-report routed-image gds views FORCE
 .DELETE_ON_ERROR:
 
-all: place-report check-floorplan
+all: place-report check-floorplan route-report gds views
 
 include tools/*.mk
 
@@ -175,3 +175,11 @@ ci:
 	$(MAKE) place-report check-floorplan
 	$(MAKE) eqcheck EQ_NETLIST=build/place/ponrx.v
 	signoff run signoff/ponrx.toml --early build/place/ponrx.def --out build/signoff-early
+
+# whole sign-off
+# The layout through GDS and the hand-off views, the project's own checks,
+# then the sign-off command on the routed design.
+.PHONY: signoff
+signoff: route gds views
+	$(MAKE) checks own-checks
+	signoff run signoff/ponrx.toml -j 8 --out build/signoff
