@@ -13,3 +13,4 @@ route-4,2026-12-25,c17a964-dirty,route,0.435,0.000,0.039,0,0,,own tie cell for e
 route-5,2026-12-25,7968837-dirty,signoff,0.265,0.000,0.090,0,0,1265916,route-4 with one round of repair on the extracted detailed route; whole sign-off passed timing layout drc and lvs; bench phase run fails on the RTL
 route-6,2026-12-25,7968837-dirty,groute,0.523,0.000,-0.018,0,,,leaf clusters of 80 um; stopped at the global route gate on shift-mode hold; not adopted
 route-7,2026-12-25,33e9880-dirty,signoff-timing,0.005,0.000,0.105,0,0,1262367,route-5 flow on the overlapped output picks; timing group passed; whole sign-off not run
+signoff-1,2026-12-25,bdcae6b,signoff,0.005,0.000,0.105,0,0,1262370,whole sign-off of route-7: SIGNOFF PASS; core_clk latency 2.811 ns in sign-off's figure
