@@ -43,3 +43,7 @@ eqcheck: $(EQ_NETLIST)
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	sed 's|@KIT@|$(KIT_REF)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml
+
+# neutral name for the rest of the repository
+.PHONY: equivalence
+equivalence: eqcheck
