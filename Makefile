@@ -173,7 +173,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/ponrx.toml --only $(CI_CHECKS) --out build/signoff-ci
 	$(MAKE) place-report check-floorplan
-	$(MAKE) eqcheck EQ_NETLIST=build/place/ponrx.v
+	$(MAKE) equivalence EQ_NETLIST=build/place/ponrx.v
 	signoff run signoff/ponrx.toml --early build/place/ponrx.def --out build/signoff-early
 
 # whole sign-off

@@ -41,7 +41,7 @@ floorplan check met every figure, with chains of 211 flops for each lane,
 90 for hclk and 3,621, 3,621 and 3,622 for the core.
 
 The equivalence checker proves the placed netlist, with scan flops and
-repair buffers, equal to the RTL with scan_en held at 0 (``make eqcheck
+repair buffers, equal to the RTL with scan_en held at 0 (``make equivalence
 EQ_NETLIST=build/place/ponrx.v``, EQUIVALENT).
 
 Not run: hold, clock trees, routing, IR drop.
