@@ -71,3 +71,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_drain_beats_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: die 3021.12 x 1024.38 um, 52% utilization
+# of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 3095000
