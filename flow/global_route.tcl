@@ -28,6 +28,8 @@ set_propagated_clock [all_clocks]
 set_mode func
 
 source $platform_dir/setRC.tcl
+source $root/flow/wire_rc.tcl
+set_scene_wire_rc {slow fast shift_slow shift_fast}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

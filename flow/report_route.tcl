@@ -27,13 +27,19 @@ read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 set_mode func
 source $platform_dir/setRC.tcl
+source $root/flow/wire_rc.tcl
+set_scene_wire_rc {slow typical fast shift_slow shift_typical shift_fast}
 
 set reports $build_dir/route/reports
 file mkdir $reports
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/ponrx.spef
-read_spef $reports/ponrx.spef
+read_scene_spef $reports/ponrx.spef {slow typical fast shift_slow shift_typical shift_fast}
 set summary [open $reports/summary.txt w]
+
+# cells by origin
+source $root/flow/cell_origins.tcl
+write_cell_origins $reports/cells.txt
 
 proc worst_slack_at {corner delay} {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack \

@@ -27,6 +27,8 @@ read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 set_mode func
 source $platform_dir/setRC.tcl
+source $root/flow/wire_rc.tcl
+set_scene_wire_rc {slow fast shift_slow shift_fast}
 
 set reports $build_dir/route/reports
 file mkdir $reports
@@ -44,7 +46,7 @@ detailed_route -output_drc $reports/drc_first.rpt -bottom_routing_layer Metal1 \
 # again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/detailed_route.spef
-read_spef $reports/detailed_route.spef
+read_scene_spef $reports/detailed_route.spef {slow fast shift_slow shift_fast}
 puts [format "detailed route: setup %.3f ns, hold %.3f ns before repair" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental

@@ -32,6 +32,9 @@ if {[info exists ::env(FUNC_SDC)]} {
 }
 set shift_sdc $root/sdc/ponrx_shift.sdc
 set build_dir $root/build
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir [file normalize $::env(FLOW_BUILD)]
+}
 set thread_count 4
 
 # outline
@@ -93,6 +96,8 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # placement
 set place_density 0.60
 set tie_separation 1.0
+set tie_share_square 40.0
+set tie_share_fanout 8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # scan
@@ -117,23 +122,18 @@ set cts_max_skew 0.20
 set cts_max_slew 0.15
 
 # repair after the tree
-# The flow estimates and extracts with the kit's nominal wires, while
-# sign-off takes 1.12 times their capacitance at the slow corner and 0.88
-# at the fast one. Repair keeps that difference in hand, measured as 0.32 ns
-# of setup on the longest wires into the SRAMs and 0.04 ns of hold at the
-# time base inputs (run route-1). Detailed routing takes another 0.26 ns
-# from the write data into the banks (run route-3).
-set setup_margin 0.60
-set hold_margin 0.15
-# The same difference puts long reset nets over their slew limit at the
-# slow corner (2.755 ns against 2.507 in run route-2), so slew and load
-# are repaired with a fifth in hand.
-set slew_margin 20
-set cap_margin 20
-# After detailed routing the wires are extracted, so only sign-off's own
-# extraction is left to cover.
-set routed_setup_margin 0.30
-set routed_hold_margin 0.05
+# The flow estimates and extracts with sign-off's scaled wire capacitance
+# (flow/wire_rc.tcl), so its slack predicts sign-off's. The margins keep
+# only what the later stages take: global and detailed routing lengthen the
+# long nets a little beyond the placement estimate, and a tree or ECO
+# change must not undo the result.
+set setup_margin 0.20
+set hold_margin 0.05
+set slew_margin 10
+set cap_margin 10
+# After detailed routing the wires are extracted as sign-off extracts them.
+set routed_setup_margin 0.15
+set routed_hold_margin 0.03
 
 # routing
 set route_thread_count 8

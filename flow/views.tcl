@@ -14,7 +14,7 @@ foreach master $macro_masters {
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $build_dir/route/ponrx.odb
+read_db $build_dir/eco/ponrx.odb
 
 # constraints
 # The model is written from a copy of the functional SDC without
@@ -26,10 +26,13 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # The kit's rules hold one process model, so every corner's SPEF has the
-# same wires and only the cells' Liberty differs.
+# same wires, with the capacitance scaled per corner as sign-off scales it.
 source $platform_dir/setRC.tcl
+source $root/flow/wire_rc.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/ponrx_$corner.spef
+write_spef $views_dir/ponrx_extracted_$corner.spef
+write_scaled_spef $views_dir/ponrx_extracted_$corner.spef $views_dir/ponrx_$corner.spef [scene_cap_scale $corner]
+file delete $views_dir/ponrx_extracted_$corner.spef
 read_spef $views_dir/ponrx_$corner.spef
 
 write_timing_model -library_name ponrx_$corner $views_dir/ponrx_$corner.lib
