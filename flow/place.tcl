@@ -60,7 +60,8 @@ if {[llength $unbounded] > 0} {
 # Every flop without a reset has its RESET_B tied high, about 6,800 pins on
 # 408 shared tie cells. Repair then grows buffer trees of sg13g2_buf_1 on
 # these constant nets whose slew reached 3.25 ns at sign-off (run route-3),
-# so each tied pin gets a tie cell of its own before placement.
+# so each tied pin first gets a tie cell of its own, and nearby pins share
+# one again once they are placed.
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 
@@ -70,6 +71,9 @@ global_placement -timing_driven -density $place_density
 # chains
 source [file dirname [info script]]/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
+
+# shared tie cells
+source [file dirname [info script]]/tie_share.tcl
 
 # repair
 estimate_parasitics -placement
