@@ -13,6 +13,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
+
+# functional inputs of the scan flops
+# The kit's scan flop checks hold on D whatever SCE is, so without this the
+# flow pads the functional paths between domains for shift mode, about 3,300
+# delay cells in run route-7. With scan_en high every scan flop loads SCD and
+# never samples D, which the scan shift simulation (check-scan) shows on the
+# routed netlist. Setup on D stays timed.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 # The tester holds both reset pins inactive while it shifts.
 set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports hrst_n]
