@@ -4,10 +4,10 @@ NETLIST ?= build/synth/ponrx.v
 FUNC_SDC ?= sdc/ponrx_func.sdc
 export NETLIST FUNC_SDC
 
-.PHONY: all floorplan scan pdn place place-report check-floorplan placed-image cts groute route route-report routed-image gds views FORCE
+.PHONY: all floorplan scan pdn place place-report check-floorplan placed-image cts groute route route-report eco routed-image gds views FORCE
 .DELETE_ON_ERROR:
 
-all: place-report check-floorplan route-report gds views
+all: place-report check-floorplan route-report eco gds views
 
 include tools/*.mk
 
@@ -53,7 +53,7 @@ build/pdn/ponrx.odb: build/pdn/inputs.sha256
 place: build/place/ponrx.odb
 
 build/place/inputs.sha256: build/pdn/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl \
-		flow/scan_stitch.tcl flow/clock_domains.tcl FORCE
+		flow/scan_stitch.tcl flow/clock_domains.tcl flow/tie_share.tcl FORCE
 	$(stamp)
 
 build/place/ponrx.odb: build/place/inputs.sha256
@@ -63,7 +63,8 @@ build/place/ponrx.odb: build/place/inputs.sha256
 # clock trees and repair
 cts: build/cts/ponrx.odb
 
-build/cts/inputs.sha256: build/place/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/cts.tcl tools/cts_hook.tcl FORCE
+build/cts/inputs.sha256: build/place/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/wire_rc.tcl \
+		flow/cts.tcl tools/cts_hook.tcl FORCE
 	$(stamp)
 
 build/cts/ponrx.odb: build/cts/inputs.sha256
@@ -73,7 +74,8 @@ build/cts/ponrx.odb: build/cts/inputs.sha256
 # global routing
 groute: build/groute/ponrx.odb
 
-build/groute/inputs.sha256: build/cts/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/global_route.tcl FORCE
+build/groute/inputs.sha256: build/cts/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/wire_rc.tcl \
+		flow/global_route.tcl FORCE
 	$(stamp)
 
 build/groute/ponrx.odb: build/groute/inputs.sha256
@@ -83,17 +85,32 @@ build/groute/ponrx.odb: build/groute/inputs.sha256
 # detailed routing and fill
 route: build/route/ponrx.odb
 
-build/route/inputs.sha256: build/groute/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/route.tcl FORCE
+build/route/inputs.sha256: build/groute/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/wire_rc.tcl \
+		flow/route.tcl FORCE
 	$(stamp)
 
 build/route/ponrx.odb: build/route/inputs.sha256
 	$(call pnr_stage,route,route)
 	$(call sdc_match_check,route,route)
 
+# ECO on the routed database
+# It mends what extraction still shows as missed, and otherwise passes the
+# routed database on unchanged, saying so in its summary.
+eco: build/eco/ponrx.odb
+
+build/eco/inputs.sha256: build/route/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/wire_rc.tcl \
+		flow/eco.tcl FORCE
+	$(stamp)
+
+build/eco/ponrx.odb: build/eco/inputs.sha256
+	$(call pnr_stage,eco,eco)
+	$(call sdc_match_check,eco,eco)
+	@cat build/eco/reports/summary.txt
+
 # placement report
 place-report: build/place/reports/summary.txt
 
-build/place/report.sha256: build/place/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/report_place.tcl FORCE
+build/place/report.sha256: build/place/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/report_place.tcl flow/cell_origins.tcl FORCE
 	$(stamp)
 
 build/place/reports/summary.txt: build/place/report.sha256
@@ -113,7 +130,8 @@ build/place/ponrx_placed.png: build/place/ponrx.odb flow/placed_image.tcl
 # routed report
 route-report: build/route/reports/summary.txt
 
-build/route/report.sha256: build/route/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/report_route.tcl FORCE
+build/route/report.sha256: build/route/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/wire_rc.tcl \
+		flow/report_route.tcl flow/cell_origins.tcl FORCE
 	$(stamp)
 
 build/route/reports/summary.txt: build/route/report.sha256
@@ -123,7 +141,7 @@ build/route/reports/summary.txt: build/route/report.sha256
 # picture of the routed design
 routed-image: build/route/ponrx_routed.png
 
-build/route/ponrx_routed.png: build/route/ponrx.odb flow/routed_image.tcl
+build/route/ponrx_routed.png: build/eco/ponrx.odb flow/routed_image.tcl
 	$(call image_stage,route,routed_image)
 
 # GDS
@@ -133,9 +151,9 @@ PYTHON_EXE ?= python3
 
 gds: build/gds/ponrx.gds
 
-build/gds/ponrx.gds: build/route/ponrx.odb flow/gds.py
+build/gds/ponrx.gds: build/eco/ponrx.odb flow/gds.py
 	@mkdir -p build/gds
-	$(PYTHON_EXE) flow/gds.py --def build/route/ponrx.def --out $@ > build/gds/gds.log 2>&1 \
+	$(PYTHON_EXE) flow/gds.py --def build/eco/ponrx.def --out $@ > build/gds/gds.log 2>&1 \
 		|| { tail -20 build/gds/gds.log; exit 1; }
 
 # hand-off views
@@ -153,7 +171,7 @@ build/views/ponrx_func_model.sdc: $(FUNC_SDC)
 	@mkdir -p build/views
 	grep -v '^set_driving_cell' $< > $@
 
-build/views/ponrx_%.lib: build/route/ponrx.odb build/views/ponrx_func_model.sdc flow/settings.tcl flow/views.tcl
+build/views/ponrx_%.lib: build/eco/ponrx.odb build/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
 	$(call view_stage,$*)
 
 build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc: \
@@ -161,7 +179,7 @@ build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc:
 	$(call mode_sdc_stage,$*)
 
 # own checks
-checks: check-realign check-timestamp
+checks: check-realign check-timestamp check-timestamp-layout
 
 # continuous integration
 # Sign-off's function checks on the sources, the flow through placement with
@@ -180,6 +198,6 @@ ci:
 # The layout through GDS and the hand-off views, the project's own checks,
 # then the sign-off command on the routed design.
 .PHONY: signoff
-signoff: route gds views
+signoff: eco gds views
 	$(MAKE) checks own-checks
 	signoff run signoff/ponrx.toml -j 8 --out build/signoff

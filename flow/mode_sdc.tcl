@@ -13,7 +13,7 @@ foreach master $macro_masters {
 foreach lib $typical_libs {
     read_liberty $lib
 }
-read_db $build_dir/route/ponrx.odb
+read_db $build_dir/eco/ponrx.odb
 read_spef $views_dir/ponrx_typical.spef
 
 # The port budgets count from the mean clock arrival of the routed tree, so

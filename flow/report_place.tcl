@@ -23,6 +23,10 @@ set reports $build_dir/place/reports
 file mkdir $reports
 set summary [open $reports/summary.txt w]
 
+# cells by origin
+source $root/flow/cell_origins.tcl
+write_cell_origins $reports/cells.txt
+
 # setup by clock, and the reset and bounded crossings
 foreach clock [concat [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] asynchronous] {
     set paths [find_timing_paths -path_group $clock -path_delay max -sort_by_slack -group_path_count 1]

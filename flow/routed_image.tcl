@@ -6,7 +6,7 @@ read_lef $cell_lef
 foreach master $macro_masters {
     read_lef $sram_dir/lef/$master.lef
 }
-read_def $build_dir/route/ponrx.def
+read_def $build_dir/eco/ponrx.def
 
 # The offscreen session draws with the viewer's own settings, which are
 # changed only through save_image.

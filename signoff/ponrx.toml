@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/ponrx.v"
-def = "build/route/ponrx.def"
+def = "build/eco/ponrx.def"
 gds = "build/gds/ponrx.gds"
 
 # modes
