@@ -34,8 +34,13 @@ module timestamp_tb;
 
     always #4 core_clk = ~core_clk;
 
+    // The first rx_clk edge at 1.3 ns puts the swept phases on a 0.5 ns
+    // grid. +rx_start_ns moves that grid, so several runs sample finer.
+    real  rx_start = 1.3;
+
     initial begin
-        #1.3;
+        void'($value$plusargs("rx_start_ns=%f", rx_start));
+        #(rx_start);
         forever begin
             rx_clk = 1'b1;
             #4;
@@ -44,6 +49,38 @@ module timestamp_tb;
             rx_adjust = 0.0;
         end
     end
+
+    // clocks at the units
+    // With the layout's latencies each unit runs on its clock pin delayed by
+    // its figure: the lane front end by rx_clk at its input register, the
+    // buffer's write side by the Gray pointer's arrival at the first
+    // synchronizer stage, the synchronizer, read side and parser by core_clk
+    // at that stage, and the time base by core_clk at its register. Without
+    // them every unit takes its clock pin.
+    bit   layout = 1'b0;
+    real  rx_latency = 0.0;
+    real  gray_arrival = 0.0;
+    real  core_latency = 0.0;
+    real  time_latency = 0.0;
+    logic rx_clk_lane_late = 1'b0;
+    logic rx_clk_buffer_late = 1'b0;
+    logic core_clk_sync_late = 1'b0;
+    logic core_clk_time_late = 1'b0;
+
+    always @(rx_clk) begin
+        rx_clk_lane_late <= #(rx_latency) rx_clk;
+        rx_clk_buffer_late <= #(gray_arrival) rx_clk;
+    end
+
+    always @(core_clk) begin
+        core_clk_sync_late <= #(core_latency) core_clk;
+        core_clk_time_late <= #(time_latency) core_clk;
+    end
+
+    wire rx_clk_lane = layout ? rx_clk_lane_late : rx_clk;
+    wire rx_clk_buffer = layout ? rx_clk_buffer_late : rx_clk;
+    wire core_clk_sync = layout ? core_clk_sync_late : core_clk;
+    wire core_clk_time = layout ? core_clk_time_late : core_clk;
 
     // lane path as in the top, without the clock muxes
     wire core_rst_sync_n;
@@ -72,14 +109,14 @@ module timestamp_tb;
     wire ev_crc8;
 
     ponrx_reset_sync u_core_rst_sync (
-        .clk       (core_clk),
+        .clk       (core_clk_sync),
         .rst_n_in  (core_rst_n),
         .test_mode (1'b0),
         .rst_n_out (core_rst_sync_n)
     );
 
     ponrx_time_base u_time_base (
-        .clk        (core_clk),
+        .clk        (core_clk_time),
         .rst_n      (core_rst_sync_n),
         .mpcp_time  (mpcp_time),
         .time_q     (time_q),
@@ -87,21 +124,21 @@ module timestamp_tb;
     );
 
     ponrx_reset_sync u_rx_core_rst_sync (
-        .clk       (rx_clk),
+        .clk       (rx_clk_lane),
         .rst_n_in  (core_rst_n),
         .test_mode (1'b0),
         .rst_n_out (rx_core_rst_n)
     );
 
     ponrx_reset_sync u_rx_lane_rst_sync (
-        .clk       (rx_clk),
+        .clk       (rx_clk_lane),
         .rst_n_in  (core_rst_n & rx_lock),
         .test_mode (1'b0),
         .rst_n_out (rx_lane_rst_n)
     );
 
     ponrx_lane_rx u_lane_rx (
-        .clk          (rx_clk),
+        .clk          (rx_clk_lane),
         .rst_n        (rx_lane_rst_n),
         .code_in      (rx_code),
         .sigdet_async (rx_sigdet),
@@ -111,20 +148,45 @@ module timestamp_tb;
     );
 
     ponrx_sync u_lane_up_sync (
-        .clk   (core_clk),
+        .clk   (core_clk_sync),
         .rst_n (core_rst_sync_n),
         .d     (rx_lane_rst_n),
         .q     (lane_up)
     );
 
+    // A unit whose clock comes later than that of the unit feeding it would
+    // take the new zero-delay outputs at the same edge. With the latencies
+    // those outputs are held back until 0.5 ns after the later clock, as the
+    // layout's clock-to-output and wire delays do on these paths, which
+    // sign-off times within one cycle.
+    real         lane_to_buffer = 0.0;
+    real         time_to_parser = 0.0;
+    logic        buffer_rst_late_n = 1'b0;
+    logic        wr_valid_late = 1'b0;
+    logic [10:0] wr_entry_late = 11'd0;
+    logic [31:0] time_q_late = 32'd0;
+    logic        time_phase_late = 1'b0;
+
+    always @(rx_core_rst_n, wr_valid, wr_entry)
+        {buffer_rst_late_n, wr_valid_late, wr_entry_late} <= #(lane_to_buffer) {rx_core_rst_n, wr_valid, wr_entry};
+
+    always @(time_q, time_phase)
+        {time_q_late, time_phase_late} <= #(time_to_parser) {time_q, time_phase};
+
+    wire        buffer_rst_n = layout ? buffer_rst_late_n : rx_core_rst_n;
+    wire        buffer_wr_valid = layout ? wr_valid_late : wr_valid;
+    wire [10:0] buffer_wr_entry = layout ? wr_entry_late : wr_entry;
+    wire [31:0] parser_time_q = layout ? time_q_late : time_q;
+    wire        parser_time_phase = layout ? time_phase_late : time_phase;
+
     ponrx_elastic_buf #(
         .DEPTH (DEPTH)
     ) u_elastic_buf (
-        .wr_clk   (rx_clk),
-        .wr_rst_n (rx_core_rst_n),
-        .wr_valid (wr_valid),
-        .wr_entry (wr_entry),
-        .rd_clk   (core_clk),
+        .wr_clk   (rx_clk_buffer),
+        .wr_rst_n (buffer_rst_n),
+        .wr_valid (buffer_wr_valid),
+        .wr_entry (buffer_wr_entry),
+        .rd_clk   (core_clk_sync),
         .rd_rst_n (core_rst_sync_n),
         .lane_up  (lane_up),
         .rd_valid (rd_valid),
@@ -141,7 +203,7 @@ module timestamp_tb;
 `else
     ponrx_port_parser u_parser (
 `endif
-        .clk        (core_clk),
+        .clk        (core_clk_sync),
         .rst_n      (core_rst_sync_n),
         .rd_valid   (rd_valid),
         .rd_entry   (rd_entry),
@@ -149,8 +211,8 @@ module timestamp_tb;
         .rd_slip    (rd_slip),
         .drained    (drained),
         .lane_up    (lane_up),
-        .time_q     (time_q),
-        .time_phase (time_phase),
+        .time_q     (parser_time_q),
+        .time_phase (parser_time_phase),
         .pk_start   (pk_start),
         .pk_llid    (pk_llid),
         .pk_stamp   (pk_stamp),
@@ -367,6 +429,8 @@ module timestamp_tb;
     logic [5:0]  seen_fill;
     int          offset_low;
     real         worst_capture = 0.0;
+    int          worst_frame = -1;
+    int          worst_fill = 0;
     real         worst_launch = 0.0;
     real         error_min = 1.0e9;
     real         error_max = -1.0e9;
@@ -386,14 +450,14 @@ module timestamp_tb;
         return 16.0 * real'($signed(difference)) - (tau - 16.0 * quantum);
     endfunction
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk_sync) begin
         if (rd_valid && rd_entry[9:0] == 10'h1FB) begin
-            seen_half = {time_q, time_phase};
+            seen_half = {parser_time_q, parser_time_phase};
             seen_fill = rd_fill;
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk_sync) begin
         real         error;
         int          frame;
         int          bin;
@@ -406,8 +470,11 @@ module timestamp_tb;
             end else begin
                 stamped++;
                 error = stamp_error(pk_stamp, arrival_capture[frame]);
-                if (error < 0.0 ? -error > worst_capture : error > worst_capture)
+                if (error < 0.0 ? -error > worst_capture : error > worst_capture) begin
                     worst_capture = error < 0.0 ? -error : error;
+                    worst_frame = frame;
+                    worst_fill = seen_fill;
+                end
                 if (error < error_min)
                     error_min = error;
                 if (error > error_max)
@@ -542,9 +609,29 @@ module timestamp_tb;
         int   best;
         int   used;
         int   seed;
+        int   latencies_given;
         real  figure;
         if ($value$plusargs("seed=%d", seed))
             rand_state = rand_state ^ 32'(seed);
+
+        // clock latencies, all four or none
+        latencies_given = $value$plusargs("rx_latency_ns=%f", rx_latency) +
+                          $value$plusargs("gray_arrival_ns=%f", gray_arrival) +
+                          $value$plusargs("core_latency_ns=%f", core_latency) +
+                          $value$plusargs("time_latency_ns=%f", time_latency);
+        if (latencies_given != 0) begin
+            if (latencies_given != 4)
+                $fatal(1, "CHECK FAIL give all of +rx_latency_ns, +gray_arrival_ns, +core_latency_ns and +time_latency_ns");
+            if (rx_latency < 0.0 || gray_arrival < 0.0 || core_latency < 0.0 || time_latency < 0.0)
+                $fatal(1, "CHECK FAIL a clock latency is negative");
+            layout = 1'b1;
+            lane_to_buffer = (gray_arrival > rx_latency ? gray_arrival - rx_latency : 0.0) + 0.5;
+            time_to_parser = (core_latency > time_latency ? core_latency - time_latency : 0.0) + 0.5;
+            $display("clock latencies: rx_clk %0.3f ns, Gray pointer %0.3f ns, core_clk %0.3f ns, time base %0.3f ns",
+                     rx_latency, gray_arrival, core_latency, time_latency);
+        end else begin
+            $display("clock latencies: ideal clocks");
+        end
         offset_low = int'(u_parser.TS_OFFSET) - (CANDIDATES - 1) / 2;
         for (int c = 0; c < CANDIDATES; c++) begin
             candidate_worst[c] = 0.0;
@@ -581,6 +668,9 @@ module timestamp_tb;
         $display("stamps follow TS_OFFSET %0d, the best is %0d", used, offset_low + best);
         $display("error window %0.2f to %0.2f ns at the capture reading", error_min, error_max);
         $display("worst error %0.2f ns with the word at the pins 3.2 ns after its launch edge", worst_launch);
+        if (worst_frame >= 0)
+            $display("worst case: frame %0d at bit offset %0d, rx phase %0.2f ns, fill %0d",
+                     worst_frame, arrival_offset[worst_frame], arrival_phase[worst_frame], worst_fill);
         for (int f = 0; f < 64; f++)
             if (fill_count[f] != 0)
                 $display("fill %0d: %0d frames", f, fill_count[f]);
