@@ -15,10 +15,10 @@ SHIFT_SDC     ?= sdc/ponrx_shift.sdc
 # Layout and netlist: the latest stage built, unless ODB, DEF or NETLIST is
 # given on the command line. The Makefile's own NETLIST is the flow's input
 # netlist, so here it counts only when given on the command line.
-CHECK_LAYOUT  := $(firstword $(wildcard build/route/ponrx.odb build/groute/ponrx.odb build/cts/ponrx.odb build/place/ponrx.odb))
+CHECK_LAYOUT  := $(firstword $(wildcard build/eco/ponrx.odb build/route/ponrx.odb build/groute/ponrx.odb build/cts/ponrx.odb build/place/ponrx.odb))
 DEF           ?=
 ODB           ?= $(if $(DEF),,$(CHECK_LAYOUT))
-CHECK_STAGE_NETLIST := $(firstword $(wildcard build/route/ponrx.v build/cts/ponrx.v build/place/ponrx.v))
+CHECK_STAGE_NETLIST := $(firstword $(wildcard build/eco/ponrx.v build/route/ponrx.v build/cts/ponrx.v build/place/ponrx.v))
 CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(CHECK_STAGE_NETLIST))
 SCAN_CHAINS   ?= build/place/scan_chains.txt
 XPROP_ARGS    ?=
