@@ -287,10 +287,12 @@ round.
        hand count gives about 21 yields, against the 9 reported by the
        unit bench.
      - minor
-     - Open. The unit bench's case is to be rerun with the lane receiving
-       through both reads and the figure corrected. A single backlogged
-       port may bubble; the drain target is stated for all four ports
-       backlogged.
+     - Resolved. The unit bench's lane receives through both reads, and
+       its count of 9 is right. The hand count took the reads as back to
+       back and left out the 13 idle bank cycles between the frames. Done
+       again, 49 words arrive, 13 drain in the idle cycles and 27 stay
+       below the yield level, which leaves 9 yields. The specification's
+       write-behind section gives the count.
      - ``make test-queue`` single-port case, ``test=single_port``
    * - A clock gate with six loads gives about 175 to 200 ps of slew at the
        slow corner, against the 150 ps limit derived at typical.
@@ -328,15 +330,18 @@ same way, from the requirements and the specification alone.
        faster than its lane fills it (one port's lane brings 0.125 word a
        cycle), and one bank can never exceed 8/9 for 64-byte frames, which
        need nine words with their header. Listed as a known limit.
-     - none yet. The bench's drain measures only windows in which all four
-       ports have a frame queued.
+     - ``make drain-queue-ports`` (unit bench with +ports=N, bound and
+       figures in the specification's section Drain with fewer ports). The
+       top-level bench's drain still measures only windows in which all
+       four ports have a frame queued.
    * - The write-behind section said two long frames of one port are read
        back to back, but the reservation leaves about 15 idle bank cycles
        between them.
      - minor
-     - Wording. The yield count of the single-port case (9) includes those
-       idle cycles; the worst case for the pool is one port of long frames
-       among three of short ones.
+     - Wording. The gap is 14 cycles, one of which reads the next
+       frame's header, and the yield count of the single-port case (9) now
+       includes the 13 idle cycles. The worst case for the pool is one port
+       of long frames among three of short ones.
      - ``make test-queue`` single-port case
    * - A commit to an empty LLID just after its port was chosen could let
        the pick read a header still in the buffer.
@@ -347,6 +352,67 @@ same way, from the requirements and the specification alone.
        cycles before the commit's write-back sets the new bit, and a later
        pick waits for the header to reach the bank.
      - drain and collision cases of ``make test-queue``
+
+Review of the proposed bank input stage
+=======================================
+
+A register stage at every input of the data banks (enable, write, address
+and write data) was proposed after RTL freeze, for the setup slack of
++0.005 ns on the banks' write data in run signoff-1. It was built and tested
+and we worked the cases below through it. No reviewer without a part in the
+change has reviewed it. It was not adopted, and the RTL stays frozen. For the
+record, with the stage the unit bench passed all 60 runs of ``make
+test-queue``, the top-level testbench 12 of 12 runs, mutants were caught at
+86.7% (all) and 85.0% (control) as before, coverage passed and the
+four-port drain stayed at 1.000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The proposal took the +0.005 ns on the write data into the west
+       banks as a matter of logic depth. But the flow had timed and
+       repaired on nominal wires while sign-off takes 1.12 times the
+       capacitance at the slow corner, it kept fixed setup margins of
+       0.60 ns in placement and 0.30 ns after routing, and it repaired
+       hold in shift mode on functional paths. In route-7 that path
+       carried an a22oi_1 driving 173 fF (1.73 ns) and a 0.70 ns hold
+       delay cell.
+     - serious
+     - Fixed in the flow, with no RTL change. The flow now times on
+       sign-off's scaled wires and no longer pads functional paths for
+       hold in shift mode. The same frozen netlist, routed and extracted
+       with sign-off's scale, has +0.55, +0.58, +1.10 and +1.16 ns of setup
+       slack on the write data into banks 0 to 3 at the slow corner. The
+       worst path of the design is then the SRAM read into the read
+       registers, at +0.36 ns.
+     - trial exp-1 (the flow's own timing, not a sign-off run). Sign-off's
+       setup check on the next whole run.
+   * - The stage leaves the 30 logic levels from the output's read_valid_1
+       to the bank write data in front of its flops. It moves only the
+       long wire into the next cycle, and only if the flops are placed near
+       the logic. The macro's A_DIN setup is -0.74 ns while a flop needs
+       about +0.33 ns, so flops placed at the macro, as the read registers
+       are, would make the path about 1 ns worse.
+     - serious
+     - Not adopted. The flow's fix above gains more, on every bank, with
+       no placement rule to keep.
+     - worked from the route-7 path and the macro's Liberty setup. No
+       layout was built with the stage.
+   * - The stage costs 300 flops and one cycle of read latency, so the gap
+       between two frames of one port grows from 14 to 15 cycles. With
+       64-byte frames the drain falls from 0.380 to 0.361 with one port
+       backlogged, and with two from between 0.717 and 0.728 to between
+       0.695 and 0.703.
+     - minor
+     - Counted against the stage. With four ports backlogged the drain is
+       1.000 either way.
+     - ``make drain-queue-ports``, seeds 1 to 3, with and without the
+       stage
 
 Known limits
 ============

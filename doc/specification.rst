@@ -675,11 +675,36 @@ that was just yielded goes first, and otherwise the banks take turns.
 
 When one bank holds 28 or more pool words, the output skips its read of that
 bank for one cycle so that one word drains (a yield, seen as a stream bubble).
-The case that needs it is one port served alone with two 1,518-byte frames.
-The output then reads that bank for 2 x 191 cycles while its packer sends 48
-words, with no idle cycle of the bank between the two reads.
-``make test-queue`` runs that case and loses nothing, with 9 yield cycles and
-a pool peak of 28 of 32 words.
+The case that needs it is one port served alone, with two 1,518-byte frames
+already in its bank and its lane still receiving at line rate. When tready
+rises, four words of the first frame are already in the output FIFO, so the
+output reads the bank for 186 more cycles. The second frame's first read
+comes G = 14 cycles later, because the port stays reserved until the first
+dequeue is written back (see `Drain with fewer ports`_). One of those cycles
+reads the second frame's header, so the bank is idle for 13. Then come the
+second frame's 190 reads. With the yields this takes 186 + 14 + 190 + 9 = 399
+cycles, in which the packer sends 49 words for the bank. The 13 idle cycles
+drain 13 of them and the pool holds 27 below the yield level, so
+49 - 13 - 27 = 9 words need a yield each.
+
+``make test-queue`` runs that case (test single) and loses nothing, with 9
+yield cycles and a pool peak of 28 of 32 words, for all three seeds in both
+simulators. An earlier hand count gave about 21, because it took the two
+reads as back to back (48 words against the 27 that the pool holds) and left
+out the idle cycles between the frames.
+
+The write data into the banks ends a logic path of about 30 levels, from the
+output's read_valid_1 through the output FIFO's room check, the choice
+between read and write, the pool's list state and its 32-word data select.
+A register stage at every bank input was tried after
+RTL freeze and not adopted. It leaves those levels in place and only moves
+the wire to the macro into the next cycle, and that only if its flops are
+placed near the logic, because a flop needs about +0.33 ns of setup where
+the macro's A_DIN needs -0.74 ns. It would also cost 300 flops and a cycle of
+read latency. The +0.005 ns of run signoff-1 on this path came mostly from
+the flow's settings, and with the flow timing on sign-off's scaled wires the
+frozen netlist has +0.55 to +1.16 ns here (trial exp-1). The findings are in
+the ponrx design review, section Review of the proposed bank input stage.
 
 
 Output arbitration
@@ -732,7 +757,8 @@ in the pool cannot be picked. Forcing a yield drops the two figures to 0.9971
 and 0.9917, and both runs fail. With only two descriptors the 64-byte part of
 seed 1 measured 0.9948.
 
-The figure of 1.0 is not guaranteed for every mix. One port with 1,518-byte
+The figure of 1.0 is not guaranteed for every mix, nor with fewer than four
+ports backlogged (see `Drain with fewer ports`_). One port with 1,518-byte
 frames and three with 64-byte frames gives rounds of 190 + 3 x 8 = 214
 cycles, in which the long-frame bank takes about 26.4 words in 23 idle
 cycles. Over several rounds its pool words can reach the yield level, and a
@@ -745,6 +771,80 @@ transfers divided by core cycles while all four ports have a complete frame
 queued and tready is high. It then drains four ports backlogged with 64-byte
 frames (``FIGURE short_drain_beats_per_cycle``) and fails below 1.0. That
 figure is 1.000 in sign-off's bench run test=workload.
+
+Drain with fewer ports
+----------------------
+
+A port stays reserved from its pick until its dequeue is written back, so two
+frames of one port never follow each other directly. When the streamer reads
+the last word of a frame in cycle t, the dequeue is written back about five
+cycles later, and the search and the head read take six more. The next
+frame's header is read from the bank at t + 11 and its first word at t + 15.
+So G = 14 cycles pass between two frames of one port, and the test single
+shows the same gap between its two long frames.
+
+While one port waits, the streamer sends the frames of the other backlogged
+ports. With k ports backlogged with frames of N beats, a round of kN beats
+takes at least N + G cycles, and the drain is at most min(1, kN / (N + G)).
+For 64-byte frames (N = 8) that gives 0.364 with one port, 0.727 with two and
+1.0 with three or four. The unit bench's mixed lengths average about 121
+beats, which gives 0.90 with one port and 1.0 with two or more.
+
+``make drain-queue-ports`` runs the drain case of the unit bench with only the
+first N lanes sending (+ports=N, N = 1 to 4), for seeds 1 to 3, and prints
+both figures with no pass limit below four ports. The mixed part counts a
+frame from its commit and the 64-byte part from 200 cycles after it, as in
+the four-port case above. On the frozen RTL it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Ports backlogged
+     - 64-byte, bound
+     - 64-byte, measured
+     - mixed, bound
+     - mixed, measured
+   * - 1
+     - 0.364
+     - 0.380
+     - 0.90
+     - 0.849 to 0.878
+   * - 2
+     - 0.727
+     - 0.717 to 0.728
+     - 1.0
+     - 0.993 to 0.994
+   * - 3
+     - 1.0
+     - 0.985 to 1.000
+     - 1.0
+     - 1.000
+   * - 4
+     - 1.0
+     - 1.000
+     - 1.0
+     - 1.000
+
+A window holds one more frame than it holds gaps, so a short window reads a
+little above the bound. The one-port window of 64-byte frames has 17 frames
+in 358 cycles, close to 17 x 8 + 16 x 14 = 360, and cycles in which no frame
+had yet been queued for 200 cycles are not counted. The one-port windows of
+mixed frames hold only about ten frames each, shorter on average than the
+bench's mean, and the 14-cycle gaps account for nearly all their lost
+cycles (seed 1 also has 3 yields). With two ports a short frame of one port
+cannot cover the other port's gap, so a few bubbles remain. With three
+ports of 64-byte frames the bound leaves two cycles to spare per round, yet
+seeds 1 and 2 lose 6 and 4 cycles. That loss has not been traced.
+
+Long frames on a single port add a second limit. The bank is idle for 13 of
+the G cycles of every round while the packer sends (N + G) / 8 words, so
+beyond N = 90 beats the pool gains words in every round, and once it reaches
+the yield level each further word costs a bubble. One port cannot stay
+backlogged with long frames for long, because its 64 cells hold only two of
+them and its lane brings one about every 1,540 cycles. That is the case of
+the yield count in `Write-behind buffer`_. The drain target is stated for
+all four ports backlogged, and these figures are known limits.
 
 
 Statistics and register bridge

@@ -420,14 +420,15 @@ module queue_mgr_tb;
         end
     end
 
-    // drain measurement: beats per cycle while every port holds a complete
-    // frame and tready is high; a frame counts once it has been queued for
-    // min_age cycles
+    // drain measurement: beats per cycle while every backlogged port holds a
+    // complete frame and tready is high; a frame counts once it has been
+    // queued for min_age cycles
     int window_cycles = 0;
     int window_beats = 0;
     bit measure = 0;
     int min_age = 0;
     int frames_waiting [4];
+    int drain_ports = 4;
 
     always @(posedge clk) begin
         if (rst_n && measure) begin
@@ -439,7 +440,7 @@ module queue_mgr_tb;
                     if (expected[e][i].queued_at + min_age <= cycle)
                         frames_waiting[e / 128]++;
             all_ports = 1;
-            for (int p = 0; p < 4; p++)
+            for (int p = 0; p < drain_ports; p++)
                 if (frames_waiting[p] == 0)
                     all_ports = 0;
             if (all_ports && tready) begin
@@ -590,16 +591,20 @@ module queue_mgr_tb;
             send_frame(p, llid_of(p, f % 2), 64, 0, 0, 52);
     endtask
 
+    // With +ports=N below 4 only the first N lanes send, and the figures are
+    // printed without a pass limit.
     task automatic run_drain();
+        string backlog;
+        backlog = (drain_ports < 4) ? $sformatf(", %0d of 4 ports backlogged", drain_ports) : "";
         setup_llids(8);
         allow_no_buffer = 1;
         tready = 0;
         ready_percent = 100;
         fork
-            random_port(0, 14, 0, 1);
-            random_port(1, 14, 0, 1);
-            random_port(2, 14, 0, 1);
-            random_port(3, 14, 0, 1);
+            if (drain_ports > 0) random_port(0, 14, 0, 1);
+            if (drain_ports > 1) random_port(1, 14, 0, 1);
+            if (drain_ports > 2) random_port(2, 14, 0, 1);
+            if (drain_ports > 3) random_port(3, 14, 0, 1);
             begin
                 repeat (9000) @(posedge clk);
                 measure = 1;
@@ -615,11 +620,11 @@ module queue_mgr_tb;
         join
         check_empty();
         measure = 0;
-        $display("FIGURE drain_beats_per_cycle %0.4f (%0d beats in %0d cycles)",
-                 window_cycles ? real'(window_beats) / window_cycles : 0.0, window_beats, window_cycles);
-        if (window_cycles < 1000)
+        $display("FIGURE drain_beats_per_cycle %0.4f (%0d beats in %0d cycles%s)",
+                 window_cycles ? real'(window_beats) / window_cycles : 0.0, window_beats, window_cycles, backlog);
+        if (window_cycles < ((drain_ports < 4) ? 200 : 1000))
             fail("drain window too short");
-        if (window_beats != window_cycles)
+        if (drain_ports == 4 && window_beats != window_cycles)
             fail("drain below one beat per cycle");
 
         // 64-byte frames on two LLIDs a port, lanes still at line rate; as in
@@ -629,10 +634,10 @@ module queue_mgr_tb;
         min_age = 200;
         tready = 0;
         fork
-            short_port(0, 26);
-            short_port(1, 26);
-            short_port(2, 26);
-            short_port(3, 26);
+            if (drain_ports > 0) short_port(0, 26);
+            if (drain_ports > 1) short_port(1, 26);
+            if (drain_ports > 2) short_port(2, 26);
+            if (drain_ports > 3) short_port(3, 26);
             begin
                 repeat (1300) @(posedge clk);
                 measure = 1;
@@ -648,11 +653,11 @@ module queue_mgr_tb;
         join
         check_empty();
         measure = 0;
-        $display("FIGURE short_drain_beats_per_cycle %0.4f (%0d beats in %0d cycles)",
-                 window_cycles ? real'(window_beats) / window_cycles : 0.0, window_beats, window_cycles);
-        if (window_cycles < 400)
+        $display("FIGURE short_drain_beats_per_cycle %0.4f (%0d beats in %0d cycles%s)",
+                 window_cycles ? real'(window_beats) / window_cycles : 0.0, window_beats, window_cycles, backlog);
+        if (window_cycles < ((drain_ports < 4) ? 200 : 400))
             fail("short-frame drain window too short");
-        if (window_beats != window_cycles)
+        if (drain_ports == 4 && window_beats != window_cycles)
             fail("short-frame drain below one beat per cycle");
     endtask
 
@@ -839,6 +844,7 @@ module queue_mgr_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("inject=%s", inject));
+        void'($value$plusargs("ports=%d", drain_ports));
         void'($urandom(seed));
         repeat (16) @(posedge clk);
         @(negedge clk);
