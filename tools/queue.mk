@@ -10,7 +10,7 @@ QUEUE_SEEDS := 1 2 3
 QUEUE_RTL   := $(filter rtl/%,$(shell cat $(QUEUE_FILES)))
 QUEUE_POPPY := poppy sim -f $(QUEUE_FILES) $(QUEUE_CELLS) --timescale 1ns/1ps --top queue_mgr_tb
 
-.PHONY: lint-queue test-queue test-queue-poppy test-queue-verilator test-queue-negative synth-queue
+.PHONY: lint-queue test-queue test-queue-poppy test-queue-verilator test-queue-negative synth-queue drain-queue-ports
 
 lint-queue:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps tests/queue/lint.vlt $(QUEUE_RTL) \
@@ -76,6 +76,19 @@ test-queue-negative: $(QUEUE_BUILD)/verilator/queue_mgr_tb
 	exit $$failed
 
 test-queue: lint-queue test-queue-poppy test-queue-verilator test-queue-negative
+
+# drain with only the first N ports backlogged, no pass limit below four
+drain-queue-ports: $(QUEUE_BUILD)/verilator/queue_mgr_tb
+	@mkdir -p $(QUEUE_BUILD)/logs
+	@$(QUEUE_CHECK); \
+	for ports in 1 2 3 4; do \
+	    for seed in $(QUEUE_SEEDS); do \
+	        check $(QUEUE_BUILD)/logs/verilator_drain_ports$${ports}_$$seed.log \
+	            $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=drain +seed=$$seed +ports=$$ports; \
+	        grep '^FIGURE' $(QUEUE_BUILD)/logs/verilator_drain_ports$${ports}_$$seed.log; \
+	    done; \
+	done; \
+	exit $$failed
 
 # synthesis alone at the slow corner, then timing of the netlist
 synth-queue: $(QUEUE_BUILD)/synth/ponrx_queue_mgr.v
