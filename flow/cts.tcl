@@ -45,6 +45,8 @@ file mkdir $reports
 # delayed so that every domain sees it at about the same time. The skew
 # bound keeps the builder from trading skew for slack, since the
 # specification limits both insertion and skew.
+source $root/flow/clock_root.tcl
+detailed_placement
 source $root/tools/cts_hook.tcl
 report_cts -out_file $reports/cts.txt
 
@@ -63,6 +65,44 @@ estimate_parasitics -placement
 # tree to the family of the port buffers' cell, which made core_clk 0.6 ns
 # later (run route-2).
 buffer_ports
+
+# inputs left unbuffered
+# buffer_ports leaves out the asynchronous inputs, which have no input
+# delay, and placement repair buffers only some of them (rx_lock[3] met its
+# logic directly in run route-8). Every other input that still drives more
+# than buffers gets one, since sign-off wants a buffer at every port.
+set clock_ports {}
+foreach mode {shift func} {
+    set_mode $mode
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+    }
+}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set unbuffered 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+        if {![get_property $cell is_buffer]} {
+            set unbuffered 1
+        }
+    }
+    if {$unbuffered} {
+        puts "port buffer: [get_full_name $port]"
+        insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_1 -buffer_name input_async
+    }
+}
+# Repair may take out a buffer that it finds of no use to timing.
+set async_buffers [get_cells -quiet input_async*]
+if {[llength $async_buffers] > 0} {
+    set_dont_touch $async_buffers
+}
 
 # drivers and limits
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
