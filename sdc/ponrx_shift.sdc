@@ -19,9 +19,10 @@ set_case_analysis 1 [get_ports scan_en]
 # flow pads the functional paths between domains for shift mode, about 3,300
 # delay cells in run route-7. With scan_en high every scan flop loads SCD and
 # never samples D, which the scan shift simulation (check-scan) shows on the
-# routed netlist. Setup on D stays timed.
+# routed netlist. Only paths from registers are cut, so that the ports keep
+# their hold check, and setup on D stays timed.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 # The tester holds both reset pins inactive while it shifts.
 set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports hrst_n]
