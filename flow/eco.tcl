@@ -37,6 +37,7 @@ file mkdir $reports
 set scenes {slow fast shift_slow shift_fast}
 
 proc extracted_timing {name} {
+    set_lef_via_resistance
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::reports/$name.spef
     read_scene_spef $::reports/$name.spef $::scenes

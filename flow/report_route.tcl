@@ -32,6 +32,7 @@ set_scene_wire_rc {slow typical fast shift_slow shift_typical shift_fast}
 
 set reports $build_dir/route/reports
 file mkdir $reports
+set_lef_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/ponrx.spef
 read_scene_spef $reports/ponrx.spef {slow typical fast shift_slow shift_typical shift_fast}

@@ -44,6 +44,7 @@ detailed_route -output_drc $reports/drc_first.rpt -bottom_routing_layer Metal1 \
 # quarter of a nanosecond against the global route's estimate, so one round
 # of repair runs on the extracted wires and the touched nets are routed
 # again.
+set_lef_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/detailed_route.spef
 read_scene_spef $reports/detailed_route.spef {slow fast shift_slow shift_fast}

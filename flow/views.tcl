@@ -29,6 +29,8 @@ set_propagated_clock [all_clocks]
 # same wires, with the capacitance scaled per corner as sign-off scales it.
 source $platform_dir/setRC.tcl
 source $root/flow/wire_rc.tcl
+
+set_lef_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/ponrx_extracted_$corner.spef
 write_scaled_spef $views_dir/ponrx_extracted_$corner.spef $views_dir/ponrx_$corner.spef [scene_cap_scale $corner]

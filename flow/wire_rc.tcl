@@ -11,6 +11,36 @@ proc scene_cap_scale {scene} {
     return [dict get $::wire_cap_scale [lindex [split $scene _] end]]
 }
 
+# The platform's wire settings put a tenth of the technology's via
+# resistance into the database, and extraction reads it from there. Sign-off
+# extracts with the technology LEF's figures, so before every extraction
+# each cut layer takes its resistance from that LEF again (run handoff-1).
+proc set_lef_via_resistance {} {
+    set tech [ord::get_db_tech]
+    set lef [open $::tech_lef]
+    set layer ""
+    set cut 0
+    set cuts 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*END\s} $line]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr cuts
+        }
+    }
+    close $lef
+    if {$cuts == 0} {
+        error "wire_rc: no via resistance found in $::tech_lef"
+    }
+    return $cuts
+}
+
 # The kit's per-layer figures, repeated for each scene with the capacitance
 # scaled.
 proc set_scene_wire_rc {scenes} {

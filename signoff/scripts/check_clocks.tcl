@@ -21,17 +21,23 @@ proc set_max_transition {args} {
 
 source [file dirname [info script]]/load_layout.tcl
 
-# Limits of the specification's clock plan, in ns. hclk has none and is
-# reported only.
+# Limits of the specification's clock plan, in ns. hclk and scan_clk have
+# none and are reported only.
 set insertion_limit {core_clk 2.7 rx_clk0 2.7 rx_clk1 2.7 rx_clk2 2.7 rx_clk3 2.7}
 set skew_limit {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk3 0.5}
-set measured_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+set measured_clocks {
+    func  {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+    shift {scan_clk}
+}
 
 # insertion and skew
-# Only the functional mode carries these targets. A sink is every register
-# clock pin and every macro clock pin that the clock reaches.
-if {$mode eq "func"} {
-    foreach clock_name $measured_clocks {
+# A sink is every register clock pin and every macro clock pin that the
+# clock reaches. Insertion and skew are read on the late (derated) arrival,
+# and insertion is held to the latest sink. Sign-off quotes a clock's
+# latency as the mean over its registers, macros left out, of the midpoint
+# between early and late arrival, so that figure is given too.
+if {[dict exists $measured_clocks $mode]} {
+    foreach clock_name [dict get $measured_clocks $mode] {
         set clock [get_clocks -quiet $clock_name]
         if {[llength $clock] != 1} {
             check_fail "clock $clock_name is not defined in $sdc"
@@ -42,14 +48,20 @@ if {$mode eq "func"} {
         }
         set arrivals {}
         set macro_sinks 0
+        set midpoint_total 0.0
         foreach pin $sinks {
-            set arrival [get_property $pin arrival_max_rise]
-            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-                check_fail "no clock arrival at [get_full_name $pin]"
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            foreach arrival [list $late $early] {
+                if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                    check_fail "no clock arrival at [get_full_name $pin]"
+                }
             }
-            lappend arrivals [list $arrival [get_full_name $pin]]
+            lappend arrivals [list $late [get_full_name $pin]]
             if {[string match {RM_*} [get_property [get_property $pin instance] ref_name]]} {
                 incr macro_sinks
+            } else {
+                set midpoint_total [expr {$midpoint_total + ($early + $late) / 2}]
             }
         }
         set arrivals [lsort -real -index 0 $arrivals]
@@ -60,14 +72,16 @@ if {$mode eq "func"} {
             set total [expr {$total + [lindex $entry 0]}]
         }
         set mean [expr {$total / [llength $arrivals]}]
+        set midpoint_mean [expr {$midpoint_total / max(1, [llength $arrivals] - $macro_sinks)}]
         set skew [expr {$latest - $earliest}]
 
-        puts [format "%-8s %5d sinks (%d macro), insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
-            $clock_name [llength $arrivals] $macro_sinks $earliest $mean $latest $skew]
+        puts [format "%-8s %5d sinks (%d macro), late insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns, mean midpoint %.3f ns" \
+            $clock_name [llength $arrivals] $macro_sinks $earliest $mean $latest $skew $midpoint_mean]
         puts "         earliest $earliest_pin"
         puts "         latest   $latest_pin"
         puts [format "FIGURE clock_insertion_ns_%s_%s %.3f" $clock_name $corner $latest]
         puts [format "FIGURE clock_skew_ns_%s_%s %.3f" $clock_name $corner $skew]
+        puts [format "FIGURE clock_latency_ns_%s_%s %.3f" $clock_name $corner $midpoint_mean]
         if {[dict exists $insertion_limit $clock_name]} {
             set limit [dict get $insertion_limit $clock_name]
             verdict [expr {$latest < $limit}] [format "%s insertion at %s %.3f ns, limit %.1f ns" \

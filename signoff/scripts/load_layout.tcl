@@ -45,9 +45,11 @@ switch -- $corner {
     default { check_fail "unknown corner $corner" }
 }
 
-read_liberty [require_file $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+# The scene takes the corner's name, which sets the wire capacitance scale.
+define_corners $corner
+read_liberty -corner $corner [require_file $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
 foreach master $macro_masters {
-    read_liberty [require_file $kit_dir/sg13g2_sram/lib/${master}_$macro_view.lib]
+    read_liberty -corner $corner [require_file $kit_dir/sg13g2_sram/lib/${master}_$macro_view.lib]
 }
 
 # database or DEF
@@ -73,10 +75,10 @@ read_sdc $sdc
 set mode [require_env CHECK_MODE]
 
 # parasitics
-# A routed database is extracted with the platform's rules, which hold one
-# model, so every corner gets the same wires. Before detailed routing the
-# wires are estimated from the global route guides, or else from the
-# placement.
+# Sign-off extracts with the kit's rules and the technology's via
+# resistances, and scales the capacitance by corner (1.12 at slow, 0.88 at
+# fast), and so do we. Before detailed routing the wires are estimated from
+# the global route guides, or else from the placement, with the same scale.
 set routed_nets 0
 set guided_nets 0
 foreach net [$block getNets] {
@@ -86,27 +88,32 @@ foreach net [$block getNets] {
         incr guided_nets
     }
 }
-source $platform_dir/setRC.tcl
+set root [file normalize [file dirname [info script]]/../..]
+source [require_file $root/flow/wire_rc.tcl]
+set scale [scene_cap_scale $corner]
 if {$routed_nets > 0} {
+    # The cut layers take the technology LEF's resistance again.
+    if {[catch {set_lef_via_resistance} message]} {
+        check_fail $message
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [require_file $platform_dir/IHP_rcx_patterns.rules]
+    extract_parasitics -ext_model_file [require_file $platform_dir/rcx_patterns.rules]
     set spef [file join [require_env CHECK_OUT] $mode.$corner.spef]
     write_spef $spef
-    read_spef $spef
-    set parasitics "extracted ($routed_nets routed nets)"
+    read_scene_spef $spef $corner
+    set parasitics "extracted ($routed_nets routed nets), capacitance x$scale"
 } elseif {$guided_nets > 0} {
+    set_scene_wire_rc $corner
     estimate_parasitics -global_routing
-    set parasitics "estimated from global routing ($guided_nets nets)"
+    set parasitics "estimated from global routing ($guided_nets nets), capacitance x$scale"
 } else {
+    set_scene_wire_rc $corner
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, capacitance x$scale"
 }
 
-# Clocks are propagated through whatever tree the layout has. The SDC's
-# derates are taken off, so that the figures are the layout's own delays;
-# sign-off times the paths with them.
+# Clocks are propagated through whatever tree the layout has, and the SDC's
+# derates stay, so that arrivals are read as sign-off reads them.
 set_propagated_clock [all_clocks]
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 
 puts "layout $layout, mode $mode, corner $corner, parasitics $parasitics"
