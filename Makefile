@@ -64,7 +64,7 @@ build/place/ponrx.odb: build/place/inputs.sha256
 cts: build/cts/ponrx.odb
 
 build/cts/inputs.sha256: build/place/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl flow/wire_rc.tcl \
-		flow/cts.tcl tools/cts_hook.tcl FORCE
+		flow/clock_root.tcl flow/cts.tcl tools/cts_hook.tcl FORCE
 	$(stamp)
 
 build/cts/ponrx.odb: build/cts/inputs.sha256
@@ -201,3 +201,33 @@ ci:
 signoff: eco gds views
 	$(MAKE) checks own-checks
 	signoff run signoff/ponrx.toml -j 8 --out build/signoff
+
+# hand-off
+# The views, the GDS and the own checks' reports of the routed database in
+# one folder, with a manifest. The reports are collected, not rerun, so run
+# make checks own-checks first. Each mode's SDC is read in plain sta with the
+# hand-off netlist, SPEF and Liberty, since the chip reads it there.
+HANDOFF ?= build/handoff
+HANDOFF_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+HANDOFF_FILES := build/gds/ponrx.gds build/views/ponrx.lef build/views/ponrx.v \
+	$(foreach corner,$(VIEW_CORNERS),build/views/ponrx_$(corner).lib build/views/ponrx_$(corner).spef) \
+	build/views/ponrx_func.sdc build/views/ponrx_shift.sdc
+HANDOFF_TIMESTAMP_LOGS := $(filter-out %/negative.log %/verilator.log,$(wildcard $(PARSER_BUILD)/timestamp/*.log)) \
+	$(TIMESTAMP_LAYOUT)/summary.txt
+STA ?= sta
+
+.PHONY: handoff
+handoff: views build/gds/ponrx.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp -p $(HANDOFF_FILES) $(HANDOFF)/
+	@for mode in func shift; do \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_splash -exit flow/handoff_sdc_check.tcl \
+	        > $(HANDOFF)/sdc_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_check_$$mode.log; exit 1; }; \
+	    grep '^CHECK' $(HANDOFF)/sdc_check_$$mode.log; \
+	done
+	tclsh flow/handoff_manifest.tcl dir $(HANDOFF) run $(HANDOFF_RUN) commit $(HANDOFF_COMMIT) \
+	    views_log build/views/views_typical.log clock_logs $(CHECK_BUILD)/clocks gray_logs $(CHECK_BUILD)/gray \
+	    timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" timestamp_sources "$(TIMESTAMP_TB) $(TIMESTAMP_RTL) rtl/ponrx.v" \
+	    scan_chains $(SCAN_CHAINS)
