@@ -64,7 +64,8 @@ check-timestamp-layout:
 	@xargs -P 4 -L 1 sh -c '$(TIMESTAMP_POPPY) "$$@" > $(TIMESTAMP_LAYOUT)/runs/$$0.log 2>&1; \
 	    echo "exit $$?" >> $(TIMESTAMP_LAYOUT)/runs/$$0.log' < $(TIMESTAMP_LAYOUT)/runs/jobs.txt
 	@awk -v corners="ideal $(TIMESTAMP_CORNERS)" -v starts=$(words $(TIMESTAMP_STARTS)) -v limit=$(TIMESTAMP_LIMIT) \
-	    -f tests/timestamp/layout_summary.awk $(TIMESTAMP_LAYOUT)/runs/*.log
+	    -f tests/timestamp/layout_summary.awk $(TIMESTAMP_LAYOUT)/runs/*.log > $(TIMESTAMP_LAYOUT)/summary.txt; \
+	    status=$$?; cat $(TIMESTAMP_LAYOUT)/summary.txt; exit $$status
 
 # The whole check with core_clk 5 ns later at every synchronizer, read side
 # and parser must fail at both corners.
