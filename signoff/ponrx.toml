@@ -40,6 +40,16 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# benches
+# The joint reset run again, from random register, memory and variable
+# values, so that the resets at their minimum lengths start from an
+# unknown state.
+[[extra_bench]]
+top = "ponrx_tb"
+files = ["tb/ponrx_tb_pkg.sv", "tb/ponrx_lane_driver.sv", "tb/ponrx_ahb_master.sv", "tb/ponrx_model.sv", "tb/ponrx_tb.sv"]
+plusargs = ["+test=reset_all +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+            "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -80,6 +80,23 @@ module ponrx_ahb_master
         ahb_wdata <= #(1) 32'd0;
     endtask
 
+    // Address phase for the next edges hclk edges, then the data phase for
+    // one edge, whatever readyout and hrst_n say.
+    task automatic present(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input int edges);
+        ahb_sel <= #(1) 1;
+        ahb_trans <= #(1) 2'b10;
+        ahb_addr <= #(1) addr;
+        ahb_write <= #(1) write;
+        ahb_size <= #(1) 3'd2;
+        repeat (edges)
+            @(posedge hclk);
+        ahb_sel <= #(1) 0;
+        ahb_trans <= #(1) 2'b00;
+        ahb_wdata <= #(1) write ? wdata : 32'd0;
+        @(posedge hclk);
+        idle();
+    endtask
+
     task automatic idle();
         ahb_sel <= #(1) 0;
         ahb_trans <= #(1) 2'b00;

@@ -35,6 +35,12 @@ module ponrx_lane_driver
     int     pins_kind[$];
     frame_t pins_frame[$];
 
+    // rx_clk edges since the clock started
+    longint edge_count = 0;
+
+    // frames go on sending while lock is low, as a SerDes that still sees light would
+    bit     send_while_down = 0;
+
     tb_random source = new(1);
 
     initial begin
@@ -162,6 +168,8 @@ module ponrx_lane_driver
     always @(posedge rx_clk) begin
         bit [9:0] word;
 
+        edge_count++;
+
         // the word on the pins is captured at this edge
         while (pins_kind.size() > 0) begin
             int kind;
@@ -172,6 +180,7 @@ module ponrx_lane_driver
                 if (kind == 1 && !f.cut) begin
                     f.started = 1;
                     f.start_time = $realtime;
+                    f.start_edge = edge_count;
                 end
                 if (kind == 2 && !f.cut) begin
                     f.ended = 1;
@@ -243,6 +252,8 @@ module ponrx_lane_driver
         rx_lock <= #(0.5) 0;
         if (with_sigdet)
             rx_sigdet <= #(0.5) 0;
+        if (send_while_down)
+            return;
         line_on = 0;
         if (current != null)
             if (!current.ended) begin
@@ -259,6 +270,18 @@ module ponrx_lane_driver
         pins_kind.delete();
         pins_frame.delete();
         idle_before = 0;
+    endtask
+
+    // Drop lock just after rx edge number target. The count is read clear
+    // of the edge, and late is set when that edge has already passed.
+    task automatic lock_down_at(longint target, bit with_sigdet, output frame_t cut, output bit late);
+        #(0.1);
+        late = edge_count >= target;
+        while (edge_count < target - 1) begin
+            @(posedge rx_clk);
+            #(0.1);
+        end
+        lock_down(with_sigdet, cut);
     endtask
 
     // Start a burst: move the clock phase by stretch, slip the bit stream by

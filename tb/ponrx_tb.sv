@@ -210,6 +210,40 @@ module ponrx_tb;
             u_model.force_outcome(cut, 0, 0, MASK_NONE | (1 << REASON_CRC8) | (1 << REASON_LANE_RESET));
     endtask
 
+    // lock lost just after edge cut_edge counted from the edge that captured the /S/ of f
+    task automatic lane_down_at(int p, frame_t f, int cut_edge, bit with_sigdet);
+        frame_t cut;
+        bit late;
+        case (p)
+            0: u_lane0.lock_down_at(f.start_edge + cut_edge, with_sigdet, cut, late);
+            1: u_lane1.lock_down_at(f.start_edge + cut_edge, with_sigdet, cut, late);
+            2: u_lane2.lock_down_at(f.start_edge + cut_edge, with_sigdet, cut, late);
+            default: u_lane3.lock_down_at(f.start_edge + cut_edge, with_sigdet, cut, late);
+        endcase
+        if (late)
+            fail($sformatf("lane %0d reached edge %0d after /S/ before its lock loss was set up", p, cut_edge));
+        if (cut != null && cut != f)
+            u_model.force_outcome(cut, 0, 0, MASK_NONE | (1 << REASON_CRC8) | (1 << REASON_LANE_RESET));
+    endtask
+
+    task automatic lane_sends_while_down(int p, bit on);
+        case (p)
+            0: u_lane0.send_while_down = on;
+            1: u_lane1.send_while_down = on;
+            2: u_lane2.send_while_down = on;
+            default: u_lane3.send_while_down = on;
+        endcase
+    endtask
+
+    task automatic lane_skew(int p, real amount);
+        case (p)
+            0: u_lane0.skew(amount);
+            1: u_lane1.skew(amount);
+            2: u_lane2.skew(amount);
+            default: u_lane3.skew(amount);
+        endcase
+    endtask
+
     task automatic lane_up(int p, real stretch, int offset, int lock_delay, int idles, bit raise_sigdet);
         case (p)
             0: u_lane0.burst_up(stretch, offset, lock_delay, idles, raise_sigdet);
@@ -270,6 +304,20 @@ module ponrx_tb;
         $finish;
     end
 
+    // outputs in reset
+
+    // The stream and REPORT outputs are reset with the pin, not one edge
+    // later, and the bus side answers ready and OKAY while hrst_n is low.
+    always @(negedge core_rst_n) begin
+        #(0.2);
+        if (started_clocks && (m_axis_tvalid !== 1'b0 || rpt_valid !== 1'b0))
+            fail("tvalid or rpt_valid did not fall with core_rst_n");
+    end
+
+    always @(posedge hclk)
+        if (started_clocks && hrst_n === 1'b0 && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0))
+            fail("ahb_readyout or ahb_resp not at their reset values while hrst_n is low");
+
     // AHB access
 
     bit ahb_busy = 0;
@@ -315,6 +363,14 @@ module ponrx_tb;
         repeat (cycles)
             @(posedge core_clk);
         core_rst_n <= #(1) 1;
+    endtask
+
+    // the pin moved at any time, not on a core edge
+    task automatic core_reset_async(real delay, int cycles);
+        #(delay);
+        core_rst_n = 0;
+        #(real'(cycles) * core_period);
+        core_rst_n = 1;
     endtask
 
     task automatic ahb_reset(int cycles);
@@ -376,6 +432,9 @@ module ponrx_tb;
             end
         end
     endtask
+
+    // context and counter entry that no frame reaches
+    localparam int TEST_ENTRY = 90;
 
     int base_port[4][12];
     bit [31:0] base_low[512];
@@ -1266,6 +1325,78 @@ module ponrx_tb;
         join
     endtask
 
+    // An access with a core reset at the minimum length asserted after the
+    // given core edges, counted from the hclk edge that takes its address
+    // phase, then an access in the first hclk cycle after the reset ends.
+    task automatic access_with_core_reset(bit write, bit [15:0] addr, bit [31:0] wdata, int edges,
+                                          output int result, output bit [31:0] value);
+        int after_result;
+        bit [31:0] after_value;
+        while (ahb_busy)
+            @(posedge hclk);
+        ahb_busy = 1;
+        u_model.unknown_window = 1;
+        fork
+            u_ahb.transfer(write, addr, 3'd2, wdata, value, result);
+            begin
+                @(posedge hclk);
+                @(posedge hclk);
+                repeat (edges)
+                    @(posedge core_clk);
+                core_reset(16);
+            end
+        join
+        u_model.core_reset_seen();
+        if (result != AHB_OKAY && result != AHB_ERROR)
+            fail($sformatf("access to %h cut by core reset %0d cycles in ended with %0d", addr, edges, result));
+
+        u_ahb.transfer(0, ADDR_ID, 3'd2, 0, after_value, after_result, 1);
+        if (after_result == AHB_OKAY && after_value != 32'h504F_4E58)
+            fail($sformatf("ID read %h in the first cycle after core reset", after_value));
+        if (after_result != AHB_OKAY && after_result != AHB_ERROR)
+            fail($sformatf("access in the first cycle after core reset ended with %0d", after_result));
+        ahb_busy = 0;
+        ahb_expect(ADDR_ID, 32'h504F_4E58, 32'hFFFF_FFFF, "ID after core reset");
+    endtask
+
+    // A core reset at the minimum length, asserted and released at each
+    // eighth of the core period while every lane streams, so that it meets
+    // the Gray pointer crossing of each buffer at every phase. Both sides of
+    // a buffer must restart equal: the next frame of each lane leaves and no
+    // slip is counted.
+    task automatic buffer_reset_sweep();
+        frame_t f[4];
+        bit [31:0] value;
+        traffic_stop();
+        wait_core(10);
+        for (int i = 0; i < 8; i++) begin
+            traffic_start();
+            wait_core(source.range(100, 180));
+            u_model.unknown_window = 1;
+            @(posedge core_clk);
+            core_reset_async(core_period * (0.05 + real'(i) / 8.0), 16);
+            u_model.core_reset_seen();
+            traffic_stop();
+            wait_init_done();
+            for (int p = 0; p < 4; p++)
+                program_llid(p, llids[p][0], 1, 127);
+            while (lane_busy(0) || lane_busy(1) || lane_busy(2) || lane_busy(3))
+                @(posedge core_clk);
+            u_model.unknown_window = 0;
+            for (int p = 0; p < 4; p++) begin
+                f[p] = new_frame(p, {1'b0, llids[p][0]}, source.range(64, 200));
+                lane_push(p, f[p]);
+            end
+            for (int p = 0; p < 4; p++)
+                wait_delivered(f[p], 3000);
+            for (int p = 0; p < 4; p++) begin
+                ahb_read_word(port_count_addr(p, 9), value);
+                if (value != 32'd0)
+                    fail($sformatf("port %0d counted %0d slips after a core reset at phase %0d/8", p, value, i));
+            end
+        end
+    endtask
+
     // After a core reset the LLIDs are gone: program again and take a new account.
     task automatic recover_core();
         bit [31:0] value;
@@ -1324,26 +1455,40 @@ module ponrx_tb;
             end
         join
 
-        // a core reset in each cycle of a transfer, each at minimum length
-        for (int k = 0; k < 16; k++) begin
-            while (ahb_busy)
-                @(posedge hclk);
-            ahb_busy = 1;
-            read_with_reset(port_count_addr(k % 4, 0), k, 1, 0, result, value);
-            if (result != AHB_OKAY && result != AHB_ERROR)
-                fail($sformatf("read cut by core reset at hclk %0d ended with %0d", k, result));
-
-            // an access in the first cycle after the reset
-            u_ahb.transfer(0, ADDR_ID, 3'd2, 0, value, result, 1);
-            if (result == AHB_OKAY && value != 32'h504F_4E58)
-                fail($sformatf("ID read %h right after core reset", value));
-            if (result != AHB_OKAY && result != AHB_ERROR)
-                fail("access after core reset did not end");
-            ahb_busy = 0;
-            ahb_expect(ADDR_ID, 32'h504F_4E58, 32'hFFFF_FFFF, "ID after core reset");
-            u_model.core_reset_seen();
-        end
         m_axis_tready <= #(1) 1;
+        rpt_ready <= #(1) 1;
+        if (verbose)
+            $display("buffer sweep from cycle %0d", core_edges);
+        buffer_reset_sweep();
+        if (verbose)
+            $display("access sweeps from cycle %0d", core_edges);
+
+        // a core reset at minimum length in every core cycle of a register
+        // read and of a register write, and in every third of a table access
+        for (int k = 0; k < 28; k++) begin
+            access_with_core_reset(0, ADDR_ID, 32'd0, k, result, value);
+            if (result == AHB_OKAY && value != 32'h504F_4E58)
+                fail($sformatf("ID read cut by core reset %0d cycles in returned %h", k, value));
+            access_with_core_reset(1, port_count_addr(k % 4, 2), 32'd1, k, result, value);
+        end
+        if (verbose)
+            $display("table sweep from cycle %0d", core_edges);
+        for (int k = 0; k < 30; k += 3) begin
+            wait_init_done();
+            if (k % 6 == 0) begin
+                access_with_core_reset(0, ctx_addr(127), 32'd0, k, result, value);
+                if (result == AHB_OKAY && value != 32'h007F_FFFF)
+                    fail($sformatf("broadcast entry read cut by core reset %0d cycles in returned %h", k, value));
+            end else begin
+                // the init sweep rewrites the entry whether or not the write landed
+                access_with_core_reset(1, count_addr(TEST_ENTRY), 32'hA5A5_0000 | 32'(k), k, result, value);
+                wait_init_done();
+                ahb_expect(count_addr(TEST_ENTRY), 32'd0, 32'hFFFF_FFFF, "counter entry written across a core reset");
+            end
+        end
+
+        if (verbose)
+            $display("recovery from cycle %0d", core_edges);
         recover_core();
         settle_and_snapshot();
         traffic_start();
@@ -1375,6 +1520,53 @@ module ponrx_tb;
                        32'hFFFF_FFFF, "context after AHB reset");
             wait_core(source.range(0, 40));
         end
+
+        // hrst_n in each cycle of a table write, then another write to the
+        // same entry in the first cycle after the reset: the abandoned write
+        // may land, but never after the later one
+        for (int k = 0; k < 18; k++) begin
+            bit [15:0] addr = (k % 2 == 0) ? count_addr(TEST_ENTRY) : ctx_addr(TEST_ENTRY);
+            bit [31:0] mask = (k % 2 == 0) ? 32'hFFFF_FFFF : 32'h007F_7FFF;
+            bit [31:0] first = (32'hA5C3_0000 | 32'(k)) & mask;
+            bit [31:0] second = (32'h3C5A_0100 | 32'(k)) & mask;
+            while (ahb_busy)
+                @(posedge hclk);
+            ahb_busy = 1;
+            fork
+                u_ahb.transfer(1, addr, 3'd2, first, value, result);
+                begin
+                    repeat (k)
+                        @(posedge hclk);
+                    ahb_reset(4);
+                end
+            join
+            u_ahb.transfer(1, addr, 3'd2, second, value, result, 1);
+            if (result != AHB_OKAY)
+                fail($sformatf("write in the first cycle after AHB reset %0d ended with %0d", k, result));
+            ahb_busy = 0;
+            ahb_expect(addr, second, mask, "entry written in the first cycle after an AHB reset");
+        end
+
+        // a write presented only while hrst_n is low is not taken
+        for (int k = 0; k < 2; k++) begin
+            bit [15:0] addr = (k == 0) ? count_addr(TEST_ENTRY) : ctx_addr(TEST_ENTRY);
+            ahb_write_word(addr, 32'h0012_3456);
+            while (ahb_busy)
+                @(posedge hclk);
+            ahb_busy = 1;
+            fork
+                ahb_reset(4);
+                begin
+                    @(posedge hclk);
+                    @(posedge hclk);
+                    u_ahb.present(1, addr, 32'h0065_4321, 2);
+                end
+            join
+            ahb_busy = 0;
+            ahb_expect(addr, 32'h0012_3456, 32'hFFFF_FFFF, "entry after a write presented during AHB reset");
+        end
+        ahb_write_word(count_addr(TEST_ENTRY), 32'd0);
+        ahb_write_word(ctx_addr(TEST_ENTRY), 32'd0);
         wait_core(1000);
         quiesce();
         check_counters();
@@ -1400,6 +1592,60 @@ module ponrx_tb;
         wait_frame_end(after);
     endtask
 
+    // Lock and signal detect lost just after edge k, counted from the edge
+    // that captured /S/, around the writes of the preamble's last byte and
+    // of /T/. The front end writes a code group four edges after capturing
+    // it, so the CRC-8 byte that opens the frame is written at edge 11 and
+    // /T/ at edge length + 12, and every write up to edge k must reach the
+    // parser. Lock is low for the minimum four edges and rises lock_delay
+    // edges after signal detect, and the next burst brings a frame after the
+    // fewest idles. The lane phase moves by 1.1 ns after each burst.
+    task automatic lock_cut_sweep(int p, int lock_delay);
+        for (int i = 0; i < 22; i++) begin
+            frame_t f, after;
+            int length, cut_edge;
+            f = new_frame(p, {1'b0, llids[p][0]}, source.range(64, 100));
+            length = f.data.size();
+            cut_edge = (i < 13) ? 2 + i : length + i - 5;
+            lane_push(p, f);
+            wait_frame_start(f);
+            lane_down_at(p, f, cut_edge, 1);
+            if (cut_edge < 11)
+                u_model.force_outcome(f, 0, 0, MASK_NONE);
+            else if (cut_edge < length + 12)
+                u_model.force_outcome(f, 0, 0, 1 << REASON_LANE_RESET);
+            else
+                u_model.force_outcome(f, 1, 1, 0);
+            u_model.slip_allowed[p]++;
+            after = new_frame(p, {1'b0, llids[p][1]}, 64);
+            lane_push(p, after);
+            lane_edges(p, 3 - lock_delay);
+            lane_up(p, 0.0, source.range(0, 9), lock_delay, 6, 1);
+            if (verbose)
+                $display("lane %0d cut %0d of %0d bytes after /S/ of serial %0d, next serial %0d", p, cut_edge,
+                         length, f.serial, after.serial);
+            wait_frame_end(after);
+            lane_edges(p, source.range(4, 20));
+            lane_skew(p, 1.1);
+        end
+    endtask
+
+    // A frame sent while lock is low is not taken.
+    task automatic frame_while_down(int p);
+        frame_t f;
+        lane_sends_while_down(p, 1);
+        lane_down(p, 0);
+        f = new_frame(p, {1'b0, llids[p][0]}, 64);
+        lane_push(p, f);
+        wait_frame_start(f);
+        wait_core(2);
+        u_model.force_outcome(f, 0, 0, MASK_NONE);
+        wait_frame_end(f);
+        lane_edges(p, 10);
+        lane_sends_while_down(p, 0);
+        lane_up(p, 0.0, source.range(0, 9), 0, 16, 0);
+    endtask
+
     task automatic test_reset_lane();
         start_up(3, 127);
         m_axis_tready <= #(1) 1;
@@ -1417,6 +1663,39 @@ module ponrx_tb;
                 join_none
             end
         wait_core(500);
+        traffic_stop();
+        for (int p = 0; p < 4; p++)
+            while (lane_busy(p))
+                @(posedge core_clk);
+        fork
+            lock_cut_sweep(0, 2);
+            lock_cut_sweep(1, 2);
+            lock_cut_sweep(2, 2);
+            lock_cut_sweep(3, 2);
+        join
+        fork
+            frame_while_down(0);
+            frame_while_down(1);
+            frame_while_down(2);
+            frame_while_down(3);
+        join
+        traffic_start();
+        wait_core(500);
+        quiesce();
+        check_counters();
+    endtask
+
+    // As the sweep of the lane reset run, with lock rising together with
+    // signal detect, the earliest that the integration rule allows.
+    task automatic test_lock_at_once();
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        fork
+            lock_cut_sweep(0, 0);
+            lock_cut_sweep(1, 0);
+            lock_cut_sweep(2, 0);
+            lock_cut_sweep(3, 0);
+        join
         quiesce();
         check_counters();
     endtask
@@ -1427,12 +1706,35 @@ module ponrx_tb;
         lane_up(p, 0.0, source.range(0, 9), 0, 8, 0);
     endtask
 
+    // Lock is already high on every lane when the clocks start, and the
+    // first resets are all four at their minimum lengths together, from
+    // whatever state the design powered up in.
+    task automatic start_together(int per_port, int limit);
+        started_clocks = 1;
+        lanes_start();
+        all_lanes_up();
+        wait_core(40);
+        fork
+            core_reset(16);
+            ahb_reset(4);
+            lane_blink(0);
+            lane_blink(1);
+            lane_blink(2);
+            lane_blink(3);
+        join
+        wait_core(4);
+        wait_init_done();
+        clear_baseline();
+        program_llids(per_port, limit);
+        use_all_llids();
+    endtask
+
     task automatic test_reset_all();
         int result;
         int late_result;
         bit [31:0] value;
         bit [31:0] late_value;
-        start_up(3, 127);
+        start_together(3, 127);
         m_axis_tready <= #(1) 1;
         traffic_longest = 300;
         report_share = 10;
@@ -1688,6 +1990,7 @@ module ponrx_tb;
             "reset_lane":  begin watchdog_cycles = 40000;  test_reset_lane();  end
             "reset_ahb":   begin watchdog_cycles = 40000;  test_reset_ahb();   end
             "reset_all":   begin watchdog_cycles = 60000;  test_reset_all();   end
+            "lock_at_once": begin watchdog_cycles = 30000; test_lock_at_once(); end
             "ahb":         begin watchdog_cycles = 30000;  test_ahb();         end
             "phase":       begin watchdog_cycles = 40000;  test_phase();       end
             default:       fail($sformatf("unknown test %s", test_name));
