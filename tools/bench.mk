@@ -14,6 +14,10 @@ BENCH_SRC   := $(BENCH_TB) $(BENCH_RTL) $(BENCH_CELLS)
 BENCH_RUNS  := workload single_port errors report collide lock_loss \
                reset_core reset_lane reset_ahb reset_all ahb phase
 
+# Runs beyond the twelve of the sign-off bench. lock_at_once fails while
+# tb/pending lists it.
+BENCH_EXTRA := lock_at_once
+
 BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
                    --top-module ponrx_tb
 
@@ -30,12 +34,19 @@ BENCH_CHECK := check() { log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
 
 .PHONY: bench bench-verilator bench-random bench-inject
 
+# Each run from the four-state start, then the joint reset run from random
+# two-state values in the design.
+BENCH_POPPY := poppy sim --threads 4 $(BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1
+
 bench:
 	@mkdir -p $(BENCH_BUILD)/logs
 	@$(BENCH_CHECK); \
-	for run in $(BENCH_RUNS); do \
-	    check $(BENCH_BUILD)/logs/poppy_$$run.log \
-	        poppy sim $(BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1 +test=$$run; \
+	for run in $(BENCH_RUNS) $(BENCH_EXTRA); do \
+	    check $(BENCH_BUILD)/logs/poppy_$$run.log $(BENCH_POPPY) +test=$$run; \
+	done; \
+	for start in 2 3; do \
+	    check $(BENCH_BUILD)/logs/poppy_random$${start}_reset_all.log \
+	        $(BENCH_POPPY) --two-state=random:$$start --two-state-module ponrx +test=reset_all +seed=$$start; \
 	done; exit $$failed
 
 $(BENCH_BUILD)/obj/Vponrx_tb: $(BENCH_SRC)
@@ -52,7 +63,7 @@ $(BENCH_BUILD)/obj_random/Vponrx_tb: $(BENCH_SRC)
 bench-verilator: $(BENCH_BUILD)/obj/Vponrx_tb
 	@mkdir -p $(BENCH_BUILD)/logs
 	@$(BENCH_CHECK); start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_EXTRA); do \
 	    check $(BENCH_BUILD)/logs/verilator_$$run.log $< +test=$$run +period_ns=8.0; \
 	done; \
 	echo "all runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$failed
@@ -62,7 +73,7 @@ bench-random: $(BENCH_BUILD)/obj_random/Vponrx_tb
 	@mkdir -p $(BENCH_BUILD)/logs
 	@$(BENCH_CHECK); \
 	for start in 1 2; do \
-	    for run in $(BENCH_RUNS); do \
+	    for run in $(BENCH_RUNS) $(BENCH_EXTRA); do \
 	        check $(BENCH_BUILD)/logs/random$${start}_$$run.log $< +test=$$run +period_ns=8.0 \
 	            +verilator+rand+reset+$$start +verilator+seed+$$start$$start; \
 	    done; \
