@@ -45,6 +45,8 @@ switch -- $corner {
     default { check_fail "unknown corner $corner" }
 }
 
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+
 # The scene takes the corner's name, which sets the wire capacitance scale.
 define_corners $corner
 read_liberty -corner $corner [require_file $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
@@ -58,7 +60,7 @@ if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
     read_db $layout
 } else {
     set layout [require_file [file normalize [require_env CHECK_DEF]]]
-    read_lef [require_file $platform_dir/lef/sg13g2_tech.lef]
+    read_lef [require_file $tech_lef]
     read_lef [require_file $platform_dir/lef/sg13g2_stdcell.lef]
     foreach master $macro_masters {
         read_lef [require_file $kit_dir/sg13g2_sram/lef/$master.lef]
