@@ -414,6 +414,117 @@ four-port drain stayed at 1.000.
      - ``make drain-queue-ports``, seeds 1 to 3, with and without the
        stage
 
+Review of the aligner's start after signal detect
+=================================================
+
+This change was made after RTL freeze for a failing run. With rx_lock rising
+in the same rx_clk cycle as rx_sigdet after a lock loss, which the
+integration rule allows, the first frame after the six idles was sometimes
+lost and no counter showed it (``test=lock_at_once``). The aligner left
+reset two edges after lock, and the older word of its first windows could
+be the word on the pins while the signal arrived, or the word after it, with
+line noise or the previous burst's idles below the first idle. A comma
+pattern there set a false offset, and four errored groups in a row were
+needed to hunt again, by which time /S/ had passed.
+
+The sigdet synchronizer now runs outside the lock reset with two flops
+behind it, and the aligner takes no comma in the cycle in which the
+synchronizer shows a rise nor in the next one, whether the lane was in reset
+or not. The pipeline, the offset select and the decode are unchanged. We
+worked the cases below through the change ourselves. No reviewer outside
+the change has reviewed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - rx_lock rises with rx_sigdet and the idles start at bit 8 of the first
+       word after the rise. The first windows after release hold eight noise
+       bits below the first idle, and a comma pattern there sets a false
+       offset. The first frame is lost uncounted.
+     - serious
+     - Fixed. No comma is taken from the two windows that can hold bits from
+       before the first idle.
+     - ``make check-realign``, 1,920 trials with the first idle bit in the
+       cycle of the rise or the next one, all pass. ``test=lock_at_once`` in
+       ``make bench`` and ``make bench-verilator``. The RTL before the
+       change fails 57 of the 1,920 trials.
+   * - A first fix skipped only the first window after reset release. It
+       passed the old realignment check, which put the first idle bit only
+       in the cycle of the rise, but lost frames in ``test=lock_at_once``
+       under Verilator, where the lane driver puts it one word later.
+     - serious
+     - Replaced by the rule above, which counts from the rise as the
+       synchronizer shows it rather than from the release.
+     - ``make check-realign`` (that fix fails 6 of the 1,920 trials) and
+       the sigdet case of ``make test-lane`` (8 of 640)
+   * - The same noise reaches the window when rx_sigdet rises in a lane that
+       is already out of reset.
+     - serious
+     - Fixed by the same rule.
+     - new sigdet case of ``make test-lane``, 640 trials, at most 4 idle
+       groups. The RTL before the change fails 55 of them.
+   * - Skipping windows could cost realignment.
+     - minor
+     - Held. With lock 2 cycles after sigdet the release comes after both
+       windows. The worst case stays at 4 idle groups at every allowed lock
+       time, as before the change at lock 2.
+     - ``make check-realign`` (4 groups at lock 0, 1 and 2). The same bench
+       at ``+lock_delay=3`` and ``+lock_delay=4`` gives 5 and 6.
+   * - A synchronizer that resolves on its third edge.
+     - minor
+     - A late lock synchronizer acts as lock one cycle later (5 groups). A
+       late sigdet synchronizer delays the first comma by at most one group
+       (5 at worst) and cannot let a noisy window through, since the
+       windows are counted from the rise that it shows.
+     - the 3 cycle row of the realignment table. A late sigdet
+       synchronizer was reasoned through, not simulated.
+   * - A sigdet rise seen after the aligner has found the idles now
+       restarts the hunt, where before a rise up to the first cycle after
+       release was ignored. In the unit bench, which releases the reset
+       directly, a rise 1 cycle before release, with it, or 1 cycle after
+       it now gives two bursts instead of one (compare R5).
+     - minor
+     - Accepted. The alignment thrown away came from a window that could
+       hold noise, and the new hunt takes its comma two cycles after the
+       rise, within the realignment figures. In the top level both
+       synchronizers take the same number of edges, so with lock and sigdet
+       together the rise is seen no later than the release.
+     - sigdet cases of ``make test-lane`` (rise from 6 cycles before to 4
+       after release, one burst when it comes 2 or more cycles before)
+   * - The fixed lane-to-buffer latency of 4 rx_clk cycles, on which
+       TS_OFFSET 5 depends, could move.
+     - minor
+     - Held. Only the start of the search changed, and every written group
+       still takes four edges.
+     - ``make test-lane`` (latency of every write), ``make check-realign``
+       (FIGURE lane_to_buffer_cycles 4), ``make check-timestamp``
+   * - Lock loss and sync loss must behave as before.
+     - minor
+     - Held. A sync loss does not involve the new flops, and a lock loss
+       leaves them running.
+     - ``make test-lane``, ``make test-parser``, ``test=lock_loss`` and
+       ``test=reset_lane`` in ``make bench``
+   * - The synchronizer and its two flops have no reset, so they start
+       unknown in a four-state simulation.
+     - minor
+     - Held while rx_clk runs for four edges before the lane leaves reset,
+       as it does with the reset synchronizer's two edges and the minimum
+       lock-low time of 4 cycles.
+     - four-state runs of ``make bench``. The project's four-state reset
+       check was not rerun.
+   * - Noise that lasts beyond the word after the sigdet rise could still
+       hold a comma pattern.
+     - minor (open point)
+     - Not fixed. The realignment rule counts idles from the rise, and a
+       SerDes that raises rx_sigdet more than a word before the noise ends
+       is outside it.
+     - not tested
+
 Known limits
 ============
 

@@ -249,25 +249,53 @@ offset sets the offset and the state becomes SYNC, and that group is written.
 Its running disparity is taken from that comma. In SYNC, four code groups in a
 row with code_err return it to HUNT, and the group selected in the cycle of
 the fourth error is not written. A rising edge of rx_sigdet, taken from the
-second stage of its synchronizer in rx_clk, also returns it to HUNT, and the
-search restarts in the same cycle. The synchronizer and its edge register
-reset to 1, so a sigdet rise during reset or in the first cycle after release
-starts no new hunt. This keeps a lane whose lock and signal detect rise
-together from throwing away the alignment it has just found.
+second stage of its synchronizer in rx_clk, also returns it to HUNT.
+
+The sigdet synchronizer and the two flops behind it run outside the lock
+reset, as the input register does, so at reset release the lane knows how
+long ago signal detect rose. The aligner takes no comma in the cycle in which
+the second stage shows the rise, nor in the next one. In those two windows
+the older word can be the word that was on the pins when rx_sigdet rose or
+the one after it, and the first idle can start at any bit of either, with
+line noise below it. Take rx_lock rising with rx_sigdet and the idles
+starting at bit 8 of the first word after the rise. Without the rule, a comma
+pattern in the eight noise bits, or in the previous burst's idles at their
+old offset, set a false offset. The aligner then needed four errored groups
+in a row to hunt again, and by that time /S/ had passed. With rx_lock 2
+cycles after rx_sigdet the release comes after both windows, so the rule
+costs nothing there.
+
+A rise that the second stage shows while the lane is in reset, or in the
+first cycle after release, starts nothing new. One that it shows later
+restarts the hunt and throws away an alignment found before it, which was
+taken from a window that could hold noise. This happens when the lane leaves
+reset before the sigdet synchronizer shows the rise, for example when
+rx_lock rises first or the lock synchronizer resolves one edge earlier. The
+lane then writes a short burst ahead of the real one. The new hunt still
+takes the first comma two cycles after the rise, so realignment stays
+within the figures below.
 
 Realignment
 -----------
 
 Realignment is the 1-based position, among the idle code groups that reach
 the pins after rx_sigdet rises, of the first comma group written into the
-buffer. The limit is six. In the worst case the lane is held in reset by
-rx_lock, which must then pass the two-stage reset synchronizer before the
-search registers can select a comma. The integration rule is that rx_lock
-rises at most 2 rx_clk cycles after rx_sigdet.
+buffer. The limit is six. The first comma can be taken once the lane is out
+of reset, after rx_lock has passed the two-stage reset synchronizer, and two
+cycles after the sigdet synchronizer shows the rise. The integration rule is
+that rx_lock rises at most 2 rx_clk cycles after rx_sigdet.
 
-``make check-realign`` runs 16 sigdet phases, all ten bit offsets and both
-orders of the idle pair with rx_lock at that latest time. The negative run
-``make check-realign-late`` delays lock by 6 cycles and must fail.
+``make check-realign`` raises rx_sigdet in 32 steps of 0.5 ns over two rx_clk
+cycles, so that the first idle bit reaches the pins in the cycle of the rise
+or in the next one. It runs each step at all ten bit offsets and with both
+orders of the idle pair, with rx_lock 0, 1 and 2 rx_clk cycles after
+rx_sigdet (1,920 trials). A lock time between two of these is captured at the
+same edges as one of them, so the three cover every allowed time. A trial
+fails unless every write from the first burst start up to the first data
+byte is an aligned idle, which catches a false alignment even when it
+recovers in time. The negative run ``make check-realign-late`` delays lock
+by 6 cycles and must fail. The 3 and 4 cycle rows come from the same bench
+with ``+lock_delay=3`` and ``+lock_delay=4``.
 
 .. list-table::
    :header-rows: 1
@@ -276,15 +304,30 @@ orders of the idle pair with rx_lock at that latest time. The negative run
    * - rx_lock after rx_sigdet
      - Worst realignment
      - Result
-   * - 2 rx_clk cycles (``make check-realign``)
+   * - 0, 1 or 2 rx_clk cycles (``make check-realign``)
      - 4 idle groups
      - pass, limit 6
-   * - 3 rx_clk cycles
+   * - 3 rx_clk cycles, outside the rule
      - 5 idle groups
+     - pass
+   * - 4 rx_clk cycles, outside the rule
+     - 6 idle groups
      - pass
    * - 6 rx_clk cycles (``make check-realign-late``)
      - 8 idle groups
      - CHECK FAIL, as intended
+
+Both synchronizers are simulated at two edges. A lock synchronizer that
+resolves on its third edge releases the lane as lock one cycle later does,
+which the 3 cycle row covers (5 groups). A sigdet synchronizer that resolves
+one edge late delays the first comma by at most one group, to 5 at worst, by
+the rule above. That case has not been simulated.
+
+A sigdet rise in a lane that is already out of reset restarts the hunt in
+the same way. ``make test-lane`` runs that case 640 times with line noise up
+to the first idle (32 rounds, ten bit offsets, both idle orders, the first
+idle bit in the cycle of the rise or the next one), with at most 4 idle
+groups.
 
 
 Elastic buffer

@@ -1,9 +1,8 @@
 // Lane front end. The input register and the two-word window run outside the
-// lock reset, so the window is already full when the aligner leaves reset.
-// While hunting, a comma at any of the ten offsets sets the offset and selects
-// its code group in the same cycle. The group is then decoded and handed to
-// the elastic buffer, which writes it four edges after its first bit was
-// captured.
+// lock reset. The aligner hunts from reset release, and while hunting a comma
+// at any of the ten offsets sets the offset and selects its code group in the
+// same cycle. The group is then decoded and handed to the elastic buffer,
+// which writes it four edges after its first bit was captured.
 `default_nettype none
 
 module ponrx_lane_rx (
@@ -50,34 +49,39 @@ module ponrx_lane_rx (
     wire comma_seen = |comma_hit;
 
     // signal detect
-    // The synchronizer and edge flop reset to 1, so a rise that happens
-    // while the lane is held in reset starts no second hunt after release.
-    wire sigdet_sync;
-    reg  sigdet_prev;
+    // The synchronizer and the two flops behind it run outside the lock
+    // reset, so the age of a sigdet rise is known at reset release.
+    wire      sigdet_sync;
+    reg [1:0] sigdet_age;
 
     ponrx_sync #(
-        .WIDTH       (1),
-        .RESET_VALUE (1'b1)
+        .WIDTH (1)
     ) u_sigdet_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (sigdet_async),
         .q     (sigdet_sync)
     );
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            sigdet_prev <= 1'b1;
-        else
-            sigdet_prev <= sigdet_sync;
+    always @(posedge clk) begin
+        sigdet_age <= {sigdet_age[0], sigdet_sync};
     end
+
+    wire sigdet_rise = sigdet_sync & ~sigdet_age[0];
+
+    // Until two cycles after a sigdet rise, the older word of the window can
+    // still hold line noise from ahead of the first idle, and a comma
+    // pattern there would set a false offset. We take no comma from those
+    // windows, whether the lane was in reset or not.
+    wire window_noisy = sigdet_sync & ~sigdet_age[1];
+    wire comma_take   = comma_seen & ~window_noisy;
 
     // aligner state
     reg       hunt;
     reg [9:0] offset;
     wire      lose_sync;
 
-    wire       hunting = hunt | (sigdet_sync & ~sigdet_prev);
+    wire       hunting = hunt | sigdet_rise;
     wire [9:0] select  = hunting ? comma_first : offset;
 
     // group select
@@ -106,9 +110,9 @@ module ponrx_lane_rx (
         end else begin
             if (hunting)
                 offset <= comma_first;
-            hunt        <= hunting ? ~comma_seen : lose_sync;
-            group_valid <= hunting ? comma_seen : ~lose_sync;
-            group_first <= hunting & comma_seen;
+            hunt        <= hunting ? ~comma_take : lose_sync;
+            group_valid <= hunting ? comma_take : ~lose_sync;
+            group_first <= hunting & comma_take;
         end
     end
 

@@ -309,8 +309,9 @@ module tb_lane_rx;
             fail($sformatf("disparity: %0d errored writes, expected 1", errors));
     endtask
 
-    // Signal detect rising before and after reset release. A rise in the
-    // first cycle after release is not yet an edge.
+    // Signal detect rising before and after reset release. A rise that
+    // reaches the second synchronizer stage after the aligner has found the
+    // idles starts a second hunt and a second burst.
     task automatic test_sigdet();
         for (int advance = -4; advance <= 6; advance++) begin
             int     first;
@@ -341,12 +342,63 @@ module tb_lane_rx;
                 end
             join
             wait_line();
-            check_writes($sformatf("sigdet %0d cycles before release", advance), first, from_group, advance >= -1 ? 1 : 2);
+            check_writes($sformatf("sigdet %0d cycles before release", advance), first, from_group, advance >= 2 ? 1 : 2);
         end
     endtask
 
+    // Signal detect rising in a lane that is out of reset, with line noise up
+    // to the first idle. The first idle bit reaches the pins in the cycle of
+    // the rise (lead 0) or in the next one (lead 1).
+    int worst_hunt = 0;
+
+    task automatic test_sigdet_noise();
+        if (!rst_n)
+            release_lane();
+        for (int round = 0; round < 32; round++)
+            for (int offset = 0; offset < 10; offset++)
+                for (int odd = 0; odd < 2; odd++) begin
+                    int     lead = round % 2;
+                    string  name = $sformatf("sigdet hunt round %0d offset %0d odd %0d", round, offset, odd);
+                    int     first;
+                    int     from_group;
+                    longint idle_word;
+                    longint position;
+                    sigdet = 1'b0;
+                    wait_line();
+                    from_group = groups.size();
+                    put_noise(30);
+                    put_offset(offset, 1'b1);
+                    idle_word = appended / 10;
+                    tx_rd = 1'($urandom);
+                    if (odd)
+                        put_group(8'h50, 1'b0);
+                    repeat (6) put_idle();
+                    put_data(10);
+                    repeat (3) put_idle();
+
+                    do begin
+                        @(posedge clk);
+                        #1;
+                    end while (taken < 10 * (idle_word + 1 - lead));
+                    sigdet = 1'b1;
+
+                    // Writes stored up to the fourth edge come from before the new hunt.
+                    wait_edges(4);
+                    first = writes.size();
+                    wait_line();
+                    check_writes(name, first, from_group, 1);
+                    if (first < writes.size()) begin
+                        position = writes[first].edge_no - 5 - idle_word + 1;
+                        if (position > worst_hunt)
+                            worst_hunt = int'(position);
+                        if (position > 6)
+                            fail($sformatf("%s: first idle group written is %0d of the idles", name, position));
+                    end
+                end
+    endtask
+
     initial begin
-        #200000;
+        #1000000;
         $fatal(1, "watchdog");
     end
 
@@ -356,6 +408,8 @@ module tb_lane_rx;
         test_sync_loss();
         test_disparity();
         test_sigdet();
+        test_sigdet_noise();
+        $display("tb_lane_rx: worst realignment on a sigdet hunt %0d idle groups", worst_hunt);
         $display("tb_lane_rx: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "lane front end check failed");

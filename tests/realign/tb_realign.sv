@@ -1,5 +1,5 @@
 // Realignment after signal detect: idle code groups from rx_sigdet rising at the pins to the
-// first aligned group written, with rx_lock at its latest, at every rx phase and bit offset
+// first aligned group written, with rx_lock 0, 1 and 2 cycles after it, at every rx phase and bit offset
 `timescale 1ns/1ps
 
 module tb_realign;
@@ -8,7 +8,7 @@ module tb_realign;
     localparam IDLES      = 16;
     localparam LIMIT      = 6;
     localparam LAT_LIMIT  = 5;
-    localparam PHASES     = 16;
+    localparam PHASES     = 32;
 
     logic       clk    = 1'b0;
     logic       lock   = 1'b0;
@@ -73,14 +73,19 @@ module tb_realign;
     end
 
     int lock_delay = 2;
+    int lock_first = 0;
+    int lock_last  = 2;
     int worst      = 0;
     int worst_lat  = 0;
     int trials     = 0;
     int failed     = 0;
+    int sweep_worst = 0;
     string worst_case = "";
 
     // One trial: noise up to word `start`, then the idle stream from bit `offset`
-    // of word start + 1, which is the first word on the pins after rx_sigdet rises.
+    // of word start + 1. rx_sigdet rises in one of 32 steps over the two cycles
+    // from edge start, so the first idle bit reaches the pins in the cycle after
+    // the rise (steps 0 to 15) or in the cycle of the rise (steps 16 to 31).
     task automatic trial(input int phase, input int offset, input bit odd);
         longint start;
         int     first;
@@ -112,9 +117,11 @@ module tb_realign;
             put_group((g % 2 == 0) ? 8'hBC : 8'h50, g % 2 == 0);
 
         first = writes.size();
-        while (edges < start)
+        do begin
             @(posedge clk);
-        #(0.25 + 0.5 * phase) sigdet = 1'b1;
+            #0.1;
+        end while (edges < start);
+        #(0.15 + 0.5 * phase) sigdet = 1'b1;
         #(8.0 * lock_delay) lock = 1'b1;
         repeat (IDLES + 16) @(posedge clk);
 
@@ -146,7 +153,7 @@ module tb_realign;
             latency = int'(writes[i1].edge_no - (start + 1 + IDLES + 1));
             if (groups_passed > worst) begin
                 worst      = groups_passed;
-                worst_case = $sformatf("sigdet %0.2f ns after an rx edge, bit offset %0d, %s first", 0.25 + 0.5 * phase,
+                worst_case = $sformatf("sigdet %0.2f ns after the last noise word, bit offset %0d, %s first", 0.25 + 0.5 * phase,
                                        offset, odd ? "D16.2" : "K28.5");
             end
             if (latency > worst_lat)
@@ -163,20 +170,32 @@ module tb_realign;
         $fatal(1, "watchdog");
     end
 
+    // +lock_delay=N runs that delay alone
     initial begin
-        void'($value$plusargs("lock_delay=%d", lock_delay));
+        if ($value$plusargs("lock_delay=%d", lock_delay)) begin
+            lock_first = lock_delay;
+            lock_last  = lock_delay;
+        end
         repeat (8) @(posedge clk);
-        for (int phase = 0; phase < PHASES; phase++)
-            for (int offset = 0; offset < 10; offset++)
-                for (int odd = 0; odd < 2; odd++)
-                    trial(phase, offset, odd[0]);
+        for (int delay = lock_first; delay <= lock_last; delay++) begin
+            lock_delay = delay;
+            worst      = 0;
+            trials     = 0;
+            for (int phase = 0; phase < PHASES; phase++)
+                for (int offset = 0; offset < 10; offset++)
+                    for (int odd = 0; odd < 2; odd++)
+                        trial(phase, offset, odd[0]);
+            $display("realign: rx_lock %0d rx_clk cycles after rx_sigdet, %0d trials, worst case %0d idle groups, %s",
+                     lock_delay, trials, worst, worst_case);
+            $display("FIGURE realign_max_groups_lock%0d %0d", lock_delay, worst);
+            if (worst > sweep_worst)
+                sweep_worst = worst;
+        end
 
-        $display("realign: %0d trials, rx_lock %0d rx_clk cycles after rx_sigdet", trials, lock_delay);
-        $display("realign: worst case %0d idle groups, %s", worst, worst_case);
-        $display("FIGURE realign_max_groups %0d", worst);
+        $display("FIGURE realign_max_groups %0d", sweep_worst);
         $display("FIGURE lane_to_buffer_cycles %0d", worst_lat);
-        if (worst > LIMIT) begin
-            $display("CHECK FAIL realign_max_groups %0d is above %0d", worst, LIMIT);
+        if (sweep_worst > LIMIT) begin
+            $display("CHECK FAIL realign_max_groups %0d is above %0d", sweep_worst, LIMIT);
             failed++;
         end
         if (worst_lat > LAT_LIMIT) begin
