@@ -35,7 +35,8 @@ test-lane-verilator:
 	    $(LANE_BUILD)/vl_buf$$depth/Vtb_elastic_buf || exit 1; \
 	done
 
-# realignment against the specification's limit of six idle code groups
+# realignment against the specification's limit of six idle code groups, with
+# rx_lock 0, 1 and 2 rx_clk cycles after rx_sigdet
 check-realign:
 	mkdir -p $(LANE_BUILD)
 	poppy sim $(LANE_REALIGN_SRC) --top tb_realign --seed 1 > $(LANE_BUILD)/realign.log; \
