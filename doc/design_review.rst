@@ -79,8 +79,10 @@ First review
      - Input register and comma window run outside the lock reset. A sigdet
        rise restarts the hunt only in a lane already out of reset. rx_lock
        may rise at most 2 rx_clk cycles after rx_sigdet.
-     - ``make check-realign`` (16 phases, ten bit offsets, lock at its
-       latest: 4 idle groups), ``make check-realign-late`` must fail
+     - ``make check-realign`` (32 sigdet phases, ten bit offsets, lock 0,
+       1 and 2 cycles after sigdet: 4 idle groups at each),
+       ``make check-realign-late`` must fail. The later section on the
+       aligner's start after signal detect changes the restart rule.
    * - R6
      - Row N held three 784.48 um macros and the 236.8 um link table, 2,590
        um on a 2,700 um core, leaving gaps of about 37 um for 194 north-edge
