@@ -124,15 +124,16 @@ set cts_max_slew 0.15
 # repair after the tree
 # The flow estimates and extracts with sign-off's scaled wire capacitance
 # (flow/wire_rc.tcl), so its slack predicts sign-off's. The margins keep
-# only what the later stages take: global and detailed routing lengthen the
-# long nets a little beyond the placement estimate, and a tree or ECO
-# change must not undo the result.
-set setup_margin 0.20
+# only what the later stages take. Detailed routing took 0.13 ns from the
+# long address and data nets into the west banks against the global route
+# (run route-10), and the routed result must keep 0.15 ns so that a tree
+# or ECO change does not undo it.
+set setup_margin 0.30
 set hold_margin 0.05
 set slew_margin 10
 set cap_margin 10
 # After detailed routing the wires are extracted as sign-off extracts them.
-set routed_setup_margin 0.15
+set routed_setup_margin 0.20
 set routed_hold_margin 0.03
 
 # routing
