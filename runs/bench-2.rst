@@ -186,23 +186,153 @@ difference.
        at 0, in 80 s. With test_mode free the proof ended undecided after
        76 s (no relation between the registers found), which is not a pass.
    * - output arbiter, port_busy never reset
-     - open
-     - queue path, not yet worked
+     - equivalent when every core reset spans a clock edge
+     - ``make mutant-proofs`` (target mutant-induction-arb_port_busy): all
+       2,140 matched points proved by induction in Yosys, in 6 s. The
+       equivalence checker on the same slice with test_mode held at 0
+       ended undecided after 629 s (no relation between the registers
+       found), which is not a pass.
    * - output arbiter, bit 1 of group_all_first stuck at 0
-     - open
-     - queue path, not yet worked
+     - caught
+     - test=workload, drain at LLID indices 94 and 95: 351 transfers in 376
+       cycles with the mutant, so the run fails
    * - write buffer, lowest free slot search
      - open
-     - queue path, not yet worked
+     - not caught and not proved, see below
    * - ingress, open_stamp of port 2 loaded while no frame starts
-     - open
-     - queue path, not yet worked
+     - equivalent
+     - ``make mutant-proofs``: EQUIVALENT against the original and the
+       mutated RTL, in mode reset with no input held, in 39 s
    * - ingress, closing_stamp of port 0 loaded while no frame ends
      - open
-     - queue path, not yet worked
+     - not caught and not proved, see below
+
+Queue path survivors
+--------------------
+
+The mutant of ``group_all_first`` clears bit 1 of the first-bit index that
+the search of group 5 (indices 80 to 95) carries past index 13. It shows only
+when the wrap round a port's LLIDs finds index 94 or 95 as the lowest
+non-empty one, and the 64-byte drain used indices 2 and 6. We now run that
+drain a second time at indices 94 and 95. The wrap then picks the empty
+index 92 or 93, the head read returns no frame, and the retry comes too late
+to keep the stream full. With the mutant applied to a copy of the RTL the
+run ends with::
+
+    short frame drain at indices 94 and 95: window 376 cycles, 351 transfers
+    FIGURE short_drain_group5_beats_per_cycle 0.934
+    BENCH FAIL short frame drain at indices 94 and 95 of 351 transfers in 376 cycles is below one beat per cycle (1 errors)
+
+The design gives 359 transfers in 359 cycles at both pairs of indices, and
+the workload run grows from 19,971 to 22,870 core cycles.
+
+``port_busy`` reloads from the non-empty bits on every edge, so the mutant
+differs from the design only while the arbiter's reset is low and no edge
+has come yet, and only in the search's choice of port, which reaches no
+output in that time. In functional mode the reset synchronizer holds the
+arbiter in reset for at least two core_clk edges, and the first one already
+loads 0. The proof takes the arbiter behind the clock mux and the reset
+synchronizer (tests/mutants/ponrx_arb_slice.v) with every other input free.
+tools/mutant_equiv.tcl reads the original and the mutated copy, maps the
+asynchronous clears to the clock edge, matches every signal by name except
+``port_busy`` and the port choice it feeds (tests/mutants/arb_port_busy.blacklist),
+and proves every matched register and output by induction over three cycles.
+That model cannot show a reset pulse between two edges. One can happen in
+test mode, where the reset pin reaches the flops directly and the clock is
+scan_clk, and there the mutant may leave a stale busy bit after the reset,
+so the proof says nothing about test mode. ``make mutant-proofs-negative``
+runs the ``group_all_first`` mutant through the same induction, which leaves
+its first-bit index unproven and fails.
+
+The open-stamp mutant of port 2 keeps loading pk_stamp except in the cycle
+of pk_start. The parser changes pk_stamp only in HUNT at an /S/ and in the
+three cycles after it, and it returns to HUNT in the cycle of pk_end, so in
+the cycle before pk_end the stamp is still the frame's own. The proof holds
+one parser and one frame writer with all their other inputs free
+(tests/mutants/ponrx_ingress_slice.v), so it covers every lane input and
+every state of the write path.
+
+The closing-stamp mutant of port 0 keeps loading open_stamp except in the
+cycle of pk_end. A good frame's header then carries the next frame's stamp
+if the header waits for staging space until two cycles after that frame's
+pk_start, at least ten cycles after pk_end. The lowest-free mutant takes pool
+word 0 only when the other 31 words are in use, and then writes over it
+while it is still full. Both need a full or nearly full pool. The same slice
+with stage_space left free shows the closing-stamp difference
+(``make mutant-proofs-negative``, NOT-EQUIVALENT on push_data), so neither
+mutant can be proved without the packers' line rate and the output's yield,
+which means the whole queue manager behind the four parsers. We did not try
+that proof. A stress run in a scratch copy of the testbench, with a probe on
+the pool that the committed bench may not have, served port 0 alone with
+1,518-byte frames while its lane kept sending them at line rate, and lanes 1
+to 3 sent frames to a disabled LLID (all 1,518 bytes, all 64 bytes, or 64 to
+81 bytes). In all nine runs (three seeds each) the pool peaked at 28 of 32
+words, the yield level, and no port's staging stayed full for more than
+three cycles in a row. Neither mutant is reached by that, and both stay
+survivors.
+
+Results of the queue path work
+------------------------------
+
+``signoff run signoff/ponrx.toml --only design,bench,mutants,coverage -j 4``
+was run on the committed state before the change and on the working tree
+after it, which by then also held the lane front end's new aligner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught, all
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - mutants caught, control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - short_drain_group5_beats_per_cycle, bench run test=workload
+     - not measured
+     - 1.000
+   * - bench_cycles (test=workload)
+     - 19,971
+     - 22,870
+   * - sign-off bench check, with the build
+     - 248 s
+     - 226 s
+   * - sign-off mutant check
+     - 547 s
+     - 519 s
+   * - coverage, lines and branches
+     - 99.6%, 99.5%
+     - 99.6%, 99.5%
+
+The draw did not move. Mutant 23 (``group_all_first``) is now caught by
+test=workload. Mutant 10, ``g_lane[1].u_rx_lane_rst_sync.stage1`` never
+reset, was caught by test=phase before and survives after, with no change to
+that run. The only other change between the two runs is the lane front end,
+so the new aligner hides it. It is not worked here, so the overall count
+stays at 26 of 30. The survivors after the change are mutants 0, 10, 19 and
+20 among all modules and 97, 99 and 103 in control logic.
 
 Not run
 -------
 
 Gate-level simulation, ``make bench-random`` and the layout checks were not
-run on this change. The test-mode case of the time base proof is undecided.
+run on this change. The test-mode case of the time base proof is undecided,
+and the port_busy proof does not cover test mode. Of ``make bench`` only the
+workload run was repeated in the four-state simulator, where it passes with
+the new drain at 1.000 (22,669 cycles).
+
+Survivor after the aligner fix
+------------------------------
+
+The sign-off draw of the RTL with the aligner's noise fix (run realign-1)
+left one survivor that test=phase had caught before: mutant 10,
+``g_lane[1].u_rx_lane_rst_sync.stage1`` never reset. With it the lane
+leaves the lock reset one rx_clk edge early, and stage1 stays 1 while lock
+is low. Before the fix an early release changed which comma the aligner
+took; now no comma is taken until two cycles after the synchronized sigdet
+rise, and a lane that was never out of sync starts on the same group either
+way. We have not found a test at the ports that shows it, nor tried a proof.
+It is listed as open.

@@ -734,23 +734,23 @@ module ponrx_tb;
         return count;
     endfunction
 
-    // Drain of four ports backlogged with 64-byte frames, which must reach
-    // one beat per cycle. The LLIDs sit at indices 2 and 6, so every second
-    // pick of a port wraps round to the lowest index of the first search group.
-    task automatic group_drain();
+    // Drain of four ports backlogged with 64-byte frames on two LLID indices
+    // each, which must reach one beat per cycle. Every second pick of a port
+    // wraps round to the lower index, found by the search over all bits.
+    task automatic group_drain(bit [6:0] lower, bit [6:0] upper, string figure);
         int cycles;
         int transfers;
         frame_t last[4];
         for (int p = 0; p < 4; p++) begin
-            program_llid(p, {8'(8'hA0 + p), 7'd2}, 1, 127);
-            program_llid(p, {8'(8'hB0 + p), 7'd6}, 1, 127);
-            use_entry(p * 128 + 2);
-            use_entry(p * 128 + 6);
+            program_llid(p, {8'(8'hA0 + p), lower}, 1, 127);
+            program_llid(p, {8'(8'hB0 + p), upper}, 1, 127);
+            use_entry(p * 128 + int'(lower));
+            use_entry(p * 128 + int'(upper));
         end
         m_axis_tready <= #(1) 0;
         for (int n = 0; n < 12; n++)
             for (int p = 0; p < 4; p++) begin
-                last[p] = new_frame(p, (n % 2 == 0) ? {1'b0, 8'(8'hA0 + p), 7'd2} : {1'b0, 8'(8'hB0 + p), 7'd6}, 64);
+                last[p] = new_frame(p, (n % 2 == 0) ? {1'b0, 8'(8'hA0 + p), lower} : {1'b0, 8'(8'hB0 + p), upper}, 64);
                 lane_push(p, last[p]);
             end
         for (int p = 0; p < 4; p++)
@@ -766,13 +766,15 @@ module ponrx_tb;
         wait_core(800);
         measuring = 0;
         drain_window(cycles, transfers);
-        $display("short frame drain window %0d cycles, %0d transfers", cycles, transfers);
+        $display("short frame drain at indices %0d and %0d: window %0d cycles, %0d transfers",
+                 lower, upper, cycles, transfers);
         if (cycles < 300)
             fail($sformatf("short frame drain window of %0d cycles is too short to measure", cycles));
         else
-            $display("FIGURE short_drain_beats_per_cycle %.3f", real'(transfers) / real'(cycles));
+            $display("FIGURE %s %.3f", figure, real'(transfers) / real'(cycles));
         if (transfers != cycles)
-            fail($sformatf("short frame drain of %0d transfers in %0d cycles is below one beat per cycle", transfers, cycles));
+            fail($sformatf("short frame drain at indices %0d and %0d of %0d transfers in %0d cycles is below one beat per cycle",
+                           lower, upper, transfers, cycles));
     endtask
 
     // Frames back to back at the shortest gap on every lane, so that each
@@ -815,7 +817,12 @@ module ponrx_tb;
         quiesce();
         measuring = 0;
         report_drain();
-        group_drain();
+        group_drain(7'd2, 7'd6, "short_drain_beats_per_cycle");
+
+        // The wrap to index 94 is searched through the top of group 5, whose
+        // first-bit logic no other run reaches.
+        quiesce();
+        group_drain(7'd94, 7'd95, "short_drain_group5_beats_per_cycle");
         short_gap_burst();
         quiesce();
         check_counters();

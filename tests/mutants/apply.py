@@ -84,6 +84,129 @@ MUTANTS = {
             end
 """),
 
+    # u_queue_mgr.u_out_arb.port_busy is never reset
+    "arb_port_busy": ("ponrx_out_arb.v",
+        """    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 4; k = k + 1)
+                nonempty[k] <= 128'd0;
+            port_busy <= 4'd0;
+        end else begin
+            if (mark_valid)
+                nonempty[mark_port][mark_index] <= mark_set;
+            for (k = 0; k < 4; k = k + 1)
+                port_busy[k] <= |nonempty[k];
+        end
+    end
+""",
+        """    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 4; k = k + 1)
+                nonempty[k] <= 128'd0;
+        end else begin
+            if (mark_valid)
+                nonempty[mark_port][mark_index] <= mark_set;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < 4; k = k + 1)
+            port_busy[k] <= |nonempty[k];
+    end
+"""),
+
+    # u_queue_mgr.u_out_arb.group_all_first: bit 1 of the value that the
+    # search of group 5 carries into its index 13 stuck at 0
+    "arb_group_all_first": ("ponrx_out_arb.v",
+        """                if (scan_bits[16 * g + b])
+                    group_all_first[4 * g +: 4] = b[3:0];
+""",
+        """                if (g == 5 && b == 13)
+                    group_all_first[4 * g + 1] = 1'b0;
+                if (scan_bits[16 * g + b])
+                    group_all_first[4 * g +: 4] = b[3:0];
+"""),
+
+    # u_queue_mgr.g_port[2].u_ingress.open_stamp: start_frame inverted as the
+    # condition that loads it. The slice holds one frame writer, so the
+    # change stands in every copy of the module.
+    "ingress_open_stamp": ("ponrx_queue_ingress.v",
+        """                open_llid <= pk_llid;
+                open_stamp <= pk_stamp;
+            end else if (end_frame) begin
+                open <= 1'b0;
+                open_mask <= 64'd0;
+            end else if (word_drop) begin
+                open_drop <= 1'b1;
+                open_mask <= 64'd0;
+            end else if (word_write) begin
+                open_cell <= write_cell;
+                open_word <= write_word + 3'd1;
+                open_mask <= open_mask | alloc_mask;
+            end
+        end
+    end
+""",
+        """                open_llid <= pk_llid;
+            end else if (end_frame) begin
+                open <= 1'b0;
+                open_mask <= 64'd0;
+            end else if (word_drop) begin
+                open_drop <= 1'b1;
+                open_mask <= 64'd0;
+            end else if (word_write) begin
+                open_cell <= write_cell;
+                open_word <= write_word + 3'd1;
+                open_mask <= open_mask | alloc_mask;
+            end
+            if (!start_frame)
+                open_stamp <= pk_stamp;
+        end
+    end
+"""),
+
+    # u_queue_mgr.g_port[0].u_ingress.closing_stamp: end_frame inverted as
+    # the condition that loads it
+    "ingress_closing_stamp": ("ponrx_queue_ingress.v",
+        """                closing_stamp <= open_stamp;
+                closing_len <= pk_len;
+                closing_error <= pk_error;
+                closing_drop <= end_drop;
+                closing_report <= pk_report;
+                closing_before_init <= open_before_init;
+            end else begin
+                if (header_push)
+                    closing_header <= 1'b0;
+                if (close_grant)
+                    closing_granted <= 1'b1;
+                if (close_done) begin
+                    closing <= 1'b0;
+                    closing_mask <= 64'd0;
+                end
+            end
+        end
+    end
+""",
+        """                closing_len <= pk_len;
+                closing_error <= pk_error;
+                closing_drop <= end_drop;
+                closing_report <= pk_report;
+                closing_before_init <= open_before_init;
+            end else begin
+                if (header_push)
+                    closing_header <= 1'b0;
+                if (close_grant)
+                    closing_granted <= 1'b1;
+                if (close_done) begin
+                    closing <= 1'b0;
+                    closing_mask <= 64'd0;
+                end
+            end
+            if (!end_frame)
+                closing_stamp <= open_stamp;
+        end
+    end
+"""),
 }
 
 
