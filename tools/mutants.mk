@@ -4,11 +4,15 @@
 # the original RTL and to the mutated RTL, so the mutant changes no output of
 # its scope. Scopes are the unit itself where the unit alone hides the
 # change, else a slice of the block that holds every reader of the changed
-# register (tests/mutants).
+# register (tests/mutants). Where eqcheck finds no relation, tools/mutant_equiv.tcl
+# proves the mutated copy against the original by induction in Yosys.
 
 MUTANT_BUILD ?= build/mutants
 MUTANT_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MUTANT_PROOFS := report_word_count time_reg
+MUTANT_PROOFS := report_word_count time_reg ingress_open_stamp
+
+# Proofs by induction in Yosys, where eqcheck ended undecided
+MUTANT_INDUCTION := arb_port_busy
 
 # scope of each proof: top, RTL files, extra files, reset, clocks, held inputs
 report_word_count_TOP    := ponrx_report_extract
@@ -26,6 +30,39 @@ time_reg_RESET  := core_rst_n
 time_reg_CLOCKS := core_clk, rx_clk, scan_clk
 time_reg_HELD   := constants: {test_mode: 0}
 
+# eqcheck found no relation here within its budget, so the proof that counts
+# is the induction below, with the listed signals left unmatched.
+arb_port_busy_TOP    := ponrx_arb_slice
+arb_port_busy_RTL    := ponrx_clock_mux.v ponrx_reset_sync.v ponrx_out_arb.v
+arb_port_busy_EXTRA  := tests/mutants/ponrx_arb_slice.v
+arb_port_busy_RESET  := core_rst_n
+arb_port_busy_CLOCKS := core_clk, scan_clk
+arb_port_busy_HELD   := constants: {test_mode: 0}
+
+ingress_open_stamp_TOP    := ponrx_ingress_slice
+ingress_open_stamp_RTL    := ponrx_port_parser.v ponrx_queue_ingress.v
+ingress_open_stamp_EXTRA  := tests/mutants/ponrx_ingress_slice.v
+ingress_open_stamp_RESET  := rst_n
+ingress_open_stamp_CLOCKS := clk
+ingress_open_stamp_HELD   :=
+
+# The closing stamp differs once a header waits for staging space until
+# the next frame has started, which a free stage_space allows.
+ingress_closing_stamp_TOP    := $(ingress_open_stamp_TOP)
+ingress_closing_stamp_RTL    := $(ingress_open_stamp_RTL)
+ingress_closing_stamp_EXTRA  := $(ingress_open_stamp_EXTRA)
+ingress_closing_stamp_RESET  := $(ingress_open_stamp_RESET)
+ingress_closing_stamp_CLOCKS := $(ingress_open_stamp_CLOCKS)
+ingress_closing_stamp_HELD   :=
+
+# A mutant that delays a pick, which the induction must refuse
+arb_group_all_first_TOP   := $(arb_port_busy_TOP)
+arb_group_all_first_RTL   := $(arb_port_busy_RTL)
+arb_group_all_first_EXTRA := $(arb_port_busy_EXTRA)
+arb_group_all_first_LIST  := tests/mutants/arb_port_busy.blacklist
+
+arb_port_busy_LIST := tests/mutants/arb_port_busy.blacklist
+
 # a mutant that does change the records, which the proof must refuse
 report_word_count_one_TOP    := $(report_word_count_TOP)
 report_word_count_one_RTL    := $(report_word_count_RTL)
@@ -36,7 +73,15 @@ report_word_count_one_HELD   :=
 
 .PHONY: mutant-proofs mutant-proofs-negative
 
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) $(addprefix mutant-induction-,$(MUTANT_INDUCTION))
+
+mutant-induction-%:
+	rm -rf $(MUTANT_BUILD)/$*-induction
+	mkdir -p $(MUTANT_BUILD)/$*-induction
+	python3 tests/mutants/apply.py $* rtl $(MUTANT_BUILD)/$*-induction/rtl
+	yosys -q -l $(MUTANT_BUILD)/$*-induction/yosys.log -p "tcl tools/mutant_equiv.tcl $($*_TOP) rtl \
+	    $(MUTANT_BUILD)/$*-induction/rtl $($*_LIST) $(addprefix rtl/,$($*_RTL)) $($*_EXTRA)" > /dev/null 2>&1; \
+	    status=$$?; grep "Of those cells" $(MUTANT_BUILD)/$*-induction/yosys.log; test $$status -eq 0
 
 # eqcheck refuses paths through links and inputs in its own folder, so each
 # proof runs in the real build folder with its inputs one level down.
@@ -61,7 +106,12 @@ mutant-proof-%:
 	    grep Verdict mutant.out; test $$status -eq 0
 
 # The proof against the original RTL must find the difference (exit 1).
+MUTANT_NEGATIVE := report_word_count_one ingress_closing_stamp
+
 mutant-proofs-negative:
-	$(MAKE) -f tools/mutants.mk mutant-proof-report_word_count_one MUTANT_BUILD=$(MUTANT_BUILD); \
-	    status=$$?; grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/report_word_count_one/original.out \
-	    && test $$status -ne 0
+	for proof in $(MUTANT_NEGATIVE); do \
+	    $(MAKE) -f tools/mutants.mk mutant-proof-$$proof MUTANT_BUILD=$(MUTANT_BUILD); status=$$?; \
+	    grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/$$proof/original.out && test $$status -ne 0 || exit 1; \
+	done
+	$(MAKE) -f tools/mutants.mk mutant-induction-arb_group_all_first MUTANT_BUILD=$(MUTANT_BUILD); status=$$?; \
+	    grep -q "are unproven" $(MUTANT_BUILD)/arb_group_all_first-induction/yosys.log && test $$status -ne 0
