@@ -68,9 +68,12 @@ buffer_ports
 
 # inputs left unbuffered
 # buffer_ports leaves out the asynchronous inputs, which have no input
-# delay, and placement repair buffers only some of them (rx_lock[3] met its
-# logic directly in run route-8). Every other input that still drives more
-# than buffers gets one, since sign-off wants a buffer at every port.
+# delay, and later repair may take out a buffer that it finds of no use to
+# timing: rx_lock[3] met its logic directly in run route-8 and rx_lock[1]
+# in route-11, and rx_code[10] lost its port buffer to a hold cell. Every
+# input other than a clock that does not reach only a port buffer gets one
+# of its own, and all input port buffers are then kept as they are, since
+# sign-off wants a buffer at every port.
 set clock_ports {}
 foreach mode {shift func} {
     set_mode $mode
@@ -86,23 +89,18 @@ foreach port [get_ports -filter "direction == input"] {
     if {$net eq ""} {
         continue
     }
-    set unbuffered 0
+    set buffered 1
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
-        if {![get_property $cell is_buffer]} {
-            set unbuffered 1
+        if {![string match input* [get_full_name [get_cells -of_objects $load]]]} {
+            set buffered 0
         }
     }
-    if {$unbuffered} {
+    if {!$buffered} {
         puts "port buffer: [get_full_name $port]"
         insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_1 -buffer_name input_async
     }
 }
-# Repair may take out a buffer that it finds of no use to timing.
-set async_buffers [get_cells -quiet input_async*]
-if {[llength $async_buffers] > 0} {
-    set_dont_touch $async_buffers
-}
+set_dont_touch [get_cells input*]
 
 # drivers and limits
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -14,3 +14,8 @@ route-5,2026-12-25,7968837-dirty,signoff,0.265,0.000,0.090,0,0,1265916,route-4 w
 route-6,2026-12-25,7968837-dirty,groute,0.523,0.000,-0.018,0,,,leaf clusters of 80 um; stopped at the global route gate on shift-mode hold; not adopted
 route-7,2026-12-25,33e9880-dirty,signoff-timing,0.005,0.000,0.105,0,0,1262367,route-5 flow on the overlapped output picks; timing group passed; whole sign-off not run
 signoff-1,2026-12-25,bdcae6b,signoff,0.005,0.000,0.105,0,0,1262370,whole sign-off of route-7: SIGNOFF PASS; core_clk latency 2.811 ns in sign-off's figure
+exp-1,2026-12-25,0fc90aa-dirty,route,0.360,0.000,0.083,0,0,1221102,route-7 netlist with sign-off's wire scale and cut margins; ties shared in 20 um squares; no shift-mode hold on scan D pins; flow timing only
+route-8,2026-12-25,9507cca,signoff-timing,0.329,0.000,0.053,0,0,,make all with the new flow; ECO stage changed nothing; sign-off timing failed rx_lock[3] port buffer and 128 ports' hold cut in shift mode
+route-9,2026-12-25,0201d0a,signoff-partial,0.287,0.000,0.087,0,0,1224031,core_clk mux at the spine's centre (core_clk 2.449 ns); technology via resistance; sign-off stopped during drc, every check finished before it passed
+route-10,2026-12-25,bbfc3df,own-checks,0.156,0.000,0.086,0,0,1227171,aligner noise fix; own checks passed; west bank nets at the 0.15 ns aim; sign-off stopped
+route-11,2026-12-25,ba08e6d,signoff,0.345,0.000,0.085,0,0,1224303,setup margins 0.30 and 0.20 ns; own checks passed; whole sign-off run on the bench before the mutant tests
