@@ -129,7 +129,10 @@ set cts_max_slew 0.15
 # (run route-10), and the routed result must keep 0.15 ns so that a tree
 # or ECO change does not undo it.
 set setup_margin 0.30
-set hold_margin 0.05
+# Legalizing the repaired cells and the incremental reroute took 0.069 ns of
+# hold from the write buffer's scan hops (run route-12), so hold is
+# repaired with 0.10 ns in hand before detailed routing.
+set hold_margin 0.10
 set slew_margin 10
 set cap_margin 10
 # After detailed routing the wires are extracted as sign-off extracts them.
