@@ -416,6 +416,62 @@ four-port drain stayed at 1.000.
      - ``make drain-queue-ports``, seeds 1 to 3, with and without the
        stage
 
+Review of the core_clk structure
+================================
+
+The plan gave core_clk a balanced trunk of placed buffers along the spine.
+After routing, the own clock check on sign-off's extraction read core_clk's
+latest late arrival at 2.990 ns on route-7 and 2.732 ns on route-8, over the
+2.7 ns target. We worked the cases below through a placed trunk and through
+the tree builder from a placed clock mux. No reviewer without a part in the
+change has reviewed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The clock mux stood at the south edge (1902, 15 um), 1 mm from the
+       core_clk pin on the north edge, so the clock crossed the core once
+       before the tree began.
+     - serious
+     - The mux is placed at the centre of the spine before the tree builder
+       runs (flow/clock_root.tcl). core_clk then reads 2.449 to 2.552 ns at
+       the slow corner, skew 0.31 to 0.40 ns.
+     - ``make check-clocks``, runs route-9 to route-11
+   * - A trunk with the builder only below its taps does not balance the
+       trees behind the 125 clock gates, whose registers spread over up to
+       1 mm: gated registers came about 1 ns late, skew 1.8 ns.
+     - serious
+     - Not adopted. Copying every gate down to six registers within 50 um
+       brought skew to 0.52 ns at the cost of 2,300 gate copies (about
+       71,000 um2) and an equivalence question for each.
+     - trial t-2 (tree stage only, placement estimates)
+   * - With gate copies hung on the taps, eight tap nets drove up to 33
+       loads, over the kit's fanout limit of 8, and repair does not split
+       clock nets.
+     - serious
+     - Not adopted, as above.
+     - trial t-2
+   * - scan_clk reaches every domain through the muxes. With the trunk its
+       spread in shift mode rose from 0.64 to 1.11 ns; with the mux at the
+       centre it is 0.43 ns.
+     - moderate
+     - The mux at the centre keeps the spread within sign-off's port
+       register bound (2% of the 40 ns period from the mean).
+     - sign-off clocks, ``make check-clocks`` in shift mode
+   * - The earlier own check read insertion on nominal wires without
+       derates (2.593 ns on route-7), while sign-off's clock_latency_ns of
+       2.811 ns is scan_clk's mean arrival in shift mode, not core_clk's.
+     - moderate
+     - The own check extracts as sign-off does, keeps the derates and holds
+       the latest late arrival against 2.7 ns. Its midpoint mean agrees
+       with sign-off's clock arrivals within 0.7%.
+     - ``make check-clocks``, run route-9's record of the difference
+
 Review of the aligner's start after signal detect
 =================================================
 

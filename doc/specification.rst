@@ -1259,8 +1259,9 @@ Clock plan
      - Insertion
      - Skew
    * - core_clk
-     - balanced trunk of placed buffers along the spine, with branches into
-       the lane band (read sides and synchronizers) and to the seven macros
+     - clock mux placed at the centre of the spine, and from there a tree
+       of the tree builder over every sink, the gated registers and the
+       seven macros included
      - under 2.7 ns
      - under 0.6 ns
    * - rx_clk p
@@ -1275,6 +1276,23 @@ Clock plan
      - enters every root through the clock muxes
      -
      -
+
+The plan gave core_clk a trunk of placed buffers along the spine. We built
+one (a fishbone of strong column drivers every 375 um, a tap for every band
+of the floorplan, a double-width rule on Metal4 and Metal5, the tree builder
+only below the taps), and it brought core_clk to 1.97 ns on placement
+estimates. But below its taps the builder no longer balances the trees
+behind the 125 clock gates, whose registers spread over up to 1 mm, so the
+gated registers came about 1 ns late. Copying the gates down to six
+registers each cost 2,300 cells, still left tap nets over the fanout limit
+of 8 and spread scan_clk by 1.11 ns in shift mode. What had made core_clk
+late was simpler: the placer had left the clock mux at the south edge, 1 mm
+from the core_clk pin on the north edge, so the clock crossed the core once
+before its tree began. With the mux placed at the centre of the spine the
+builder's tree reaches every sink within half the core, core_clk's latest
+arrival at the slow corner is about 2.45 to 2.55 ns on sign-off's
+extraction with derates, and the builder keeps balancing the gated trees
+(runs route-9 to route-11). The design review holds the comparison.
 
 The core-side synchronizers of each elastic buffer should sit next to its write
 side. Since the lanes are not held in slices (run place-2), the Gray pointer's
@@ -1300,9 +1318,11 @@ With Metal5 straps over every row, global routing overflowed by 39,035
 tracks, and with straps over the SRAMs only by 24 (run place-1).
 
 Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2, which belongs
-to the chip. Static IR drop must stay under 3% on each rail, computed with
-the feed points placed where the chip's TopMetal2 straps are expected to
-cross the TopMetal1 straps. It has not yet been analysed for this grid.
+to the chip. Static IR drop must stay under 3% on each rail. Sign-off computes
+it with every TopMetal1 pin shape of each rail held at the supply (0.077% in
+run signoff-1), which holds only where the chip's TopMetal2 straps cross the
+TopMetal1 straps often enough; the integration notes give the strap pitch and
+crossings that the chip must provide.
 
 
 Targets
