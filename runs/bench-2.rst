@@ -111,6 +111,9 @@ stops the mutant check. From ``make bench``::
     ERROR at cycle 4418: port 1 LLID 6509 serial 51 (64 bytes) never came out (cut 0, ended 1, at 11761.7 ns)
     BENCH FAIL port 1 LLID 6509 serial 51 was lost: a later frame of its queue came first (4 errors)
 
+The aligner fix of run realign-1 mended it. lock_at_once now passes in both
+simulators, and tb/pending is gone.
+
 The simulator of the sign-off bench loses 5 of the 88 frames.
 
 Results
