@@ -21,3 +21,4 @@ route-10,2026-12-25,bbfc3df,own-checks,0.156,0.000,0.086,0,0,1227171,aligner noi
 route-11,2026-12-25,ba08e6d,signoff,0.345,0.000,0.085,0,0,1224303,setup margins 0.30 and 0.20 ns; own checks passed; whole sign-off run on the bench before the mutant tests
 route-12,2026-12-25,cf8f419,groute,0.292,0.000,-0.019,0,,,every input with a kept port buffer; stopped at the hold gate before detailed routing
 route-13,2026-12-25,d2f0d91,signoff-record,0.327,0.000,0.084,0,0,1224100,hold margin 0.10 ns before routing; sign-off record run passed bench size timing layout and goals
+signoff-2,2026-12-25,46659c3,signoff,0.327,0.000,0.084,0,0,1224105,release 1.0: make signoff from a clean checkout; SIGNOFF PASS with 30 checks; own checks passed
