@@ -38,6 +38,11 @@ Own checks in the same run::
 reports, both SDC files read in a plain timer), and the slow model agreed
 with the flat design within 27 ps at every port (run handoff-1).
 
+The inputs of the west banks, which carried route-7's worst path, now have
++0.795 ns (bank 0) and +0.752 ns (bank 1) of setup slack at the slow corner
+on the flow's extraction at sign-off's scale. The worst path of the design is
+bank 0's SRAM read into its read registers, at +0.33 ns.
+
 The flow against sign-off
 -------------------------
 
