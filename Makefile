@@ -178,6 +178,33 @@ build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc:
 		build/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
 	$(call mode_sdc_stage,$*)
 
+# Release 1.1 sources
+# Release 1.0's RTL is frozen. Every RTL or test change of the functional
+# ECO is a patch in eco/eco1/, applied in name order to a copy of rtl/,
+# tb/, tests/ and design.json under build/eco1/tree. The copy's design
+# description names its own files, so sign-off reads the patched sources.
+ECO1       := build/eco1
+ECO1_TREE  := $(ECO1)/tree
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_SOURCES := design.json $(sort $(filter-out %/,$(wildcard rtl/*.v tb/*.sv tests/*/*.* tests/*/*/*.*)))
+
+.PHONY: eco1-tree
+eco1-tree: $(ECO1)/design.json
+
+$(ECO1)/tree.sha256: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
+	$(stamp)
+
+$(ECO1)/design.json: $(ECO1)/tree.sha256
+	rm -rf $(ECO1_TREE)
+	mkdir -p $(ECO1_TREE)
+	cp -r rtl tb tests design.json $(ECO1_TREE)/
+	@for patch in $(ECO1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -e 's|"rtl/|"$(ECO1_TREE)/rtl/|' -e 's|"tb/|"$(ECO1_TREE)/tb/|' $(ECO1_TREE)/design.json > $@
+	sed -e 's|^rtl/|$(ECO1_TREE)/rtl/|' flow/rtl.f > $(ECO1)/rtl.f
+
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
 
