@@ -31,12 +31,22 @@ endef
 
 # Each view session loads one corner's Liberty, so that no corner's delays
 # leak into another's model.
+# $(1) corner or mode, $(2) build folder of the database (build by default)
 define view_stage
-	@mkdir -p build/views
-	VIEW_CORNER=$(1) $(LAYPNR) -exit flow/views.tcl > build/views/views_$(1).log 2>&1 || { tail -30 build/views/views_$(1).log; exit 1; }
+	@mkdir -p $(or $(2),build)/views
+	FLOW_BUILD=$(or $(2),build) VIEW_CORNER=$(1) $(LAYPNR) -exit flow/views.tcl > $(or $(2),build)/views/views_$(1).log 2>&1 \
+		|| { tail -30 $(or $(2),build)/views/views_$(1).log; exit 1; }
 endef
 
 define mode_sdc_stage
-	@mkdir -p build/views
-	VIEW_MODE=$(1) $(LAYPNR) -exit flow/mode_sdc.tcl > build/views/mode_sdc_$(1).log 2>&1 || { tail -30 build/views/mode_sdc_$(1).log; exit 1; }
+	@mkdir -p $(or $(2),build)/views
+	FLOW_BUILD=$(or $(2),build) VIEW_MODE=$(1) $(LAYPNR) -exit flow/mode_sdc.tcl > $(or $(2),build)/views/mode_sdc_$(1).log 2>&1 \
+		|| { tail -30 $(or $(2),build)/views/mode_sdc_$(1).log; exit 1; }
+endef
+
+# A functional ECO's script on the routed database of the release before.
+# $(1) the ECO's build folder, $(2) script, $(3) log
+define eco_stage
+	@mkdir -p $(1)/eco
+	FLOW_BUILD=$(1) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef

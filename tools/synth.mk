@@ -21,6 +21,17 @@ $(SYNTH_DIR)/ponrx.v: tools/synth.tcl flow/rtl.f sdc/ponrx_func.sdc $(RTL_FILES)
 		> $(SYNTH_DIR)/synth.log 2>&1 || { grep -E 'ERROR|SDC-' $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/reports/counts.txt
 
+# The 1.1 sources, synthesized as release 1.0 was. The netlist is the
+# reference of the ECO's equivalence check, not an input of its layout.
+.PHONY: eco1-synth
+eco1-synth: $(ECO1)/synth/ponrx.v
+
+$(ECO1)/synth/ponrx.v: tools/synth.tcl sdc/ponrx_func.sdc $(ECO1)/design.json
+	mkdir -p $(ECO1)/synth
+	gatesyn --run-record $(ECO1)/synth/run.json tools/synth.tcl out=$(ECO1)/synth list=$(ECO1)/rtl.f \
+		> $(ECO1)/synth/synth.log 2>&1 || { grep -E 'ERROR|SDC-' $(ECO1)/synth/synth.log; rm -f $@; exit 1; }
+	cat $(ECO1)/synth/reports/counts.txt
+
 # slow-corner timing with ideal clocks, before placement
 synth-timing: $(SYNTH_DIR)/ponrx.v
 	NETLIST=$(SYNTH_DIR)/ponrx.v sta -no_init -exit flow/synth_timing.tcl > $(SYNTH_DIR)/reports/timing.txt 2>&1
