@@ -9,6 +9,10 @@ export NETLIST FUNC_SDC
 
 all: place-report check-floorplan route-report eco gds views
 
+# The release 1.1 ECO builds in a folder of its own.
+ECO1      := build/eco1
+ECO1_TREE := $(ECO1)/tree
+
 include tools/*.mk
 
 # Stage stamps
@@ -183,8 +187,6 @@ build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc:
 # ECO is a patch in eco/eco1/, applied in name order to a copy of rtl/,
 # tb/, tests/ and design.json under build/eco1/tree. The copy's design
 # description names its own files, so sign-off reads the patched sources.
-ECO1       := build/eco1
-ECO1_TREE  := $(ECO1)/tree
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := design.json $(sort $(filter-out %/,$(wildcard rtl/*.v tb/*.sv tests/*/*.* tests/*/*/*.*)))
 
@@ -205,13 +207,72 @@ $(ECO1)/design.json: $(ECO1)/tree.sha256
 	sed -e 's|"rtl/|"$(ECO1_TREE)/rtl/|' -e 's|"tb/|"$(ECO1_TREE)/tb/|' $(ECO1_TREE)/design.json > $@
 	sed -e 's|^rtl/|$(ECO1_TREE)/rtl/|' flow/rtl.f > $(ECO1)/rtl.f
 
+# Release 1.1 ECO
+# The layout script works on release 1.0's routed database and writes the
+# 1.1 database to build/eco1/eco. GDS and views are made from it with the
+# stage scripts of release 1.0.
+.PHONY: eco1 eco1-layout eco1-views eco1-checks
+eco1: eco1-tree eco1-synth eco1-layout $(ECO1)/gds/ponrx.gds eco1-views
+
+eco1-layout: $(ECO1)/eco/ponrx.odb
+
+$(ECO1)/eco/inputs.sha256: build/eco/ponrx.odb build/eco/ponrx.v $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl \
+		flow/wire_rc.tcl eco/eco1/find_empty.py eco/eco1/layout.tcl FORCE
+	$(stamp)
+
+$(ECO1)/eco/ponrx.odb: $(ECO1)/eco/inputs.sha256
+	$(PYTHON_EXE) eco/eco1/find_empty.py --netlist build/eco/ponrx.v --out $(ECO1)/eco/empty_nets.txt \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	$(call eco_stage,$(ECO1),eco/eco1/layout.tcl,$(ECO1)/eco/layout.log)
+	$(call sdc_match_check,eco1/eco,layout)
+	@cat $(ECO1)/eco/reports/summary.txt
+
+$(ECO1)/gds/ponrx.gds: $(ECO1)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(ECO1)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(ECO1)/eco/ponrx.def --out $@ > $(ECO1)/gds/gds.log 2>&1 \
+		|| { tail -20 $(ECO1)/gds/gds.log; exit 1; }
+
+eco1-views: $(foreach corner,$(VIEW_CORNERS),$(ECO1)/views/ponrx_$(corner).lib) \
+	$(ECO1)/views/ponrx_func.sdc $(ECO1)/views/ponrx_shift.sdc
+
+$(ECO1)/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(ECO1)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO1)/views/ponrx_%.lib: $(ECO1)/eco/ponrx.odb $(ECO1)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(ECO1))
+
+$(ECO1)/views/ponrx_func.sdc $(ECO1)/views/ponrx_shift.sdc: $(ECO1)/views/ponrx_%.sdc: \
+		$(ECO1)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(ECO1))
+
+# The project's own checks on the 1.1 database: clocks, Gray buses, scan
+# shift and the four-state reset on its netlist, the timestamp with its
+# clock latencies, and realignment, each on the patched sources where it
+# simulates RTL. The scan chains are release 1.0's, which the ECO keeps.
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(1))
+
+eco1-checks: $(ECO1)/eco/ponrx.odb
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 1.1 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks ODB=$(ECO1)/eco/ponrx.odb NETLIST=$(ECO1)/eco/ponrx.v CHECK_BUILD=$(ECO1)/checks \
+	    SCAN_CHAINS=build/place/scan_chains.txt; \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO1)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(ECO1)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO1)/eco/reports/ponrx.spef \
+	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run realign check-realign LANE_BUILD=$(ECO1)/lane LANE_SYNC="$(call ECO1_RTL,$(LANE_SYNC))" \
+	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.1 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 1.1 checks"
+
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
 
 # continuous integration
 # Sign-off's function checks on the sources, the flow through placement with
 # its floorplan check, equivalence of the placed netlist with the RTL and the
-# early sign-off run on the placed design.
+# early sign-off run on the placed design, then the lock, design and bench
+# checks of release 1.1 on the patched sources.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -220,14 +281,22 @@ ci:
 	$(MAKE) place-report check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=build/place/ponrx.v
 	signoff run signoff/ponrx.toml --early build/place/ponrx.def --out build/signoff-early
+	$(MAKE) eco1-tree
+	signoff run signoff/ponrx_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
 
 # whole sign-off
-# The layout through GDS and the hand-off views, the project's own checks,
-# then the sign-off command on the routed design.
+# Release 1.0 through GDS and the hand-off views, the 1.1 ECO on it, the
+# project's own checks on both databases, then the sign-off command on each.
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
-signoff: eco gds views
-	$(MAKE) checks own-checks
-	signoff run signoff/ponrx.toml -j 8 --out build/signoff
+signoff: eco gds views eco1
+	@failed=""; \
+	$(MAKE) checks own-checks || failed="$$failed checks-1.0"; \
+	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
+	signoff run signoff/ponrx.toml -j 8 --out build/signoff || failed="$$failed ponrx"; \
+	signoff run signoff/ponrx_eco1.toml -j 8 --out build/signoff-eco1 || failed="$$failed ponrx_eco1"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
