@@ -249,6 +249,9 @@ handoff: views build/gds/ponrx.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
+	$(PYTHON_EXE) flow/lef_check.py $(HANDOFF)/ponrx.lef --tech $(TECH_LEF) > $(HANDOFF)/lef_check.log 2>&1 \
+	    || { cat $(HANDOFF)/lef_check.log; exit 1; }
+	@grep '^CHECK' $(HANDOFF)/lef_check.log
 	@for mode in func shift; do \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_splash -exit flow/handoff_sdc_check.tcl \
 	        > $(HANDOFF)/sdc_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_check_$$mode.log; exit 1; }; \
@@ -258,3 +261,26 @@ handoff: views build/gds/ponrx.gds
 	    views_log build/views/views_typical.log clock_logs $(CHECK_BUILD)/clocks gray_logs $(CHECK_BUILD)/gray \
 	    timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" timestamp_sources "$(TIMESTAMP_TB) $(TIMESTAMP_RTL) rtl/ponrx.v" \
 	    scan_chains $(SCAN_CHAINS)
+
+# LEF abstract check
+# The view session keeps the writer's own abstract, with TopMetal1 blocked
+# over the supply pins, as ponrx_abstract.lef. The negative run must see the
+# check fail on it for that reason and no other.
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: check-lef check-lef-negative
+lef: check-lef
+
+check-lef: build/views/ponrx_typical.lib
+	$(PYTHON_EXE) flow/lef_check.py build/views/ponrx.lef --tech $(TECH_LEF) > build/views/lef_check.log 2>&1; \
+	    status=$$?; cat build/views/lef_check.log; exit $$status
+
+check-lef-negative: build/views/ponrx_typical.lib
+	@if $(PYTHON_EXE) flow/lef_check.py build/views/ponrx_abstract.lef --tech $(TECH_LEF) \
+	        > build/views/lef_check_negative.log 2>&1; then \
+	    cat build/views/lef_check_negative.log; echo "CHECK FAIL LEF check negative run: ponrx_abstract.lef passed"; exit 1; \
+	fi
+	@cat build/views/lef_check_negative.log
+	@grep -q '^MISS [0-9]* supply pin shapes lie under the TopMetal1 obstruction' build/views/lef_check_negative.log \
+	    || { echo "CHECK FAIL LEF check negative run: it failed without finding the covered pins"; exit 1; }
+	@echo "CHECK PASS LEF check negative run: the check rejects the writer's own abstract"
