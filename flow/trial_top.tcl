@@ -138,6 +138,7 @@ set strap_rects {}
 set metal2_shapes {}
 set pin_cuts [lrepeat [llength $pin_shapes] 0]
 set pin_crossings [lrepeat [llength $pin_shapes] 0]
+set pin_feeds [lrepeat [llength $pin_shapes] {}]
 set blocked_vias 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -174,14 +175,21 @@ foreach net_name {VDD VSS} {
             set index 0
             foreach pin $pin_shapes {
                 set found 0
+                set feed {}
                 foreach cut $cuts {
                     if {[lindex $pin 0] eq $net_name && [inside $cut [lrange $pin 1 4]]} {
                         incr found
+                        lassign $cut - cut_bottom - cut_top
+                        if {$feed eq ""} {
+                            set feed [list $cut_bottom $cut_top]
+                        }
+                        set feed [list [expr {min([lindex $feed 0], $cut_bottom)}] [expr {max([lindex $feed 1], $cut_top)}]]
                     }
                 }
                 if {$found > 0} {
                     lset pin_cuts $index [expr {[lindex $pin_cuts $index] + $found}]
                     lset pin_crossings $index [expr {[lindex $pin_crossings $index] + 1}]
+                    lset pin_feeds $index end+1 $feed
                 }
                 incr index
             }
@@ -216,12 +224,41 @@ foreach net_name {VDD VSS} {
 }
 puts $report ""
 
+# distance from a cut
+# The farthest point of a pin from its nearest TopVia2 cut, along the pin.
+set pin_reach {}
+set index 0
+foreach pin $pin_shapes {
+    lassign $pin net_name x0 y0 x1 y1
+    set feeds [lsort -integer -index 0 [lindex $pin_feeds $index]]
+    if {[llength $feeds] == 0} {
+        lappend pin_reach [expr {$y1 - $y0}]
+    } else {
+        set reach [expr {max([lindex $feeds 0 0] - $y0, $y1 - [lindex $feeds end 1])}]
+        for {set k 1} {$k < [llength $feeds]} {incr k} {
+            set reach [expr {max($reach, ([lindex $feeds $k 0] - [lindex $feeds [expr {$k - 1}] 1]) / 2)}]
+        }
+        lappend pin_reach $reach
+    }
+    incr index
+}
+foreach net_name {VDD VSS} {
+    set farthest 0
+    foreach pin $pin_shapes reach $pin_reach {
+        if {[lindex $pin 0] eq $net_name} {
+            set farthest [expr {max($farthest, $reach)}]
+        }
+    }
+    puts $report "$net_name farthest point of a pin from a cut: [um $farthest] um"
+}
+puts $report ""
+
 set index 0
 foreach pin $pin_shapes {
     lassign $pin net_name x0 y0 x1 y1
     set cuts [lindex $pin_cuts $index]
-    set line [format "%-4s pin x %8s to %8s  %2d crossings %4d cuts" $net_name [um $x0] [um $x1] \
-        [lindex $pin_crossings $index] $cuts]
+    set line [format "%-4s pin x %8s to %8s  %2d crossings %4d cuts, %6s um from a cut at most" $net_name [um $x0] [um $x1] \
+        [lindex $pin_crossings $index] $cuts [um [lindex $pin_reach $index]]]
     if {$cuts == 0} {
         puts $report "MISS $line"
         incr misses
