@@ -73,9 +73,10 @@ if {[llength $pin_shapes] == 0} {
 }
 
 # chip straps
-# Straps of 20 um at a 100 um pitch per net, as the integration notes ask,
-# with 30 um between a VDD and the next VSS strap. The first VDD strap starts
-# at the bottom of the block's TopMetal1 pins.
+# The narrowest straps at the widest pitch that the chip may use over the
+# block (20 um, 100 um per net), with 30 um between a VDD and the next VSS
+# strap. The first VDD strap starts at the bottom of the block's TopMetal1
+# pins.
 set strap_width 20.0
 set strap_pitch 100.0
 set strap_spacing 30.0
