@@ -40,16 +40,15 @@ read_spef $views_dir/ponrx_$corner.spef
 write_timing_model -library_name ponrx_$corner $views_dir/ponrx_$corner.lib
 
 if {$corner eq "typical"} {
-    write_verilog -remove_cells $fill_cells $views_dir/ponrx.v
-
-    # LEF abstract
     # The writer obstructs TopMetal1 over the whole outline, the supply pins
     # included, so a chip router sees no room for its TopVia2 on them. That
     # file is kept as ponrx_abstract.lef, and in ponrx.lef the TopMetal1
     # obstruction is redrawn to stop one TopMetal1 spacing short of every
     # supply pin shape.
     write_abstract_lef -bloat_occupied_layers $views_dir/ponrx_abstract.lef
+    write_verilog -remove_cells $fill_cells $views_dir/ponrx.v
 
+    # supply pin shapes
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set pin_layer [[ord::get_db_tech] findLayer TopMetal1]
@@ -75,6 +74,8 @@ if {$corner eq "typical"} {
     foreach shape [lrange $supply_shapes 1 end] {
         set supply_set [odb::orSet $supply_set $shape]
     }
+
+    # TopMetal1 obstruction
     set die [$block getDieArea]
     set outline_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     set obstruction_set [odb::subtractSet $outline_set [odb::bloatSet $supply_set $clearance]]
@@ -118,6 +119,7 @@ if {$corner eq "typical"} {
     if {$replaced != 1} {
         error "ponrx_abstract.lef has $replaced TopMetal1 obstruction layers, expected one"
     }
+    set output [linsert $output 1 "# TopMetal1 obstruction redrawn round the supply pins by flow/views.tcl"]
     set target [open $views_dir/ponrx.lef w]
     puts -nonewline $target [join $output \n]
     close $target
