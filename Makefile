@@ -106,10 +106,13 @@ build/eco/inputs.sha256: build/route/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc f
 		flow/eco.tcl FORCE
 	$(stamp)
 
+# A database passed on unchanged keeps the routed one's date, so it is
+# touched to stop make from running the stage again.
 build/eco/ponrx.odb: build/eco/inputs.sha256
 	$(call pnr_stage,eco,eco)
 	$(call sdc_match_check,eco,eco)
 	@cat build/eco/reports/summary.txt
+	@touch $@
 
 # placement report
 place-report: build/place/reports/summary.txt
@@ -246,6 +249,14 @@ $(ECO1)/views/ponrx_func.sdc $(ECO1)/views/ponrx_shift.sdc: $(ECO1)/views/ponrx_
 		$(ECO1)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
 	$(call mode_sdc_stage,$*,$(ECO1))
 
+# picture of the 1.1 layout, which the README shows as doc/ponrx_routed.png
+.PHONY: eco1-image
+eco1-image: $(ECO1)/route/ponrx_routed.png
+
+$(ECO1)/route/ponrx_routed.png: $(ECO1)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(ECO1)/route
+	FLOW_BUILD=$(ECO1) $(call image_stage,eco1/route,routed_image)
+
 # The project's own checks on the 1.1 database: clocks, Gray buses, scan
 # shift and the four-state reset on its netlist, the timestamp with its
 # clock latencies, and realignment, each on the patched sources where it
@@ -260,6 +271,7 @@ eco1-checks: $(ECO1)/eco/ponrx.odb
 	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO1)/timestamp_layout \
 	    TIMESTAMP_LAYOUT_ODB=$(ECO1)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO1)/eco/reports/ponrx.spef \
 	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run timestamp-rtl check-timestamp PARSER_BUILD=$(ECO1)/parser TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
 	run realign check-realign LANE_BUILD=$(ECO1)/lane LANE_SYNC="$(call ECO1_RTL,$(LANE_SYNC))" \
 	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.1 checks:$$failed"; exit 1; fi; \
@@ -300,21 +312,23 @@ signoff: eco gds views eco1
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The reports are collected, not rerun, so run
-# make checks own-checks first. Each mode's SDC is read in plain sta with the
+# one folder, with a manifest. The package is release 1.1's, from the ECO's
+# database. The reports are collected, not rerun, so run make eco1-checks
+# (or make signoff) first. Each mode's SDC is read in plain sta with the
 # hand-off netlist, SPEF and Liberty, since the chip reads it there.
 HANDOFF ?= build/handoff
+HANDOFF_BUILD ?= $(ECO1)
 HANDOFF_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-HANDOFF_FILES := build/gds/ponrx.gds build/views/ponrx.lef build/views/ponrx.v \
-	$(foreach corner,$(VIEW_CORNERS),build/views/ponrx_$(corner).lib build/views/ponrx_$(corner).spef) \
-	build/views/ponrx_func.sdc build/views/ponrx_shift.sdc
-HANDOFF_TIMESTAMP_LOGS := $(filter-out %/negative.log %/verilator.log,$(wildcard $(PARSER_BUILD)/timestamp/*.log)) \
-	$(TIMESTAMP_LAYOUT)/summary.txt
+HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef $(HANDOFF_BUILD)/views/ponrx.v \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BUILD)/views/ponrx_$(corner).lib $(HANDOFF_BUILD)/views/ponrx_$(corner).spef) \
+	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc
+HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_BUILD)/parser/timestamp/*.log)) \
+	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: views build/gds/ponrx.gds
+handoff: eco1
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
@@ -327,8 +341,9 @@ handoff: views build/gds/ponrx.gds
 	    grep '^CHECK' $(HANDOFF)/sdc_check_$$mode.log; \
 	done
 	tclsh flow/handoff_manifest.tcl dir $(HANDOFF) run $(HANDOFF_RUN) commit $(HANDOFF_COMMIT) \
-	    views_log build/views/views_typical.log clock_logs $(CHECK_BUILD)/clocks gray_logs $(CHECK_BUILD)/gray \
-	    timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" timestamp_sources "$(TIMESTAMP_TB) $(TIMESTAMP_RTL) rtl/ponrx.v" \
+	    views_log $(HANDOFF_BUILD)/views/views_typical.log clock_logs $(HANDOFF_BUILD)/checks/clocks \
+	    gray_logs $(HANDOFF_BUILD)/checks/gray timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" \
+	    timestamp_sources "$(TIMESTAMP_TB) $(call ECO1_RTL,$(TIMESTAMP_RTL) rtl/ponrx.v)" \
 	    scan_chains $(SCAN_CHAINS)
 
 # LEF abstract check
