@@ -220,11 +220,11 @@ eco1: eco1-tree eco1-synth eco1-layout $(ECO1)/gds/ponrx.gds eco1-views
 eco1-layout: $(ECO1)/eco/ponrx.odb
 
 $(ECO1)/eco/inputs.sha256: build/eco/ponrx.odb build/eco/ponrx.v $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl \
-		flow/wire_rc.tcl eco/eco1/find_empty.py eco/eco1/layout.tcl FORCE
+		flow/wire_rc.tcl eco/eco1/find_nets.py eco/eco1/layout.tcl FORCE
 	$(stamp)
 
 $(ECO1)/eco/ponrx.odb: $(ECO1)/eco/inputs.sha256
-	$(PYTHON_EXE) eco/eco1/find_empty.py --netlist build/eco/ponrx.v --out $(ECO1)/eco/empty_nets.txt \
+	$(PYTHON_EXE) eco/eco1/find_nets.py --netlist build/eco/ponrx.v --out $(ECO1)/eco/nets.txt \
 		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(call eco_stage,$(ECO1),eco/eco1/layout.tcl,$(ECO1)/eco/layout.log)
 	$(call sdc_match_check,eco1/eco,layout)

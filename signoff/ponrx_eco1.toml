@@ -1,4 +1,5 @@
-# Release 1.1: the underflow-slip change as an ECO on the routed 1.0 layout
+# Release 1.1: the underflow-slip and aligner changes as an ECO on the
+# routed 1.0 layout
 include = ["signoff/ponrx.limits.toml", "signoff/ponrx_block.toml"]
 design = "build/eco1/design.json"
 
@@ -25,21 +26,23 @@ plusargs = ["+test=reset_all +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
 start = "build/eco/ponrx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The change's own size: a NAND2 and an AND2 in each of the four lanes.
-# Fill cells are not counted, so the ones that give way and the ones that
-# close the sites left over need no room here.
+# The change's own size: a NAND2 and an AND2 at rd_slip and a NAND3B at the
+# aligner's comma net, in each of the four lanes. Fill cells are not
+# counted, so the ones that give way and the ones that close the sites left
+# over need no room here.
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 12
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Five nets a lane: rd_slip's old D net, the code error bit's net and the
-# empty net, which gain a pin, and the two new ones. The router may also
-# move a neighbour's wire where a new pin needs the track, so half as many
-# again are allowed.
+# Nine nets a lane. At rd_slip, its old D net, the code error bit's net and
+# the empty net gain a pin, and two nets are new. At the aligner, the comma
+# net, sigdet_sync and sigdet_age[1] gain a pin, and one net is new. The
+# router may also move a neighbour's wire where a new pin needs the track,
+# so half as many again are allowed.
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 54

@@ -1,12 +1,16 @@
-# Release 1.1: the underflow-slip change on the routed 1.0 database
+# Release 1.1: the underflow-slip and aligner changes on the routed 1.0 database
 #
-# In each lane, rd_slip's D input loses the underflow case when the code
-# error bit of the last entry read (rd_entry[9]) is set:
+# Elastic buffer, per lane: rd_slip's D input loses the underflow case when
+# the code error bit of the last entry read (rd_entry[9]) is set.
 #     D = D_1.0 & ~(rd_entry[9] & empty)
-# Synthesis merged `empty` into other gates, so find_empty.py names the net
-# that carries it (build/eco1/eco/empty_nets.txt). A NAND2 and an AND2 per
-# lane go on free sites next to the rd_slip flop. No start cell moves, and
-# only the nets that gain or lose a pin are routed again.
+# Aligner, per lane: a comma is taken only while sigdet is high and not just
+# after its rise.
+#     comma_take = comma_take_1.0 & sigdet_sync & sigdet_age[1]
+# Synthesis merged `empty` and `comma_take` into other gates, so
+# find_nets.py names the nets that carry them (build/eco1/eco/nets.txt). A
+# NAND2 and an AND2 next to rd_slip and a NAND3B next to the comma net's
+# driver go on free sites. No start cell moves, and only the nets that gain
+# or lose a pin are routed again.
 source [file dirname [info script]]/../../flow/settings.tcl
 set_thread_count $route_thread_count
 
@@ -58,10 +62,14 @@ proc extracted_timing {name} {
 }
 
 # Names hold escaped brackets, so they are compared without the escapes:
-# the instance whose name starts with prefix and whose rest matches rest.
+# the flip-flop whose name starts with prefix and whose rest matches rest.
+# Tie cells take their flop's name with a number added, so only flops count.
 proc find_inst {prefix rest} {
     set found {}
     foreach inst [$::block getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
         set name [string map {\\ {}} [$inst getName]]
         if {[string first $prefix $name] == 0 && [string match $rest [string range $name [string length $prefix] end]]} {
             lappend found $inst
@@ -83,13 +91,18 @@ extracted_timing start
 set summary [open $reports/summary.txt w]
 puts $summary [format "start setup_wns_ns %.3f hold_wns_ns %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# empty per lane, as find_empty.py found it
-set empty_nets [dict create]
-set empty_file [open $out_dir/empty_nets.txt]
-foreach line [split [string trim [read $empty_file]] \n] {
-    dict set empty_nets [lindex $line 0] [lindex $line 1]
+# nets per signal and lane, as find_nets.py found them
+set found_nets [dict create]
+set nets_file [open $out_dir/nets.txt]
+foreach line [split [string trim [read $nets_file]] \n] {
+    lassign $line signal lane name polarity
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco1: no net $name for $signal of lane $lane"
+    }
+    dict set found_nets $signal $lane [list $net $polarity]
 }
-close $empty_file
+close $nets_file
 
 # Fill cells by place, so that each gate takes the nearest one wide enough.
 set fillers {}
@@ -143,9 +156,9 @@ foreach lane {0 1 2 3} {
     set slip_d [$slip_flop findITerm D]
     set slip_net [$slip_d getNet]
     set entry_net [[$entry_flop findITerm Q] getNet]
-    set empty_net [$block findNet [dict get $empty_nets $lane]]
-    if {$empty_net eq "NULL"} {
-        error "eco1: no net [dict get $empty_nets $lane] for lane $lane"
+    lassign [dict get $found_nets empty $lane] empty_net polarity
+    if {$polarity ne "true"} {
+        error "eco1: empty of lane $lane is found inverted"
     }
 
     # mask = ~(rd_entry[9] & empty), D = D_1.0 & mask
@@ -165,6 +178,38 @@ foreach lane {0 1 2 3} {
     lappend gates $mask_gate $and_gate
     lappend slip_flops $slip_flop
     lappend touched_nets $slip_net $entry_net $empty_net $mask_net $gate_net
+
+    # comma_take = comma_take_1.0 & sigdet_sync & sigdet_age[1], on the
+    # inverted net that synthesis left: NAND3B(A_N = ~comma_take_1.0)
+    set prefix "g_lane\[$lane\].u_lane_rx."
+    set sigdet_net [[[find_inst $prefix {u_sigdet_sync.stage2$_*}] findITerm Q] getNet]
+    set age_net [[[find_inst $prefix {sigdet_age\[1\]$_*}] findITerm Q] getNet]
+    lassign [dict get $found_nets comma_take $lane] take_net polarity
+    if {$polarity ne "inverted"} {
+        error "eco1: comma_take of lane $lane is not found inverted"
+    }
+    set take_driver ""
+    set take_loads {}
+    foreach iterm [$take_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set take_driver [$iterm getInst]
+        } else {
+            lappend take_loads $iterm
+        }
+    }
+    set take_gate [place_gate "eco1_comma_$lane" sg13g2_nand3b_1 $take_driver]
+    set allowed_net [odb::dbNet_create $block "eco1_comma_take_n_$lane"]
+    foreach iterm $take_loads {
+        $iterm disconnect
+        $iterm connect $allowed_net
+    }
+    [$take_gate findITerm A_N] connect $take_net
+    [$take_gate findITerm B] connect $sigdet_net
+    [$take_gate findITerm C] connect $age_net
+    [$take_gate findITerm Y] connect $allowed_net
+
+    lappend gates $take_gate
+    lappend touched_nets $take_net $sigdet_net $age_net $allowed_net
 }
 global_connect
 
