@@ -244,6 +244,20 @@ module ponrx_lane_driver
         return current != null || frame_queue.size() > 0;
     endfunction
 
+    // Queue f behind pairs more idle pairs on an idle line, and return the
+    // edge that will capture the first bit of its /S/. Call it between edges.
+    function automatic longint push_frame_after(frame_t f, int pairs);
+        longint position = bits_pushed + 10 * symbol_queue.size() + 20 * pairs;
+        idle_before = 2 * pairs;
+        frame_queue.push_back(f);
+        return edge_count + 2 + (position - bits_popped) / 10;
+    endfunction
+
+    // lock alone, with the line as it is
+    function automatic void raise_lock();
+        rx_lock = 1;
+    endfunction
+
     // Drop lock and signal detect. The frame on the line is cut and the
     // symbols behind it are lost; frames not yet begun wait for the next burst.
     task automatic lock_down(bit with_sigdet, output frame_t cut);

@@ -1680,6 +1680,20 @@ module ponrx_tb;
             lock_cut_sweep(2, 2);
             lock_cut_sweep(3, 2);
         join
+
+        // the same sweep with lock rising together with signal detect
+        fork
+            lock_cut_sweep(0, 0);
+            lock_cut_sweep(1, 0);
+            lock_cut_sweep(2, 0);
+            lock_cut_sweep(3, 0);
+        join
+        fork
+            lock_edge_sweep(0);
+            lock_edge_sweep(1);
+            lock_edge_sweep(2);
+            lock_edge_sweep(3);
+        join
         fork
             frame_while_down(0);
             frame_while_down(1);
@@ -1968,6 +1982,76 @@ module ponrx_tb;
         quiesce();
         $display("FIGURE stamp_error_max_ns %.2f", u_model.stamp_error_max_ns);
         check_counters();
+    endtask
+
+    // lock rising alone
+
+    function automatic longint lane_push_after(int p, frame_t f, int pairs);
+        u_model.add_frame(f);
+        case (p)
+            0: return u_lane0.push_frame_after(f, pairs);
+            1: return u_lane1.push_frame_after(f, pairs);
+            2: return u_lane2.push_frame_after(f, pairs);
+            default: return u_lane3.push_frame_after(f, pairs);
+        endcase
+    endfunction
+
+    function automatic longint lane_edge_count(int p);
+        case (p)
+            0: return u_lane0.edge_count;
+            1: return u_lane1.edge_count;
+            2: return u_lane2.edge_count;
+            default: return u_lane3.edge_count;
+        endcase
+    endfunction
+
+    function automatic void lane_raise_lock(int p);
+        case (p)
+            0: u_lane0.raise_lock();
+            1: u_lane1.raise_lock();
+            2: u_lane2.raise_lock();
+            default: u_lane3.raise_lock();
+        endcase
+    endfunction
+
+    // Lock drops for 24 edges and rises again while signal detect stays high
+    // and the line carries idles and then one frame. The lane leaves reset on
+    // the second rx edge after lock rises, and a comma is selected two edges
+    // after the edge that captured its word, so with lock raised after edge
+    // X the first comma that can be taken is the one captured at edge X + 1.
+    // We raise lock lead edges before the edge that captures the last comma
+    // ahead of /S/. For a lead of 1 or more the frame must leave, and for 0
+    // or less it must vanish uncounted, because its preamble holds no comma.
+    task automatic lock_edge_sweep(int p);
+        lane_sends_while_down(p, 1);
+        for (int i = 0; i < 12; i++) begin
+            frame_t f;
+            longint start, rise;
+            int lead = i % 4 - 1;
+            lane_down(p, 0);
+            lane_edges(p, 24);
+            #(0.1);
+            f = new_frame(p, {1'b0, llids[p][0]}, 64);
+            start = lane_push_after(p, f, 3);
+            rise = start - 2 - lead;
+            lane_edges(p, int'(rise - lane_edge_count(p)));
+            #(0.1);
+            if (lane_edge_count(p) != rise)
+                fail($sformatf("lane %0d passed edge %0d before its lock rise was set up", p, rise));
+            lane_raise_lock(p);
+            wait_frame_start(f);
+            wait_core(2);
+            if (lead < 1)
+                u_model.force_outcome(f, 0, 0, MASK_NONE);
+            wait_frame_end(f);
+            if (f.start_edge != start)
+                fail($sformatf("lane %0d captured /S/ of serial %0d at edge %0d, not %0d as planned", p, f.serial,
+                               f.start_edge, start));
+            if (verbose)
+                $display("lane %0d lock %0d edges ahead of the last comma of serial %0d", p, lead, f.serial);
+            lane_edges(p, 30);
+        end
+        lane_sends_while_down(p, 0);
     endtask
 
     // run selection

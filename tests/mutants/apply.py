@@ -207,6 +207,50 @@ MUTANTS = {
         end
     end
 """),
+
+    # g_lane[1].u_rx_lane_rst_sync.stage1 is never reset, so lane 1 leaves
+    # the lock reset one rx_clk edge early
+    "lane_rst_stage1": ("ponrx.v",
+        """            ponrx_reset_sync u_rx_lane_rst_sync (
+                .clk       (rx_clk_root[p]),
+                .rst_n_in  (core_rst_n & (rx_lock[p] | test_mode)),
+                .test_mode (test_mode),
+                .rst_n_out (rx_lane_rst_n)
+            );
+""",
+        """            if (p == 1) begin : g_mutant
+                wire lane_rst_in = core_rst_n & (rx_lock[p] | test_mode);
+                reg  stage1;
+                reg  stage2;
+                always @(posedge rx_clk_root[p])
+                    stage1 <= 1'b1;
+                always @(posedge rx_clk_root[p] or negedge lane_rst_in)
+                    if (!lane_rst_in)
+                        stage2 <= 1'b0;
+                    else
+                        stage2 <= stage1;
+                assign rx_lane_rst_n = test_mode ? lane_rst_in : stage2;
+            end else begin : g_original
+                ponrx_reset_sync u_rx_lane_rst_sync (
+                    .clk       (rx_clk_root[p]),
+                    .rst_n_in  (core_rst_n & (rx_lock[p] | test_mode)),
+                    .test_mode (test_mode),
+                    .rst_n_out (rx_lane_rst_n)
+                );
+            end
+"""),
+
+    # u_queue_mgr.u_write_buffer.lowest: pool_free_next[0] inverted as the
+    # condition that picks word 0
+    "pool_lowest": ("ponrx_write_buffer.v",
+        """        for (k = 31; k >= 0; k = k - 1)
+            if (pool_free_next[k])
+                lowest = k[4:0];
+""",
+        """        for (k = 31; k >= 0; k = k - 1)
+            if ((k == 0) ? !pool_free_next[k] : pool_free_next[k])
+                lowest = k[4:0];
+"""),
 }
 
 
