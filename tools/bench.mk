@@ -14,8 +14,9 @@ BENCH_SRC   := $(BENCH_TB) $(BENCH_RTL) $(BENCH_CELLS)
 BENCH_RUNS  := workload single_port errors report collide lock_loss \
                reset_core reset_lane reset_ahb reset_all ahb phase
 
-# Runs beyond the twelve of the sign-off bench: rx_lock rising together
-# with rx_sigdet (run realign-1).
+# Runs beyond the sign-off bench, which takes at most twelve: the sweep
+# with rx_lock rising together with rx_sigdet, alone (run realign-1). The
+# reset_lane run holds the same sweep (run bench-3).
 BENCH_EXTRA := lock_at_once
 
 BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
