@@ -299,14 +299,22 @@ ci:
 # whole sign-off
 # Release 1.0 through GDS and the hand-off views, the 1.1 ECO on it, the
 # project's own checks on both databases, then the sign-off command on each.
-# Every step runs, and the target fails at the end if any of them failed.
+# The two sign-off runs go side by side, seven threads each, with their
+# output in build/signoff.log and build/signoff-eco1.log. Only SIGNOFF PASS
+# counts, not OPEN. Every step runs, and the target fails at the end if any
+# of them failed.
 .PHONY: signoff
 signoff: eco gds views eco1
 	@failed=""; \
 	$(MAKE) checks own-checks || failed="$$failed checks-1.0"; \
 	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
-	signoff run signoff/ponrx.toml -j 8 --out build/signoff || failed="$$failed ponrx"; \
-	signoff run signoff/ponrx_eco1.toml -j 8 --out build/signoff-eco1 || failed="$$failed ponrx_eco1"; \
+	signoff run signoff/ponrx.toml -j 7 --out build/signoff > build/signoff.log 2>&1 & release_1_0=$$!; \
+	signoff run signoff/ponrx_eco1.toml -j 7 --out build/signoff-eco1 > build/signoff-eco1.log 2>&1 & release_1_1=$$!; \
+	wait $$release_1_0 || failed="$$failed ponrx"; \
+	wait $$release_1_1 || failed="$$failed ponrx_eco1"; \
+	cat build/signoff.log build/signoff-eco1.log; \
+	grep -q '^SIGNOFF PASS' build/signoff.log || failed="$$failed ponrx-not-pass"; \
+	grep -q '^SIGNOFF PASS' build/signoff-eco1.log || failed="$$failed ponrx_eco1-not-pass"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both configurations and every own check passed"
 
