@@ -14,7 +14,7 @@ module ponrx_lane_driver
     real stretch_ns = 0.0;
     bit  running = 0;
 
-    // symbols: [9] K, [8] invalid group, [7:0] value
+    // symbols: [10] random word, [9] K, [8] invalid group, [7:0] value
     int     symbol_queue[$];
     frame_t symbol_frame[$];
     int     symbol_mark[$];
@@ -144,7 +144,9 @@ module ponrx_lane_driver
         symbol = symbol_queue.pop_front();
         owner = symbol_frame.pop_front();
         mark = symbol_mark.pop_front();
-        if (symbol[8])
+        if (symbol[10])
+            word = 10'(source.next());
+        else if (symbol[8])
             word = invalid_code(disparity);
         else
             word = encode_8b10b(symbol[9], symbol[7:0], disparity);
@@ -239,6 +241,27 @@ module ponrx_lane_driver
         for (int i = 0; i < count; i++)
             push_symbol(0, 8'h00, 1, null, 0);
     endfunction
+
+    // random words, as the SerDes gives them with no light on the fibre
+    function automatic void push_random(int count);
+        for (int i = 0; i < count; i++) begin
+            symbol_queue.push_back(1 << 10);
+            symbol_frame.push_back(null);
+            symbol_mark.push_back(0);
+        end
+    endfunction
+
+    // a comma with valid data groups behind it, on which a hunting aligner
+    // takes a false sync
+    function automatic void push_false_sync(int count);
+        push_symbol(1, 8'hBC, 0, null, 0);
+        for (int i = 0; i < count; i++)
+            push_symbol(0, 8'(source.next()), 0, null, 0);
+    endfunction
+
+    task automatic drop_sigdet();
+        rx_sigdet <= #(0.5) 0;
+    endtask
 
     function automatic bit busy();
         return current != null || frame_queue.size() > 0;

@@ -1970,6 +1970,119 @@ module ponrx_tb;
         check_counters();
     endtask
 
+    // lock held run
+
+    // Line noise behind a burst: invalid groups, on which the aligner loses
+    // sync and then hunts, invalid groups broken by false syncs on a comma
+    // with valid data behind it, or a false sync that lasts until the next
+    // burst raises rx_sigdet. +inject=random_noise puts random words on the
+    // line instead, and +dark=N makes the longest noise N code groups.
+    localparam int NOISE_INVALID    = 0;
+    localparam int NOISE_FALSE_SYNC = 1;
+    localparam int NOISE_SYNC_HELD  = 2;
+
+    function automatic void lane_noise_part(int p, int part, int count);
+        case (p)
+            0: case (part) 0: u_lane0.push_noise(count); 1: u_lane0.push_false_sync(count); default: u_lane0.push_random(count); endcase
+            1: case (part) 0: u_lane1.push_noise(count); 1: u_lane1.push_false_sync(count); default: u_lane1.push_random(count); endcase
+            2: case (part) 0: u_lane2.push_noise(count); 1: u_lane2.push_false_sync(count); default: u_lane2.push_random(count); endcase
+            default: case (part) 0: u_lane3.push_noise(count); 1: u_lane3.push_false_sync(count); default: u_lane3.push_random(count); endcase
+        endcase
+    endfunction
+
+    function automatic void lane_noise(int p, int kind, int count);
+        if (inject == "random_noise") begin
+            lane_noise_part(p, 2, count);
+            return;
+        end
+        case (kind)
+            NOISE_INVALID:
+                lane_noise_part(p, 0, count);
+            NOISE_FALSE_SYNC:
+                for (int sent = 0; sent < count; sent += 31) begin
+                    lane_noise_part(p, 0, 20);
+                    lane_noise_part(p, 1, 10);
+                end
+            default: begin
+                lane_noise_part(p, 0, 6);
+                lane_noise_part(p, 1, count);
+            end
+        endcase
+    endfunction
+
+    task automatic lane_dark(int p);
+        case (p)
+            0: u_lane0.drop_sigdet();
+            1: u_lane1.drop_sigdet();
+            2: u_lane2.drop_sigdet();
+            default: u_lane3.drop_sigdet();
+        endcase
+    endtask
+
+    // Code groups of noise between rx_sigdet falling and rising again. Up to
+    // about 8 the next burst is written before the buffer runs empty.
+    int held_guards[10] = '{1, 3, 5, 8, 12, 20, 40, 90, 2, 250};
+    int held_ends[4] = '{0, 0, 0, 0};
+
+    // Two frames a burst, then noise with rx_lock high. At every fifth
+    // burst end lock falls once the noise is over.
+    task automatic lock_held_lane(int p);
+        for (int burst = 0; burst < 10; burst++) begin
+            frame_t f;
+            int guard = held_guards[(burst + 3 * p) % 10];
+            for (int i = 0; i < 2; i++) begin
+                f = new_frame(p, any_llid(p), source.range(64, 160));
+                lane_push(p, f);
+            end
+            wait_frame_end(f);
+            lane_noise(p, (burst + p) % 3, guard + 40);
+            lane_edges(p, 14);
+            lane_dark(p);
+            lane_edges(p, guard);
+            if (burst % 5 == 4) begin
+                lane_down(p, 0);
+                lane_edges(p, source.range(4, 20));
+            end
+            held_ends[p]++;
+            lane_up(p, real'(source.range(0, 79)) * core_period / 80.0, source.range(0, 9),
+                    source.range(0, 2), 2 * source.range(4, 8), 1);
+        end
+    endtask
+
+    task automatic test_lock_held();
+        int slip_base[4];
+        bit [31:0] value;
+        int dark = 0;
+        if ($value$plusargs("dark=%d", dark)) begin
+            held_guards[9] = dark;
+            watchdog_cycles += dark;
+        end
+        start_up(3, 127);
+        m_axis_tready <= #(1) 1;
+        wait_core(200);
+        for (int p = 0; p < 4; p++) begin
+            ahb_read_word(port_count_addr(p, 9), value);
+            slip_base[p] = int'(value[15:0]);
+        end
+        fork
+            lock_held_lane(0);
+            lock_held_lane(1);
+            lock_held_lane(2);
+            lock_held_lane(3);
+        join
+        quiesce();
+        for (int p = 0; p < 4; p++) begin
+            int slips;
+            ahb_read_word(port_count_addr(p, 9), value);
+            slips = int'(16'(value[15:0] - 16'(slip_base[p])));
+            $display("port %0d: %0d slips over %0d burst ends", p, slips, held_ends[p]);
+            if (slips != 0)
+                fail($sformatf("port %0d counted %0d underflow slips over %0d burst ends with rx_lock held high",
+                               p, slips, held_ends[p]));
+        end
+        check_counters();
+    endtask
+
     // run selection
 
     initial begin
@@ -2000,6 +2113,7 @@ module ponrx_tb;
             "lock_at_once": begin watchdog_cycles = 30000; test_lock_at_once(); end
             "ahb":         begin watchdog_cycles = 30000;  test_ahb();         end
             "phase":       begin watchdog_cycles = 40000;  test_phase();       end
+            "lock_held":   begin watchdog_cycles = 30000;  test_lock_held();   end
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
