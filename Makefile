@@ -9,6 +9,10 @@ export NETLIST FUNC_SDC
 
 all: place-report check-floorplan route-report eco gds views
 
+# The release 1.1 ECO builds in a folder of its own.
+ECO1      := build/eco1
+ECO1_TREE := $(ECO1)/tree
+
 include tools/*.mk
 
 # Stage stamps
@@ -102,10 +106,13 @@ build/eco/inputs.sha256: build/route/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc f
 		flow/eco.tcl FORCE
 	$(stamp)
 
+# A database passed on unchanged keeps the routed one's date, so it is
+# touched to stop make from running the stage again.
 build/eco/ponrx.odb: build/eco/inputs.sha256
 	$(call pnr_stage,eco,eco)
 	$(call sdc_match_check,eco,eco)
 	@cat build/eco/reports/summary.txt
+	@touch $@
 
 # placement report
 place-report: build/place/reports/summary.txt
@@ -183,8 +190,6 @@ build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc:
 # ECO is a patch in eco/eco1/, applied in name order to a copy of rtl/,
 # tb/, tests/ and design.json under build/eco1/tree. The copy's design
 # description names its own files, so sign-off reads the patched sources.
-ECO1       := build/eco1
-ECO1_TREE  := $(ECO1)/tree
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := design.json $(sort $(filter-out %/,$(wildcard rtl/*.v tb/*.sv tests/*/*.* tests/*/*/*.*)))
 
@@ -205,13 +210,81 @@ $(ECO1)/design.json: $(ECO1)/tree.sha256
 	sed -e 's|"rtl/|"$(ECO1_TREE)/rtl/|' -e 's|"tb/|"$(ECO1_TREE)/tb/|' $(ECO1_TREE)/design.json > $@
 	sed -e 's|^rtl/|$(ECO1_TREE)/rtl/|' flow/rtl.f > $(ECO1)/rtl.f
 
+# Release 1.1 ECO
+# The layout script works on release 1.0's routed database and writes the
+# 1.1 database to build/eco1/eco. GDS and views are made from it with the
+# stage scripts of release 1.0.
+.PHONY: eco1 eco1-layout eco1-views eco1-checks
+eco1: eco1-tree eco1-synth eco1-layout $(ECO1)/gds/ponrx.gds eco1-views
+
+eco1-layout: $(ECO1)/eco/ponrx.odb
+
+$(ECO1)/eco/inputs.sha256: build/eco/ponrx.odb build/eco/ponrx.v $(FUNC_SDC) sdc/ponrx_shift.sdc flow/settings.tcl \
+		flow/wire_rc.tcl eco/eco1/find_nets.py eco/eco1/layout.tcl FORCE
+	$(stamp)
+
+$(ECO1)/eco/ponrx.odb: $(ECO1)/eco/inputs.sha256
+	$(PYTHON_EXE) eco/eco1/find_nets.py --netlist build/eco/ponrx.v --out $(ECO1)/eco/nets.txt \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	$(call eco_stage,$(ECO1),eco/eco1/layout.tcl,$(ECO1)/eco/layout.log)
+	$(call sdc_match_check,eco1/eco,layout)
+	@cat $(ECO1)/eco/reports/summary.txt
+
+$(ECO1)/gds/ponrx.gds: $(ECO1)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(ECO1)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(ECO1)/eco/ponrx.def --out $@ > $(ECO1)/gds/gds.log 2>&1 \
+		|| { tail -20 $(ECO1)/gds/gds.log; exit 1; }
+
+eco1-views: $(foreach corner,$(VIEW_CORNERS),$(ECO1)/views/ponrx_$(corner).lib) \
+	$(ECO1)/views/ponrx_func.sdc $(ECO1)/views/ponrx_shift.sdc
+
+$(ECO1)/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(ECO1)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO1)/views/ponrx_%.lib: $(ECO1)/eco/ponrx.odb $(ECO1)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(ECO1))
+
+$(ECO1)/views/ponrx_func.sdc $(ECO1)/views/ponrx_shift.sdc: $(ECO1)/views/ponrx_%.sdc: \
+		$(ECO1)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(ECO1))
+
+# picture of the 1.1 layout, which the README shows as doc/ponrx_routed.png
+.PHONY: eco1-image
+eco1-image: $(ECO1)/route/ponrx_routed.png
+
+$(ECO1)/route/ponrx_routed.png: $(ECO1)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(ECO1)/route
+	FLOW_BUILD=$(ECO1) $(call image_stage,eco1/route,routed_image)
+
+# The project's own checks on the 1.1 database: clocks, Gray buses, scan
+# shift and the four-state reset on its netlist, the timestamp with its
+# clock latencies, and realignment, each on the patched sources where it
+# simulates RTL. The scan chains are release 1.0's, which the ECO keeps.
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(1))
+
+eco1-checks: $(ECO1)/eco/ponrx.odb
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 1.1 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks ODB=$(ECO1)/eco/ponrx.odb NETLIST=$(ECO1)/eco/ponrx.v CHECK_BUILD=$(ECO1)/checks \
+	    SCAN_CHAINS=build/place/scan_chains.txt; \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO1)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(ECO1)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO1)/eco/reports/ponrx.spef \
+	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run timestamp-rtl check-timestamp PARSER_BUILD=$(ECO1)/parser TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run realign check-realign LANE_BUILD=$(ECO1)/lane LANE_SYNC="$(call ECO1_RTL,$(LANE_SYNC))" \
+	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.1 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 1.1 checks"
+
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
 
 # continuous integration
 # Sign-off's function checks on the sources, the flow through placement with
 # its floorplan check, equivalence of the placed netlist with the RTL and the
-# early sign-off run on the placed design.
+# early sign-off run on the placed design, then the lock, design and bench
+# checks of release 1.1 on the patched sources.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -220,41 +293,78 @@ ci:
 	$(MAKE) place-report check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=build/place/ponrx.v
 	signoff run signoff/ponrx.toml --early build/place/ponrx.def --out build/signoff-early
+	$(MAKE) eco1-tree
+	signoff run signoff/ponrx_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
 
 # whole sign-off
-# The layout through GDS and the hand-off views, the project's own checks,
-# then the sign-off command on the routed design.
+# Release 1.0 through GDS and the hand-off views, the 1.1 ECO on it, the
+# project's own checks on both databases, then the sign-off command on each.
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
-signoff: eco gds views
-	$(MAKE) checks own-checks
-	signoff run signoff/ponrx.toml -j 8 --out build/signoff
+signoff: eco gds views eco1
+	@failed=""; \
+	$(MAKE) checks own-checks || failed="$$failed checks-1.0"; \
+	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
+	signoff run signoff/ponrx.toml -j 8 --out build/signoff || failed="$$failed ponrx"; \
+	signoff run signoff/ponrx_eco1.toml -j 8 --out build/signoff-eco1 || failed="$$failed ponrx_eco1"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The reports are collected, not rerun, so run
-# make checks own-checks first. Each mode's SDC is read in plain sta with the
+# one folder, with a manifest. The package is release 1.1's, from the ECO's
+# database. The reports are collected, not rerun, so run make eco1-checks
+# (or make signoff) first. Each mode's SDC is read in plain sta with the
 # hand-off netlist, SPEF and Liberty, since the chip reads it there.
 HANDOFF ?= build/handoff
+HANDOFF_BUILD ?= $(ECO1)
 HANDOFF_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-HANDOFF_FILES := build/gds/ponrx.gds build/views/ponrx.lef build/views/ponrx.v \
-	$(foreach corner,$(VIEW_CORNERS),build/views/ponrx_$(corner).lib build/views/ponrx_$(corner).spef) \
-	build/views/ponrx_func.sdc build/views/ponrx_shift.sdc
-HANDOFF_TIMESTAMP_LOGS := $(filter-out %/negative.log %/verilator.log,$(wildcard $(PARSER_BUILD)/timestamp/*.log)) \
-	$(TIMESTAMP_LAYOUT)/summary.txt
+HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef $(HANDOFF_BUILD)/views/ponrx.v \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BUILD)/views/ponrx_$(corner).lib $(HANDOFF_BUILD)/views/ponrx_$(corner).spef) \
+	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc
+HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_BUILD)/parser/timestamp/*.log)) \
+	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: views build/gds/ponrx.gds
+handoff: eco1
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
+	$(PYTHON_EXE) flow/lef_check.py $(HANDOFF)/ponrx.lef --tech $(TECH_LEF) > $(HANDOFF)/lef_check.log 2>&1 \
+	    || { cat $(HANDOFF)/lef_check.log; exit 1; }
+	@grep '^CHECK' $(HANDOFF)/lef_check.log
 	@for mode in func shift; do \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_splash -exit flow/handoff_sdc_check.tcl \
 	        > $(HANDOFF)/sdc_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_check_$$mode.log; exit 1; }; \
 	    grep '^CHECK' $(HANDOFF)/sdc_check_$$mode.log; \
 	done
 	tclsh flow/handoff_manifest.tcl dir $(HANDOFF) run $(HANDOFF_RUN) commit $(HANDOFF_COMMIT) \
-	    views_log build/views/views_typical.log clock_logs $(CHECK_BUILD)/clocks gray_logs $(CHECK_BUILD)/gray \
-	    timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" timestamp_sources "$(TIMESTAMP_TB) $(TIMESTAMP_RTL) rtl/ponrx.v" \
+	    views_log $(HANDOFF_BUILD)/views/views_typical.log clock_logs $(HANDOFF_BUILD)/checks/clocks \
+	    gray_logs $(HANDOFF_BUILD)/checks/gray timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" \
+	    timestamp_sources "$(TIMESTAMP_TB) $(call ECO1_RTL,$(TIMESTAMP_RTL) rtl/ponrx.v)" \
 	    scan_chains $(SCAN_CHAINS)
+
+# LEF abstract check
+# The view session keeps the writer's own abstract, with TopMetal1 blocked
+# over the supply pins, as ponrx_abstract.lef. The negative run must see the
+# check fail on it for that reason and no other.
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: check-lef check-lef-negative
+lef: check-lef
+
+check-lef: build/views/ponrx_typical.lib
+	$(PYTHON_EXE) flow/lef_check.py build/views/ponrx.lef --tech $(TECH_LEF) > build/views/lef_check.log 2>&1; \
+	    status=$$?; cat build/views/lef_check.log; exit $$status
+
+check-lef-negative: build/views/ponrx_typical.lib
+	@if $(PYTHON_EXE) flow/lef_check.py build/views/ponrx_abstract.lef --tech $(TECH_LEF) \
+	        > build/views/lef_check_negative.log 2>&1; then \
+	    cat build/views/lef_check_negative.log; echo "CHECK FAIL LEF check negative run: ponrx_abstract.lef passed"; exit 1; \
+	fi
+	@cat build/views/lef_check_negative.log
+	@grep -q '^MISS [0-9]* supply pin shapes lie under the TopMetal1 obstruction' build/views/lef_check_negative.log \
+	    || { echo "CHECK FAIL LEF check negative run: it failed without finding the covered pins"; exit 1; }
+	@echo "CHECK PASS LEF check negative run: the check rejects the writer's own abstract"
