@@ -46,7 +46,9 @@ module tb_elastic_buf #(
         .clk (core_clk), .rst_n (core_rst_sync_n), .d (rx_lane_rst_n), .q (lane_up)
     );
 
-    // lane model: earliest first write is three edges after release, like the front end
+    // Lane model: earliest first write is three edges after release, like the
+    // front end. Bit 9 of an entry is code_err and stays clear, since the
+    // read side treats an errored group differently at a burst's end.
     logic        wr_valid = 1'b0;
     logic [10:0] wr_entry = 11'd0;
     int          burst_left    = 0;
@@ -55,7 +57,7 @@ module tb_elastic_buf #(
     int          gap_length    = 0;
     int          since_release = 0;
     int          sent          = 0;
-    logic [9:0]  seq           = 10'd0;
+    logic [8:0]  seq           = 9'd0;
 
     always @(posedge rx_clk or negedge rx_lane_rst_n) begin
         if (!rx_lane_rst_n) begin
@@ -71,8 +73,8 @@ module tb_elastic_buf #(
                     burst_new = 1'b1;
             end else if (since_release >= 2 && burst_left > 0) begin
                 wr_valid  <= 1'b1;
-                wr_entry  <= {burst_new, seq};
-                seq       = seq + 10'd1;
+                wr_entry  <= {burst_new, 1'b0, seq};
+                seq       = seq + 9'd1;
                 burst_new = 1'b0;
                 burst_left--;
                 sent++;
@@ -321,6 +323,20 @@ module tb_elastic_buf #(
         if (skipped == 0)
             fail("overflow skipped no entry");
         skip_ok = 1'b0;
+
+        // A stretch of slow rx cycles inside one burst takes 0.75 x DEPTH
+        // entries from the fill, which runs the buffer empty once from the
+        // centre and leaves it short of a second empty after the refill.
+        fork
+            trial("underflow in a burst", 300 + 15 * DEPTH / 2, -1, 0, 30, 1, 1);
+            begin
+                wait (sent == 200);
+                rx_half = 4.4;
+                wait (sent == 200 + 15 * DEPTH / 2);
+                rx_half = 4.0;
+            end
+        join
+        wait_drained("underflow in a burst");
 
         // rx slower than core: underflow slips, nothing skipped
         rx_half = 4.2;
