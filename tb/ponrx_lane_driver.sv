@@ -259,6 +259,18 @@ module ponrx_lane_driver
             push_symbol(0, 8'(source.next()), 0, null, 0);
     endfunction
 
+    // A comma, an idle and /S/ with a preamble that lacks its SLD, put
+    // ahead of whatever is queued. A lane that takes the comma counts one
+    // preamble error.
+    function automatic void push_false_start();
+        bit [8:0] start[9] = '{9'h1BC, 9'h050, 9'h1FB, 9'h055, 9'h055, 9'h055, 9'h055, 9'h055, 9'h055};
+        for (int i = 8; i >= 0; i--) begin
+            symbol_queue.push_front({22'd0, start[i][8], 1'b0, start[i][7:0]});
+            symbol_frame.push_front(null);
+            symbol_mark.push_front(0);
+        end
+    endfunction
+
     task automatic drop_sigdet();
         rx_sigdet <= #(0.5) 0;
     endtask

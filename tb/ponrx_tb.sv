@@ -2019,10 +2019,81 @@ module ponrx_tb;
         endcase
     endtask
 
+    function automatic longint lane_edge_count(int p);
+        case (p)
+            0: return u_lane0.edge_count;
+            1: return u_lane1.edge_count;
+            2: return u_lane2.edge_count;
+            default: return u_lane3.edge_count;
+        endcase
+    endfunction
+
+    function automatic void lane_false_start(int p);
+        case (p)
+            0: u_lane0.push_false_start();
+            1: u_lane1.push_false_start();
+            2: u_lane2.push_false_start();
+            default: u_lane3.push_false_start();
+        endcase
+    endfunction
+
     // Code groups of noise between rx_sigdet falling and rising again. Up to
     // about 8 the next burst is written before the buffer runs empty.
     int held_guards[10] = '{1, 3, 5, 8, 12, 20, 40, 90, 2, 250};
     int held_ends[4] = '{0, 0, 0, 0};
+
+    // Guard times of at least DARK_CHECKED groups are checked on their own.
+    // The first reading waits DARK_SETTLE groups after the fall, so that
+    // whatever the lane took before it has reached the counters.
+    localparam int DARK_CHECKED = 40;
+    localparam int DARK_SETTLE = 24;
+    int dark_checks[4] = '{0, 0, 0, 0};
+
+    // Random words with rx_sigdet still high, ahead of the usual noise, at
+    // two burst ends of each lane. +late=N sets their length. A sync taken
+    // on them can last into the dark time, which is therefore not checked.
+    int held_late = 40;
+    int late_ends[4] = '{0, 0, 0, 0};
+
+    // error counters 0 to 8 and the slip counter of port p
+    task automatic read_error_counters(int p, output int counts[10]);
+        bit [31:0] value;
+        for (int i = 0; i < 10; i++) begin
+            ahb_read_word(port_count_addr(p, i), value);
+            counts[i] = int'(value[15:0]);
+        end
+    endtask
+
+    // A false start is put on the dark line once the first reading is
+    // taken, and the counters are read again before the next burst. The
+    // dark time is then the guard time or the time these take, whichever
+    // is longer.
+    task automatic check_dark(int p, int guard);
+        int start_counts[10];
+        int end_counts[10];
+        longint fall_edge = lane_edge_count(p);
+        lane_edges(p, DARK_SETTLE);
+        read_error_counters(p, start_counts);
+        lane_false_start(p);
+        lane_edges(p, 40);
+        if (lane_edge_count(p) - fall_edge < guard)
+            lane_edges(p, int'(guard - (lane_edge_count(p) - fall_edge)));
+        read_error_counters(p, end_counts);
+        dark_checks[p]++;
+        for (int i = 0; i < 10; i++)
+            if (end_counts[i] != start_counts[i])
+                fail($sformatf("port %0d counter %0d moved by %0d over a dark guard time of %0d code groups",
+                               p, i, int'(16'(end_counts[i] - start_counts[i])), lane_edge_count(p) - fall_edge));
+    endtask
+
+    // The model takes up to two preamble errors for each late end.
+    function automatic void allow_noise_preambles(int p);
+        for (int i = 0; i < 2; i++) begin
+            frame_t noise = new_frame(p, 16'h0000, 64);
+            u_model.force_outcome(noise, 0, 0, MASK_NONE | (1 << REASON_CRC8));
+            u_model.accounted.push_back(noise);
+        end
+    endfunction
 
     // Two frames a burst, then noise with rx_lock high. At every fifth
     // burst end lock falls once the noise is over.
@@ -2030,15 +2101,24 @@ module ponrx_tb;
         for (int burst = 0; burst < 10; burst++) begin
             frame_t f;
             int guard = held_guards[(burst + 3 * p) % 10];
+            int late = (burst % 5 == 2) ? held_late : 0;
             for (int i = 0; i < 2; i++) begin
                 f = new_frame(p, any_llid(p), source.range(64, 160));
                 lane_push(p, f);
             end
             wait_frame_end(f);
-            lane_noise(p, (burst + p) % 3, guard + 40);
-            lane_edges(p, 14);
+            if (late > 0) begin
+                lane_noise_part(p, 2, late);
+                allow_noise_preambles(p);
+                late_ends[p]++;
+            end
+            lane_noise(p, (burst + p) % 3, guard + 40 + (guard >= DARK_CHECKED ? 4000 : 0));
+            lane_edges(p, 14 + late);
             lane_dark(p);
-            lane_edges(p, guard);
+            if (guard >= DARK_CHECKED && late == 0)
+                check_dark(p, guard);
+            else
+                lane_edges(p, guard);
             if (burst % 5 == 4) begin
                 lane_down(p, 0);
                 lane_edges(p, source.range(4, 20));
@@ -2051,18 +2131,23 @@ module ponrx_tb;
 
     task automatic test_lock_held();
         int slip_base[4];
+        int crc8_base[4];
         bit [31:0] value;
         int dark = 0;
         if ($value$plusargs("dark=%d", dark)) begin
             held_guards[9] = dark;
             watchdog_cycles += dark;
         end
+        if ($value$plusargs("late=%d", held_late))
+            watchdog_cycles += 4 * held_late;
         start_up(3, 127);
         m_axis_tready <= #(1) 1;
         wait_core(200);
         for (int p = 0; p < 4; p++) begin
             ahb_read_word(port_count_addr(p, 9), value);
             slip_base[p] = int'(value[15:0]);
+            ahb_read_word(port_count_addr(p, 1), value);
+            crc8_base[p] = int'(value[15:0]);
         end
         fork
             lock_held_lane(0);
@@ -2073,9 +2158,13 @@ module ponrx_tb;
         quiesce();
         for (int p = 0; p < 4; p++) begin
             int slips;
+            int preambles;
             ahb_read_word(port_count_addr(p, 9), value);
             slips = int'(16'(value[15:0] - 16'(slip_base[p])));
-            $display("port %0d: %0d slips over %0d burst ends", p, slips, held_ends[p]);
+            ahb_read_word(port_count_addr(p, 1), value);
+            preambles = int'(16'(value[15:0] - 16'(crc8_base[p])));
+            $display("port %0d: %0d slips over %0d burst ends, %0d preamble errors with %0d late sigdet falls, %0d dark times checked",
+                     p, slips, held_ends[p], preambles, late_ends[p], dark_checks[p]);
             if (slips != 0)
                 fail($sformatf("port %0d counted %0d underflow slips over %0d burst ends with rx_lock held high",
                                p, slips, held_ends[p]));
