@@ -87,3 +87,49 @@ bench-inject: $(BENCH_BUILD)/obj/Vponrx_tb
 	caught $(BENCH_BUILD)/logs/inject_fcs.log "lost\|never came out" $< +test=workload +inject=fcs; \
 	caught $(BENCH_BUILD)/logs/inject_time.log "stamps are more than one quantum" $< +test=workload +inject=time; \
 	exit $$failed
+
+# Release 1.1 bench: test=lock_held must fail on 1.0 and pass on the patched
+# tree, in Poppy and in Verilator, and the lane unit benches must pass on the
+# tree. The 1.0 run counts only when it fails on a dark time's preamble error
+# and on the burst ends' slips.
+ECO1_BENCH      := $(ECO1)/bench
+ECO1_BENCH_TB   := $(patsubst tb/%,$(ECO1_TREE)/tb/%,$(BENCH_TB))
+ECO1_BENCH_RTL  := $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(BENCH_RTL))
+ECO1_BENCH_SRC  := $(ECO1_BENCH_TB) $(ECO1_BENCH_RTL) $(BENCH_CELLS)
+ECO1_LANE_MODEL := $(ECO1_TREE)/tests/lane/ponrx_8b10b_model.sv
+ECO1_LANE_FRONT := $(ECO1_TREE)/rtl/ponrx_sync.v $(ECO1_TREE)/rtl/ponrx_reset_sync.v \
+                   $(ECO1_TREE)/rtl/ponrx_decode_8b10b.v $(ECO1_TREE)/rtl/ponrx_lane_rx.v
+ECO1_LANE_BUF   := $(ECO1_TREE)/tests/lane/ponrx_sync_meta.sv $(ECO1_TREE)/rtl/ponrx_reset_sync.v \
+                   $(ECO1_TREE)/rtl/ponrx_elastic_buf.v $(ECO1_TREE)/tests/lane/tb_elastic_buf.sv
+
+$(ECO1_BENCH)/obj/Vponrx_tb: $(ECO1)/design.json
+	@mkdir -p $(ECO1_BENCH)
+	$(BENCH_VERILATOR) -Mdir $(ECO1_BENCH)/obj $(ECO1_BENCH_SRC) > $(ECO1_BENCH)/verilator.log 2>&1 \
+	    || (tail -n 20 $(ECO1_BENCH)/verilator.log; exit 1)
+
+.PHONY: eco1-bench
+
+eco1-bench: $(ECO1)/design.json $(BENCH_BUILD)/obj/Vponrx_tb $(ECO1_BENCH)/obj/Vponrx_tb
+	@mkdir -p $(ECO1_BENCH)/logs
+	@$(BENCH_CHECK); logs=$(ECO1_BENCH)/logs; \
+	unit() { log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "pass $$log"; else echo "FAIL $$log"; tail -n 5 $$log; failed=1; fi; }; \
+	must_fail() { log=$$1; shift; "$$@" > $$log 2>&1; \
+	    if grep -q "^BENCH FAIL" $$log && grep -q "counter 1 moved by .* over a dark guard time" $$log \
+	        && grep -q "underflow slips over" $$log; then echo "pass $$log (fails as expected)"; \
+	    else echo "FAIL $$log: release 1.0 did not fail on dark preamble errors and slips"; failed=1; fi; }; \
+	must_fail $$logs/poppy_lock_held_1.0.log $(BENCH_POPPY) +test=lock_held; \
+	check $$logs/poppy_lock_held_1.1.log poppy sim --threads 4 $(ECO1_BENCH_SRC) -DFUNCTIONAL --top ponrx_tb \
+	    --seed 1 +test=lock_held; \
+	must_fail $$logs/verilator_lock_held_1.0.log $(BENCH_BUILD)/obj/Vponrx_tb +test=lock_held +period_ns=8.0; \
+	check $$logs/verilator_lock_held_1.1.log $(ECO1_BENCH)/obj/Vponrx_tb +test=lock_held +period_ns=8.0; \
+	for log in $$logs/*_lock_held_*.log; do grep -h "^port [0-3]: \|^BENCH" $$log | sed "s|^|  $$(basename $$log .log): |"; done; \
+	for depth in $(LANE_DEPTHS); do \
+	    unit $$logs/elastic_buf_$$depth.log poppy sim $(ECO1_LANE_BUF) --top tb_elastic_buf -G DEPTH=$$depth --seed 1; \
+	done; \
+	unit $$logs/lane_rx.log poppy sim $(ECO1_LANE_MODEL) $(ECO1_LANE_FRONT) $(ECO1_TREE)/tests/lane/tb_lane_rx.sv \
+	    --top tb_lane_rx --seed 1; \
+	unit $$logs/realign.log poppy sim $(ECO1_LANE_MODEL) $(ECO1_LANE_FRONT) $(ECO1_TREE)/tests/realign/tb_realign.sv \
+	    --top tb_realign --seed 1; \
+	if [ $$failed -ne 0 ]; then echo "ECO1 BENCH FAIL"; exit 1; fi; \
+	echo "ECO1 BENCH PASS: lock_held fails on 1.0 and passes on 1.1, and the lane unit benches pass on 1.1"
