@@ -583,6 +583,105 @@ the change has reviewed it.
        is outside it.
      - not tested
 
+Review of release 1.1
+=====================
+
+Release 1.1 changes two gates in each lane. The elastic buffer counts an
+underflow slip only when the last entry read was a good group, and the
+aligner takes a comma only while the synchronized rx_sigdet is high and not
+in the two cycles after its rise. We worked the cases below through the
+change with the specification's cycle tables (Underflow between bursts and
+Signal detect in release 1.1). No reviewer without a part in the change has
+reviewed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Release 1.0 with rx_lock held high over a guard time of noise. The
+       aligner writes four errored groups and loses sync, the buffer runs
+       empty 3 to 12 core cycles later with lane_up high, and a slip is
+       counted at every burst end and at every false sync on the noise.
+     - serious
+     - Fixed in 1.1. An empty buffer behind an errored group returns to
+       IDLE without a slip. The last entry before any sync loss is the
+       fourth errored group, and the parser has closed any open frame on
+       the first one.
+     - ``test=lock_held`` (fails on 1.0, passes on 1.1), the 1.1 unit
+       bench's long gap behind four errored groups, both in ``make
+       eco1-bench``
+   * - Release 1.0, or 1.1 with the slip change alone, with rx_lock high
+       and rx_sigdet low. The hunting aligner takes a comma pattern in the
+       noise, decodes /S/ from it, and the parser counts crc8_err. One guard
+       time of 100,000 random groups a lane gave 44 to 49 per port on 1.0
+       (``+inject=random_noise +dark=100000``, Verilator).
+     - serious
+     - Fixed in 1.1. No comma is taken while the synchronized rx_sigdet is
+       low.
+     - ``test=lock_held``, whose guard times of 40 groups or more read
+       counters 0 to 9 of their port around a false start on the dark
+       line. Release 1.0 fails there. The random probe counts none on 1.1.
+   * - Noise while rx_sigdet is still high, or up to two rx_clk cycles
+       after it falls. The aligner can take a false sync, and each /S/
+       decoded counts one crc8_err. A repeating noise pattern read at the
+       false offset can decode as valid groups, so the sync was seen to
+       last into the dark time and count a preamble error there (ports 0
+       and 3, first version of the late ends in ``test=lock_held``).
+     - minor
+     - None in 1.1. Dropping sync when rx_sigdet falls would be a further
+       RTL change. No slip is counted and no frame is lost. The
+       integration notes ask that rx_sigdet falls as soon as the light
+       goes.
+     - the late ends of ``test=lock_held`` (up to two preamble errors
+       allowed for each, dark time not checked). With ``+late=50000``
+       1.1 counts 42 to 45 a port and no slip.
+   * - A real underflow (write clock slower than the read clock) directly
+       behind an errored group.
+     - minor
+     - None. The slip is not counted in 1.1, but the errored group has
+       already closed the open frame, so no frame outcome changes.
+     - not tested as such. ``make test-lane`` checks that an underflow
+       behind good groups is still counted once.
+   * - rx_lock falls with the burst at a seen fill of 1, with the pointer
+       synchronizer taking two edges and the lane_up synchronizer three.
+       The buffer is seen empty with lane_up still high, behind a good
+       group.
+     - minor
+     - None. Both releases count a slip. A steady burst keeps the seen
+       fill at 5 to 7.
+     - not tested
+   * - A sigdet rise while the aligner is in SYNC, followed by more than
+       about four groups without a comma. Writes stop behind a possibly
+       good group and the buffer runs empty with lane_up high.
+     - minor
+     - None. The interface requires idles from the sigdet rise, which
+       bring a comma every second group, so writes stop for 2 to 3 groups
+       against a seen fill of 5 to 7. Both releases behave alike.
+     - ``test=lock_held`` (guard times of 1 to 3 groups), not tested
+       beyond the rule
+   * - The elastic buffer unit bench took bit 9 of each entry from a
+       running count, so half its entries looked errored and 1.1 would
+       have hidden some of its slips.
+     - minor
+     - Fixed in the bench. Its entries keep code_err clear, and an
+       underflow inside a burst must count exactly one slip.
+     - ``make test-lane`` at depths 12, 16 and 32, on both releases
+   * - The lane unit bench expected two bursts when the lane left reset
+       before the sigdet rise was seen, which 1.1 no longer writes.
+     - minor
+     - The 1.1 tree's bench expects one burst.
+     - ``make eco1-bench`` (tb_lane_rx on the 1.1 tree)
+   * - The 1.0 documents said that one slip is counted per burst. Release
+       1.0 counts one at every false sync on the noise as well.
+     - minor
+     - Wording, corrected in the interface and integration notes.
+     - ``test=lock_held`` on 1.0 in ``make eco1-bench`` (3 to 27 slips a
+       port over 10 burst ends in the simulator, 4 to 30 in Verilator)
+
 Known limits
 ============
 
@@ -596,11 +695,13 @@ benches or by working through cases. They stay open.
    * - Case
      - Outcome
      - Covered by
-   * - rx_lock stays high for more than about EB_DEPTH/2 cycles after a
-       burst while the aligner hunts on noise.
-     - One underflow slip is counted per burst. No frame is affected. The
-       integration notes require rx_lock to fall with the burst's end.
-     - not tested at the top level
+   * - Release 1.0 only: rx_lock stays high for more than about EB_DEPTH/2
+       cycles after a burst while the aligner hunts on noise.
+     - An underflow slip is counted at every burst end and at every false
+       sync on the noise. No frame is affected. The integration notes
+       require rx_lock to fall with the burst's end. Release 1.1 lifts the
+       limit.
+     - ``test=lock_held`` fails on 1.0 (``make eco1-bench``)
    * - One port with 1,518-byte frames and three with 64-byte frames over
        several rounds, or a port whose only frame still has its header in the
        write-behind buffer.

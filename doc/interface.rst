@@ -38,7 +38,8 @@ the block's timing assumes, against the named clock at the block's pin.
      - in
      - 4
      - async
-     - signal detect, synchronized in rx_clk p
+     - signal detect, synchronized in rx_clk p. In release 1.1 no comma is
+       taken while it is low, and it must be low on a dark line.
    * - rx_lock
      - in
      - 4
@@ -329,7 +330,8 @@ counter, whatever the data.
      - frames discarded for a code error
    * - 1
      - crc8_err
-     - preambles rejected (bad CRC-8 or bad preamble bytes)
+     - preambles rejected (bad CRC-8 or bad preamble bytes), including a
+       /S/ decoded from line noise
    * - 2
      - fcs_err
      - frames discarded for a bad FCS
@@ -354,7 +356,8 @@ counter, whatever the data.
      - frames cut by lock loss
    * - 9
      - slip
-     - elastic buffer slips
+     - elastic buffer slips. In release 1.1 an empty buffer behind an
+       errored group is a burst's end and is not counted.
    * - 10
      - report_drop
      - good REPORTs dropped because the port's record was still unsent
@@ -529,10 +532,15 @@ Resets seen at the ports
        rx_sigdet rising, if rx_lock rises at most 2 rx_clk cycles after
        rx_sigdet. The first frame taken is the one whose /S/ follows.
    * - rx_lock[p] high after a burst
-     - If rx_lock stays high for more than about EB_DEPTH/2 core cycles after
-       the burst's last code group while the line carries noise, the slip
-       counter of port p counts one slip at the end of every burst. This is
-       a known limit. rx_lock must fall with the end of each burst.
+     - Release 1.1 counts nothing at the burst's end, provided rx_sigdet[p]
+       is low while the line is dark. Noise that arrives while rx_sigdet[p]
+       is still high can give a false sync, and a /S/ decoded from it counts
+       one crc8_err. In release 1.0, if rx_lock stays high for more than
+       about EB_DEPTH/2 core cycles after the burst's last code group while
+       the line carries noise, the slip counter of port p counts a slip at
+       the end of every burst and at every false sync on the noise, and
+       crc8_err counts /S/ groups decoded from it. Release 1.0 therefore
+       requires rx_lock to fall with the end of each burst.
    * - hrst_n low
      - ahb_readyout is 1 and ahb_resp 0. An access in progress is abandoned.
        A core access that it had already issued still completes.

@@ -330,6 +330,51 @@ idle bit in the cycle of the rise or the next one), with at most 4 idle
 groups.
 
 
+Signal detect in release 1.1
+----------------------------
+
+Release 1.1 takes a comma only while the sigdet synchronizer's second stage
+is high and not in the two cycles after it shows a rise, so a lane that
+hunts on a dark line (rx_sigdet low, rx_lock high) never syncs on its noise.
+Release 1.0 took commas whenever that stage was low. With rx_lock held high
+through a dark guard time, the 1.0 aligner syncs on comma patterns in the
+noise, decodes /S/ groups out of it, and the parser counts a preamble error
+(crc8_err) for a preamble that nobody sent. Realignment is unchanged,
+because the first idle comes after the rise in either release. A lane that
+leaves reset before the synchronizer shows the rise now writes one burst,
+not the short burst ahead of the real one described above.
+
+The rule leaves two gaps. The second stage shows a fall two to three rx_clk
+edges after rx_sigdet falls at the pins, so a comma in noise that reaches the
+pins before the fall, or up to two cycles after it, can still be taken. And
+a sync taken then is kept into the dark time until four errored groups come
+in a row. Noise does not always give those quickly: a repeating pattern read
+at a false offset can decode as valid data for the whole guard time. Such a
+false sync can count crc8_err, once for each /S/ decoded. It cannot count a
+slip, because the sync ends with four errored entries (see `Underflow
+between bursts`_), and it cannot open a frame unless the decoded preamble
+has its SLD and a correct CRC-8.
+
+Random words in place of the bench's noise patterns show both effects. With
+one guard time of 100,000 random groups a lane (``test=lock_held
++inject=random_noise +dark=100000``, Verilator), release 1.0 counts 44 to 49
+crc8_err and about 1,700 slips a port, and release 1.1 counts none. With two
+burst ends a lane at which 50,000 random groups arrive before rx_sigdet
+falls (``test=lock_held +late=50000``), release 1.1 counts 42 to 45 crc8_err
+a port and no slip. That is about one preamble error per 2,300 groups of
+noise while rx_sigdet is high, the rate that release 1.0 shows on a dark
+line.
+
+``test=lock_held`` checks the rule in every guard time of 40 groups or more.
+It reads counters 0 to 9 of the port after the fall has settled (24 groups),
+puts a comma, an idle and /S/ with a preamble lacking its SLD on the dark
+line, and reads them again before the next burst. Release 1.0 takes the
+false start and fails there. At two burst ends of each lane the bench keeps
+rx_sigdet high over 40 random words first, and the model allows up to two
+preamble errors there. Those dark times are not checked, because of the
+second gap above.
+
+
 Elastic buffer
 ==============
 
@@ -359,8 +404,10 @@ true fill, and every limit below allows for that lag.
        and lane_up is high.
    * - RUN
      - One read per cycle while the seen fill is at least one. A seen fill of
-       0 with lane_up high is an underflow slip and returns to IDLE. A seen
-       fill above EB_DEPTH - 3 is an overflow slip. No entry is read in that
+       0 with lane_up high returns to IDLE. In release 1.1 it is an
+       underflow slip only when the last entry read was a good group
+       (code_err clear). Release 1.0 counts a slip there whatever the last
+       entry was. A seen fill above EB_DEPTH - 3 is an overflow slip. No entry is read in that
        cycle, and the read position is set back to the write position less
        EB_DEPTH/2. When the next entry carries burst_start and the seen fill
        is below EB_DEPTH/2, reading holds until it reaches EB_DEPTH/2, which
@@ -437,13 +484,164 @@ the lane-reset close of the open frame, as for a long lock loss.
 Underflow between bursts
 ------------------------
 
-An empty buffer with lane_up high counts as an underflow slip. When rx_lock
-stays high for more than about EB_DEPTH/2 cycles after a burst's last code
-group while the aligner hunts on noise, a slip is therefore counted at every
-burst end. No frame is affected, but the slip counter then counts bursts as
-well as true slips. This is a known limit of the design, and the integration
-rule is that rx_lock falls with the end of each burst.
+Between bursts the writes stop and the buffer runs empty. In release 1.0 an
+empty buffer with lane_up high is always an underflow slip, so a lane whose
+rx_lock stays high over the guard time counts one at every burst end, and
+one more each time the aligner takes a false sync on the noise. Release 1.0
+keeps that behaviour and its rule that rx_lock falls with the end of each
+burst.
 
+Release 1.1 counts the slip only when the last entry read was a good group.
+The aligner leaves SYNC only after four errored groups in a row, and it
+writes all four, so the last entry before a sync loss is always errored.
+The parser has already closed any open frame on the first of them. A slip
+behind a good group therefore still means that writing stopped inside a
+burst.
+
+The tables below follow one burst end with EB_DEPTH = 12, where the seen
+fill is 5 to 7 in a steady burst. The Gray pointer of the last write is seen
+in core_clk two core edges after that write at the fast clock phase and three
+at the slow one. From then on the read side reads one entry per cycle and
+runs empty F cycles later, where F is the seen fill at that edge. The burst's
+last valid group is written at rx edge 0 and the four errored groups that
+follow at edges 1 to 4, so writes stop at edge 4 at the earliest. Noise that
+decodes as valid groups only delays this, and the last entry is still the
+fourth errored group.
+
+.. list-table:: rx_lock held high, core cycles from the last write (rx edge 4)
+   :header-rows: 1
+   :widths: 14 22 22 21 21
+
+   * - Seen fill F
+     - Empty, fast phase
+     - Empty, slow phase
+     - Release 1.0
+     - Release 1.1
+   * - 1
+     - 3
+     - 4
+     - slip
+     - no slip
+   * - 2
+     - 4
+     - 5
+     - slip
+     - no slip
+   * - 3
+     - 5
+     - 6
+     - slip
+     - no slip
+   * - 4
+     - 6
+     - 7
+     - slip
+     - no slip
+   * - 5
+     - 7
+     - 8
+     - slip
+     - no slip
+   * - 6
+     - 8
+     - 9
+     - slip
+     - no slip
+   * - 7
+     - 9
+     - 10
+     - slip
+     - no slip
+   * - 8
+     - 10
+     - 11
+     - slip
+     - no slip
+   * - 9
+     - 11
+     - 12
+     - slip
+     - no slip
+
+A seen fill of 10 or more is an overflow slip, which re-centres the buffer
+first, so 9 is the largest fill at which it can run empty.
+
+When rx_lock falls, the front end stops writing at once, possibly behind a
+good group, and lane_up falls two to three core edges after rx_lock. The
+pointer of the last write is seen two to three core edges after that write,
+which comes less than one rx_clk cycle before the fall. lane_up is therefore
+low at most one core edge after the last pointer update is seen when both
+synchronizers take the same number of edges, and at most two edges after
+when the pointer takes two and lane_up three. The empty buffer is seen in
+the cycle after the F-th read, and DRAIN is chosen ahead of it, so no slip
+is counted at a seen fill of 2 or more, nor at 1 unless lane_up is two edges
+behind.
+
+.. list-table:: Burst ends by rx_lock
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - rx_lock
+     - Seen at the read side
+     - Release 1.0
+     - Release 1.1
+   * - Held high over the guard time
+     - empty with lane_up high behind the fourth errored group
+     - slip
+     - no slip
+   * - Falls with the burst, seen fill 2 to 9 at the last update
+     - lane_up low before the buffer is empty, DRAIN
+     - no slip
+     - no slip
+   * - Falls with the burst, seen fill 1, lane_up synchronizer slow
+     - empty with lane_up still high, behind a good group
+     - slip
+     - slip
+   * - Falls later in the guard time
+     - empty behind the errored groups first, then DRAIN
+     - slip
+     - no slip
+
+A steady burst keeps the seen fill at 5 to 7, so the fill of 1 in the third
+row needs a fill that has already wandered far below the centre.
+
+With a short guard time the next burst is written before the buffer runs
+empty. The next burst's first comma is the r-th of its idles, with r at most
+4 (see `Realignment`_), so with G noise groups between the two bursts its
+first write comes G + r - 4 rx edges after the last errored write. Both
+pointers cross with the same delay, and the buffer runs empty only when that
+gap reaches the seen fill F. With F = 6 and r from 1 to 4, guard times of up
+to 5 to 8 groups keep the buffer from running empty, and the errored entries
+are read ahead of the new burst outside any frame. The new burst's first
+entry carries burst_start, which holds the read side until the seen fill
+reaches EB_DEPTH/2 again. With fewer than four noise groups the aligner is
+still in SYNC when the next sigdet rise restarts the hunt, as below.
+
+A sigdet rise while the aligner is in SYNC starts a new hunt, and no comma
+is taken in the cycle of the rise or the next one. The writes then stop for
+2 to 3 groups behind whatever group came last, which may be good, while the
+next burst's idles bring a comma every second group. Against a seen fill of
+5 to 7 the buffer does not run empty, in either release. If more than about
+four groups pass without a comma after such a rise, which the interface
+rule that sigdet rises with the idles excludes, the buffer can run empty
+behind a good group and a false slip is counted.
+
+Inside a burst nothing changes. A real underflow (the write clock slower than
+the read clock for a while) runs the buffer empty behind good groups, is
+counted and closes an open frame as a code error, as in release 1.0. An
+overflow is counted and re-centred as before. The one slip that release 1.1
+no longer counts is a real underflow directly behind an errored group, and
+that group has already closed the frame.
+
+``test=lock_held`` sends ten bursts of two frames on each lane with noise in
+every guard time (1 to 250 groups) and rx_lock held high, dropping lock
+after the noise at every fifth burst end. It must count no slip and no
+error at any burst end. In ``make eco1-bench`` release 1.0 fails it, with 3
+to 27 slips a port in the simulator and 4 to 30 in Verilator and a preamble
+error in a checked dark time, and release 1.1 passes with none.
+``make test-lane`` counts exactly one slip for an underflow inside a burst
+and for a long gap behind good groups at depths 12, 16 and 32. The 1.1 tree
+adds a long gap behind four errored groups, which must count none.
 
 Parser
 ======
