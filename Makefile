@@ -259,7 +259,8 @@ $(ECO1)/route/ponrx_routed.png: $(ECO1)/eco/ponrx.odb flow/routed_image.tcl
 
 # The project's own checks on the 1.1 database: clocks, Gray buses, scan
 # shift and the four-state reset on its netlist, the timestamp with its
-# clock latencies, and realignment, each on the patched sources where it
+# clock latencies, the run with rx_lock held high (failing on 1.0 and
+# passing on 1.1) and realignment, each on the patched sources where it
 # simulates RTL. The scan chains are release 1.0's, which the ECO keeps.
 ECO1_RTL = $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(1))
 
@@ -272,6 +273,7 @@ eco1-checks: $(ECO1)/eco/ponrx.odb
 	    TIMESTAMP_LAYOUT_ODB=$(ECO1)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO1)/eco/reports/ponrx.spef \
 	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
 	run timestamp-rtl check-timestamp PARSER_BUILD=$(ECO1)/parser TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run eco1-bench eco1-bench; \
 	run realign check-realign LANE_BUILD=$(ECO1)/lane LANE_SYNC="$(call ECO1_RTL,$(LANE_SYNC))" \
 	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.1 checks:$$failed"; exit 1; fi; \

@@ -9,14 +9,19 @@ def = "build/eco1/eco/ponrx.def"
 gds = "build/eco1/gds/ponrx.gds"
 
 # benches
-# As for release 1.0, from the patched testbench.
+# As for release 1.0, from the patched testbench, and the run with rx_lock
+# held high through the guard times. The design description's twelve runs,
+# the most that the bench check takes, are release 1.0's, so that run is an
+# extra one here, for coverage and mutants, and make eco1-bench requires it
+# to fail on 1.0 and pass on 1.1.
 [[extra_bench]]
 top = "ponrx_tb"
 files = ["build/eco1/tree/tb/ponrx_tb_pkg.sv", "build/eco1/tree/tb/ponrx_lane_driver.sv",
          "build/eco1/tree/tb/ponrx_ahb_master.sv", "build/eco1/tree/tb/ponrx_model.sv",
          "build/eco1/tree/tb/ponrx_tb.sv"]
 plusargs = ["+test=reset_all +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-            "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
+            "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=lock_held"]
 
 # frozen
 # Everything that the chip has already placed around the block, and every
