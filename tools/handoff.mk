@@ -2,13 +2,15 @@
 
 TRIAL_TOP := build/trial_top
 TRIAL_TOP_NEGATIVE := build/trial_top_negative
+# the hand-off's views, release 1.1's
+TRIAL_VIEWS := $(ECO1)/views
 
 .PHONY: trial-top trial-top-negative
 trial-top: $(TRIAL_TOP)/trial_top.rpt
 
-$(TRIAL_TOP)/trial_top.rpt: build/views/ponrx_typical.lib flow/settings.tcl flow/trial_top.tcl
+$(TRIAL_TOP)/trial_top.rpt: $(TRIAL_VIEWS)/ponrx_typical.lib flow/settings.tcl flow/trial_top.tcl
 	@mkdir -p $(TRIAL_TOP)
-	$(LAYPNR) -exit flow/trial_top.tcl > $(TRIAL_TOP)/trial_top.log 2>&1 || { tail -30 $(TRIAL_TOP)/trial_top.log; exit 1; }
+	TRIAL_LEF=$(TRIAL_VIEWS)/ponrx.lef $(LAYPNR) -exit flow/trial_top.tcl > $(TRIAL_TOP)/trial_top.log 2>&1 || { tail -30 $(TRIAL_TOP)/trial_top.log; exit 1; }
 	@grep -E '^(net |VDD |VSS |TopVia2 |TM2\.bR|CHECK )' $@
 
 # A bad input must fail the trial top with the miss that it was made for.
@@ -26,10 +28,10 @@ endef
 # The writer's own abstract blocks TopMetal1 over the pins, 3 um between the
 # straps breaks TM2.bR, and one VDD pin shortened to lie between the first
 # VDD and VSS straps gets no cut.
-trial-top-negative: build/views/ponrx_typical.lib flow/trial_top.tcl
-	$(call trial_top_negative,abstract,TRIAL_LEF=build/views/ponrx_abstract.lef,TopVia2 arrays land under)
+trial-top-negative: $(TRIAL_VIEWS)/ponrx_typical.lib flow/trial_top.tcl
+	$(call trial_top_negative,abstract,TRIAL_LEF=$(TRIAL_VIEWS)/ponrx_abstract.lef,TopVia2 arrays land under)
 	$(call trial_top_negative,spacing,TRIAL_STRAP_SPACING=3,TM2.bR)
 	@mkdir -p $(TRIAL_TOP_NEGATIVE)/short_pin
 	awk '/^ *PIN VDD/ { pin = 1 } pin && /^ *RECT/ && !done { $$3 = "32.00"; $$5 = "58.00"; done = 1 } { print }' \
-	    build/views/ponrx.lef > $(TRIAL_TOP_NEGATIVE)/short_pin/ponrx.lef
+	    $(TRIAL_VIEWS)/ponrx.lef > $(TRIAL_TOP_NEGATIVE)/short_pin/ponrx.lef
 	$(call trial_top_negative,short_pin,TRIAL_LEF=$(TRIAL_TOP_NEGATIVE)/short_pin/ponrx.lef,VDD  pin .* 0 cuts)
