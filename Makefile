@@ -338,7 +338,7 @@ HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard 
 STA ?= sta
 
 .PHONY: handoff
-handoff: eco1
+handoff: eco1 trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
