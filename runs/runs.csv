@@ -23,3 +23,4 @@ route-12,2026-12-25,cf8f419,groute,0.292,0.000,-0.019,0,,,every input with a kep
 route-13,2026-12-25,d2f0d91,signoff-record,0.327,0.000,0.084,0,0,1224100,hold margin 0.10 ns before routing; sign-off record run passed bench size timing layout and goals
 signoff-2,2026-12-25,46659c3,signoff,0.327,0.000,0.084,0,0,1224105,release 1.0: make signoff from a clean checkout; SIGNOFF PASS with 30 checks; own checks passed
 bench-3,2026-12-26,60ab467,bench,,,,,,,lone lock rise timed against the last comma in reset_lane; mutants 27 of 30 and 17 of 20; write-buffer and closing-stamp mutants open
+eco-1,2026-12-26,f540462,eco-signoff,0.327,0.000,0.084,0,0,1224221,release 1.1 ECO: 12 gates on fill sites and 36 nets rerouted on the 1.0 database; sign-off passed every check but the record (no row yet)
