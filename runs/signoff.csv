@@ -17,3 +17,21 @@ ponrx,setup_slack_ns,0.327104
 ponrx,synth_cells,47180
 ponrx,timed_endpoints,54235
 ponrx,wire_length_um,4.60465e+06
+ponrx_eco1,bench_cycles,22870
+ponrx_eco1,bench_drain_beats_per_cycle,1
+ponrx_eco1,bench_short_drain_beats_per_cycle,1
+ponrx_eco1,bench_short_drain_group5_beats_per_cycle,1
+ponrx_eco1,bench_stamp_error_max_ns,7.6
+ponrx_eco1,cell_area_um2,1.22422e+06
+ponrx_eco1,core_area_um2,3.00606e+06
+ponrx_eco1,die_area_um2,3.09477e+06
+ponrx_eco1,excepted_endpoints,12346
+ponrx_eco1,exceptions,28
+ponrx_eco1,hold_slack_ns,0.084153
+ponrx_eco1,max_delays_ns,24
+ponrx_eco1,period_ns,8
+ponrx_eco1,power_mw,64.3126
+ponrx_eco1,setup_slack_ns,0.32711
+ponrx_eco1,synth_cells,47176
+ponrx_eco1,timed_endpoints,54235
+ponrx_eco1,wire_length_um,4.60529e+06
