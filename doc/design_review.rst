@@ -586,7 +586,7 @@ the change has reviewed it.
 Review of release 1.1
 =====================
 
-Release 1.1 changes two gates in each lane. The elastic buffer counts an
+Release 1.1 makes two changes in each lane. The elastic buffer counts an
 underflow slip only when the last entry read was a good group, and the
 aligner takes a comma only while the synchronized rx_sigdet is high and not
 in the two cycles after its rise. We worked the cases below through the
