@@ -24,3 +24,4 @@ route-13,2026-12-25,d2f0d91,signoff-record,0.327,0.000,0.084,0,0,1224100,hold ma
 signoff-2,2026-12-25,46659c3,signoff,0.327,0.000,0.084,0,0,1224105,release 1.0: make signoff from a clean checkout; SIGNOFF PASS with 30 checks; own checks passed
 bench-3,2026-12-26,60ab467,bench,,,,,,,lone lock rise timed against the last comma in reset_lane; mutants 27 of 30 and 17 of 20; write-buffer and closing-stamp mutants open
 eco-1,2026-12-26,f540462,eco-signoff,0.327,0.000,0.084,0,0,1224221,release 1.1 ECO: 12 gates on fill sites and 36 nets rerouted on the 1.0 database; sign-off passed every check but the record (no row yet)
+signoff-3,2026-12-26,179dcbf,signoff,0.327,0.000,0.084,0,0,1224221,release 1.1: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) and ponrx_eco1 (31 checks); own checks passed on both databases
