@@ -36,6 +36,15 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
 
+# scan capture, where a configuration times it: one scan_clk pulse with
+# scan_en low, every domain on scan_clk
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
+optional = true
+
 # lanes, timed from rx_clk at the pin
 [[timing.port]]
 name = "rx_code*"
