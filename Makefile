@@ -9,9 +9,10 @@ export NETLIST FUNC_SDC
 
 all: place-report check-floorplan route-report eco gds views
 
-# The release 1.1 ECO builds in a folder of its own.
+# The release 1.1 and 1.2 ECOs build in folders of their own.
 ECO1      := build/eco1
 ECO1_TREE := $(ECO1)/tree
+ECO2      := build/eco2
 
 include tools/*.mk
 
@@ -280,6 +281,68 @@ eco1-checks: $(ECO1)/eco/ponrx.odb
 	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.1 checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 1.1 checks"
+
+# Release 1.2 ECO
+# The scan_clk balance for the capture mode works on release 1.1's routed
+# database and writes the 1.2 database to build/eco2/eco. The RTL, the
+# design description and the synthesized netlist stay release 1.1's.
+.PHONY: eco2 eco2-layout eco2-views eco2-checks eco2-image
+eco2: eco1 eco2-layout $(ECO2)/gds/ponrx.gds eco2-views
+
+eco2-layout: $(ECO2)/eco/ponrx.odb
+
+$(ECO2)/eco/inputs.sha256: $(ECO1)/eco/ponrx.odb $(FUNC_SDC) sdc/ponrx_shift.sdc sdc/ponrx_capture.sdc \
+		flow/settings.tcl flow/wire_rc.tcl signoff/scripts/clock_domains.tcl eco/eco2/layout.tcl FORCE
+	$(stamp)
+
+$(ECO2)/eco/ponrx.odb: $(ECO2)/eco/inputs.sha256
+	$(call eco_stage,$(ECO2),eco/eco2/layout.tcl,$(ECO2)/eco/layout.log)
+	$(call sdc_match_check,eco2/eco,layout)
+	@cat $(ECO2)/eco/reports/summary.txt
+
+$(ECO2)/gds/ponrx.gds: $(ECO2)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(ECO2)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(ECO2)/eco/ponrx.def --out $@ > $(ECO2)/gds/gds.log 2>&1 \
+		|| { tail -20 $(ECO2)/gds/gds.log; exit 1; }
+
+eco2-views: $(foreach corner,$(VIEW_CORNERS),$(ECO2)/views/ponrx_$(corner).lib) \
+	$(ECO2)/views/ponrx_func.sdc $(ECO2)/views/ponrx_shift.sdc $(ECO2)/views/ponrx_capture.sdc
+
+$(ECO2)/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(ECO2)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO2)/views/ponrx_%.lib: $(ECO2)/eco/ponrx.odb $(ECO2)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(ECO2))
+
+$(ECO2)/views/ponrx_func.sdc $(ECO2)/views/ponrx_shift.sdc $(ECO2)/views/ponrx_capture.sdc: $(ECO2)/views/ponrx_%.sdc: \
+		$(ECO2)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(ECO2))
+
+# picture of the 1.2 layout, which the README shows as doc/ponrx_routed.png
+eco2-image: $(ECO2)/route/ponrx_routed.png
+
+$(ECO2)/route/ponrx_routed.png: $(ECO2)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(ECO2)/route
+	FLOW_BUILD=$(ECO2) $(call image_stage,eco2/route,routed_image)
+
+# The project's own checks on the 1.2 database: clocks in all three modes,
+# Gray buses, scan shift and the four-state reset on its routed netlist, and
+# the timestamp with its clock latencies. The RTL checks are release 1.1's,
+# since the sources are. The test clock balance must fail on the 1.1
+# database, which the change was made for.
+eco2-checks: $(ECO2)/eco/ponrx.odb
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 1.2 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks ODB=$(ECO2)/eco/ponrx.odb NETLIST=$(ECO2)/eco/ponrx.v CHECK_BUILD=$(ECO2)/checks \
+	    SCAN_CHAINS=build/place/scan_chains.txt; \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO2)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(ECO2)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO2)/eco/reports/ponrx.spef \
+	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run balance-1.1 check-clocks-balance-negative BALANCE_NEGATIVE_ODB=$(ECO1)/eco/ponrx.odb \
+	    CHECK_BUILD=$(ECO2)/checks/balance_1.1; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.2 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 1.2 checks"
 
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
