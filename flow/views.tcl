@@ -40,63 +40,94 @@ read_spef $views_dir/ponrx_$corner.spef
 write_timing_model -library_name ponrx_$corner $views_dir/ponrx_$corner.lib
 
 if {$corner eq "typical"} {
-    # The writer obstructs TopMetal1 over the whole outline, the supply pins
-    # included, so a chip router sees no room for its TopVia2 on them. That
-    # file is kept as ponrx_abstract.lef, and in ponrx.lef the TopMetal1
-    # obstruction is redrawn to stop one TopMetal1 spacing short of every
-    # supply pin shape.
+    # The writer obstructs Metal1 to TopMetal1 over the whole outline, the
+    # pins included, so a chip router can neither land its TopVia2 on the
+    # supply pins nor reach a signal pin on its own layer. That file is kept
+    # as ponrx_abstract.lef, and in ponrx.lef the obstruction of each pin
+    # layer is redrawn to stop one spacing of that layer short of the pins.
     write_abstract_lef -bloat_occupied_layers $views_dir/ponrx_abstract.lef
     write_verilog -remove_cells $fill_cells $views_dir/ponrx.v
 
-    # supply pin shapes
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set pin_layer [[ord::get_db_tech] findLayer TopMetal1]
-    set clearance [$pin_layer getSpacing]
+    set die [$block getDieArea]
+    set outline_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
-    set supply_shapes {}
+    # openings round the pins
+    # Supply pins are opened on TopMetal1 only, where the chip straps them.
+    # A signal pin is opened together with a channel of its own width to the
+    # nearest edge of the outline, so that the chip's wire comes in on the
+    # pin's layer without crossing the obstruction.
+    set openings [dict create]
+    set clearances [dict create]
+    set supply_count 0
+    set signal_counts [dict create]
     foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] ni {POWER GROUND}} {
-            continue
-        }
+        set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[$box getTechLayer] eq $pin_layer} {
-                    lappend supply_shapes [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set layer [$box getTechLayer]
+                set layer_name [$layer getName]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                if {$supply} {
+                    if {$layer_name ne "TopMetal1"} {
+                        continue
+                    }
+                    incr supply_count
+                } else {
+                    set edges [list \
+                        [expr {$x0 - [$die xMin]}] west \
+                        [expr {[$die xMax] - $x1}] east \
+                        [expr {$y0 - [$die yMin]}] south \
+                        [expr {[$die yMax] - $y1}] north]
+                    set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+                    switch $edge {
+                        west  { set x0 [$die xMin] }
+                        east  { set x1 [$die xMax] }
+                        south { set y0 [$die yMin] }
+                        north { set y1 [$die yMax] }
+                    }
+                    dict incr signal_counts $layer_name
                 }
+                set spacing [$layer getSpacing]
+                dict set clearances $layer_name $spacing
+                set shape [odb::bloatSet [odb::newSetFromRect $x0 $y0 $x1 $y1] $spacing]
+                if {[dict exists $openings $layer_name]} {
+                    set shape [odb::orSet [dict get $openings $layer_name] $shape]
+                }
+                dict set openings $layer_name $shape
             }
         }
     }
-    if {[llength $supply_shapes] == 0} {
+    if {$supply_count == 0} {
         error "no supply pin shape on TopMetal1, the abstract cannot be opened"
     }
-    set supply_set [lindex $supply_shapes 0]
-    foreach shape [lrange $supply_shapes 1 end] {
-        set supply_set [odb::orSet $supply_set $shape]
+    if {[dict size $signal_counts] == 0} {
+        error "no signal pin shape found, the abstract cannot be opened"
     }
 
-    # TopMetal1 obstruction
-    set die [$block getDieArea]
-    set outline_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    set obstruction_set [odb::subtractSet $outline_set [odb::bloatSet $supply_set $clearance]]
-
-    set obstruction_lines {}
-    foreach rect [odb::getRectangles $obstruction_set] {
-        set corners {}
-        foreach value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
-            lappend corners [format %.3f [expr {double($value) / $dbu}]]
+    # obstruction of each opened layer
+    set obstruction_lines [dict create]
+    dict for {layer_name opening} $openings {
+        set lines {}
+        foreach rect [odb::getRectangles [odb::subtractSet $outline_set $opening]] {
+            set corners {}
+            foreach value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+                lappend corners [format %.3f [expr {double($value) / $dbu}]]
+            }
+            lappend lines "     RECT  [join $corners] ;"
         }
-        lappend obstruction_lines "     RECT  [join $corners] ;"
+        dict set obstruction_lines $layer_name $lines
     }
 
-    # Only the TopMetal1 layer of the OBS section is rewritten, the rest of
+    # Only the opened layers of the OBS section are rewritten, the rest of
     # the abstract is copied as written.
     set source [open $views_dir/ponrx_abstract.lef]
     set lines [split [read $source] \n]
     close $source
     set output {}
     set section other
-    set replaced 0
+    set replaced {}
     foreach line $lines {
         if {$section eq "skip"} {
             if {[regexp {^\s*RECT\s} $line]} {
@@ -110,19 +141,29 @@ if {$corner eq "typical"} {
             set section other
         }
         lappend output $line
-        if {$section eq "obs" && [regexp {^\s*LAYER\s+TopMetal1\s*;} $line]} {
-            lappend output {*}$obstruction_lines
+        if {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]
+            && [dict exists $obstruction_lines $layer_name]} {
+            lappend output {*}[dict get $obstruction_lines $layer_name]
             set section skip
-            incr replaced
+            lappend replaced $layer_name
         }
     }
-    if {$replaced != 1} {
-        error "ponrx_abstract.lef has $replaced TopMetal1 obstruction layers, expected one"
+    if {[lsort $replaced] ne [lsort [dict keys $obstruction_lines]]} {
+        error "ponrx_abstract.lef: obstruction layers [lsort $replaced] rewritten, expected one each of [lsort [dict keys $obstruction_lines]]"
     }
-    set output [linsert $output 1 "# TopMetal1 obstruction redrawn round the supply pins by flow/views.tcl"]
+    set output [linsert $output 1 "# obstructions of the pin layers redrawn round the pins by flow/views.tcl"]
     set target [open $views_dir/ponrx.lef w]
     puts -nonewline $target [join $output \n]
     close $target
-    puts "ponrx.lef: TopMetal1 obstruction of [llength $obstruction_lines] rectangles,\
-        [llength $supply_shapes] supply pin shapes left open with [format %.2f [expr {double($clearance) / $dbu}]] um clearance"
+
+    dict for {layer_name lines} $obstruction_lines {
+        set clearance [format %.2f [expr {double([dict get $clearances $layer_name]) / $dbu}]]
+        if {$layer_name eq "TopMetal1"} {
+            puts "ponrx.lef: TopMetal1 obstruction of [llength $lines] rectangles,\
+                $supply_count supply pin shapes left open with $clearance um clearance"
+        } else {
+            puts "ponrx.lef: $layer_name obstruction of [llength $lines] rectangles,\
+                [dict get $signal_counts $layer_name] signal pin shapes left open to the edge with $clearance um clearance"
+        }
+    }
 }
