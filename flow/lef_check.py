@@ -1,4 +1,4 @@
-"""Check that the LEF abstract leaves the supply pins open on TopMetal1."""
+"""Check the openings of the LEF abstract: supply pins on TopMetal1, signal pins to the edge on their own layer."""
 
 import argparse
 import re
@@ -7,25 +7,42 @@ import sys
 import klayout.db as kdb
 
 
-def parse_tech(path, layer):
-    width = spacing = None
+def parse_tech(path):
+    """Return the minimum width and spacing of every routing layer."""
+    layers = {}
     current = None
+    routing = False
+    table = False
     with open(path) as tech:
         for line in tech:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER":
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and current is None:
                 current = words[1]
-            elif len(words) >= 2 and words[0] == "END" and words[1] == current:
+                routing = False
+                table = False
+                width = spacing = None
+            elif current is None:
+                continue
+            elif words[0] == "END" and len(words) >= 2 and words[1] == current:
+                if routing:
+                    layers[current] = (width, spacing)
                 current = None
-            elif current == layer and len(words) >= 2 and words[0] in ("WIDTH", "SPACING"):
-                value = float(words[1])
-                if words[0] == "WIDTH":
-                    width = value
-                elif spacing is None:
-                    spacing = value
-    if width is None or spacing is None:
-        sys.exit(f"CHECK FAIL LEF abstract: {path} has no WIDTH or SPACING for {layer}")
-    return width, spacing
+            elif words[0] == "TYPE":
+                routing = words[1] == "ROUTING"
+            elif words[0] == "SPACINGTABLE":
+                table = True
+            elif words[0] == "WIDTH" and table:
+                # first row of the table: the spacing at zero width and run length
+                if spacing is None:
+                    spacing = float(words[2])
+                table = False
+            elif words[0] == "WIDTH" and len(words) == 3 and words[2] == ";":
+                width = float(words[1])
+            elif words[0] == "SPACING" and len(words) == 3 and words[2] == ";" and spacing is None:
+                spacing = float(words[1])
+    return layers
 
 
 def parse_abstract(path):
@@ -90,19 +107,45 @@ def parse_abstract(path):
     return dbu, outline, pins, obstructions
 
 
+def edge_channel(box, outline):
+    """Return the pin shape drawn out to the nearest edge of the outline."""
+    gaps = [
+        (box.left - outline.left, "west"),
+        (outline.right - box.right, "east"),
+        (box.bottom - outline.bottom, "south"),
+        (outline.top - box.top, "north"),
+    ]
+    edge = min(gaps, key=lambda gap: gap[0])[1]
+    if edge == "west":
+        return kdb.Box(outline.left, box.bottom, box.right, box.top)
+    if edge == "east":
+        return kdb.Box(box.left, box.bottom, outline.right, box.top)
+    if edge == "south":
+        return kdb.Box(box.left, outline.bottom, box.right, box.top)
+    return kdb.Box(box.left, box.bottom, box.right, outline.top)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
-    parser.add_argument("--tech", required=True, help="technology LEF, for the layer's width and spacing")
-    parser.add_argument("--layer", default="TopMetal1")
+    parser.add_argument("--tech", required=True, help="technology LEF, for the layers' width and spacing")
+    parser.add_argument("--layer", default="TopMetal1", help="layer of the supply pins")
+    parser.add_argument("--blocked", default="Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1",
+                        help="layers that must be obstructed everywhere but round the pins")
     args = parser.parse_args()
 
-    width, spacing = parse_tech(args.tech, args.layer)
+    tech = parse_tech(args.tech)
+    blocked_layers = args.blocked.split(",")
+    for layer in set(blocked_layers + [args.layer]):
+        if layer not in tech or None in tech[layer]:
+            sys.exit(f"CHECK FAIL LEF abstract: {args.tech} has no WIDTH or SPACING for {layer}")
+    width, spacing = tech[args.layer]
     dbu, outline, pins, obstructions = parse_abstract(args.lef)
     area = 1.0 / (dbu * dbu)
     print(f"{args.lef}: outline {outline.width() / dbu:.2f} by {outline.height() / dbu:.2f} um")
 
     failures = []
+    must_open = {}
     supply = kdb.Region()
     for net in ("POWER", "GROUND"):
         names = sorted(name for name, pin in pins.items() if pin["use"] == net)
@@ -112,6 +155,7 @@ def main():
             failures.append(f"no {net.lower()} pin shape on {args.layer}")
         for box in shapes:
             supply.insert(box)
+    must_open[args.layer] = supply.sized(round(spacing * dbu))
 
     blocked = obstructions.get(args.layer, kdb.Region())
     print(f"{args.layer} obstruction: {blocked.count()} rectangles, {blocked.area() * area:.1f} um2 "
@@ -144,23 +188,76 @@ def main():
     if close:
         failures.append(f"{close} obstruction edges closer than {spacing:.2f} um to a supply pin")
 
+    # signal pins and their channels to the edge
+    # Each signal pin shape, drawn out to the nearest edge of the outline,
+    # must be free of its layer's obstruction by one spacing of that layer
+    # all round, so that a chip wire can come in on the pin's own layer.
+    signal = {}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            failures.append(f"signal pin {name} has no shape")
+        for layer, box in pin["shapes"]:
+            signal.setdefault(layer, []).append((name, box))
+    if not signal:
+        failures.append("no signal pin shape")
+    for layer in sorted(signal):
+        if layer not in tech or None in tech[layer]:
+            failures.append(f"signal pins on {layer}, which has no WIDTH or SPACING in {args.tech}")
+            continue
+        layer_spacing = round(tech[layer][1] * dbu)
+        layer_blocked = obstructions.get(layer, kdb.Region())
+        under = []
+        in_channel = []
+        near = []
+        channels = kdb.Region()
+        for name, box in signal[layer]:
+            channel = kdb.Region(edge_channel(box, outline))
+            channels += channel
+            if not (kdb.Region(box) & layer_blocked).is_empty():
+                under.append(name)
+            elif not (channel & layer_blocked).is_empty():
+                in_channel.append(name)
+            elif not (channel.sized(layer_spacing) & layer_blocked).is_empty():
+                near.append(name)
+        opening = channels.sized(layer_spacing)
+        must_open[layer] = must_open.get(layer, kdb.Region()) + opening
+        print(f"{layer} signal pins: {len(signal[layer])} shapes, {len(under)} under the obstruction, "
+              f"{len(in_channel)} with it between pin and edge, {len(near)} with it closer than "
+              f"{layer_spacing / dbu:.2f} um, opening {opening.area() * area:.1f} um2")
+        if under:
+            failures.append(f"{len(under)} signal pin shapes lie under the {layer} obstruction, first {under[0]}")
+        if in_channel:
+            failures.append(f"{len(in_channel)} signal pins have the {layer} obstruction between them and the edge, "
+                            f"first {in_channel[0]}")
+        if near:
+            failures.append(f"{len(near)} signal pins have the {layer} obstruction closer than "
+                            f"{layer_spacing / dbu:.2f} um to them or their channel, first {near[0]}")
+
     # room left for a wire of the chip
-    # Beyond one spacing from every supply pin the whole outline must stay
-    # blocked, so that no TopMetal1 wire of the chip fits over the block.
-    open_area = kdb.Region(outline) - blocked - supply.sized(round(spacing * dbu))
-    print(f"{args.layer} open beyond one spacing from a supply pin: {open_area.area() * area:.3f} um2 "
-          f"(minimum wire {width:.2f} um)")
-    if not open_area.is_empty():
-        first = open_area.bbox()
-        failures.append(f"{open_area.area() * area:.3f} um2 of {args.layer} left open, within "
-                        f"({first.left / dbu:.2f} {first.bottom / dbu:.2f}) ({first.right / dbu:.2f} {first.top / dbu:.2f})")
+    # Beyond one spacing from every pin and channel the whole outline must
+    # stay blocked on each listed layer, so that no wire of the chip fits
+    # over the block below TopMetal2.
+    for layer in blocked_layers:
+        layer_blocked = obstructions.get(layer, kdb.Region())
+        if layer_blocked.is_empty():
+            failures.append(f"no {layer} obstruction")
+        open_area = kdb.Region(outline) - layer_blocked - must_open.get(layer, kdb.Region())
+        print(f"{layer} open beyond one spacing from a pin or channel: {open_area.area() * area:.3f} um2 "
+              f"(minimum wire {tech[layer][0]:.2f} um)")
+        if not open_area.is_empty():
+            first = open_area.bbox()
+            failures.append(f"{open_area.area() * area:.3f} um2 of {layer} left open, within "
+                            f"({first.left / dbu:.2f} {first.bottom / dbu:.2f}) ({first.right / dbu:.2f} {first.top / dbu:.2f})")
 
     for failure in failures:
         print(f"MISS {failure}")
     if failures:
         print(f"CHECK FAIL LEF abstract: {len(failures)} misses in {args.lef}")
         return 1
-    print(f"CHECK PASS LEF abstract: every supply pin of {args.lef} open on {args.layer}, the rest of the outline blocked")
+    print(f"CHECK PASS LEF abstract: every supply pin of {args.lef} open on {args.layer}, every signal pin open "
+          f"to the edge on its own layer, the rest of the outline blocked")
     return 0
 
 
