@@ -37,7 +37,18 @@ set die_width [expr {$block_width + 2 * $block_margin}]
 set die_height [expr {$block_height + 2 * $block_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 10 10 [expr {$die_width - 10}] [expr {$die_height - 10}]]
-source $platform_dir/make_tracks.tcl
+
+# tracks
+# Metal1 to Metal5 follow the block's own grid (0.48 um across, 0.42 um
+# along the rows, from the block's origin), so that its signal pins lie on
+# the chip's tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset [expr {fmod($block_margin, 0.48)}] -x_pitch 0.48 \
+        -y_offset [expr {fmod($block_margin, 0.42)}] -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
 place_macro -macro_name u_ponrx -location [list $block_margin $block_margin] -orientation R0 -exact
 
 set block [ord::get_db_block]
@@ -99,6 +110,66 @@ define_pdn_grid -name block -macro -instances u_ponrx -halo {0 0 0 0}
 add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# signal nets from the die edge
+# On every edge of the block, and every layer that carries its signal pins
+# there, the three pins at the middle of the edge's pin row are wired to
+# ports on the facing die edge, 10 um along it from the pin. The router must
+# therefore turn outside the block and come in on the pin's own layer.
+set block_box [$inst getBBox]
+set trial_pins [dict create]
+foreach mterm [$block_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set rect [$box getBox]
+            [$inst getTransform] apply $rect
+            set edges [list \
+                [expr {[$rect xMin] - [$block_box xMin]}] west \
+                [expr {[$block_box xMax] - [$rect xMax]}] east \
+                [expr {[$rect yMin] - [$block_box yMin]}] south \
+                [expr {[$block_box yMax] - [$rect yMax]}] north]
+            set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+            set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            set along [expr {$edge in {north south} ? $x : $y}]
+            dict lappend trial_pins "$edge [[$box getTechLayer] getName]" [list $along [$mterm getName] $x $y]
+        }
+    }
+}
+
+set port_shift [expr {round(10.0 * $dbu)}]
+set trial_nets {}
+foreach key [lsort [dict keys $trial_pins]] {
+    lassign $key edge layer_name
+    set row [lsort -integer -index 0 [dict get $trial_pins $key]]
+    set first [expr {max(0, [llength $row] / 2 - 1)}]
+    foreach pin [lrange $row $first [expr {$first + 2}]] {
+        lassign $pin along pin_name x y
+        set net_name "trial_${edge}_[llength $trial_nets]"
+        set net [odb::dbNet_create $block $net_name]
+        set bterm [odb::dbBTerm_create $net $net_name]
+        set iterm [$inst findITerm $pin_name]
+        $bterm setIoType [[$iterm getMTerm] getIoType]
+        $iterm connect $net
+        switch $edge {
+            north { set location [list [expr {$x + $port_shift}] [expr {round($die_height * $dbu)}]] }
+            south { set location [list [expr {$x + $port_shift}] 0] }
+            west  { set location [list 0 [expr {$y + $port_shift}]] }
+            east  { set location [list [expr {round($die_width * $dbu)}] [expr {$y + $port_shift}]] }
+        }
+        place_pin -pin_name $net_name -layer $layer_name -force_to_die_boundary \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+        lappend trial_nets [list $net_name $edge $layer_name $pin_name]
+    }
+}
+
+set_routing_layers -signal $signal_layers
+global_route -critical_nets_percentage 0
+detailed_route -no_timing -output_drc $trial_dir/route_drc.rpt
+drt::check_drc -output_file $trial_dir/check_drc.rpt
 
 write_def $trial_dir/trial_top.def
 
@@ -331,10 +402,138 @@ set closest_text [expr {$closest eq "" ? "none" : "[um $closest] um"}]
 puts $report "TM2.bR: [llength $strap_rects] straps and [expr {$count - [llength $strap_rects]}] via plates on TopMetal2,\
     $pairs pairs side by side over 50 um with one wider than 5 um, closest $closest_text"
 
+# signal routes into the block
+# The router lets a wire into a macro's obstruction where it joins one of
+# that macro's pins, and reports no violation for it, also on an abstract
+# without openings. So every wire and via shape of the trial nets is
+# measured here against the block's obstruction on its own layer, and must
+# stay one spacing of that layer away from it.
+set obstruction_boxes [dict create]
+foreach box [$block_master getObstructions] {
+    set rect [$box getBox]
+    [$inst getTransform] apply $rect
+    dict lappend obstruction_boxes [[$box getTechLayer] getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {$dx > 0 && $dy > 0} {
+        return [expr {hypot($dx, $dy)}]
+    }
+    expr {max($dx, $dy)}
+}
+
+# Each violation of a router report starts with its type.
+proc violation_count {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set count [regexp -all -line {^\s*violation type} $text]
+    if {$count == 0 && [string trim $text] ne ""} {
+        return -1
+    }
+    return $count
+}
+
+set route_violations [violation_count $trial_dir/route_drc.rpt]
+set check_violations [violation_count $trial_dir/check_drc.rpt]
+
+puts $report ""
+puts $report [format "%-6s %-6s %-16s %-22s %6s %6s %9s %9s" edge layer net "block pin" shapes "on pin" "too near" "nearest"]
+set clean_groups [dict create]
+set wire_shape [odb::dbShape]
+set shape_iterator [odb::dbWireShapeItr]
+foreach trial_net $trial_nets {
+    lassign $trial_net net_name edge layer_name pin_name
+    set net [$block findNet $net_name]
+    set pin_boxes {}
+    foreach mpin [[[$inst findITerm $pin_name] getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set rect [$box getBox]
+            [$inst getTransform] apply $rect
+            lappend pin_boxes [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+
+    # wire and via shapes by layer
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $shape_iterator begin $wire
+        while {[$shape_iterator next $wire_shape]} {
+            if {[$wire_shape isVia]} {
+                lassign [$wire_shape getViaXY] via_x via_y
+                foreach box [[$wire_shape getTechVia] getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+                        [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+                }
+            } else {
+                lappend shapes [list [[$wire_shape getTechLayer] getName] [$wire_shape xMin] [$wire_shape yMin] \
+                    [$wire_shape xMax] [$wire_shape yMax]]
+            }
+        }
+    }
+
+    set on_pin 0
+    set over 0
+    set nearest {}
+    foreach shape $shapes {
+        set shape_layer [lindex $shape 0]
+        set rect [lrange $shape 1 4]
+        foreach pin_box $pin_boxes {
+            if {[lindex $pin_box 0] eq $shape_layer && [overlaps $rect [lrange $pin_box 1 4]]} {
+                incr on_pin
+                break
+            }
+        }
+        if {![dict exists $obstruction_boxes $shape_layer]} {
+            continue
+        }
+        set spacing [[[ord::get_db_tech] findLayer $shape_layer] getSpacing]
+        set shape_over 0
+        foreach obstruction [dict get $obstruction_boxes $shape_layer] {
+            set distance [gap $rect $obstruction]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+            if {$distance < $spacing} {
+                set shape_over 1
+            }
+        }
+        incr over $shape_over
+    }
+    set nearest_text [expr {$nearest eq "" ? "none" : ($nearest < 0 ? "overlap" : [um $nearest])}]
+    set line [format "%-6s %-6s %-16s %-22s %6d %6d %9d %9s" $edge $layer_name $net_name $pin_name [llength $shapes] $on_pin $over $nearest_text]
+    if {[llength $shapes] == 0 || $on_pin == 0 || $over > 0} {
+        puts $report "MISS signal $line"
+        incr misses
+    } else {
+        puts $report "signal $line"
+        dict incr clean_groups "$edge $layer_name"
+    }
+}
+foreach key [lsort [dict keys $trial_pins]] {
+    if {![dict exists $clean_groups $key]} {
+        puts $report "MISS no signal pin on the $key side reached clear of the obstruction"
+        incr misses
+    }
+}
+puts $report "router violations after detailed routing: $route_violations, after its own check: $check_violations"
+if {$route_violations != 0 || $check_violations != 0} {
+    puts $report "MISS router violations (-1 for a report that could not be read)"
+    incr misses
+}
+puts $report "signal nets: [llength $trial_nets] on [dict size $trial_pins] edge and layer pairs,\
+    [dict size $clean_groups] pairs reached on the pin's own layer clear of the obstruction"
+
 if {$misses > 0} {
     puts $report "CHECK FAIL trial top: $misses misses"
 } else {
-    puts $report "CHECK PASS trial top: every block supply pin has TopVia2 cuts, none under an obstruction, TM2.bR kept"
+    puts $report "CHECK PASS trial top: every block supply pin has TopVia2 cuts, none under an obstruction, TM2.bR kept,\
+        signal pins reached on every edge and pin layer without violations"
 }
 close $report
 
