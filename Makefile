@@ -13,6 +13,13 @@ all: place-report check-floorplan route-report eco gds views
 ECO1      := build/eco1
 ECO1_TREE := $(ECO1)/tree
 
+# The hand-off is release 1.1's. Another release sets HANDOFF_BUILD to its
+# own build folder, and the LEF checks and the trial top take their views
+# from there.
+HANDOFF_BUILD ?= $(ECO1)
+HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
+LEF_NEGATIVE  := build/lef_negative
+
 include tools/*.mk
 
 # Stage stamps
@@ -329,7 +336,6 @@ signoff: eco gds views eco1
 # (or make signoff) first. Each mode's SDC is read in plain sta with the
 # hand-off netlist, SPEF and Liberty, since the chip reads it there.
 HANDOFF ?= build/handoff
-HANDOFF_BUILD ?= $(ECO1)
 HANDOFF_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef $(HANDOFF_BUILD)/views/ponrx.v \
@@ -359,24 +365,42 @@ handoff: eco1 trial-top
 	    scan_chains $(SCAN_CHAINS)
 
 # LEF abstract check
-# The view session keeps the writer's own abstract, with TopMetal1 blocked
-# over the supply pins, as ponrx_abstract.lef. The negative run must see the
-# check fail on it for that reason and no other.
+# The view session keeps the writer's own abstract, with every layer blocked
+# over the pins, as ponrx_abstract.lef. The negative run must see the check
+# fail on it for the covered supply pins, and on a copy of the hand-off LEF
+# whose signal pin layers are blocked over the whole outline again (the form
+# of release 1.1) for the covered signal pins alone.
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: check-lef check-lef-negative
 lef: check-lef
 
-check-lef: build/views/ponrx_typical.lib
-	$(PYTHON_EXE) flow/lef_check.py build/views/ponrx.lef --tech $(TECH_LEF) > build/views/lef_check.log 2>&1; \
-	    status=$$?; cat build/views/lef_check.log; exit $$status
+check-lef: $(HANDOFF_VIEWS)/ponrx_typical.lib
+	$(PYTHON_EXE) flow/lef_check.py $(HANDOFF_VIEWS)/ponrx.lef --tech $(TECH_LEF) > $(HANDOFF_VIEWS)/lef_check.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_VIEWS)/lef_check.log; exit $$status
 
-check-lef-negative: build/views/ponrx_typical.lib
-	@if $(PYTHON_EXE) flow/lef_check.py build/views/ponrx_abstract.lef --tech $(TECH_LEF) \
-	        > build/views/lef_check_negative.log 2>&1; then \
-	    cat build/views/lef_check_negative.log; echo "CHECK FAIL LEF check negative run: ponrx_abstract.lef passed"; exit 1; \
+# Every OBS layer but TopMetal1 goes back to one rectangle over the outline.
+$(LEF_NEGATIVE)/ponrx_uncut.lef: $(HANDOFF_VIEWS)/ponrx_typical.lib
+	@mkdir -p $(@D)
+	awk '/^ *SIZE / { outline = "     RECT  0 0 " $$2 " " $$4 " ;" } \
+	    /^ *OBS *$$/ { obs = 1 } \
+	    obs && /^ *LAYER / { blocked = ($$2 != "TopMetal1"); print; if (blocked) print outline; next } \
+	    obs && blocked && /^ *RECT / { next } \
+	    /^ *END *$$/ { obs = 0 } \
+	    { print }' $(HANDOFF_VIEWS)/ponrx.lef > $@
+
+define lef_check_negative
+	@if $(PYTHON_EXE) flow/lef_check.py $(2) --tech $(TECH_LEF) > $(LEF_NEGATIVE)/$(1).log 2>&1; then \
+	    cat $(LEF_NEGATIVE)/$(1).log; echo "CHECK FAIL LEF check negative run $(1): $(2) passed"; exit 1; \
 	fi
-	@cat build/views/lef_check_negative.log
-	@grep -q '^MISS [0-9]* supply pin shapes lie under the TopMetal1 obstruction' build/views/lef_check_negative.log \
-	    || { echo "CHECK FAIL LEF check negative run: it failed without finding the covered pins"; exit 1; }
-	@echo "CHECK PASS LEF check negative run: the check rejects the writer's own abstract"
+	@cat $(LEF_NEGATIVE)/$(1).log
+	@grep -q '^MISS [0-9]* $(3) pin shapes lie under the' $(LEF_NEGATIVE)/$(1).log \
+	    || { echo "CHECK FAIL LEF check negative run $(1): it failed without finding the covered $(3) pins"; exit 1; }
+	@! grep '^MISS' $(LEF_NEGATIVE)/$(1).log | grep -v -E '$(4)' \
+	    || { echo "CHECK FAIL LEF check negative run $(1): it failed for another reason as well"; exit 1; }
+	@echo "CHECK PASS LEF check negative run $(1): the check rejects $(2)"
+endef
+
+check-lef-negative: $(HANDOFF_VIEWS)/ponrx_typical.lib $(LEF_NEGATIVE)/ponrx_uncut.lef
+	$(call lef_check_negative,abstract,$(HANDOFF_VIEWS)/ponrx_abstract.lef,supply,pin shapes lie under the)
+	$(call lef_check_negative,uncut,$(LEF_NEGATIVE)/ponrx_uncut.lef,signal,signal pin shapes lie under the)
