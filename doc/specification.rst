@@ -53,7 +53,7 @@ Clocks and modes
    * - scan_clk
      - scan_clk
      - 40.0 ns
-     - every flip-flop, in shift mode only
+     - every flip-flop and SRAM, in shift and capture modes
 
 The rx clocks are frequency-locked to core_clk, but every burst can bring a
 new phase, so all five functional clocks are timed as asynchronous to each
@@ -78,6 +78,12 @@ Sign-off derates are 5% early and late.
        straight through, so the tester holds core_rst_n and hrst_n inactive.
        A lane also leaves reset with rx_lock low in this mode, so its chain
        shifts whatever the CDR reports.
+   * - capture
+     - 1, 0
+     - scan_clk only, as in shift. Every scan flop takes its functional
+       input and every clock gate follows its enable, so the paths between
+       the functional domains are paths of one clock. The tester holds the
+       reset pins inactive here too.
 
 The design has full scan with eight chains, and a chain never mixes clock
 domains: one chain for each lane, one for hclk and three balanced core
@@ -87,6 +93,79 @@ their test enable on scan_en. They sit on register banks with a write enable
 the configuration registers). A gate drives at most six flip-flops, or one
 buffer, because with eight loads its output slew at the typical corner reaches
 150 to 167 ps, above the 150 ps clock-pin limit.
+
+
+Test clock balance
+------------------
+
+In test mode the six domain roots take scan_clk, and the tree builder gives
+scan_clk a branch of its own to each root mux. The branches to the lane
+muxes are longer than the one to the core_clk mux, so that the roots' later
+functional trees are made up for, and scan_clk reaches every domain at about
+the same time. The balance matters in capture mode only. There a crossing
+between domains is a hold path of scan_clk, and its launch and capture flops
+sit on different trees. Shift mode has no such path, because no chain mixes
+domains.
+
+We measure the balance as the gap between a domain's mean scan_clk arrival
+(over its registers, midway between early and late) and the core_clk
+domain's. A buffer on a branch moves the whole domain, so every crossing
+from that domain into core_clk gains exactly what the gap gains, and every
+pin of that domain's tester inputs loses it. The window for each domain
+follows from the hold of its shortest crossing. The lower edge is the gap at
+which the domain's worst crossing into core_clk would keep only 0.03 ns of
+hold, the margin that the flow keeps at the fast corner for the difference
+between its own timing and sign-off's. The upper edge is where its worst
+path from core_clk (hclk only) or from the tester's pins would keep 0.03 ns.
+The windows were derived from run capture-1 on the 1.1 layout, one corner
+at a time, since buffer delays and the hold they protect scale differently
+between corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Domain
+     - Fast window (ns)
+     - Fast gap, 1.1 / 1.2
+     - Slow window (ns)
+     - Slow gap, 1.1 / 1.2
+   * - lane 0
+     - -0.067 to +0.060
+     - -0.041 / -0.041
+     - -0.291 to +0.398
+     - -0.081 / -0.081
+   * - lane 1
+     - -0.021 to +0.233
+     - +0.015 / +0.015
+     - -0.220 to +0.775
+     - -0.051 / -0.051
+   * - lane 2
+     - -0.043 to +0.376
+     - -0.001 / -0.002
+     - -0.262 to +1.026
+     - -0.024 / -0.024
+   * - lane 3
+     - -0.029 to +0.318
+     - -0.043 / -0.004
+     - -0.237 to +1.078
+     - -0.092 / +0.003
+   * - hclk
+     - -0.099 to -0.012
+     - -0.075 / -0.075
+     - -0.359 to +0.156
+     - -0.165 / -0.165
+
+Release 1.1 left lane 3 outside its window at the fast corner. Its Gray
+pointer flops sit 0.074 ns before lane 3's mean and their synchronizer flops
+0.082 ns after core_clk's, and the pointer's Q is wired straight to the
+synchronizer, so 16 ps of hold were left in our own timing and 44 ps in
+sign-off's. Release 1.2 puts one buffer on scan_clk's branch into lane 3's
+mux (run eco-2), which moves lane 3 by 39 ps at fast and 95 ps at slow. The
+other domains are inside their windows. hclk cannot move later, because the
+AHB pins' hold into it would fall below 0.03 ns, and it need not move
+earlier. ``make check-clocks`` holds every domain to its window at the slow
+and fast corners. The gaps at the typical corner are reported only.
 
 
 Resets

@@ -40,10 +40,9 @@ plusargs = ["+test=reset_all +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
 [frozen]
 start = "build/eco1/eco/ponrx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-# The buffer lies on scan_clk's branch into lane 3's clock mux, which only
-# test mode selects. No functional clock passes it, so the functional trees
-# keep their cells, places and sinks.
-except = ["eco2_scan_delay_lane3_0"]
+# The buffer on scan_clk's branch into lane 3's mux is not counted as a
+# clock-tree change (run eco-2), so nothing is excepted.
+
 
 # The change's own size: one buffer on one branch.
 [[goal]]

@@ -20,8 +20,8 @@ set out_dir $build_dir/eco
 set reports $out_dir/reports
 file mkdir $reports
 
-# Buffers on each branch. One sg13g2_buf_1 with its wire adds about 37 ps
-# at the fast corner and 90 ps at the slow one (run eco-2).
+# Buffers on each branch. One sg13g2_buf_1 with its wire moves the domain
+# by about 39 ps at the fast corner and 95 ps at the slow one (run eco-2).
 set branch_cells {
     lane3 {sg13g2_buf_1}
 }
