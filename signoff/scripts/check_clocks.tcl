@@ -1,4 +1,4 @@
-# Specification targets for clock insertion and skew, and the SDC's clock-path slew limit
+# Specification targets for clock insertion, skew and test clock balance, and the SDC's clock-path slew limit
 
 # The timer keeps set_max_transition -clock_path but offers no query for it,
 # so the command is wrapped to record each limit while the SDC is read.
@@ -90,6 +90,82 @@ if {[dict exists $measured_clocks $mode]} {
             verdict [expr {$skew < $limit}] [format "%s skew at %s %.3f ns, limit %.1f ns" \
                 $clock_name $corner $skew $limit]
         }
+    }
+}
+
+# test clock balance
+# In capture mode every domain takes scan_clk through its root mux, and a
+# path between two domains is a path of that one clock, so the domains' mean
+# arrivals must stay close. Least is the earliest early arrival, most the
+# latest late one, and the mean is taken over the midpoints, with the SRAM
+# clock pins counted in their domain.
+if {$mode eq "capture"} {
+    # Largest gap of a domain's mean to core's in ns, from the specification's Test clock balance
+    set balance_bound {fast 0.030 slow 0.070}
+
+    source [file dirname [info script]]/clock_domains.tcl
+    if {[catch {instance_domains $block} result]} {
+        check_fail "cannot map the clock domains: $result"
+    }
+    lassign $result domains unreached
+    puts "note: [dict size $domains] clocked instances mapped to a domain, $unreached reached by no clock root"
+
+    if {[llength [get_clocks -quiet scan_clk]] != 1} {
+        check_fail "clock scan_clk is not defined in $sdc"
+    }
+    set domain_names {core lane0 lane1 lane2 lane3 hclk}
+    foreach name $domain_names {
+        set count($name) 0
+        set least($name) 1e9
+        set most($name) -1e9
+        set total($name) 0.0
+    }
+    set outside 0
+    foreach pin [all_registers -clock scan_clk -clock_pins] {
+        set domain [pin_domain $domains $pin]
+        if {$domain ni $domain_names} {
+            incr outside
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        foreach arrival [list $late $early] {
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                check_fail "no scan_clk arrival at [get_full_name $pin]"
+            }
+        }
+        incr count($domain)
+        set least($domain) [expr {min($least($domain), $early)}]
+        set most($domain) [expr {max($most($domain), $late)}]
+        set total($domain) [expr {$total($domain) + ($early + $late) / 2}]
+    }
+    if {$outside > 0} {
+        puts "note: $outside scan_clk sinks lie in no domain and are left out"
+    }
+    foreach name $domain_names {
+        if {$count($name) == 0} {
+            check_fail "scan_clk reaches no register of domain $name"
+        }
+        set mean($name) [expr {$total($name) / $count($name)}]
+    }
+
+    foreach name $domain_names {
+        set gap [expr {$mean($name) - $mean(core)}]
+        puts [format "%-8s %5d sinks, scan_clk least %.3f mean %.3f most %.3f ns, gap to core %.3f ns" \
+            $name $count($name) $least($name) $mean($name) $most($name) $gap]
+        puts [format "FIGURE scan_clk_latency_ns_%s_%s %.3f" $name $corner $mean($name)]
+        if {$name eq "core"} {
+            continue
+        }
+        puts [format "FIGURE scan_clk_gap_ns_%s_%s %.3f" $name $corner $gap]
+        if {[dict exists $balance_bound $corner]} {
+            set bound [dict get $balance_bound $corner]
+            verdict [expr {abs($gap) <= $bound}] [format "scan_clk balance of %s at %s: mean gap to core %.3f ns, bound %.3f ns" \
+                $name $corner $gap $bound]
+        }
+    }
+    if {![dict exists $balance_bound $corner]} {
+        puts "note: the test clock balance has no bound at the $corner corner, so these gaps are reported only"
     }
 }
 
