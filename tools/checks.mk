@@ -1,5 +1,5 @@
-# Own sign-off checks on laypnr and Poppy: clock trees, Gray pointers, scan
-# shift and the four-state reset run
+# Own sign-off checks on laypnr and Poppy: clock trees, test clock balance,
+# Gray pointers, scan_en settle, scan shift and the four-state reset run
 
 CHECK_BUILD   := build/checks
 CHECK_CORNERS := slow typical fast
@@ -11,6 +11,8 @@ CHECK_CELLS   := -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 CHECK_POPPY   := poppy sim -nospecify --timescale 1ns/1ps --threads 4 $(CHECK_CELLS)
 SHIFT_SDC     ?= sdc/ponrx_shift.sdc
+CAPTURE_SDC   ?= sdc/ponrx_capture.sdc
+CLOCK_MODES   ?= func:$(FUNC_SDC) shift:$(SHIFT_SDC) capture:$(CAPTURE_SDC)
 
 # Layout and netlist: the latest stage built, unless ODB, DEF or NETLIST is
 # given on the command line. The Makefile's own NETLIST is the flow's input
@@ -23,7 +25,8 @@ CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(CHEC
 SCAN_CHAINS   ?= build/place/scan_chains.txt
 XPROP_ARGS    ?=
 
-.PHONY: check-clocks check-gray check-scan check-xprop own-checks own-checks-negative
+.PHONY: check-clocks check-gray check-scan-enable check-scan check-xprop own-checks own-checks-negative \
+	check-clocks-balance-negative
 
 # One laypnr run a mode and corner. A run passes only when it exits 0 and
 # prints CHECK PASS, and one that stops without a verdict fails.
@@ -36,7 +39,7 @@ define layout_check
 	        log=$(3)/$${mode}_$$corner.log; \
 	        CHECK_ODB="$(ODB)" CHECK_DEF="$(DEF)" CHECK_SDC="$$sdc" CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	            CHECK_OUT=$(3) laypnr -exit signoff/scripts/check_$(1).tcl > $$log 2>&1; status=$$?; \
-	        grep -E '^(FIGURE|CHECK|ok  |note|layout|[a-z_0-9]+ +[0-9]+ (sinks|clock-path))' $$log; \
+	        grep -E '^(FIGURE|CHECK|ok  |note|layout|[a-z_0-9]+ +[0-9]+ (sinks|clock-path|enable))' $$log; \
 	        if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
 	            failed=1; \
 	            grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL $(1) in $$mode at $$corner ended without a verdict, see $$log"; \
@@ -59,12 +62,18 @@ define simulation_check
 	fi
 endef
 
-# clock insertion and skew in the functional mode, clock-path slew in both
+# clock insertion and skew in the functional mode, scan_clk balance between
+# the domains in capture, clock-path slew in all three
 check-clocks:
-	$(call layout_check,clocks,func:$(FUNC_SDC) shift:$(SHIFT_SDC),$(CHECK_BUILD)/clocks)
+	$(call layout_check,clocks,$(CLOCK_MODES),$(CHECK_BUILD)/clocks)
 
 check-gray:
 	$(call layout_check,gray,func:$(FUNC_SDC),$(CHECK_BUILD)/gray)
+
+# scan_en from the port to every scan flop and clock gate, in capture mode
+# with scan_en left free
+check-scan-enable:
+	$(call layout_check,scan_enable,capture:$(CAPTURE_SDC),$(CHECK_BUILD)/scan_enable)
 
 # Each chain's length is counted from the stitched order.
 check-scan:
@@ -79,7 +88,7 @@ check-xprop:
 
 own-checks:
 	@failed=""; \
-	for check in check-clocks check-gray check-scan check-xprop; do \
+	for check in check-clocks check-gray check-scan-enable check-scan check-xprop; do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL own checks:$$failed"; exit 1; fi; \
@@ -87,9 +96,32 @@ own-checks:
 
 # Every check on a bad input, which it must reject: a clock-path slew limit
 # that no tree meets, an rx_clk0 that reaches the pin 5 ns late, one Gray
-# pointer flop of lane 0 made 2 ns slower, a chain list that is one flop
-# short and a netlist run without its core reset.
+# pointer flop of lane 0 made 2 ns slower, a scan_en that reaches its first
+# buffer 25 ns late, a chain list that is one flop short, a netlist run
+# without its core reset, and the two balance cases below.
 NEGATIVE := $(CHECK_BUILD)/negative
+
+# A case passes when the make call fails with the expected CHECK FAIL line.
+NEGATIVE_CAUGHT = caught() { name=$$1; message=$$2; shift 2; "$$@" > $(NEGATIVE)/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log; then \
+	        echo "caught $$name: $$(grep -m 1 "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log)"; \
+	    else echo "CHECK FAIL $$name was not caught, see $(NEGATIVE)/$$name.log"; failed="$$failed $$name"; fi; }
+
+# Test clock balance on two bad inputs: the 1.1 database, whose lanes 0 and
+# 3 and hclk are early against core, and any database with lane 2's clock
+# mux made 0.5 ns slower.
+BALANCE_NEGATIVE_ODB ?= build/eco1/eco/ponrx.odb
+
+check-clocks-balance-negative:
+	@mkdir -p $(NEGATIVE)
+	@{ cat $(CAPTURE_SDC); echo "set_assigned_delay -cell -from [get_pins {g_lane[2].u_rx_clk_mux.u_mux/A1}]" \
+	    "-to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 0.5"; } > $(NEGATIVE)/slow_lane2_mux.sdc
+	@failed=""; $(NEGATIVE_CAUGHT); \
+	caught balance_1.1 "scan_clk balance" $(MAKE) --no-print-directory check-clocks \
+	    CLOCK_MODES=capture:$(CAPTURE_SDC) ODB=$(BALANCE_NEGATIVE_ODB) DEF= CHECK_BUILD=$(NEGATIVE)/balance_1.1; \
+	caught balance_mux "scan_clk balance of lane2" $(MAKE) --no-print-directory check-clocks \
+	    CLOCK_MODES=capture:$(NEGATIVE)/slow_lane2_mux.sdc CHECK_BUILD=$(NEGATIVE)/balance_mux; \
+	test -z "$$failed"
 
 own-checks-negative:
 	@mkdir -p $(NEGATIVE)
@@ -97,15 +129,15 @@ own-checks-negative:
 	@{ cat $(FUNC_SDC); echo "set_clock_latency -source 5.0 [get_clocks rx_clk0]"; } > $(NEGATIVE)/late_rx_clk0.sdc
 	@{ cat $(FUNC_SDC); echo "set_assigned_delay -cell -from [get_pins {g_lane[0].u_elastic_buf.wr_gray[0]*/CLK}]" \
 	    "-to [get_pins {g_lane[0].u_elastic_buf.wr_gray[0]*/Q}] 2.0"; } > $(NEGATIVE)/slow_gray_bit.sdc
+	@{ cat $(CAPTURE_SDC); echo "set_assigned_delay -net -from [get_ports scan_en]" \
+	    "-to [get_pins -of_objects [get_nets scan_en] -filter {direction == input}] 25.0"; } > $(NEGATIVE)/late_scan_en.sdc
 	@awk '!($$1 == 5 && ++seen == 1)' $(SCAN_CHAINS) > $(NEGATIVE)/scan_chains_short.txt
-	@failed=""; \
-	caught() { name=$$1; message=$$2; shift 2; "$$@" > $(NEGATIVE)/$$name.log 2>&1; status=$$?; \
-	    if [ $$status -ne 0 ] && grep -q "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log; then \
-	        echo "caught $$name: $$(grep -m 1 "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log)"; \
-	    else echo "CHECK FAIL $$name was not caught, see $(NEGATIVE)/$$name.log"; failed="$$failed $$name"; fi; }; \
-	caught slew "clock-path slew" $(MAKE) --no-print-directory check-clocks FUNC_SDC=$(NEGATIVE)/slew_limit.sdc CHECK_BUILD=$(NEGATIVE); \
+	@failed=""; $(NEGATIVE_CAUGHT); \
+	caught slew "clock-path slew" $(MAKE) --no-print-directory check-clocks CLOCK_MODES=func:$(NEGATIVE)/slew_limit.sdc CHECK_BUILD=$(NEGATIVE); \
 	caught gray_arrival "Gray arrival" $(MAKE) --no-print-directory check-gray FUNC_SDC=$(NEGATIVE)/late_rx_clk0.sdc CHECK_BUILD=$(NEGATIVE); \
 	caught gray_skew "Gray bit-to-bit skew" $(MAKE) --no-print-directory check-gray FUNC_SDC=$(NEGATIVE)/slow_gray_bit.sdc CHECK_BUILD=$(NEGATIVE); \
+	caught scan_enable "scan_en settle" $(MAKE) --no-print-directory check-scan-enable CAPTURE_SDC=$(NEGATIVE)/late_scan_en.sdc CHECK_BUILD=$(NEGATIVE); \
 	caught scan "scan chain" $(MAKE) --no-print-directory check-scan SCAN_CHAINS=$(NEGATIVE)/scan_chains_short.txt CHECK_BUILD=$(NEGATIVE); \
 	caught xprop "X or Z" $(MAKE) --no-print-directory check-xprop XPROP_ARGS=+core_reset_cycles=0 CHECK_BUILD=$(NEGATIVE); \
+	$(MAKE) --no-print-directory check-clocks-balance-negative || failed="$$failed balance"; \
 	test -z "$$failed"
