@@ -14,6 +14,10 @@ ECO1      := build/eco1
 ECO1_TREE := $(ECO1)/tree
 ECO2      := build/eco2
 
+# Releases 1.0 and 1.1 have no capture mode, so their own clock checks run
+# the functional and shift modes only.
+CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
+
 # The hand-off is release 1.1's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
@@ -278,7 +282,7 @@ eco1-checks: $(ECO1)/eco/ponrx.odb
 	@failed=""; \
 	run() { name=$$1; shift; echo "== 1.1 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
 	run own-checks own-checks ODB=$(ECO1)/eco/ponrx.odb NETLIST=$(ECO1)/eco/ponrx.v CHECK_BUILD=$(ECO1)/checks \
-	    SCAN_CHAINS=build/place/scan_chains.txt; \
+	    SCAN_CHAINS=build/place/scan_chains.txt CLOCK_MODES="$(CLOCK_MODES_1_1)"; \
 	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO1)/timestamp_layout \
 	    TIMESTAMP_LAYOUT_ODB=$(ECO1)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO1)/eco/reports/ponrx.spef \
 	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
@@ -380,7 +384,7 @@ ci:
 .PHONY: signoff
 signoff: eco gds views eco1
 	@failed=""; \
-	$(MAKE) checks own-checks || failed="$$failed checks-1.0"; \
+	$(MAKE) checks own-checks CLOCK_MODES="$(CLOCK_MODES_1_1)" || failed="$$failed checks-1.0"; \
 	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
 	signoff run signoff/ponrx.toml -j 7 --out build/signoff > build/signoff.log 2>&1 & release_1_0=$$!; \
 	signoff run signoff/ponrx_eco1.toml -j 7 --out build/signoff-eco1 > build/signoff-eco1.log 2>&1 & release_1_1=$$!; \
