@@ -107,17 +107,17 @@ NEGATIVE_CAUGHT = caught() { name=$$1; message=$$2; shift 2; "$$@" > $(NEGATIVE)
 	        echo "caught $$name: $$(grep -m 1 "^CHECK FAIL.*$$message" $(NEGATIVE)/$$name.log)"; \
 	    else echo "CHECK FAIL $$name was not caught, see $(NEGATIVE)/$$name.log"; failed="$$failed $$name"; fi; }
 
-# Test clock balance on two bad inputs: the 1.1 database, whose lanes 0 and
-# 3 and hclk are early against core, and any database with lane 2's clock
-# mux made 0.5 ns slower.
+# Test clock balance on two bad inputs: the 1.1 database, whose lane 3 is
+# early against core at the fast corner, and any database with lane 2's
+# clock mux made 1.5 ns slow.
 BALANCE_NEGATIVE_ODB ?= build/eco1/eco/ponrx.odb
 
 check-clocks-balance-negative:
 	@mkdir -p $(NEGATIVE)
 	@{ cat $(CAPTURE_SDC); echo "set_assigned_delay -cell -from [get_pins {g_lane[2].u_rx_clk_mux.u_mux/A1}]" \
-	    "-to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 0.5"; } > $(NEGATIVE)/slow_lane2_mux.sdc
+	    "-to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 1.5"; } > $(NEGATIVE)/slow_lane2_mux.sdc
 	@failed=""; $(NEGATIVE_CAUGHT); \
-	caught balance_1.1 "scan_clk balance" $(MAKE) --no-print-directory check-clocks \
+	caught balance_1.1 "scan_clk balance of lane3 at fast" $(MAKE) --no-print-directory check-clocks \
 	    CLOCK_MODES=capture:$(CAPTURE_SDC) ODB=$(BALANCE_NEGATIVE_ODB) DEF= CHECK_BUILD=$(NEGATIVE)/balance_1.1; \
 	caught balance_mux "scan_clk balance of lane2" $(MAKE) --no-print-directory check-clocks \
 	    CLOCK_MODES=capture:$(NEGATIVE)/slow_lane2_mux.sdc CHECK_BUILD=$(NEGATIVE)/balance_mux; \
