@@ -18,10 +18,10 @@ ECO2      := build/eco2
 # the functional and shift modes only.
 CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
 
-# The hand-off is release 1.1's. Another release sets HANDOFF_BUILD to its
+# The hand-off is release 1.2's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
-HANDOFF_BUILD ?= $(ECO1)
+HANDOFF_BUILD ?= $(ECO2)
 HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
 LEF_NEGATIVE  := build/lef_negative
 
@@ -362,7 +362,8 @@ checks: check-realign check-timestamp check-timestamp-layout
 # Sign-off's function checks on the sources, the flow through placement with
 # its floorplan check, equivalence of the placed netlist with the RTL and the
 # early sign-off run on the placed design, then the lock, design and bench
-# checks of release 1.1 on the patched sources.
+# checks of release 1.1 on the patched sources, and the design check of
+# release 1.2, whose sources and benches are release 1.1's.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -373,54 +374,63 @@ ci:
 	signoff run signoff/ponrx.toml --early build/place/ponrx.def --out build/signoff-early
 	$(MAKE) eco1-tree
 	signoff run signoff/ponrx_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
+	signoff run signoff/ponrx_eco2.toml --only design --out build/signoff-ci-eco2
 
 # whole sign-off
-# Release 1.0 through GDS and the hand-off views, the 1.1 ECO on it, the
-# project's own checks on both databases, then the sign-off command on each.
-# The two sign-off runs go side by side, seven threads each, with their
-# output in build/signoff.log and build/signoff-eco1.log. Only SIGNOFF PASS
-# counts, not OPEN. Every step runs, and the target fails at the end if any
-# of them failed.
+# Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
+# the project's own checks on all three databases, then the sign-off command
+# on each, seven threads a run, with its output in build/signoff.log,
+# build/signoff-eco1.log and build/signoff-eco2.log. Two runs fit in the
+# machine's memory at once and three may not (run signoff-4), so 1.2 starts
+# when 1.0 has ended. Only SIGNOFF PASS counts, not OPEN. Every step runs,
+# and the target fails at the end if any of them failed.
 .PHONY: signoff
-signoff: eco gds views eco1
+signoff: eco gds views eco1 eco2
 	@failed=""; \
 	$(MAKE) checks own-checks CLOCK_MODES="$(CLOCK_MODES_1_1)" || failed="$$failed checks-1.0"; \
 	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
+	$(MAKE) eco2-checks || failed="$$failed checks-1.2"; \
 	signoff run signoff/ponrx.toml -j 7 --out build/signoff > build/signoff.log 2>&1 & release_1_0=$$!; \
 	signoff run signoff/ponrx_eco1.toml -j 7 --out build/signoff-eco1 > build/signoff-eco1.log 2>&1 & release_1_1=$$!; \
 	wait $$release_1_0 || failed="$$failed ponrx"; \
+	signoff run signoff/ponrx_eco2.toml -j 7 --out build/signoff-eco2 > build/signoff-eco2.log 2>&1 & release_1_2=$$!; \
 	wait $$release_1_1 || failed="$$failed ponrx_eco1"; \
-	cat build/signoff.log build/signoff-eco1.log; \
+	wait $$release_1_2 || failed="$$failed ponrx_eco2"; \
+	cat build/signoff.log build/signoff-eco1.log build/signoff-eco2.log; \
 	grep -q '^SIGNOFF PASS' build/signoff.log || failed="$$failed ponrx-not-pass"; \
 	grep -q '^SIGNOFF PASS' build/signoff-eco1.log || failed="$$failed ponrx_eco1-not-pass"; \
+	grep -q '^SIGNOFF PASS' build/signoff-eco2.log || failed="$$failed ponrx_eco2-not-pass"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both configurations and every own check passed"
+	echo "make signoff: all three configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The package is release 1.1's, from the ECO's
-# database. The reports are collected, not rerun, so run make eco1-checks
-# (or make signoff) first. Each mode's SDC is read in plain sta with the
-# hand-off netlist, SPEF and Liberty, since the chip reads it there.
+# one folder, with a manifest. The package is release 1.2's, from its ECO's
+# database, with the RTL timestamp reports of release 1.1, whose sources it
+# keeps. The reports are collected, not rerun, so run make eco1-checks and
+# make eco2-checks (or make signoff) first. Each mode's SDC is read in plain
+# sta with the hand-off netlist, SPEF and Liberty, since the chip reads it
+# there.
 HANDOFF ?= build/handoff
 HANDOFF_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef $(HANDOFF_BUILD)/views/ponrx.v \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BUILD)/views/ponrx_$(corner).lib $(HANDOFF_BUILD)/views/ponrx_$(corner).spef) \
-	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc
-HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_BUILD)/parser/timestamp/*.log)) \
+	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc $(HANDOFF_BUILD)/views/ponrx_capture.sdc
+HANDOFF_RTL_BUILD ?= $(ECO1)
+HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_RTL_BUILD)/parser/timestamp/*.log)) \
 	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: eco1 trial-top
+handoff: eco2 trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
 	$(PYTHON_EXE) flow/lef_check.py $(HANDOFF)/ponrx.lef --tech $(TECH_LEF) > $(HANDOFF)/lef_check.log 2>&1 \
 	    || { cat $(HANDOFF)/lef_check.log; exit 1; }
 	@grep '^CHECK' $(HANDOFF)/lef_check.log
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(STA) -no_splash -exit flow/handoff_sdc_check.tcl \
 	        > $(HANDOFF)/sdc_check_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_check_$$mode.log; exit 1; }; \
 	    grep '^CHECK' $(HANDOFF)/sdc_check_$$mode.log; \

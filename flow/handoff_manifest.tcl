@@ -95,7 +95,7 @@ proc collect_layout_logs {kind folder required} {
     }
 }
 
-collect_layout_logs clocks [dict get $options clock_logs] {func_slow func_typical func_fast}
+collect_layout_logs clocks [dict get $options clock_logs] {func_slow func_typical func_fast capture_slow capture_typical capture_fast}
 collect_layout_logs gray [dict get $options gray_logs] {func_slow func_typical func_fast}
 
 set timestamp_logs [dict get $options timestamp_logs]
@@ -132,7 +132,7 @@ if {[dict size $chain_lengths] == 0} {
     fail "no chains in $scan_chains"
 }
 
-foreach mode {func shift} {
+foreach mode {func shift capture} {
     set path $handoff_dir/sdc_check_$mode.log
     if {![file readable $path]} {
         fail "no SDC check log $path"
@@ -153,6 +153,7 @@ set contents {
     ponrx_fast.spef     {parasitics, fast corner}
     ponrx_func.sdc      {constraints, functional mode}
     ponrx_shift.sdc     {constraints, scan shift mode}
+    ponrx_capture.sdc   {constraints, scan capture mode}
     scan_chains.txt     {scan chains in shift order, one flop a line}
 }
 
