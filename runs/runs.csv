@@ -25,3 +25,4 @@ signoff-2,2026-12-25,46659c3,signoff,0.327,0.000,0.084,0,0,1224105,release 1.0: 
 bench-3,2026-12-26,60ab467,bench,,,,,,,lone lock rise timed against the last comma in reset_lane; mutants 27 of 30 and 17 of 20; write-buffer and closing-stamp mutants open
 eco-1,2026-12-26,f540462,eco-signoff,0.327,0.000,0.084,0,0,1224221,release 1.1 ECO: 12 gates on fill sites and 36 nets rerouted on the 1.0 database; sign-off passed every check but the record (no row yet)
 signoff-3,2026-12-26,179dcbf,signoff,0.327,0.000,0.084,0,0,1224221,release 1.1: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) and ponrx_eco1 (31 checks); own checks passed on both databases
+proof-1,2026-12-26,c4506d8,proof,,,,,,,pool bound of 31 undecided (abc pdr stopped at 35 min); output reads proved; the pool holds one word over a yield level of 4; mutants 20 and 99 stay open
