@@ -190,7 +190,7 @@ module ponrx_pool_proof #(
     wire [7:0] list_sum = list_0 + list_1 + list_2 + list_3;
 
     // With CUT_POOL the free map is cut away and free_slot_ok is taken as
-    // "fewer than 32 words on the lists", which ponrx_pool_lists proves.
+    // "fewer than 32 words on the lists", the claim of ponrx_pool_lists.
     generate
         if (CUT_POOL) begin : g_cut
             always @(*)
