@@ -141,3 +141,22 @@ own-checks-negative:
 	caught xprop "X or Z" $(MAKE) --no-print-directory check-xprop XPROP_ARGS=+core_reset_cycles=0 CHECK_BUILD=$(NEGATIVE); \
 	$(MAKE) --no-print-directory check-clocks-balance-negative || failed="$$failed balance"; \
 	test -z "$$failed"
+
+# Slack by launch and capture domain, with scan_clk's arrival per domain, in
+# both test modes at every corner (runs capture-1 and eco-2). Every endpoint
+# within REPORT_WINDOW of its worst slack is counted.
+REPORT_WINDOW ?= 0.6
+
+.PHONY: report-domains
+report-domains:
+	@mkdir -p $(CHECK_BUILD)/domains; failed=0; \
+	for mode in capture shift; do \
+	    for corner in $(CHECK_CORNERS); do \
+	        log=$(CHECK_BUILD)/domains/$${mode}_$$corner.log; \
+	        REPORT_WINDOW=$(REPORT_WINDOW) CHECK_ODB="$(ODB)" CHECK_DEF="$(DEF)" CHECK_SDC=sdc/ponrx_$$mode.sdc \
+	            CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_BUILD)/domains \
+	            laypnr -exit signoff/scripts/report_domains.tcl > $$log 2>&1 || failed=1; \
+	        grep -E '^(ARRIVAL|MISSES|PAIR|CHECK)' $$log; \
+	        grep -q '^CHECK PASS' $$log || { echo "CHECK FAIL report in $$mode at $$corner ended without a verdict, see $$log"; failed=1; }; \
+	    done; \
+	done; exit $$failed
