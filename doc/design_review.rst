@@ -682,6 +682,103 @@ reviewed it.
      - ``test=lock_held`` on 1.0 in ``make eco1-bench`` (3 to 27 slips a
        port over 10 burst ends in the simulator, 4 to 30 in Verilator)
 
+Review of release 1.2
+=====================
+
+Release 1.2 adds the scan capture mode to the timing sign-off and balances
+scan_clk between the domains by an ECO on the routed 1.1 layout. Before the
+ECO stage was written in its final form, its plan (the capture constraints,
+the measurement of run capture-1, the fix and its bound, the ECO stage and
+the sign-off configuration) was reviewed against the requirements by a
+reviewer who had no part in it and was given only the requirements and the
+plan with its figures. A first trial of the ECO, with buffers on lane 0,
+lane 3 and hclk, had been run. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The planned hclk buffers. The AHB pins' hold into hclk is +0.093 ns
+       at the fast corner in capture and shift, and their budgets count
+       from the mean arrival, which the buffers hardly move. Two buffers of
+       about 40 ps take it to about +0.013 ns, below the +0.016 ns of 1.1,
+       while they only help hclk-to-core, which was not the tightest pair.
+       The trial with one buffer on hclk gave +0.028 ns on those pins in
+       both modes.
+     - serious
+     - hclk is not moved. Its window in the specification (Test clock
+       balance) has an upper edge from the AHB pins, and 1.1's hclk lies
+       inside it.
+     - runs capture-1 and eco-2 (hold by pair), ``make check-clocks``
+       (hclk window), and the goal on capture hold at the fast corner
+   * - The plan's bound, one gap of +/-0.03 ns at fast and +/-0.07 ns at
+       slow for every domain. It left out the clock reconvergence credit
+       (0.031 ns on lane 3's pointer), scaled the fast figure to the slow
+       corner by a ratio that neither the uncertainty nor the library hold
+       follows (recomputed at slow, lane 3 may be 0.21 ns early), and a
+       bound on means does not bound hold between two leaves at the edges
+       of their trees.
+     - serious
+     - Each domain now has a window for its mean gap, taken from the
+       measured slack of its worst crossing and of its tester pins, one
+       corner at a time, so the credit and each corner's delays are in it.
+       A buffer at a mux moves the whole domain, so the window is exact for
+       the only change that the ECO makes. The margin of 0.03 ns is also a
+       goal on sign-off's capture hold at fast.
+     - ``make check-clocks`` (fails on 1.1 for lane 3 at fast, in ``make
+       check-clocks-balance-negative``), run eco-2
+   * - signoff/ponrx_eco2.toml as planned included only the limits and the
+       block settings, so release 1.1's extra benches (the random-start
+       reset runs and lock_held) would not run on 1.2.
+     - serious
+     - The same extra bench entry is in the 1.2 configuration.
+     - run signoff-4 (bench, coverage and mutants of ponrx_eco2)
+   * - The reset pins are held by case analysis in both test modes and
+       have no hold on their path in func, so their release against
+       scan_clk is timed in no mode. The chip drives core_rst_n and the AHB
+       fabric drives hrst_n, so the tester cannot hold them unless the
+       chip's test logic does. rx_sigdet is not under the tester's control
+       either.
+     - serious
+     - The integration notes (Test) give the pattern generator pin
+       constraints: test_mode, core_rst_n and hrst_n at 1 in every shift
+       and capture cycle, no reset pulses, and the first stage of each
+       signal-detect synchronizer masked.
+     - none in the block, since it is a constraint on the chip and the
+       patterns
+   * - The frozen list and goals were loose: the RTL does not change, so
+       the logic can be kept, and nothing may be resized or removed.
+     - minor
+     - keep has logic, and goals hold cells_removed and cells_resized at
+       0. Sign-off does not count the branch buffer as a clock-tree change,
+       so nothing is excepted.
+     - run eco-2 (frozen)
+   * - The worst setup quoted for the test modes (+7.37 ns at slow) is the
+       8.0 ns bound on rx_lock, not a register path.
+     - minor
+     - The run records say so.
+     - runs capture-1 and eco-2
+   * - Our own extraction reads lane 3's crossing 28 ps worse than
+       sign-off's at the fast corner (+0.016 against +0.044 ns), from clock
+       arrivals up to 20 ps apart on the scan_clk branches.
+     - minor
+     - None. The windows use our own figures, which are the more
+       pessimistic here. The margin of 0.03 ns covers a difference of this
+       size.
+     - run capture-1
+   * - The ECO stage times its six scenes in one session, which read
+       capture hold at fast 33 ps better than the one-corner sessions
+       (+0.049 against +0.016 ns on 1.1). A miss that small would not stop
+       it.
+     - minor
+     - None in the stage. The own checks and sign-off time one corner a
+       session.
+     - ``make eco2-checks`` and sign-off of ponrx_eco2
+
 Known limits
 ============
 
