@@ -28,3 +28,4 @@ signoff-3,2026-12-26,179dcbf,signoff,0.327,0.000,0.084,0,0,1224221,release 1.1: 
 handoff-3,2026-12-26,7a5f3ca,handoff,,,,,,,release 1.1 views: signal pins opened to the edge on Metal2 and Metal3 in the LEF; LEF check fails on the 1.1 LEF and passes on the new one; trial top routes 12 nets onto all four edges with 0 router violations
 proof-1,2026-12-26,c4506d8,proof,,,,,,,pool bound of 31 undecided (abc pdr stopped at 35 min); output reads proved; the pool holds one word over a yield level of 4; mutants 20 and 99 stay open
 capture-1,2026-12-26,0469e57,timing,0.327,0.000,0.044,0,0,1224221,capture mode timed on the 1.1 database: no miss at any corner; worst hold +0.044 ns (sign-off) and +0.016 ns (own) on lane 3's Gray pointer at fast; domain means within 0.090 ns at fast, so no tree spread
+eco-2,2026-12-26,724a1d1,eco-signoff,0.327,0.000,0.080,0,0,1224221,release 1.2 ECO: one buffer on scan_clk's branch into lane 3 and 3 nets rerouted on the 1.1 database; capture hold at fast +0.044 to +0.080 ns; sign-off passed every check but the record (no row yet)
