@@ -420,6 +420,35 @@ module queue_mgr_tb;
         end
     end
 
+    // pool occupancy: peak of the current round, when it was reached and
+    // the bank lists at that moment
+    int round_peak = 0;
+    longint round_peak_cycle = 0;
+    int round_peak_lists [4];
+    // +trace=N prints every cycle in which the pool holds N words or more
+    int pool_trace = 33;
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            int words;
+            words = 32 - $countones(dut.u_write_buffer.pool_free);
+            if (words > round_peak) begin
+                round_peak = words;
+                round_peak_cycle = cycle;
+                for (int b = 0; b < 4; b++)
+                    round_peak_lists[b] = dut.u_write_buffer.list_count[b];
+            end
+            if (words >= pool_trace)
+                $display("POOL cycle %0d: %0d words, lists %0d %0d %0d %0d, busy %b, header %0d, stream %0d, valid %b, end %b, staged %0d %0d %0d %0d, move %0d, take %0d",
+                         cycle, words, dut.u_write_buffer.list_count[0], dut.u_write_buffer.list_count[1],
+                         dut.u_write_buffer.list_count[2], dut.u_write_buffer.list_count[3],
+                         dut.u_write_buffer.bank_busy, dut.header_read, dut.u_out_arb.stream_port,
+                         pk_valid, pk_end, dut.u_write_buffer.stage_count[0], dut.u_write_buffer.stage_count[1],
+                         dut.u_write_buffer.stage_count[2], dut.u_write_buffer.stage_count[3],
+                         dut.u_write_buffer.move_valid, dut.u_write_buffer.take_valid);
+        end
+    end
+
     // drain measurement: beats per cycle while every backlogged port holds a
     // complete frame and tready is high; a frame counts once it has been
     // queued for min_age cycles
@@ -661,6 +690,82 @@ module queue_mgr_tb;
             fail("short-frame drain below one beat per cycle");
     endtask
 
+    // Port 0 queues two long frames with the stream stopped and streams them
+    // while its third frame arrives, so that bank 0 climbs to the yield
+    // level. The pool can pass it only in a cycle in which a header read
+    // holds the one other bank with words. Ports 1 to 3 therefore end short
+    // frames together, so that their picks queue behind each other and the
+    // later header reads come late enough to meet a word of the port's next
+    // frame. Each round draws the offsets and gaps anew.
+    int pool_rounds = 12;
+    int pool_best = 0;
+
+    // short frame, then a longer one
+    task automatic late_port(input int p, input int delay, input int first, input int gap);
+        repeat (delay) @(negedge clk);
+        send_frame(p, llid_of(p, 0), first, 0, 0, gap);
+        send_frame(p, llid_of(p, 1), 400, 0, 0, 0);
+    endtask
+
+    task automatic run_pool();
+        int peaks [33];
+        setup_llids(4);
+        void'($value$plusargs("rounds=%d", pool_rounds));
+        void'($value$plusargs("trace=%d", pool_trace));
+        for (int r = 0; r < pool_rounds; r++) begin
+            int ready_at;
+            int start [4];
+            int len [4];
+            int gap [4];
+            int base;
+            ready_at = $urandom % 64;
+            base = 220 + $urandom % 120;
+            for (int p = 1; p < 4; p++) begin
+                start[p] = base + $urandom % 8;
+                len[p] = 64 + $urandom % 8;
+                gap[p] = $urandom % 32;
+            end
+            // Round 0 replays a draw that reached 29 words.
+            if (r == 0) begin
+                ready_at = 5;
+                start = (inject == "spread") ? '{0, 237, 341, 445} : '{0, 237, 241, 240};
+                len = '{0, 68, 66, 70};
+                gap = '{0, 5, 23, 6};
+            end
+
+            tready = 0;
+            send_frame(0, llid_of(0, 0), 1518, 0, 0, 0);
+            send_frame(0, llid_of(0, 1), 1518, 0, 0, 0);
+            round_peak = 0;
+            fork
+                send_frame(0, llid_of(0, 2), 1518, 0, 0, 0);
+                begin
+                    repeat (ready_at) @(negedge clk);
+                    tready = 1;
+                end
+                late_port(1, ready_at + start[1], len[1], gap[1]);
+                late_port(2, ready_at + start[2], len[2], gap[2]);
+                late_port(3, ready_at + start[3], len[3], gap[3]);
+            join
+            wait_quiet(20000);
+
+            peaks[round_peak]++;
+            $display("pool round %0d: peak %0d words at cycle %0d, lists %0d %0d %0d %0d (ready at %0d, ports 1-3 start %0d %0d %0d, length %0d %0d %0d, gap %0d %0d %0d)",
+                     r, round_peak, round_peak_cycle, round_peak_lists[0], round_peak_lists[1],
+                     round_peak_lists[2], round_peak_lists[3], ready_at, start[1], start[2], start[3],
+                     len[1], len[2], len[3], gap[1], gap[2], gap[3]);
+            if (round_peak > pool_best)
+                pool_best = round_peak;
+        end
+        check_empty();
+        $display("FIGURE pool_peak_words %0d (%0d rounds)", pool_best, pool_rounds);
+        for (int w = 26; w <= 32; w++)
+            if (peaks[w] != 0)
+                $display("  peak %0d words in %0d rounds", w, peaks[w]);
+        if (pool_best < 29)
+            fail($sformatf("pool peak %0d words, below 29", pool_best));
+    endtask
+
     task automatic run_single();
         setup_llids(2);
         tready = 0;
@@ -856,6 +961,7 @@ module queue_mgr_tb;
             "random":   run_random();
             "drain":    run_drain();
             "single":   run_single();
+            "pool":     run_pool();
             "overflow": run_overflow();
             "depth":    run_depth();
             "collide":  run_collide();
