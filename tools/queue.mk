@@ -5,7 +5,7 @@ QUEUE_BUILD := build/queue
 QUEUE_FILES := tests/queue/files.f
 QUEUE_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 QUEUE_CELLS := -v $(QUEUE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(QUEUE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-QUEUE_TESTS := basic random drain single overflow depth collide host init
+QUEUE_TESTS := basic random drain single overflow depth collide host init pool
 QUEUE_SEEDS := 1 2 3
 QUEUE_RTL   := $(filter rtl/%,$(shell cat $(QUEUE_FILES)))
 QUEUE_POPPY := poppy sim -f $(QUEUE_FILES) $(QUEUE_CELLS) --timescale 1ns/1ps --top queue_mgr_tb
@@ -73,6 +73,8 @@ test-queue-negative: $(QUEUE_BUILD)/verilator/queue_mgr_tb
 	    $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=drain +inject=yield; \
 	caught $(QUEUE_BUILD)/logs/bad_short_drain.log "short-frame drain below one beat per cycle" \
 	    $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=drain +inject=short; \
+	caught $(QUEUE_BUILD)/logs/bad_pool.log "below 29" \
+	    $(QUEUE_BUILD)/verilator/queue_mgr_tb +test=pool +rounds=1 +inject=spread; \
 	exit $$failed
 
 test-queue: lint-queue test-queue-poppy test-queue-verilator test-queue-negative
