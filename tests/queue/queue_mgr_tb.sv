@@ -696,14 +696,19 @@ module queue_mgr_tb;
     // holds the one other bank with words. Ports 1 to 3 therefore end short
     // frames together, so that their picks queue behind each other and the
     // later header reads come late enough to meet a word of the port's next
-    // frame. Each round draws the offsets and gaps anew.
+    // frame. That frame is a runt, which pushes no header, so the port stays
+    // settled while the runt's last two words reach the pool one cycle
+    // apart. Each round draws the offsets, gaps and runt lengths anew.
     int pool_rounds = 12;
     int pool_best = 0;
 
-    // short frame, then a longer one
-    task automatic late_port(input int p, input int delay, input int first, input int gap);
+    // short frame, runt, longer frame
+    task automatic late_port(input int p, input int delay, input int first, input int gap,
+                             input int runt, input int runt_gap);
         repeat (delay) @(negedge clk);
         send_frame(p, llid_of(p, 0), first, 0, 0, gap);
+        if (runt > 0)
+            send_frame(p, llid_of(p, 1), runt, 3, 0, runt_gap);
         send_frame(p, llid_of(p, 1), 400, 0, 0, 0);
     endtask
 
@@ -717,6 +722,8 @@ module queue_mgr_tb;
             int start [4];
             int len [4];
             int gap [4];
+            int runt [4];
+            int runt_gap [4];
             int base;
             ready_at = $urandom % 64;
             base = 220 + $urandom % 120;
@@ -724,6 +731,8 @@ module queue_mgr_tb;
                 start[p] = base + $urandom % 8;
                 len[p] = 64 + $urandom % 8;
                 gap[p] = $urandom % 32;
+                runt[p] = 9 + 8 * ($urandom % 3);
+                runt_gap[p] = $urandom % 4;
             end
             // Round 0 replays a draw that reached 29 words.
             if (r == 0) begin
@@ -731,6 +740,7 @@ module queue_mgr_tb;
                 start = (inject == "spread") ? '{0, 237, 341, 445} : '{0, 237, 241, 240};
                 len = '{0, 68, 66, 70};
                 gap = '{0, 5, 23, 6};
+                runt = '{0, 0, 0, 0};
             end
 
             tready = 0;
@@ -743,17 +753,17 @@ module queue_mgr_tb;
                     repeat (ready_at) @(negedge clk);
                     tready = 1;
                 end
-                late_port(1, ready_at + start[1], len[1], gap[1]);
-                late_port(2, ready_at + start[2], len[2], gap[2]);
-                late_port(3, ready_at + start[3], len[3], gap[3]);
+                late_port(1, ready_at + start[1], len[1], gap[1], runt[1], runt_gap[1]);
+                late_port(2, ready_at + start[2], len[2], gap[2], runt[2], runt_gap[2]);
+                late_port(3, ready_at + start[3], len[3], gap[3], runt[3], runt_gap[3]);
             join
             wait_quiet(20000);
 
             peaks[round_peak]++;
-            $display("pool round %0d: peak %0d words at cycle %0d, lists %0d %0d %0d %0d (ready at %0d, ports 1-3 start %0d %0d %0d, length %0d %0d %0d, gap %0d %0d %0d)",
+            $display("pool round %0d: peak %0d words at cycle %0d, lists %0d %0d %0d %0d (ready at %0d, ports 1-3 start %0d %0d %0d, length %0d %0d %0d, gap %0d %0d %0d, runt %0d %0d %0d)",
                      r, round_peak, round_peak_cycle, round_peak_lists[0], round_peak_lists[1],
                      round_peak_lists[2], round_peak_lists[3], ready_at, start[1], start[2], start[3],
-                     len[1], len[2], len[3], gap[1], gap[2], gap[3]);
+                     len[1], len[2], len[3], gap[1], gap[2], gap[3], runt[1], runt[2], runt[3]);
             if (round_peak > pool_best)
                 pool_best = round_peak;
         end
