@@ -27,3 +27,4 @@ eco-1,2026-12-26,f540462,eco-signoff,0.327,0.000,0.084,0,0,1224221,release 1.1 E
 signoff-3,2026-12-26,179dcbf,signoff,0.327,0.000,0.084,0,0,1224221,release 1.1: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) and ponrx_eco1 (31 checks); own checks passed on both databases
 handoff-3,2026-12-26,7a5f3ca,handoff,,,,,,,release 1.1 views: signal pins opened to the edge on Metal2 and Metal3 in the LEF; LEF check fails on the 1.1 LEF and passes on the new one; trial top routes 12 nets onto all four edges with 0 router violations
 proof-1,2026-12-26,c4506d8,proof,,,,,,,pool bound of 31 undecided (abc pdr stopped at 35 min); output reads proved; the pool holds one word over a yield level of 4; mutants 20 and 99 stay open
+bench-4,2026-12-26,92cbc84,bench,,,,,,,pool case in the queue bench: peak 29 words (one over the yield level) in round 0 and in 74 of 1200 drawn rounds; 30 never seen in 31480 rounds; mutants 20 and 99 pass the unit suite and stay open
