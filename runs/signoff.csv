@@ -35,3 +35,21 @@ ponrx_eco1,setup_slack_ns,0.32711
 ponrx_eco1,synth_cells,47176
 ponrx_eco1,timed_endpoints,54235
 ponrx_eco1,wire_length_um,4.60529e+06
+ponrx_eco2,bench_cycles,22870
+ponrx_eco2,bench_drain_beats_per_cycle,1
+ponrx_eco2,bench_short_drain_beats_per_cycle,1
+ponrx_eco2,bench_short_drain_group5_beats_per_cycle,1
+ponrx_eco2,bench_stamp_error_max_ns,7.6
+ponrx_eco2,cell_area_um2,1.22423e+06
+ponrx_eco2,core_area_um2,3.00606e+06
+ponrx_eco2,die_area_um2,3.09477e+06
+ponrx_eco2,excepted_endpoints,12362
+ponrx_eco2,exceptions,34
+ponrx_eco2,hold_slack_ns,0.0803
+ponrx_eco2,max_delays_ns,24
+ponrx_eco2,period_ns,8
+ponrx_eco2,power_mw,64.3127
+ponrx_eco2,setup_slack_ns,0.32711
+ponrx_eco2,synth_cells,47176
+ponrx_eco2,timed_endpoints,78846
+ponrx_eco2,wire_length_um,4.60529e+06
