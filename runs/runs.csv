@@ -30,3 +30,4 @@ proof-1,2026-12-26,c4506d8,proof,,,,,,,pool bound of 31 undecided (abc pdr stopp
 capture-1,2026-12-26,0469e57,timing,0.327,0.000,0.044,0,0,1224221,capture mode timed on the 1.1 database: no miss at any corner; worst hold +0.044 ns (sign-off) and +0.016 ns (own) on lane 3's Gray pointer at fast; domain means within 0.090 ns at fast, so no tree spread
 eco-2,2026-12-26,724a1d1,eco-signoff,0.327,0.000,0.080,0,0,1224221,release 1.2 ECO: one buffer on scan_clk's branch into lane 3 and 3 nets rerouted on the 1.1 database; capture hold at fast +0.044 to +0.080 ns; sign-off passed every check but the record (no row yet)
 bench-4,2026-12-26,92cbc84,bench,,,,,,,pool case in the queue bench: peak 29 words (one over the yield level) in round 0 and in 74 of 1200 drawn rounds; 30 never seen in 31480 rounds; mutants 20 and 99 pass the unit suite and stay open
+signoff-4,2026-12-26,1305b32,signoff,0.327,0.000,0.080,0,0,1224221,release 1.2: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) and ponrx_eco2 (31); own checks passed on all three databases; capture hold at fast +0.080 ns
