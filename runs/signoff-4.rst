@@ -117,7 +117,8 @@ Hand-off
 --------
 
 ``make handoff`` then built the 1.2 package in the same clone from the 1.2
-database: 12 views with the capture SDC, the LEF check (every supply pin
+database, and again at a1887ec once this run was in the run table, so that
+its manifest names it: 12 views with the capture SDC, the LEF check (every supply pin
 open on TopMetal1, every signal pin open to the edge on its own layer), the
 three modes' SDC read in a plain timer, and the trial top (supply straps,
 and 12 signal nets routed onto all four edges with no violation). ``make
