@@ -168,6 +168,195 @@ earlier. ``make check-clocks`` holds every domain to its window at the slow
 and fast corners. The gaps at the typical corner are reported only.
 
 
+Release 2.0 layout
+==================
+
+Release 2.0 is a new place and route of release 1.2's design. The RTL and
+the synthesized netlist are release 1.1's, the constraints are release
+1.2's in all three modes, and ports, pin shapes, pin order, outline,
+macro placement, keep-outs and power grid are those of release 1.0, so the
+chip takes the block as a drop-in. What changes is inside the core: the
+scan chains are balanced across the domains with lockup latches, spare
+cells are placed for later metal-only fixes, and the test clock balance is
+met by the clock tree stage instead of an ECO.
+
+Scan chains
+-----------
+
+In releases 1.0 to 1.2 no chain mixes domains, so the longest core chain
+(3,653 flops) sets the shift time. Release 2.0 spreads the 11,892 scan
+flops of the 1.1 netlist evenly over the eight chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 30
+
+   * - Chain
+     - Segments, scan_in to scan_out
+     - Flops
+     - Latches
+     - Ends at scan_out[k] timed on
+   * - 0 to 3
+     - core_clk (1,276), then lane k (211)
+     - 1,487
+     - 1
+     - rx_clk k
+   * - 4
+     - core_clk (1,396), then hclk (90)
+     - 1,486
+     - 1
+     - hclk
+   * - 5 to 7
+     - core_clk
+     - 1,486
+     - 0
+     - core_clk
+
+Every chain ends in the domain that the functional constraints time its
+scan_out on, because the last flop drives scan_out through one buffer, and a
+core flop at scan_out[4] would miss func setup by about 4 ns at the slow
+corner against hclk's output budget. The core segment therefore always
+comes first. A chain shifts in 1,487 scan_clk cycles instead of 3,653, which
+at 25 MHz is 59.5 us a pattern instead of 146.1 us, 2.46 times fewer tester
+cycles. The lockup latches do not add a cycle.
+
+The stitch orders each domain by placement, in 40 um columns walked north
+and south in turn, as in release 1.0. The core order is then cut into eight
+segments in this order from west to east: chain 4, 0, 5, 1, 6, 2, 7, 3. The
+test pins sit on the west edge and hclk's logic at the west end of the
+spine, while lane k lies around x = (2k + 1) W / 8 in the lane band, so
+chain 4's core segment ends next to hclk and every lane chain's core
+segment ends within about one eighth of the core width of its lane. A
+chain's scan_in wire runs from the west edge to its first flop, and its
+last flop drives scan_out at the pin through a buffer, as before.
+
+A synchronizer's first stage (``*.stage1*``) may sit at no segment's end,
+neither at a chain's end, where it would drive the scan_out buffer, nor at
+a core segment's end, where it would drive a lockup latch. Both break the
+synchronizer rule of sign-off's crossing check, which allows a first stage
+to feed only the next stage and flops' scan inputs. Where the placement
+order puts a first stage last, the nearest flop before it that is not a
+first stage is moved to the end.
+
+Lockup latches
+--------------
+
+Each change of domain has one ``sg13g2_dllrq_1`` between the last flop of
+the core segment and the first flop of the next segment. Its GATE_N takes
+the same clock net as the core segment's last flop, so it is open while
+that clock is low and sits on the launching domain's tree. RESET_B is tied
+high. The latch is placed beside the segment's last flop, before clock tree
+synthesis, so the tree builder puts it on that flop's leaf.
+
+In shift mode all six domains run on scan_clk, but through different
+trees, and the arrival at a lane's or hclk's flops can be earlier or later
+than at core's by up to a few hundred picoseconds. Without the latch, the
+first lane flop would capture the core flop's new value whenever its
+clock arrives later than the core flop's clock plus clock-to-output. With
+the latch, the core flop's new value passes the latch only at the falling
+edge of core's clock, half a scan_clk cycle (20 ns) later, so the hold
+across the domain change is about 20 ns less the skew, and setup into the
+next flop still has about half a cycle. The latch's own input is checked
+against the closing (rising) edge of the same leaf as the flop that drives
+it, which is an ordinary hold path of one tree.
+
+In functional and capture mode scan_en is 0, so no flop reads its scan
+input and the latches carry nothing that is captured. The latch is timed as
+a path of the core clock from the segment's last flop, and its output goes
+only to the next flop's SCD pin.
+
+Spare cells
+-----------
+
+Spare cells let a later fix change the logic in metal and via layers only.
+They are placed in groups on a regular grid over the standard-cell area
+(lane band, spine and the gaps of both macro rows), fixed before global
+placement, so the placer spreads the logic round them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Cell
+     - Per group
+     - Use
+   * - sg13g2_inv_1
+     - 2
+     - inversion, or a pair as a delay
+   * - sg13g2_buf_2
+     - 1
+     - a buffer or a delay on a branch (the 1.2 change used one)
+   * - sg13g2_nand2_1
+     - 2
+     - the 1.1 change used one in each lane
+   * - sg13g2_nor2_1
+     - 1
+     -
+   * - sg13g2_and2_1
+     - 1
+     - the 1.1 change used one in each lane
+   * - sg13g2_or2_1
+     - 1
+     -
+   * - sg13g2_nand3b_1
+     - 1
+     - the 1.1 change used one in each lane
+   * - sg13g2_a21oi_1
+     - 1
+     - an and-or gate for an enable or a qualifier
+   * - sg13g2_mux2_1
+     - 1
+     - a select or a hold loop
+   * - sg13g2_tielo
+     - 1
+     - ties every input of the group's gates
+   * - sg13g2_sdfrbp_1, with sg13g2_tiehi
+     - 1 in every other group
+     - a register, with its reset tied inactive
+
+A group without a flip-flop is 12 cells, 28.3 um of row and 106 um2. The
+flip-flop and its tie add 76 um2. A metal fix needs a spare within reach of
+the nets it changes, and a new wire of 150 um at the slow corner costs a
+``_1`` driver about 0.3 ns, which a fix on a path with a few hundred
+picoseconds of slack can afford. On a grid of pitch P the farthest point
+lies P away in Manhattan distance from the nearest group, so we take
+P = 150 um. The flip-flops sit in every other group in a checkerboard, whose
+farthest point is also P away, so half the flops cost no reach. The lane
+band takes two grid rows, the spine three and each macro-row gap two, with
+columns every 150 um, which gives about 105 groups and 52 flip-flops,
+about 15,000 um2 or 1.3% of the 1.14 mm2 of cells. Utilization rises by
+about 0.7 points from release 1.0's 54.8%, inside the floorplan check's
+57%. A denser grid of 100 um would take 30,000 um2 and bring placement
+close to that bound once repair has added its cells.
+
+Every input of a spare gate is tied to the group's own tie cell, which is
+placed and fixed with the group and is never shared with the logic, so a fix
+can take one input off the tie and onto a net by metal alone. Outputs are
+left open. The spare flip-flop's D, SCD and SCE are tied low and RESET_B high.
+A flip-flop with its clock on a tie cell is an unclocked register to the
+timer, so each spare flip-flop's clock pin is connected, before the tree is
+built, to the root net of its region's domain (rx_clk k in lane k's part of
+the lane band, core_clk elsewhere), and the tree builder hangs it on the
+nearest leaf. No spare is in a chain. The floorplan check of release 2.0
+counts the groups by region and checks the mix, the ties and that no spare
+output drives a net.
+
+Test clock balance in release 2.0
+---------------------------------
+
+The windows in Test clock balance were derived from the 1.1 layout's
+crossings and tester pins. Release 2.0 places every cell and builds every
+tree again, so its windows are derived in the same way from its own worst
+crossing of each domain pair and its own tester pins, one corner a session
+at the slow and fast corners. The clock tree stage builds the trees with
+capture mode loaded beside func and shift, so that hold repair sees the
+crossings, and then gives a scan_clk branch into a root mux a buffer if its
+domain lies outside its window. The stage stops unless capture hold is at
+least 0.03 ns on every domain pair and every tester pin at the slow and
+fast corners, each timed in a session of its own. core_clk's insertion at
+the slow corner must stay at or under release 1.2's 2.514 ns.
+
+
 Resets
 ======
 
