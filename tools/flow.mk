@@ -50,3 +50,18 @@ define eco_stage
 	@mkdir -p $(1)/eco
 	FLOW_BUILD=$(1) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
+
+# A release 2.0 stage: release 1.1's netlist, laid out in build/r2.
+# $(1) stage folder, $(2) script, $(3) log name
+define r2_stage
+	@mkdir -p $(R2)/$(1)
+	FLOW_BUILD=$(R2) NETLIST=$(R2_NETLIST) $(LAYPNR) -exit $(2) > $(R2)/$(1)/$(3).log 2>&1 || { tail -30 $(R2)/$(1)/$(3).log; exit 1; }
+endef
+
+# A release 2.0 check script; $(3) sets its environment.
+# $(1) stage folder, $(2) script, $(3) variables
+define r2_check_stage
+	@mkdir -p $(R2)/$(1)
+	@FLOW_BUILD=$(R2) $(3) $(LAYPNR) -exit $(2) > $(R2)/$(1)/$(notdir $(basename $(2))).log 2>&1; status=$$?; \
+		grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R2)/$(1)/$(notdir $(basename $(2))).log; exit $$status
+endef
