@@ -355,6 +355,45 @@ eco2-checks: $(ECO2)/eco/ponrx.odb
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.2 checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 1.2 checks"
 
+# Release 2.0
+# A new place and route of release 1.1's netlist with release 1.2's
+# constraints, in build/r2. The floorplan, scan replacement and power grid
+# are release 1.0's scripts. Placement with spares and balanced chains, and
+# the trees with the capture mode, are 2.0's own.
+R2         := build/r2
+R2_NETLIST := $(ECO1)/synth/ponrx.v
+
+.PHONY: r2 r2-floorplan r2-scan r2-pdn r2-place r2-place-report r2-check-floorplan r2-placed-image
+r2: r2-place-report r2-check-floorplan
+
+r2-floorplan: $(R2)/floorplan/ponrx.odb
+
+$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) flow/settings.tcl flow/floorplan.tcl FORCE
+	$(stamp)
+
+$(R2)/floorplan/ponrx.odb: $(R2)/floorplan/inputs.sha256
+	$(call r2_stage,floorplan,flow/floorplan.tcl,floorplan)
+
+r2-scan: $(R2)/scan/ponrx.odb
+
+$(R2)/scan/inputs.sha256: $(R2)/floorplan/ponrx.odb flow/settings.tcl flow/scan_replace.tcl FORCE
+	$(stamp)
+
+$(R2)/scan/ponrx.odb: $(R2)/scan/inputs.sha256
+	$(call r2_stage,scan,flow/scan_replace.tcl,scan_replace)
+
+r2-pdn: $(R2)/pdn/ponrx.odb
+
+$(R2)/pdn/inputs.sha256: $(R2)/scan/ponrx.odb flow/settings.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
+	$(call r2_stage,pdn,flow/pdn.tcl,pdn)
+
+# Release 2.0 placement
+
+# Release 2.0 trees, routing and views
+
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
 
