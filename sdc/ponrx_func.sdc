@@ -168,3 +168,21 @@ set response_payload [get_cells u_ahb_regs.response_data*]
 set_max_delay 10.0 -ignore_clock_latency -from $response_payload -to [get_clocks hclk]
 # The copy is qualified by the synchronized ack, so hold is not a check.
 set_false_path -hold -from $response_payload -to [get_clocks hclk]
+
+# lockup latches
+# Where a chain changes domain (release 2.0 on), a lockup latch feeds the
+# next flop's scan input only. This mode never selects that input, but the
+# flop's scan-input checks carry no condition on scan_en, so each latch is
+# bounded like the crossings above. Earlier layouts have no latch, so the
+# cells are searched without a pattern that could match nothing.
+set lockup_latches {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "sg13g2_dllrq_1"} {
+        lappend lockup_latches $cell
+    }
+}
+if {[llength $lockup_latches] > 0} {
+    set_max_delay 8.0 -ignore_clock_latency -from $lockup_latches
+    # No flop takes the latch's output in this mode, so hold is not a check.
+    set_false_path -hold -from $lockup_latches
+}
