@@ -65,3 +65,22 @@ define r2_check_stage
 	@FLOW_BUILD=$(R2) $(3) $(LAYPNR) -exit $(2) > $(R2)/$(1)/$(notdir $(basename $(2))).log 2>&1; status=$$?; \
 		grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R2)/$(1)/$(notdir $(basename $(2))).log; exit $$status
 endef
+
+# Release 2.0's capture stop check, one session a corner. Every corner runs
+# and prints its misses and figures, and on any miss the files in $(4) are
+# removed, so that the stage's database is not kept.
+# $(1) log folder under $(R2), $(2) corners, $(3) variables, $(4) files
+define r2_capture_check
+	@mkdir -p $(R2)/$(1)
+	@failed=""; \
+	for corner in $(2); do \
+	    log=$(R2)/$(1)/capture_check_$$corner.log; \
+	    FLOW_BUILD=$(R2) CAPTURE_CORNER=$$corner $(3) $(LAYPNR) -exit flow/r2/capture_check.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(MISS|FIGURE|CHECK|    )' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
+	        failed="$$failed $$corner"; \
+	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL capture check at $$corner ended without a verdict, see $$log"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then $(if $(4),rm -f $(4);) echo "capture stop check failed at$$failed"; exit 1; fi
+endef
