@@ -364,7 +364,7 @@ R2         := build/r2
 R2_NETLIST := $(ECO1)/synth/ponrx.v
 
 .PHONY: r2 r2-floorplan r2-scan r2-pdn r2-place r2-place-report r2-check-floorplan r2-placed-image
-r2: r2-place-report r2-check-floorplan
+r2: r2-place-report r2-check-floorplan r2-cts r2-cts-gray r2-eco r2-route-report r2-gds r2-views r2-image
 
 r2-floorplan: $(R2)/floorplan/ponrx.odb
 
@@ -393,6 +393,135 @@ $(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
 # Release 2.0 placement
 
 # Release 2.0 trees, routing and views
+# The stages from the tree on time func, shift and capture at the slow and
+# fast corners. The tree stage gives scan_clk's branches into the root muxes
+# their delay before it repairs, and its database is kept only when the
+# capture stop check passes at every corner, a session each. The same check
+# runs on the final database with its extraction. GDS, views and picture
+# are made with release 1.0's scripts from build/r2/eco.
+R2_LAYOUT := flow/settings.tcl flow/r2/settings.tcl flow/r2/load.tcl flow/wire_rc.tcl \
+	$(FUNC_SDC) sdc/ponrx_shift.sdc sdc/ponrx_capture.sdc
+R2_CAPTURE_CORNERS := slow typical fast
+R2_CAPTURE_INPUTS := flow/r2/capture_check.tcl flow/r2/capture_timing.tcl
+
+.PHONY: r2-cts r2-cts-gray r2-groute r2-route r2-eco r2-route-report r2-gds r2-views r2-image \
+	r2-capture-check r2-capture-check-negative
+
+r2-cts: $(R2)/cts/ponrx.odb
+
+$(R2)/cts/inputs.sha256: $(R2)/place/ponrx.odb $(R2_LAYOUT) $(R2_CAPTURE_INPUTS) flow/clock_root.tcl \
+		flow/r2/cts.tcl tools/cts_hook.tcl FORCE
+	$(stamp)
+
+$(R2)/cts/ponrx.odb: $(R2)/cts/inputs.sha256
+	$(call r2_stage,cts,flow/r2/cts.tcl,cts)
+	$(call sdc_match_check,r2/cts,cts)
+	@grep -E '^(branch|tree:|setup|hold)' $(R2)/cts/reports/summary.txt
+	$(call r2_capture_check,cts,$(R2_CAPTURE_CORNERS),CAPTURE_LAYOUT=$(R2)/cts/ponrx.odb,\
+		$(R2)/cts/ponrx.odb $(R2)/cts/ponrx.def $(R2)/cts/ponrx.v)
+
+# Gray pointer arrival and skew on the tree's estimates, as a report ahead
+# of routing
+r2-cts-gray: $(R2)/cts/ponrx.odb
+	$(MAKE) --no-print-directory check-gray ODB=$(R2)/cts/ponrx.odb DEF= CHECK_BUILD=$(R2)/cts/checks
+
+r2-groute: $(R2)/groute/ponrx.odb
+
+$(R2)/groute/inputs.sha256: $(R2)/cts/ponrx.odb $(R2_LAYOUT) flow/r2/global_route.tcl FORCE
+	$(stamp)
+
+$(R2)/groute/ponrx.odb: $(R2)/groute/inputs.sha256
+	$(call r2_stage,groute,flow/r2/global_route.tcl,global_route)
+	$(call sdc_match_check,r2/groute,global_route)
+
+r2-route: $(R2)/route/ponrx.odb
+
+$(R2)/route/inputs.sha256: $(R2)/groute/ponrx.odb $(R2_LAYOUT) flow/r2/route.tcl FORCE
+	$(stamp)
+
+$(R2)/route/ponrx.odb: $(R2)/route/inputs.sha256
+	$(call r2_stage,route,flow/r2/route.tcl,route)
+	$(call sdc_match_check,r2/route,route)
+
+# The ECO stage passes an unchanged database on with the routed one's date,
+# so both are touched, as in release 1.0.
+r2-eco: $(R2)/eco/ponrx.odb
+
+$(R2)/eco/inputs.sha256: $(R2)/route/ponrx.odb $(R2_LAYOUT) $(R2_CAPTURE_INPUTS) flow/r2/eco.tcl FORCE
+	$(stamp)
+
+$(R2)/eco/ponrx.odb: $(R2)/eco/inputs.sha256
+	$(call r2_stage,eco,flow/r2/eco.tcl,eco)
+	$(call sdc_match_check,r2/eco,eco)
+	@cat $(R2)/eco/reports/summary.txt
+	@touch $@
+	@touch $(R2)/eco/reports/ponrx.spef
+	$(call r2_capture_check,eco,$(R2_CAPTURE_CORNERS),\
+		CAPTURE_LAYOUT=$(R2)/eco/ponrx.odb CAPTURE_SPEF=$(R2)/eco/reports/ponrx.spef,\
+		$(R2)/eco/ponrx.odb $(R2)/eco/ponrx.def $(R2)/eco/ponrx.v)
+
+r2-route-report: $(R2)/route/reports/summary.txt
+
+$(R2)/route/report.sha256: $(R2)/route/ponrx.odb $(R2_LAYOUT) flow/r2/report_route.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R2)/route/reports/summary.txt: $(R2)/route/report.sha256
+	$(call r2_stage,route,flow/r2/report_route.tcl,report_route)
+	$(call sdc_match_check,r2/route,report_route)
+
+r2-gds: $(R2)/gds/ponrx.gds
+
+$(R2)/gds/ponrx.gds: $(R2)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(R2)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(R2)/eco/ponrx.def --out $@ > $(R2)/gds/gds.log 2>&1 \
+		|| { tail -20 $(R2)/gds/gds.log; exit 1; }
+
+r2-views: $(foreach corner,$(VIEW_CORNERS),$(R2)/views/ponrx_$(corner).lib) \
+	$(R2)/views/ponrx_func.sdc $(R2)/views/ponrx_shift.sdc $(R2)/views/ponrx_capture.sdc
+
+$(R2)/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(R2)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(R2)/views/ponrx_%.lib: $(R2)/eco/ponrx.odb $(R2)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(R2))
+
+$(R2)/views/ponrx_func.sdc $(R2)/views/ponrx_shift.sdc $(R2)/views/ponrx_capture.sdc: $(R2)/views/ponrx_%.sdc: \
+		$(R2)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(R2))
+
+r2-image: $(R2)/route/ponrx_routed.png
+
+$(R2)/route/ponrx_routed.png: $(R2)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(R2)/route
+	FLOW_BUILD=$(R2) $(call image_stage,r2/route,routed_image)
+
+# The stop check on any database, and on a bad input that it must reject: a
+# capture SDC that makes lane 2's clock mux 1.5 ns slow at the fast corner,
+# which takes the tester pins' hold into lane 2 far below the bound. The
+# session holds a func scene too, so the delay names its scene.
+R2_CHECK_LOG    ?= cts/check
+R2_CHECK_LAYOUT ?= $(R2)/cts/ponrx.odb
+R2_CHECK_SPEF   ?=
+R2_NEGATIVE     := $(R2)/cts/negative
+
+r2-capture-check:
+	$(call r2_capture_check,$(R2_CHECK_LOG),$(R2_CAPTURE_CORNERS),\
+		CAPTURE_LAYOUT=$(R2_CHECK_LAYOUT) CAPTURE_SPEF=$(R2_CHECK_SPEF) CAPTURE_SDC=$(CAPTURE_SDC))
+
+r2-capture-check-negative: $(R2)/cts/ponrx.odb
+	@mkdir -p $(R2_NEGATIVE)
+	@{ cat sdc/ponrx_capture.sdc; echo "set_assigned_delay -cell -scene capture_fast" \
+	    "-from [get_pins {g_lane[2].u_rx_clk_mux.u_mux/A1}] -to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 1.5"; } \
+	    > $(R2_NEGATIVE)/slow_lane2_mux.sdc
+	@if $(MAKE) --no-print-directory r2-capture-check R2_CAPTURE_CORNERS=fast R2_CHECK_LOG=cts/negative \
+	    CAPTURE_SDC=$(R2_NEGATIVE)/slow_lane2_mux.sdc > $(R2_NEGATIVE)/check.log 2>&1; then \
+	    cat $(R2_NEGATIVE)/check.log; echo "CHECK FAIL the capture stop check passed with lane 2's mux 1.5 ns slow"; exit 1; \
+	fi
+	@grep -E '^MISS capture hold .* -> lane2 ' $(R2_NEGATIVE)/check.log \
+	    || { cat $(R2_NEGATIVE)/check.log; echo "CHECK FAIL the capture stop check failed, but not on lane 2"; exit 1; }
+	@echo "CHECK PASS capture stop check negative run: it rejects a capture SDC with lane 2's mux 1.5 ns slow"
+
 
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
