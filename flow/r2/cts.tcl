@@ -49,11 +49,11 @@ puts $summary "tree: [dict size $domains] clocked instances on the six roots, $l
 # scan_clk branches
 # The branch buffers are set from the capture timing of the bare tree,
 # before hold repair, which would otherwise mend the same crossings with
-# delay cells on functional paths. A buffer on a domain's branch moves all
-# of its registers, so a crossing into the domain gains what it gains, a
-# crossing out of it loses as much, and the tester's pins, whose budgets
-# count from the mean arrival over every register, move by the weighted
-# mean of all branches.
+# delay cells on functional paths. A buffer on a domain's branch makes all
+# of its registers later, so a crossing out of the domain gains hold by the
+# buffer's delay, a crossing into it loses as much, and the tester's pins,
+# whose budgets count from the mean arrival over every register, move by
+# the weighted mean of all branches.
 proc branch_arrival {domain scene} {
     set pin [get_pins "[dict get $::branch_muxes $domain]/A1"]
     sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
@@ -64,15 +64,20 @@ proc branch_arrival {domain scene} {
     return [expr {($early + $late) / 2}]
 }
 
-# Crossings that a branch can move: two domains, or a domain and the pins
+# Crossings that a branch can move: two domains, or a domain and the output
+# pins. Before repair the tester's inputs have none of the hold delay that
+# shift mode needs at them in any case, so their hold says nothing of the
+# window here. Repair mends them after the branches are set, and the stop
+# check holds them to the bound.
 proc branch_pairs {holds} {
     set pairs {}
     dict for {key slack} $holds {
         lassign [split [string map {" -> " " "} $key]] from to
-        foreach name {from to} {
-            if {[is_pin_group [set $name]]} {
-                set $name pins
-            }
+        if {[is_pin_group $from]} {
+            continue
+        }
+        if {[is_pin_group $to]} {
+            set to pins
         }
         if {$from eq $to || "other" in [list $from $to]} {
             continue
@@ -128,7 +133,7 @@ proc search_branches {holds counts steps sizes target} {
             }
             foreach pair [dict get $pairs $scene] {
                 lassign $pair key from to slack
-                set moved [expr {$slack + $shift($to) - $shift($from)}]
+                set moved [expr {$slack + $shift($from) - $shift($to)}]
                 if {($slack >= $target && $moved < $target) || ($slack < $target && $moved < $slack - 1e-6)} {
                     set allowed 0
                     break
@@ -200,8 +205,7 @@ proc capture_figures {channel label} {
                 $label $scene $name $count $least $mean $most [expr {$mean - [lindex [dict get $arrivals core] 2]}]]
         }
         dict set holds $scene [capture_holds $::domains $scene]
-        foreach pair [branch_pairs [dict get $holds $scene]] {
-            lassign $pair key from to slack
+        dict for {key slack} [dict get $holds $scene] {
             puts $channel [format "%s %-12s hold %-26s %.3f ns" $label $scene $key $slack]
         }
     }
