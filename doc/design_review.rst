@@ -779,6 +779,146 @@ lane 3 and hclk, had been run. The findings and what became of them:
        session.
      - ``make eco2-checks`` and sign-off of ponrx_eco2
 
+Review of release 2.0
+=====================
+
+Release 2.0 lays out release 1.2's design again with chains balanced across
+the domains, lockup latches, spare cells and the test clock balance built
+by the tree stage. The plan (specification, Release 2.0 layout) was
+reviewed against the requirements by a reviewer who had no part in it and
+was given only the requirements, the plan and the sections of the
+specification and integration notes that it builds on, with the sign-off
+command's help. No flow script had been changed. The plan was then
+revised, and the layout scripts were written from the revised plan. The
+first five rows are cases that the work order had already settled; the
+others are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A spare flip-flop with its clock on a tie cell is an unclocked
+       register to the timer, which fails sign-off's constraint check.
+     - serious
+     - Each spare flip-flop's clock pin is on the output of its region's
+       root clock mux before the tree is built, and the tree builder hangs
+       it on a leaf. Only D, SCD, SCE and RESET_B are tied.
+     - sign-off of ponrx_r2 (constrained, clocks), floorplan check of 2.0
+       (spare rule)
+   * - The windows of the test clock balance come from the 1.1 layout's
+       crossings, and 2.0 places every cell and builds every tree again.
+     - serious
+     - 2.0 derives its own windows from its own worst crossing of each
+       domain pair and its tester pins, one corner a session, and the tree
+       stage stops on capture hold, not on the old windows.
+     - ``make balance-windows`` on the 2.0 database, the tree stage's
+       capture check, ``make r2-checks``
+   * - A chain that ends on a core flop at scan_out[4] misses func setup
+       by about 4 ns at slow, because the functional constraints time
+       scan_out[k] on its chain's domain.
+     - serious
+     - The core segment comes first, so chain k ends in scan_out[k]'s
+       domain.
+     - floorplan check of 2.0 (chain rule), sign-off of ponrx_r2 (slack)
+   * - A synchronizer's first stage at the end of a segment drives a
+       lockup latch, which breaks the synchronizer rule of sign-off's
+       crossing check just as a first stage at a chain's end does.
+     - serious
+     - No synchronizer stage begins or ends a segment.
+     - floorplan check of 2.0 (chain rule, seen failing on a doctored
+       database), sign-off of ponrx_r2 (crossings)
+   * - CI checks release 1.0's placement with the floorplan check, whose
+       chain rules 2.0 breaks on purpose.
+     - serious
+     - The 2.0 rules are selected by a setting that only 2.0's build
+       reads. Each is seen failing once on release 1.0's placement.
+     - ``make r2-check-floorplan-negative``, CI
+   * - The SCD checks of the kit's scan flops carry no condition on SCE, so
+       in func every latch-to-SCD path is live on the other clock. From
+       core_clk to hclk the nearest edges are 2 ns apart, and chain 4's
+       junction would miss setup unless hclk's insertion were above about
+       1.7 ns.
+     - serious
+     - The functional constraints bound every sg13g2_dllrq_1 with a
+       maximum delay of one core period that ignores latency, and no hold,
+       with the reason in the SDC. Releases 1.0 to 1.2 have no such cell,
+       and their synthesized netlists came out byte-identical.
+     - sign-off of ponrx_r2 (sdc, constrained, exceptions, slack)
+   * - scan_in[k] would move onto core_clk flops with the core-first order.
+     - none
+     - None. The functional constraints hold scan_in at 0 by case
+       analysis, so it is untimed there.
+     - sign-off of ponrx_r2 (slack, clocks)
+   * - One tie cell per spare group would drive 22 to 25 inputs, over the
+       kit's fanout limit of 8.
+     - serious
+     - Three or four tielo cells per group, at most eight loads each, and
+       one tiehi for the flip-flop's reset.
+     - floorplan check of 2.0 (tie loads, seen failing on a one-tie group),
+       sign-off of ponrx_r2 (electrical)
+   * - The capture bound and the windows left out the typical corner,
+       which sign-off times and which slow and fast do not bound.
+     - minor
+     - The windows, the tree stage's check and the own checks run at all
+       three corners.
+     - the tree stage's capture check, ``make r2-checks``
+   * - Buffers on a domain's own branch can only make it later. A late
+       hclk needs core_clk's branch moved, which moves every lane.
+     - minor
+     - The branch step searches the counts on all six branches against
+       every corner at once, and stops if none fits.
+     - the tree stage's log
+   * - If hold repair ran before the branch buffers, it would put delay
+       cells on the Gray pointers and elastic buffer paths, which also slow
+       them in func.
+     - minor
+     - The branch buffers are set right after the tree, before any repair.
+     - ``make check-gray`` on the 2.0 database
+   * - A core segment could end on a flop behind a clock gate, and the
+       latch would be a seventh load on a gate built for six.
+     - minor
+     - A core segment ends on a flop clocked straight from the core_clk
+       root.
+     - floorplan check of 2.0, sign-off of ponrx_r2 (clocks, electrical)
+   * - Only first stages were kept off segment ends, and a first stage at
+       a segment's start would take its scan input from another domain's
+       latch.
+     - minor
+     - Every synchronizer has two stages. No stage of either kind begins or
+       ends a segment.
+     - floorplan check of 2.0
+   * - "Root net" for a spare flip-flop's clock was ambiguous, and a
+       core_clk fix in the lane band finds no core_clk spare register
+       nearby.
+     - minor
+     - The clock mux output is named. The lane band's spare flip-flops
+       stay on rx_clk as the plan has them, and the limit is listed.
+     - floorplan check of 2.0 (spare clocks)
+   * - Lane segments walked from their far end make the junction hops
+       1.2 to 1.3 mm long.
+     - minor
+     - Each lane segment starts near its latch and ends towards the west
+       pins.
+     - the stitch report of 2.0
+   * - core_clk's bound of 2.514 ns is a sign-off figure, not a tree-stage
+       estimate.
+     - minor
+     - The tree stage reports the estimate and stops above the bound, and
+       the routed stage measures it again on the extracted wires.
+     - the tree stage's log, sign-off of ponrx_r2 (clock_latency_ns)
+   * - The group count, the latch entry for the logic check, the spare
+       flip-flops in the chain check and the documents that the new chains
+       change.
+     - minor
+     - The count is the layout's, the five latches have an allow entry,
+       spares are left out of the chain count, and the documents are
+       updated.
+     - floorplan check of 2.0, sign-off of ponrx_r2 (logic)
+
 Known limits
 ============
 

@@ -173,7 +173,8 @@ Release 2.0 layout
 
 Release 2.0 is a new place and route of release 1.2's design. The RTL and
 the synthesized netlist are release 1.1's, the constraints are release
-1.2's in all three modes, and ports, pin shapes, pin order, outline,
+1.2's in all three modes with one added bound for the lockup latches
+(below), and ports, pin shapes, pin order, outline,
 macro placement, keep-outs and power grid are those of release 1.0, so the
 chip takes the block as a drop-in. What changes is inside the core: the
 scan chains are balanced across the domains with lockup latches, spare
@@ -226,17 +227,25 @@ segments in this order from west to east: chain 4, 0, 5, 1, 6, 2, 7, 3. The
 test pins sit on the west edge and hclk's logic at the west end of the
 spine, while lane k lies around x = (2k + 1) W / 8 in the lane band, so
 chain 4's core segment ends next to hclk and every lane chain's core
-segment ends within about one eighth of the core width of its lane. A
+segment ends within about one eighth of the core width of its lane. Each
+lane segment is then walked from its east end to its west end, so that it
+starts near the latch and ends as near the west pins as the lane allows. A
 chain's scan_in wire runs from the west edge to its first flop, and its
 last flop drives scan_out at the pin through a buffer, as before.
 
 A synchronizer's first stage (``*.stage1*``) may sit at no segment's end,
 neither at a chain's end, where it would drive the scan_out buffer, nor at
 a core segment's end, where it would drive a lockup latch. Both break the
-synchronizer rule of sign-off's crossing check, which allows a first stage
-to feed only the next stage and flops' scan inputs. Where the placement
-order puts a first stage last, the nearest flop before it that is not a
-first stage is moved to the end.
+synchronizer rule of sign-off's crossing check. With scan_en held at 0 a
+flop's scan input reads nothing, so a first stage may feed the next flop of
+its chain, but a latch or the scan_out buffer is a load of its own. Every
+synchronizer in the RTL has two stages, so ``*.stage1*`` names every stage
+but the last. To keep the junctions simple, no synchronizer stage of either
+kind begins or ends a segment, and a core segment ends on a flop that is
+clocked straight from the core_clk root, not behind a clock gate, since a
+gate drives at most six flops. Where the placement order breaks one of
+these rules, the nearest flop that keeps it is moved to the segment's end
+(or start).
 
 Lockup latches
 --------------
@@ -261,9 +270,17 @@ against the closing (rising) edge of the same leaf as the flop that drives
 it, which is an ordinary hold path of one tree.
 
 In functional and capture mode scan_en is 0, so no flop reads its scan
-input and the latches carry nothing that is captured. The latch is timed as
-a path of the core clock from the segment's last flop, and its output goes
-only to the next flop's SCD pin.
+input and the latches carry nothing that is captured. The kit's scan flops
+carry no condition on SCE in their scan-input checks, though, so in the
+functional mode a latch's path to the next flop is timed on the other
+clock. From core_clk to hclk the nearest edges are 2 ns apart (the latch
+opens at 28 ns and hclk captures at 30 ns), which the latch's delay and the
+difference in insertion would miss. The functional constraints therefore
+bound every ``sg13g2_dllrq_1`` like the other crossings, with a maximum
+delay of one core period that ignores clock latency and no hold check. The
+block finds no such cell in releases 1.0 to 1.2, so their timing is
+unchanged. In capture mode the latch is a scan_clk path that opens half a
+cycle after its data leaves.
 
 Spare cells
 -----------
@@ -308,14 +325,16 @@ placement, so the placer spreads the logic round them.
      - 1
      - a select or a hold loop
    * - sg13g2_tielo
-     - 1
-     - ties every input of the group's gates
+     - 3, or 4 with the flip-flop
+     - ties every input of the group's gates, at most eight each
    * - sg13g2_sdfrbp_1, with sg13g2_tiehi
      - 1 in every other group
      - a register, with its reset tied inactive
 
-A group without a flip-flop is 12 cells, 28.3 um of row and 106 um2. The
-flip-flop and its tie add 76 um2. A metal fix needs a spare within reach of
+The group's 11 gates have 22 inputs and the flip-flop 4 more, and the kit's
+fanout limit of 8 holds on tie nets too, so one tie cell would not do. A
+group without a flip-flop is 14 cells, 32.2 um of row and 121 um2. The
+flip-flop and its two ties add 83 um2. A metal fix needs a spare within reach of
 the nets it changes, and a new wire of 150 um at the slow corner costs a
 ``_1`` driver about 0.3 ns, which a fix on a path with a few hundred
 picoseconds of slack can afford. On a grid of pitch P the farthest point
@@ -323,21 +342,22 @@ lies P away in Manhattan distance from the nearest group, so we take
 P = 150 um. The flip-flops sit in every other group in a checkerboard, whose
 farthest point is also P away, so half the flops cost no reach. The lane
 band takes two grid rows, the spine three and each macro-row gap two, with
-columns every 150 um, which gives about 105 groups and 52 flip-flops,
-about 15,000 um2 or 1.3% of the 1.14 mm2 of cells. Utilization rises by
-about 0.7 points from release 1.0's 54.8%, inside the floorplan check's
-57%. A denser grid of 100 um would take 30,000 um2 and bring placement
-close to that bound once repair has added its cells.
+columns every 150 um, which gives about 114 groups and 57 flip-flops,
+about 18,500 um2 or 1.6% of the 1.14 mm2 of cells. Utilization rises by
+about 0.9 points from release 1.0's 54.8%, inside the floorplan check's
+57%. A denser grid of 100 um would take about 42,000 um2 and bring
+placement close to that bound once repair has added its cells.
 
-Every input of a spare gate is tied to the group's own tie cell, which is
-placed and fixed with the group and is never shared with the logic, so a fix
+Every input of a spare gate is tied to one of the group's own tie cells,
+which are placed and fixed with the group and never shared with the logic, so a fix
 can take one input off the tie and onto a net by metal alone. Outputs are
 left open. The spare flip-flop's D, SCD and SCE are tied low and RESET_B high.
 A flip-flop with its clock on a tie cell is an unclocked register to the
 timer, so each spare flip-flop's clock pin is connected, before the tree is
-built, to the root net of its region's domain (rx_clk k in lane k's part of
-the lane band, core_clk elsewhere), and the tree builder hangs it on the
-nearest leaf. No spare is in a chain. The floorplan check of release 2.0
+built, to the output of its region's root clock mux (rx_clk k in lane k's
+part of the lane band, core_clk elsewhere), and the tree builder hangs it
+on the nearest leaf. A fix on core_clk logic in the lane band must
+therefore take its register from the spine. No spare is in a chain. The floorplan check of release 2.0
 counts the groups by region and checks the mix, the ties and that no spare
 output drives a net.
 
@@ -348,13 +368,20 @@ The windows in Test clock balance were derived from the 1.1 layout's
 crossings and tester pins. Release 2.0 places every cell and builds every
 tree again, so its windows are derived in the same way from its own worst
 crossing of each domain pair and its own tester pins, one corner a session
-at the slow and fast corners. The clock tree stage builds the trees with
-capture mode loaded beside func and shift, so that hold repair sees the
-crossings, and then gives a scan_clk branch into a root mux a buffer if its
-domain lies outside its window. The stage stops unless capture hold is at
-least 0.03 ns on every domain pair and every tester pin at the slow and
-fast corners, each timed in a session of its own. core_clk's insertion at
-the slow corner must stay at or under release 1.2's 2.514 ns.
+at the slow, typical and fast corners, since buffer delay and the hold it
+protects scale differently between corners. The clock tree stage builds
+the trees with capture mode loaded beside func and shift. Right after the
+tree is built, and before any hold repair, it gives the scan_clk branches
+into the root muxes their buffers, searching the counts on all six
+branches (core_clk's too, which moves every other domain the other way)
+against every corner at once, so that a crossing is cured by the branch
+and not by delay cells that would also slow its functional path. Repair
+then mends what is left in all three modes. The stage stops if no count
+fits, and unless capture hold is at least 0.03 ns on every domain pair and
+every tester pin at all three corners, each timed in a session of its own.
+core_clk's latest arrival at the slow corner must stay at or under release
+1.2's 2.514 ns, on placement estimates after the tree and on the extracted
+wires after routing.
 
 
 Resets
