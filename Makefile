@@ -368,11 +368,14 @@ r2: r2-place-report r2-check-floorplan
 
 r2-floorplan: $(R2)/floorplan/ponrx.odb
 
-$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) flow/settings.tcl flow/floorplan.tcl FORCE
+# The signal pins are then put back where release 1.0's floorplan has them.
+$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) build/floorplan/ponrx.odb flow/settings.tcl flow/floorplan.tcl \
+		flow/r2/settings.tcl flow/r2/pins.tcl FORCE
 	$(stamp)
 
 $(R2)/floorplan/ponrx.odb: $(R2)/floorplan/inputs.sha256
 	$(call r2_stage,floorplan,flow/floorplan.tcl,floorplan)
+	$(call r2_stage,floorplan,flow/r2/pins.tcl,pins)
 
 r2-scan: $(R2)/scan/ponrx.odb
 
