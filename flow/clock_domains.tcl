@@ -3,8 +3,8 @@
 # buffers and clock gates. Chains 0 to 3 take the lanes, chain 4 hclk and
 # the last chains core_clk.
 
-proc scan_flop_domains {block scan_masters} {
-    set root_domain [dict create]
+proc clock_root_nets {block} {
+    set root_net [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set domain {}
@@ -16,11 +16,19 @@ proc scan_flop_domains {block scan_masters} {
             set domain lane$lane
         }
         if {$domain ne ""} {
-            dict set root_domain [[[$inst findITerm X] getNet] getName] $domain
+            dict set root_net $domain [[$inst findITerm X] getNet]
         }
     }
-    if {[dict size $root_domain] != 6} {
-        error "found [dict size $root_domain] clock roots, expected six"
+    if {[dict size $root_net] != 6} {
+        error "found [dict size $root_net] clock roots, expected six"
+    }
+    return $root_net
+}
+
+proc scan_flop_domains {block scan_masters} {
+    set root_domain [dict create]
+    dict for {domain net} [clock_root_nets $block] {
+        dict set root_domain [$net getName] $domain
     }
 
     set flops [dict create]

@@ -4,7 +4,8 @@
 # are first made one per pin, about 8,100 in all (57% placed utilization in
 # run route-7). Once the pins are placed, the pins of each tie level in one
 # square of the grid share a tie cell, at most tie_share_fanout of them, so
-# the nets stay a few microns long and within the kit's fanout limit.
+# the nets stay a few microns long and within the kit's fanout limit. Tie
+# cells under dont_touch (the spares' own) keep their loads.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set square [expr {round($tie_share_square * $dbu)}]
@@ -25,7 +26,7 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
     array unset pins_in
     set before 0
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} {
+        if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
             continue
         }
         incr before
