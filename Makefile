@@ -394,6 +394,17 @@ $(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
 	$(call r2_stage,pdn,flow/pdn.tcl,pdn)
 
 # Release 2.0 placement
+# Spares and balanced chains with lockup latches. The placed database is
+# marked ready for the tree stage only by r2-check-floorplan.
+r2-place: $(R2)/place/ponrx.odb
+
+$(R2)/place/inputs.sha256: $(R2)/pdn/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/r2/settings.tcl flow/r2/place.tcl \
+		flow/r2/spares.tcl flow/r2/scan_stitch.tcl flow/clock_domains.tcl flow/tie_share.tcl FORCE
+	$(stamp)
+
+$(R2)/place/ponrx.odb: $(R2)/place/inputs.sha256
+	$(call r2_stage,place,flow/r2/place.tcl,place)
+	$(call sdc_match_check,r2/place,place)
 
 # Release 2.0 trees, routing and views
 
