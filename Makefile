@@ -406,6 +406,15 @@ $(R2)/place/ponrx.odb: $(R2)/place/inputs.sha256
 	$(call r2_stage,place,flow/r2/place.tcl,place)
 	$(call sdc_match_check,r2/place,place)
 
+# floorplan, chain and spare check on the placed DEF
+# A database that passes is marked ready for the tree stage by a line in
+# READY with its hash.
+r2-check-floorplan: $(R2)/place/ponrx.odb
+	$(call r2_check_stage,place,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0)
+	@hash=$$(sha256sum $(R2)/place/ponrx.odb | cut -c1-16); \
+	    tail -n 1 $(R2)/place/READY 2>/dev/null | grep -q " $$hash$$" \
+	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R2)/place/READY
+
 # Release 2.0 trees, routing and views
 
 # own checks

@@ -2,6 +2,13 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/clock_domains.tcl
 
+# Release 2.0 mixes domains in its chains and adds spare cells. Its build
+# sets LAYOUT_RELEASE, and the check then takes its own settings and rules.
+set release_2 [expr {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) eq "2.0"}]
+if {$release_2} {
+    source [file dirname [info script]]/r2/settings.tcl
+}
+
 set def_file $build_dir/place/ponrx.def
 if {[info exists ::env(CHECK_DEF)]} {
     set def_file [file normalize $::env(CHECK_DEF)]
@@ -298,26 +305,37 @@ close $def_text
 verdict "signal wires up to $top_signal_layer" [expr {$high_wires == 0}] "$high_wires DEF lines above"
 
 # scan flops
+# Spare flip-flops are scan cells outside every chain.
 set scan_masters [dict values [dict create {*}$scan_twins]]
 set plain 0
 set scan_count 0
+set spare_flop_count 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {[lsearch -exact $scan_masters $name] >= 0} {
+    if {$release_2 && [string match spare_* [$inst getName]]} {
+        if {$name eq $spare_flop} {
+            incr spare_flop_count
+        }
+    } elseif {[lsearch -exact $scan_masters $name] >= 0} {
         incr scan_count
     } elseif {[string match sg13g2_df* $name] || [string match sg13g2_sdf* $name]} {
         incr plain
     }
 }
-verdict "scan flops" [expr {$plain == 0 && $scan_count > 0}] "$scan_count scan, $plain other"
+verdict "scan flops" [expr {$plain == 0 && $scan_count > 0}] \
+    "$scan_count scan, $plain other[expr {$release_2 ? ", $spare_flop_count spare" : ""}]"
 
 # chains
 # A link may pass through the buffers, inverter pairs and delay cells that
-# repair has added; an odd count of inverters on a link is a miss.
+# repair has added; an odd count of inverters on a link is a miss. In
+# release 2.0 a link may also pass through one lockup latch, from its D to
+# its Q.
 proc link_targets {net} {
+    global release_2 lockup_latch
     set scan_inputs {}
     set ports {}
     set inverted 0
+    set latches {}
     set queue [list $net 0]
     set seen [dict create]
     while {[llength $queue] > 0} {
@@ -339,10 +357,14 @@ proc link_targets {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
                 lappend scan_inputs $inst
                 incr inverted $parity
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ($release_2 && $master eq $lockup_latch && $pin eq "D")} {
+                if {$release_2 && $master eq $lockup_latch} {
+                    lappend latches $inst
+                }
                 set next_parity [expr {[string match sg13g2_inv* $master] ? 1 - $parity : $parity}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -352,7 +374,7 @@ proc link_targets {net} {
             }
         }
     }
-    return [list $scan_inputs $ports $inverted]
+    return [list $scan_inputs $ports $inverted $latches]
 }
 
 set domain_of [dict create]
@@ -365,12 +387,23 @@ dict for {domain members} $domains {
         dict set domain_of [$inst getName] $domain
     }
 }
-set chained [dict create]
-set chain_domains {lane0 lane1 lane2 lane3 hclk}
-for {set part 0} {$part < $core_chain_count} {incr part} {
-    lappend chain_domains core
+if {$release_2} {
+    set chain_domains $chain_tail_domains
+} else {
+    set chain_domains {lane0 lane1 lane2 lane3 hclk}
+    for {set part 0} {$part < $core_chain_count} {incr part} {
+        lappend chain_domains core
+    }
 }
+
+# Each chain is walked from its scan input. Release 1.0 holds every flop to
+# the chain's one domain; release 2.0 records the domains and the latches
+# met on each link for the rules further down.
+set chained [dict create]
 set core_lengths {}
+set chain_lengths {}
+set chain_flops [dict create]
+set chain_latches [dict create]
 for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
     set expected [lindex $chain_domains $chain]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -378,19 +411,28 @@ for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
     set length 0
     set fault {}
     set last {}
+    set flops {}
+    set link_latches {}
     while {$fault eq ""} {
         if {$net eq "NULL"} {
             set fault "open after $length flops"
             break
         }
-        lassign [link_targets $net] scan_inputs ports inverted
+        lassign [link_targets $net] scan_inputs ports inverted latches
         if {$inverted > 0} {
             set fault "inverted link after $length flops"
+            break
+        }
+        if {[llength $latches] > 1} {
+            set fault "[llength $latches] latches on one link after $length flops"
             break
         }
         if {[llength $scan_inputs] == 0} {
             if {[lsearch -exact $ports "scan_out\[$chain\]"] < 0} {
                 set fault "ends on [expr {[llength $ports] ? [join $ports] : {no port}}] after $length flops"
+            }
+            if {[llength $latches] > 0} {
+                set fault "ends on a latch after $length flops"
             }
             break
         }
@@ -405,27 +447,348 @@ for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
             break
         }
         dict set chained $name $chain
-        if {![dict exists $domain_of $name] || [dict get $domain_of $name] ne $expected} {
-            set fault "$name is not in $expected"
+        if {!$release_2} {
+            if {![dict exists $domain_of $name] || [dict get $domain_of $name] ne $expected} {
+                set fault "$name is not in $expected"
+                break
+            }
+        } elseif {![dict exists $domain_of $name]} {
+            set fault "$name has no clock domain"
             break
         }
+        lappend flops $last
+        lappend link_latches $latches
         incr length
         set net [[$last findITerm Q] getNet]
     }
-    if {$fault eq "" && $last ne "" && [first_synchronizer_stage $last]} {
+    if {!$release_2 && $fault eq "" && $last ne "" && [first_synchronizer_stage $last]} {
         set fault "ends on the first synchronizer stage [$last getName]"
     }
     if {$expected eq "core"} {
         lappend core_lengths $length
     }
+    lappend chain_lengths $length
+    dict set chain_flops $chain $flops
+    dict set chain_latches $chain $link_latches
+
+    # domains in order, first core and then the tail domain
+    set figure "$length flops"
+    if {$release_2 && $fault eq ""} {
+        set runs {}
+        foreach inst $flops {
+            set domain [dict get $domain_of [$inst getName]]
+            if {[llength $runs] > 0 && [lindex $runs end-1] eq $domain} {
+                lset runs end [expr {[lindex $runs end] + 1}]
+            } else {
+                lappend runs $domain 1
+            }
+        }
+        set expected_order [expr {$expected eq "core" ? "core" : "core $expected"}]
+        if {[dict keys $runs] ne $expected_order || [llength $runs] != 2 * [llength $expected_order]} {
+            set fault "domains [join $runs { }], wants $expected_order"
+        }
+        set latch_count [llength [concat {*}$link_latches]]
+        set figure "$length flops: [join $runs { }], latches $latch_count"
+    }
     verdict "chain $chain ($expected)" [expr {$fault eq "" && $length > 0}] \
-        [expr {$fault eq "" ? "$length flops" : $fault}]
+        [expr {$fault eq "" ? $figure : $fault}]
 }
-verdict "every scan flop chained" [expr {[dict size $chained] == $scan_count}] \
-    "[dict size $chained] of $scan_count"
-if {[llength $core_lengths] > 0} {
+
+# Spares in a chain are counted by the chain rules of release 2.0.
+set chained_scan 0
+dict for {name chain} $chained {
+    if {!$release_2 || ![string match spare_* $name]} {
+        incr chained_scan
+    }
+}
+verdict "every scan flop chained" [expr {$chained_scan == $scan_count}] "$chained_scan of $scan_count"
+if {!$release_2 && [llength $core_lengths] > 0} {
     set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
     verdict "core chains balanced" [expr {$spread <= 1}] "lengths [join $core_lengths {, }]"
+}
+
+if {$release_2} {
+    set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
+    verdict "chains balanced" [expr {[llength $chain_lengths] == $chain_count && $spread <= 1}] \
+        "lengths [join [lsort -unique -integer $chain_lengths] {, }] (latches aside)"
+
+    # lockup latches and segment ends
+    # At every change of domain the link holds one latch, open while the
+    # launching flop's clock is low, with its reset tied off. Both flops of
+    # the junction stay off synchronizer stages, and the launching one sits
+    # on its domain's root net, not behind a clock gate. No segment ends on
+    # a synchronizer stage.
+    proc synchronizer_stage {inst} {
+        set name [$inst getName]
+        return [expr {[string match {*.stage1*} $name] || [string match {*.stage2*} $name]}]
+    }
+    proc driver_master {net} {
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        return {}
+    }
+    if {[catch {clock_root_nets $block} root_net]} {
+        verdict "clock roots" 0 $root_net
+        set root_net [dict create]
+    }
+    set latch_faults {}
+    set end_faults {}
+    set end_domain_faults {}
+    set spares_chained {}
+    set latch_seen [dict create]
+    set change_count 0
+    dict for {chain flops} $chain_flops {
+        set previous {}
+        foreach inst $flops latches [dict get $chain_latches $chain] {
+            if {[string match spare_* [$inst getName]]} {
+                lappend spares_chained [$inst getName]
+            }
+            foreach latch $latches {
+                dict set latch_seen [$latch getName] 1
+            }
+            if {$previous eq ""} {
+                set previous $inst
+                continue
+            }
+            set from [dict get $domain_of [$previous getName]]
+            set to [dict get $domain_of [$inst getName]]
+            if {$from eq $to} {
+                if {[llength $latches] > 0} {
+                    lappend latch_faults "chain $chain: [[lindex $latches 0] getName] within $from"
+                }
+                set previous $inst
+                continue
+            }
+            incr change_count
+            if {[llength $latches] == 0} {
+                lappend latch_faults "chain $chain: no latch from $from to $to after [$previous getName]"
+            } else {
+                set latch [lindex $latches 0]
+                set gate [[$latch findITerm GATE_N] getNet]
+                if {$gate eq "NULL" || $gate ne [[$previous findITerm CLK] getNet]} {
+                    lappend latch_faults "chain $chain: [$latch getName] is not open on the clock of [$previous getName]"
+                }
+                if {[driver_master [[$latch findITerm RESET_B] getNet]] ne "sg13g2_tiehi"} {
+                    lappend latch_faults "chain $chain: [$latch getName] has its reset not tied high"
+                }
+            }
+            if {[synchronizer_stage $previous]} {
+                lappend end_faults "chain $chain: segment ends on [$previous getName]"
+            }
+            if {[synchronizer_stage $inst]} {
+                lappend end_faults "chain $chain: segment starts on [$inst getName]"
+            }
+            if {![dict exists $root_net $from] || [[$previous findITerm CLK] getNet] ne [dict get $root_net $from]} {
+                lappend end_faults "chain $chain: [$previous getName] ends a segment behind a clock gate"
+            }
+            set previous $inst
+        }
+        if {$previous eq ""} {
+            continue
+        }
+        if {[synchronizer_stage $previous]} {
+            lappend end_faults "chain $chain: ends on [$previous getName]"
+        }
+        set last_domain [dict get $domain_of [$previous getName]]
+        if {$last_domain ne [lindex $chain_tail_domains $chain]} {
+            lappend end_domain_faults "chain $chain ends in $last_domain"
+        }
+    }
+    set latch_count 0
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] eq $lockup_latch} {
+            incr latch_count
+            if {![dict exists $latch_seen [$inst getName]]} {
+                lappend latch_faults "[$inst getName] is on no chain"
+            }
+        }
+    }
+    verdict "lockup latches" [expr {[llength $latch_faults] == 0}] [expr {[llength $latch_faults] ? \
+        "[llength $latch_faults] faults, first: [lindex $latch_faults 0]" : \
+        "$latch_count latches at $change_count changes of domain, open low on the launching clock"}]
+    verdict "chains end in scan_out's domain" [expr {[llength $end_domain_faults] == 0}] [expr {[llength $end_domain_faults] ? \
+        [join $end_domain_faults {, }] : [join $chain_tail_domains { }]}]
+    verdict "segment ends" [expr {[llength $end_faults] == 0}] [expr {[llength $end_faults] ? \
+        "[llength $end_faults] faults, first: [lindex $end_faults 0]" : "no synchronizer stage, no gated junction"}]
+    verdict "no spare in a chain" [expr {[llength $spares_chained] == 0}] [expr {[llength $spares_chained] ? \
+        "[llength $spares_chained] chained, first [lindex $spares_chained 0]" : "0 chained"}]
+
+    # spare cells
+    # Groups by name, spare_gNNN_CELL_INDEX.
+    set db [ord::get_db]
+    set spare_groups [dict create]
+    set spare_faults {}
+    set spare_area 0.0
+    set spare_cells 0
+    foreach inst $cells {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        if {![regexp {^spare_(g\d+)_[a-z0-9]+_\d+$} $name - group]} {
+            lappend spare_faults "$name is in no group"
+            continue
+        }
+        dict lappend spare_groups $group $inst
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr spare_cells
+    }
+    set gate_inputs 0
+    foreach {master_name count} $spare_gates {
+        foreach mterm [[$db findMaster $master_name] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                incr gate_inputs $count
+            }
+        }
+    }
+    set ties [list $spare_tie_low $spare_tie_high]
+    set mix_faults {}
+    set tie_faults {}
+    set output_faults {}
+    set clock_faults {}
+    set unfixed {}
+    set flop_groups 0
+    set region_count [dict create]
+    lassign [dict get $macro_box bank0] - row_s_y0 - row_s_y1
+    lassign [dict get $macro_box bank1] - row_n_y0 - row_n_y1
+    dict for {group members} $spare_groups {
+        # mix
+        set mix [dict create]
+        foreach inst $members {
+            dict incr mix [[$inst getMaster] getName]
+        }
+        set with_flop [dict exists $mix $spare_flop]
+        incr flop_groups $with_flop
+        set expected [dict create {*}$spare_gates]
+        dict set expected $spare_tie_low \
+            [expr {($gate_inputs + ($with_flop ? 3 : 0) + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+        if {$with_flop} {
+            dict set expected $spare_flop 1
+            dict set expected $spare_tie_high 1
+        }
+        foreach master_name [lsort -unique [concat [dict keys $mix] [dict keys $expected]]] {
+            set have [expr {[dict exists $mix $master_name] ? [dict get $mix $master_name] : 0}]
+            set want [expr {[dict exists $expected $master_name] ? [dict get $expected $master_name] : 0}]
+            if {$have != $want} {
+                lappend mix_faults "$group: $have $master_name, wants $want"
+            }
+        }
+
+        # region, from the group's first cell
+        lassign [box_microns [[lindex $members 0] getBBox]] gx0 gy0 gx1 gy1
+        if {$gy0 < $row_s_y0} {
+            set region lane[expr {min(3, int(($gx0 - $core_x0) / ($width / 4)))}]
+        } elseif {($gy0 >= $row_s_y0 && $gy0 < $row_s_y1) || ($gy0 >= $row_n_y0 && $gy0 < $row_n_y1)} {
+            set region gap
+        } else {
+            set region spine
+        }
+        dict incr region_count $region
+
+        foreach inst $members {
+            set master_name [[$inst getMaster] getName]
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend unfixed [$inst getName]
+            }
+            if {$master_name in $ties} {
+                # loads of the group's own tie cells
+                set loads 0
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [$net getBTerms]] > 0} {
+                        lappend tie_faults "[$inst getName] drives a port"
+                    }
+                    foreach load [$net getITerms] {
+                        if {[$load getInst] eq $inst} {
+                            continue
+                        }
+                        incr loads
+                        if {![string match spare_${group}_* [[$load getInst] getName]]} {
+                            lappend tie_faults "[$inst getName] drives [[$load getInst] getName]"
+                        }
+                    }
+                }
+                if {$loads > $spare_tie_fanout} {
+                    lappend tie_faults "[$inst getName] drives $loads pins"
+                }
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL"} {
+                        lappend output_faults "[$inst getName]/$pin on [$net getName]"
+                    }
+                    continue
+                }
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {$pin eq "CLK"} {
+                    set domain [expr {[string match lane* $region] ? $region : "core"}]
+                    if {![dict exists $root_net $domain] || $net ne [dict get $root_net $domain]} {
+                        lappend clock_faults "[$inst getName] is not on the $domain root"
+                    }
+                    continue
+                }
+                # each input on a tie cell of its own group
+                set tie [expr {$pin eq "RESET_B" ? $spare_tie_high : $spare_tie_low}]
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach driver [$net getITerms] {
+                        set driver_inst [$driver getInst]
+                        if {[$driver isOutputSignal] && [[$driver_inst getMaster] getName] eq $tie && \
+                                [string match spare_${group}_* [$driver_inst getName]]} {
+                            set tied 1
+                        }
+                    }
+                }
+                if {!$tied} {
+                    lappend tie_faults "[$inst getName]/$pin is not on a $tie of $group"
+                }
+            }
+        }
+    }
+    set group_count [dict size $spare_groups]
+    verdict "spare groups" [expr {$group_count == $spare_group_count && [llength $spare_faults] == 0}] \
+        [format "%d groups (wants %d), %d with a flip-flop, %d cells, %.0f um2" \
+            $group_count $spare_group_count $flop_groups $spare_cells $spare_area]
+    verdict "spare mix" [expr {[llength $mix_faults] == 0}] [expr {[llength $mix_faults] ? \
+        "[llength $mix_faults] faults, first: [lindex $mix_faults 0]" : "every group as planned"}]
+    verdict "spare tie-offs" [expr {[llength $tie_faults] == 0}] [expr {[llength $tie_faults] ? \
+        "[llength $tie_faults] faults, first: [lindex $tie_faults 0]" : \
+        "own ties only, at most $spare_tie_fanout pins a tie"}]
+    verdict "spare outputs open" [expr {[llength $output_faults] == 0}] [expr {[llength $output_faults] ? \
+        "[llength $output_faults] connected, first [lindex $output_faults 0]" : "none connected"}]
+    verdict "spare flop clocks" [expr {[llength $clock_faults] == 0}] [expr {[llength $clock_faults] ? \
+        "[llength $clock_faults] faults, first: [lindex $clock_faults 0]" : "$flop_groups on their region's root"}]
+    verdict "spares fixed" [expr {[llength $unfixed] == 0}] [expr {[llength $unfixed] ? \
+        "[llength $unfixed] not fixed, first [lindex $unfixed 0]" : "$spare_cells fixed"}]
+    set by_region {}
+    set region_faults 0
+    dict for {region count} $spare_groups_by_region {
+        set have [expr {[dict exists $region_count $region] ? [dict get $region_count $region] : 0}]
+        lappend by_region "$region $have/$count"
+        if {$have != $count} {
+            incr region_faults
+        }
+    }
+    verdict "spares by region" [expr {$region_faults == 0 && [dict size $region_count] <= [dict size $spare_groups_by_region]}] \
+        [join $by_region {, }]
 }
 
 if {$misses > 0} {
