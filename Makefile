@@ -406,6 +406,15 @@ $(R2)/place/ponrx.odb: $(R2)/place/inputs.sha256
 	$(call r2_stage,place,flow/r2/place.tcl,place)
 	$(call sdc_match_check,r2/place,place)
 
+r2-place-report: $(R2)/place/reports/summary.txt
+
+$(R2)/place/report.sha256: $(R2)/place/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/report_place.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R2)/place/reports/summary.txt: $(R2)/place/report.sha256
+	$(call r2_stage,place,flow/report_place.tcl,report_place)
+	$(call sdc_match_check,r2/place,report_place)
+
 # floorplan, chain and spare check on the placed DEF
 # A database that passes is marked ready for the tree stage by a line in
 # READY with its hash.
@@ -414,6 +423,12 @@ r2-check-floorplan: $(R2)/place/ponrx.odb
 	@hash=$$(sha256sum $(R2)/place/ponrx.odb | cut -c1-16); \
 	    tail -n 1 $(R2)/place/READY 2>/dev/null | grep -q " $$hash$$" \
 	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R2)/place/READY
+
+# picture of the 2.0 placement
+r2-placed-image: $(R2)/place/ponrx_placed.png
+
+$(R2)/place/ponrx_placed.png: $(R2)/place/ponrx.odb flow/placed_image.tcl
+	FLOW_BUILD=$(R2) $(call image_stage,r2/place,placed_image)
 
 # Release 2.0 trees, routing and views
 

@@ -2,15 +2,22 @@
 
 # Origins are told by the names that each step gives its cells and by
 # master. Scan replacement swaps flops one for one and adds no cell, so it
-# is counted apart.
+# is counted apart. Spares and lockup latches (release 2.0) have their own
+# prefixes; a lockup latch's tie cell counts as a tie.
 proc cell_origin {inst} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_fill* $master]} {
         return fill
     }
+    if {[string match spare_* $name]} {
+        return spare
+    }
     if {[string match sg13g2_tie* $master]} {
         return tie
+    }
+    if {[string match scan_lockup* $name]} {
+        return "scan latch"
     }
     if {[string match sg13g2_antenna* $master]} {
         return antenna
@@ -49,7 +56,8 @@ proc write_cell_origins {path} {
     }
     set report [open $path w]
     set total 0
-    foreach origin {netlist "netlist, rebuilt by repair" tie repair "clock tree" hold "hold at SRAM" port antenna} {
+    foreach origin {netlist "netlist, rebuilt by repair" tie repair "clock tree" hold "hold at SRAM" port antenna \
+            spare "scan latch"} {
         set count [expr {[dict exists $counts $origin] ? [dict get $counts $origin] : 0}]
         puts $report [format "%-28s %6d" $origin $count]
         incr total $count
