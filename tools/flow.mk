@@ -65,3 +65,9 @@ define r2_check_stage
 	@FLOW_BUILD=$(R2) $(3) $(LAYPNR) -exit $(2) > $(R2)/$(1)/$(notdir $(basename $(2))).log 2>&1; status=$$?; \
 		grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R2)/$(1)/$(notdir $(basename $(2))).log; exit $$status
 endef
+
+# A release 2.0 script whose exit status the caller reads.
+# $(1) log, $(2) script, $(3) variables
+define r2_script
+FLOW_BUILD=$(R2) $(3) $(LAYPNR) -exit $(2) > $(1) 2>&1
+endef
