@@ -424,6 +424,43 @@ r2-check-floorplan: $(R2)/place/ponrx.odb
 	    tail -n 1 $(R2)/place/READY 2>/dev/null | grep -q " $$hash$$" \
 	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R2)/place/READY
 
+# The check must fail on what it is meant to catch. Release 1.0's placed
+# DEF has no spares and chains of one domain each, with chain 1 ending on a
+# synchronizer's second stage. The other rules are seen failing on copies of
+# the 2.0 DEF, each with one planted fault. A run passes only if every
+# listed rule misses.
+R2_NEGATIVE := $(R2)/negative
+R2_FAULTS := segment_end:segment.ends latch_clock:lockup.latches chain_end_domain:chains.end.in.scan_out.s.domain \
+	spare_in_chain:no.spare.in.a.chain one_tie_group:spare.tie-offs one_tie_group:spare.mix \
+	shared_tie:spare.tie-offs spare_output:spare.outputs.open spare_clock:spare.flop.clocks \
+	spare_unfixed:spares.fixed
+R2_RELEASE_1_0_MISSES := chain.0.\(lane0\) chain.4.\(hclk\) chains.balanced segment.ends spare.groups spares.by.region
+
+.PHONY: r2-check-floorplan-negative
+r2-check-floorplan-negative: $(R2)/place/ponrx.odb build/place/ponrx.odb
+	@mkdir -p $(R2_NEGATIVE)
+	@failed=""; \
+	check() { \
+	    if $(call r2_script,$(R2_NEGATIVE)/$$1.log,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 CHECK_DEF=$$2); then \
+	        failed="$$failed $$1:passed"; \
+	    fi; \
+	    grep '^MISS' $(R2_NEGATIVE)/$$1.log | sed "s/^/$$1: /"; \
+	}; \
+	check release_1.0 build/place/ponrx.def; \
+	for rule in $(R2_RELEASE_1_0_MISSES); do \
+	    grep -q "^MISS $$rule " $(R2_NEGATIVE)/release_1.0.log || failed="$$failed release_1.0:$$rule"; \
+	done; \
+	for fault in $(sort $(foreach pair,$(R2_FAULTS),$(firstword $(subst :, ,$(pair))))); do \
+	    $(call r2_script,$(R2_NEGATIVE)/$$fault.copy.log,flow/r2/negative_def.tcl,NEGATIVE_FAULT=$$fault) \
+	        || { failed="$$failed $$fault:no-copy"; continue; }; \
+	    check $$fault $(R2_NEGATIVE)/$$fault.def; \
+	done; \
+	for pair in $(R2_FAULTS); do \
+	    grep -q "^MISS $${pair#*:} " $(R2_NEGATIVE)/$${pair%%:*}.log || failed="$$failed $$pair"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL floorplan check negative runs:$$failed"; exit 1; fi; \
+	echo "CHECK PASS floorplan check negative runs: every planted fault and release 1.0 fail the 2.0 rules"
+
 # picture of the 2.0 placement
 r2-placed-image: $(R2)/place/ponrx_placed.png
 
