@@ -41,20 +41,35 @@ synth-timing: $(SYNTH_DIR)/ponrx.v
 # runs in the real build folder with its inputs one level down. The job lets
 # an x of the RTL take any value, because the REPORT output reads past the end
 # of its record for a beat number that never occurs (ref.findings lists it).
+# $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL files
+define eqcheck_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top ponrx $(if $(EB_DEPTH),-G EB_DEPTH=$(EB_DEPTH)) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+(\[7:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(2) > $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	sed 's|@KIT@|$(KIT_REF)|g' tools/eqcheck.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml
+endef
+
 EQ_NETLIST ?= $(SYNTH_DIR)/ponrx.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR := build/eqcheck
 
 eqcheck: $(EQ_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top ponrx $(if $(EB_DEPTH),-G EB_DEPTH=$(EB_DEPTH)) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+(\[7:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
-	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	sed 's|@KIT@|$(KIT_REF)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml
+	$(call eqcheck_job,$(EQ_DIR),$(EQ_NETLIST),$(EQ_STAGES),$(RTL_FILES))
+
+# Release 2.0's placed netlist against release 1.1's RTL, with the stages of
+# 1.1's synthesis. The job holds scan_en low, so the lockup latches and the
+# spare cells drive nothing that is compared.
+R2_EQ_DIR := build/r2/eqcheck
+
+.PHONY: r2-eqcheck r2-equivalence
+r2-eqcheck: build/r2/place/ponrx.odb $(ECO1)/synth/ponrx.v
+	$(call eqcheck_job,$(R2_EQ_DIR),build/r2/place/ponrx.v,$(ECO1)/synth/stages,$$(cat $(ECO1)/rtl.f))
 
 # neutral name for the rest of the repository
 .PHONY: equivalence
 equivalence: eqcheck
+r2-equivalence: r2-eqcheck
