@@ -477,7 +477,10 @@ checks: check-realign check-timestamp check-timestamp-layout
 # its floorplan check, equivalence of the placed netlist with the RTL and the
 # early sign-off run on the placed design, then the lock, design and bench
 # checks of release 1.1 on the patched sources, and the design check of
-# release 1.2, whose sources and benches are release 1.1's.
+# release 1.2, whose sources and benches are release 1.1's. Release 2.0 then
+# goes through placement with its floorplan, chain and spare check and that
+# check's negative runs, its placed netlist is proved equal to release 1.1's
+# RTL, and its early sign-off run is made on the placed DEF.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -489,6 +492,9 @@ ci:
 	$(MAKE) eco1-tree
 	signoff run signoff/ponrx_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run signoff/ponrx_eco2.toml --only design --out build/signoff-ci-eco2
+	$(MAKE) r2-place-report r2-check-floorplan r2-check-floorplan-negative
+	$(MAKE) r2-equivalence
+	signoff run signoff/ponrx_r2.toml --early build/r2/place/ponrx.def --out build/signoff-r2-early
 
 # whole sign-off
 # Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
