@@ -66,8 +66,8 @@ repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 
 # spare cells
-# They come after the tie repair, which would give every spare input a tie
-# cell of its own, and carry dont_touch against the later repairs.
+# Their gates, ties and tie nets carry dont_touch, which repair, the tie
+# repair and tie sharing all leave alone.
 source [file dirname [info script]]/spares.tcl
 
 # first placement
