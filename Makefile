@@ -368,11 +368,14 @@ r2: r2-place-report r2-check-floorplan
 
 r2-floorplan: $(R2)/floorplan/ponrx.odb
 
-$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) flow/settings.tcl flow/floorplan.tcl FORCE
+# The signal pins are then put back where release 1.0's floorplan has them.
+$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) build/floorplan/ponrx.odb flow/settings.tcl flow/floorplan.tcl \
+		flow/r2/settings.tcl flow/r2/pins.tcl FORCE
 	$(stamp)
 
 $(R2)/floorplan/ponrx.odb: $(R2)/floorplan/inputs.sha256
 	$(call r2_stage,floorplan,flow/floorplan.tcl,floorplan)
+	$(call r2_stage,floorplan,flow/r2/pins.tcl,pins)
 
 r2-scan: $(R2)/scan/ponrx.odb
 
@@ -391,6 +394,78 @@ $(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
 	$(call r2_stage,pdn,flow/pdn.tcl,pdn)
 
 # Release 2.0 placement
+# Spares and balanced chains with lockup latches. The placed database is
+# marked ready for the tree stage only by r2-check-floorplan.
+r2-place: $(R2)/place/ponrx.odb
+
+$(R2)/place/inputs.sha256: $(R2)/pdn/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/r2/settings.tcl flow/r2/place.tcl \
+		flow/r2/spares.tcl flow/r2/scan_stitch.tcl flow/clock_domains.tcl flow/tie_share.tcl FORCE
+	$(stamp)
+
+$(R2)/place/ponrx.odb: $(R2)/place/inputs.sha256
+	$(call r2_stage,place,flow/r2/place.tcl,place)
+	$(call sdc_match_check,r2/place,place)
+
+r2-place-report: $(R2)/place/reports/summary.txt
+
+$(R2)/place/report.sha256: $(R2)/place/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/report_place.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R2)/place/reports/summary.txt: $(R2)/place/report.sha256
+	$(call r2_stage,place,flow/report_place.tcl,report_place)
+	$(call sdc_match_check,r2/place,report_place)
+
+# floorplan, chain and spare check on the placed DEF
+# A database that passes is marked ready for the tree stage by a line in
+# READY with its hash.
+r2-check-floorplan: $(R2)/place/ponrx.odb
+	$(call r2_check_stage,place,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0)
+	@hash=$$(sha256sum $(R2)/place/ponrx.odb | cut -c1-16); \
+	    tail -n 1 $(R2)/place/READY 2>/dev/null | grep -q " $$hash$$" \
+	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R2)/place/READY
+
+# The check must fail on what it is meant to catch. Release 1.0's placed
+# DEF has no spares and chains of one domain each, with chain 1 ending on a
+# synchronizer's second stage. The other rules are seen failing on copies of
+# the 2.0 DEF, each with one planted fault. A run passes only if every
+# listed rule misses.
+R2_NEGATIVE := $(R2)/negative
+R2_FAULTS := segment_end:segment.ends latch_clock:lockup.latches chain_end_domain:chains.end.in.scan_out.s.domain \
+	spare_in_chain:no.spare.in.a.chain one_tie_group:spare.tie-offs one_tie_group:spare.mix \
+	shared_tie:spare.tie-offs spare_output:spare.outputs.open spare_clock:spare.flop.clocks \
+	spare_unfixed:spares.fixed
+R2_RELEASE_1_0_MISSES := chain.0.\(lane0\) chain.4.\(hclk\) chains.balanced segment.ends spare.groups spares.by.region
+
+.PHONY: r2-check-floorplan-negative
+r2-check-floorplan-negative: $(R2)/place/ponrx.odb build/place/ponrx.odb
+	@mkdir -p $(R2_NEGATIVE)
+	@failed=""; \
+	check() { \
+	    if $(call r2_script,$(R2_NEGATIVE)/$$1.log,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 CHECK_DEF=$$2); then \
+	        failed="$$failed $$1:passed"; \
+	    fi; \
+	    grep '^MISS' $(R2_NEGATIVE)/$$1.log | sed "s/^/$$1: /"; \
+	}; \
+	check release_1.0 build/place/ponrx.def; \
+	for rule in $(R2_RELEASE_1_0_MISSES); do \
+	    grep -q "^MISS $$rule " $(R2_NEGATIVE)/release_1.0.log || failed="$$failed release_1.0:$$rule"; \
+	done; \
+	for fault in $(sort $(foreach pair,$(R2_FAULTS),$(firstword $(subst :, ,$(pair))))); do \
+	    $(call r2_script,$(R2_NEGATIVE)/$$fault.copy.log,flow/r2/negative_def.tcl,NEGATIVE_FAULT=$$fault) \
+	        || { failed="$$failed $$fault:no-copy"; continue; }; \
+	    check $$fault $(R2_NEGATIVE)/$$fault.def; \
+	done; \
+	for pair in $(R2_FAULTS); do \
+	    grep -q "^MISS $${pair#*:} " $(R2_NEGATIVE)/$${pair%%:*}.log || failed="$$failed $$pair"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL floorplan check negative runs:$$failed"; exit 1; fi; \
+	echo "CHECK PASS floorplan check negative runs: every planted fault and release 1.0 fail the 2.0 rules"
+
+# picture of the 2.0 placement
+r2-placed-image: $(R2)/place/ponrx_placed.png
+
+$(R2)/place/ponrx_placed.png: $(R2)/place/ponrx.odb flow/placed_image.tcl
+	FLOW_BUILD=$(R2) $(call image_stage,r2/place,placed_image)
 
 # Release 2.0 trees, routing and views
 
@@ -402,7 +477,10 @@ checks: check-realign check-timestamp check-timestamp-layout
 # its floorplan check, equivalence of the placed netlist with the RTL and the
 # early sign-off run on the placed design, then the lock, design and bench
 # checks of release 1.1 on the patched sources, and the design check of
-# release 1.2, whose sources and benches are release 1.1's.
+# release 1.2, whose sources and benches are release 1.1's. Release 2.0 then
+# goes through placement with its floorplan, chain and spare check and that
+# check's negative runs, its placed netlist is proved equal to release 1.1's
+# RTL, and its early sign-off run is made on the placed DEF.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -414,6 +492,9 @@ ci:
 	$(MAKE) eco1-tree
 	signoff run signoff/ponrx_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run signoff/ponrx_eco2.toml --only design --out build/signoff-ci-eco2
+	$(MAKE) r2-place-report r2-check-floorplan r2-check-floorplan-negative
+	$(MAKE) r2-equivalence
+	signoff run signoff/ponrx_r2.toml --early build/r2/place/ponrx.def --out build/signoff-r2-early
 
 # whole sign-off
 # Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
