@@ -30,10 +30,12 @@ include tools/*.mk
 # Stage stamps
 # Each stage reruns when the content of an input changes, not its date. The
 # stamp holds the inputs' hashes and is rewritten only when one differs.
+# Its lines run under make -n too, so that a dry run lists only the stages
+# whose inputs changed.
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@sha256sum $(filter-out FORCE,$^) > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
 FORCE:
@@ -202,21 +204,28 @@ build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc:
 # Release 1.1 sources
 # Release 1.0's RTL is frozen. Every RTL or test change of the functional
 # ECO is a patch in eco/eco1/, applied in name order to a copy of rtl/,
-# tb/, tests/ and design.json under build/eco1/tree. The copy's design
-# description names its own files, so sign-off reads the patched sources.
+# tb/, design.json and the lane tests under build/eco1/tree. The copy's
+# design description names its own files, so sign-off reads the patched
+# sources.
+# Only the tests that the patches change or that a target reads from the
+# tree are copied and stamped, so that other test changes leave the 1.1
+# tree and its synthesis alone. A target that reads another test from the
+# tree must add it to ECO1_TESTS, or it finds no file.
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_SOURCES := design.json $(sort $(filter-out %/,$(wildcard rtl/*.v tb/*.sv tests/*/*.* tests/*/*/*.*)))
+ECO1_TESTS   := tests/lane/ponrx_8b10b_model.sv tests/lane/ponrx_sync_meta.sv tests/lane/tb_elastic_buf.sv \
+                tests/lane/tb_lane_rx.sv tests/realign/tb_realign.sv
+ECO1_SOURCES := design.json $(sort $(wildcard rtl/*.v tb/*.sv)) $(ECO1_TESTS)
 
 .PHONY: eco1-tree
 eco1-tree: $(ECO1)/design.json
 
-$(ECO1)/tree.sha256: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
+$(ECO1)/tree.sha256: $(ECO1_PATCHES) $(ECO1_SOURCES) flow/rtl.f FORCE
 	$(stamp)
 
 $(ECO1)/design.json: $(ECO1)/tree.sha256
 	rm -rf $(ECO1_TREE)
 	mkdir -p $(ECO1_TREE)
-	cp -r rtl tb tests design.json $(ECO1_TREE)/
+	cp --parents $(ECO1_SOURCES) $(ECO1_TREE)/
 	@for patch in $(ECO1_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
