@@ -101,10 +101,51 @@ if {[dict exists $measured_clocks $mode]} {
 # midpoints, with the SRAM clock pins counted in their domain.
 if {$mode eq "capture"} {
     # Window of each domain's mean gap to core's in ns, from the
-    # specification's Test clock balance
+    # specification's Test clock balance for releases 1.0 to 1.2
     set balance_window {
         fast {lane0 {-0.067 0.060} lane1 {-0.021 0.233} lane2 {-0.043 0.376} lane3 {-0.029 0.318} hclk {-0.099 -0.012}}
         slow {lane0 {-0.291 0.398} lane1 {-0.220 0.775} lane2 {-0.262 1.026} lane3 {-0.237 1.078} hclk {-0.359 0.156}}
+    }
+
+    # windows of another layout
+    # A file from make balance-windows replaces them whole. It must give
+    # every domain at the slow and fast corners, once each.
+    if {[info exists ::env(BALANCE_WINDOWS)] && $::env(BALANCE_WINDOWS) ne ""} {
+        set window_file [file normalize $::env(BALANCE_WINDOWS)]
+        if {![file readable $window_file] || [catch {open $window_file r} channel]} {
+            check_fail "cannot read the balance windows $window_file"
+        }
+        set balance_window [dict create]
+        set line_number 0
+        while {[gets $channel line] >= 0} {
+            incr line_number
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            if {[catch {llength $line} words] || $words != 6 || [lindex $line 0] ne "window"} {
+                check_fail "cannot parse line $line_number of $window_file: $line"
+            }
+            lassign $line - name window_corner lower upper -
+            foreach value [list $lower $upper] {
+                if {![string is double -strict $value]} {
+                    check_fail "cannot parse line $line_number of $window_file: $line"
+                }
+            }
+            if {[dict exists $balance_window $window_corner $name]} {
+                check_fail "$window_file gives $name at $window_corner twice"
+            }
+            dict set balance_window $window_corner $name [list $lower $upper]
+        }
+        close $channel
+        foreach window_corner {slow fast} {
+            foreach name {lane0 lane1 lane2 lane3 hclk} {
+                if {![dict exists $balance_window $window_corner $name]} {
+                    check_fail "$window_file has no window for $name at $window_corner"
+                }
+            }
+        }
+        puts "note: balance windows from $window_file"
     }
 
     source [file dirname [info script]]/clock_domains.tcl
