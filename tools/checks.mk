@@ -25,8 +25,12 @@ CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(CHEC
 SCAN_CHAINS   ?= build/place/scan_chains.txt
 XPROP_ARGS    ?=
 
+# Test clock balance windows: the specification's 1.1 windows unless a
+# windows file is named
+BALANCE_WINDOWS ?=
+
 .PHONY: check-clocks check-gray check-scan-enable check-scan check-xprop own-checks own-checks-negative \
-	check-clocks-balance-negative
+	check-clocks-balance-negative check-clocks-windows-negative
 
 # One laypnr run a mode and corner. A run passes only when it exits 0 and
 # prints CHECK PASS, and one that stops without a verdict fails.
@@ -38,7 +42,7 @@ define layout_check
 	    for corner in $(CHECK_CORNERS); do \
 	        log=$(3)/$${mode}_$$corner.log; \
 	        CHECK_ODB="$(ODB)" CHECK_DEF="$(DEF)" CHECK_SDC="$$sdc" CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	            CHECK_OUT=$(3) laypnr -exit signoff/scripts/check_$(1).tcl > $$log 2>&1; status=$$?; \
+	            CHECK_OUT=$(3) BALANCE_WINDOWS="$(BALANCE_WINDOWS)" laypnr -exit signoff/scripts/check_$(1).tcl > $$log 2>&1; status=$$?; \
 	        grep -E '^(FIGURE|CHECK|ok  |note|layout|[a-z_0-9]+ +[0-9]+ (sinks|clock-path|enable))' $$log; \
 	        if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
 	            failed=1; \
@@ -118,9 +122,31 @@ check-clocks-balance-negative:
 	    "-to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 1.5"; } > $(NEGATIVE)/slow_lane2_mux.sdc
 	@failed=""; $(NEGATIVE_CAUGHT); \
 	caught balance_1.1 "scan_clk balance of lane3 at fast" $(MAKE) --no-print-directory check-clocks \
-	    CLOCK_MODES=capture:$(CAPTURE_SDC) ODB=$(BALANCE_NEGATIVE_ODB) DEF= CHECK_BUILD=$(NEGATIVE)/balance_1.1; \
+	    CLOCK_MODES=capture:$(CAPTURE_SDC) ODB=$(BALANCE_NEGATIVE_ODB) DEF= BALANCE_WINDOWS= CHECK_BUILD=$(NEGATIVE)/balance_1.1; \
 	caught balance_mux "scan_clk balance of lane2" $(MAKE) --no-print-directory check-clocks \
 	    CLOCK_MODES=capture:$(NEGATIVE)/slow_lane2_mux.sdc CHECK_BUILD=$(NEGATIVE)/balance_mux; \
+	test -z "$$failed"
+
+# A windows file that the clock check must refuse: missing, short of hclk
+# at the fast corner and with a word for a number. Its own windows must
+# also catch lane 2's clock mux made 1.5 ns slow.
+check-clocks-windows-negative:
+	@test -r "$(BALANCE_WINDOWS)" || { echo "CHECK FAIL cannot read the balance windows '$(BALANCE_WINDOWS)'"; exit 1; }
+	@mkdir -p $(NEGATIVE)
+	@{ cat $(CAPTURE_SDC); echo "set_assigned_delay -cell -from [get_pins {g_lane[2].u_rx_clk_mux.u_mux/A1}]" \
+	    "-to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 1.5"; } > $(NEGATIVE)/slow_lane2_mux.sdc
+	@awk '!($$1 == "window" && $$2 == "hclk" && $$3 == "fast")' $(BALANCE_WINDOWS) > $(NEGATIVE)/windows_short.txt
+	@awk '$$1 == "window" && !done { $$4 = "low"; done = 1 } { print }' $(BALANCE_WINDOWS) > $(NEGATIVE)/windows_garbled.txt
+	@failed=""; $(NEGATIVE_CAUGHT); \
+	caught windows_missing "cannot read the balance windows" $(MAKE) --no-print-directory check-clocks CHECK_CORNERS=slow \
+	    CLOCK_MODES=capture:$(CAPTURE_SDC) BALANCE_WINDOWS=$(NEGATIVE)/no_windows.txt CHECK_BUILD=$(NEGATIVE)/windows_missing; \
+	caught windows_short "no window for hclk at fast" $(MAKE) --no-print-directory check-clocks CHECK_CORNERS=slow \
+	    CLOCK_MODES=capture:$(CAPTURE_SDC) BALANCE_WINDOWS=$(NEGATIVE)/windows_short.txt CHECK_BUILD=$(NEGATIVE)/windows_short; \
+	caught windows_garbled "cannot parse line" $(MAKE) --no-print-directory check-clocks CHECK_CORNERS=slow \
+	    CLOCK_MODES=capture:$(CAPTURE_SDC) BALANCE_WINDOWS=$(NEGATIVE)/windows_garbled.txt CHECK_BUILD=$(NEGATIVE)/windows_garbled; \
+	caught windows_mux "scan_clk balance of lane2" $(MAKE) --no-print-directory check-clocks "CHECK_CORNERS=slow fast" \
+	    BALANCE_WINDOWS=$(BALANCE_WINDOWS) \
+	    CLOCK_MODES=capture:$(NEGATIVE)/slow_lane2_mux.sdc CHECK_BUILD=$(NEGATIVE)/windows_mux; \
 	test -z "$$failed"
 
 own-checks-negative:
@@ -141,6 +167,34 @@ own-checks-negative:
 	caught xprop "X or Z" $(MAKE) --no-print-directory check-xprop XPROP_ARGS=+core_reset_cycles=0 CHECK_BUILD=$(NEGATIVE); \
 	$(MAKE) --no-print-directory check-clocks-balance-negative || failed="$$failed balance"; \
 	test -z "$$failed"
+
+# Test clock balance windows of a layout, one laypnr session a corner in
+# capture mode, written as "window DOMAIN CORNER LOWER UPPER GAP" lines.
+# The file starts with the command that made it, so that a committed copy
+# names its generator.
+BALANCE_CORNERS     := slow fast
+BALANCE_WINDOWS_OUT ?= $(CHECK_BUILD)/balance_windows/balance_windows.txt
+
+.PHONY: balance-windows
+balance-windows:
+	@mkdir -p $(CHECK_BUILD)/balance_windows $(dir $(BALANCE_WINDOWS_OUT))
+	@out=$(CHECK_BUILD)/balance_windows; \
+	for corner in $(BALANCE_CORNERS); do \
+	    log=$$out/capture_$$corner.log; part=$$out/windows_$$corner.txt; rm -f $$part; \
+	    CHECK_ODB="$(ODB)" CHECK_DEF="$(DEF)" CHECK_SDC=$(CAPTURE_SDC) CHECK_MODE=capture CHECK_CORNER=$$corner \
+	        CHECK_OUT=$$out BALANCE_WINDOWS_PART=$$part laypnr -exit signoff/scripts/balance_windows.tcl > $$log 2>&1; \
+	        status=$$?; \
+	    grep -E '^(WINDOW|path|note|layout|CHECK)' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log || [ "$$(grep -c '^window ' $$part 2>/dev/null)" != 5 ]; then \
+	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL balance windows at $$corner ended without five windows, see $$log"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	{ echo "# Generated by make balance-windows $(if $(DEF),DEF=$(DEF),ODB=$(ODB)) CAPTURE_SDC=$(CAPTURE_SDC)" \
+	    "(signoff/scripts/balance_windows.tcl), not edited by hand"; \
+	  echo "# window DOMAIN CORNER LOWER UPPER GAP, in ns, for the mean scan_clk gap of DOMAIN to core"; \
+	  for corner in $(BALANCE_CORNERS); do cat $$out/windows_$$corner.txt; done; } > $(BALANCE_WINDOWS_OUT); \
+	echo "CHECK PASS balance windows written to $(BALANCE_WINDOWS_OUT)"
 
 # Slack by launch and capture domain, with scan_clk's arrival per domain, in
 # both test modes at every corner (runs capture-1 and eco-2). Every endpoint
