@@ -75,6 +75,33 @@ module scan_shift_tb;
 
     always #(HALF_PERIOD) scan_clk = ~scan_clk;
 
+    // late capture domains
+    // The cells run without delays, so every tree takes scan_clk at once and
+    // a chain that changes domain without a lockup latch still shifts. With
+    // +late_ns=D the lane and hclk trees take scan_clk D ns after core's, by
+    // forcing their root muxes' outputs, and such a chain loses a bit.
+    real  late_ns;
+    logic late_clk = 1'b0;
+
+    always @(scan_clk) late_clk <= #(late_ns) scan_clk;
+
+    initial begin
+        late_ns = 0.0;
+        if ($value$plusargs("late_ns=%f", late_ns) && late_ns != 0.0) begin
+            if (late_ns < 0.0 || late_ns >= HALF_PERIOD) begin
+                $display("CHECK FAIL +late_ns=%.3f lies outside 0 to %.1f ns", late_ns, HALF_PERIOD);
+                $error("unusable late_ns");
+                $finish;
+            end
+            force dut.\g_lane[0].u_rx_clk_mux.u_mux .X = late_clk;
+            force dut.\g_lane[1].u_rx_clk_mux.u_mux .X = late_clk;
+            force dut.\g_lane[2].u_rx_clk_mux.u_mux .X = late_clk;
+            force dut.\g_lane[3].u_rx_clk_mux.u_mux .X = late_clk;
+            force dut.\u_hclk_mux.u_mux .X = late_clk;
+            $display("note: the lane and hclk trees take scan_clk %.3f ns after core's", late_ns);
+        end
+    end
+
     int unsigned chain_length [CHAINS];
     bit          pattern [CHAINS][MAX_LENGTH];
     int unsigned compared [CHAINS];
