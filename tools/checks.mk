@@ -24,13 +24,15 @@ CHECK_STAGE_NETLIST := $(firstword $(wildcard build/eco/ponrx.v build/route/ponr
 CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(CHECK_STAGE_NETLIST))
 SCAN_CHAINS   ?= build/place/scan_chains.txt
 XPROP_ARGS    ?=
+SCAN_ARGS     ?=
 
 # Test clock balance windows: the specification's 1.1 windows unless a
 # windows file is named
 BALANCE_WINDOWS ?=
 
 .PHONY: check-clocks check-gray check-scan-enable check-scan check-xprop own-checks own-checks-negative \
-	check-clocks-balance-negative check-clocks-windows-negative
+	check-clocks-balance-negative check-clocks-windows-negative check-scan-skew check-scan-lockup \
+	check-scan-skew-negative
 
 # One laypnr run a mode and corner. A run passes only when it exits 0 and
 # prints CHECK PASS, and one that stops without a verdict fails.
@@ -59,7 +61,7 @@ define simulation_check
 	@test -r "$(CHECK_NETLIST)" || { echo "CHECK FAIL cannot read the netlist '$(CHECK_NETLIST)'"; exit 1; }
 	@echo "netlist $(CHECK_NETLIST)"
 	@$(2) > $(1) 2>&1; status=$$?; \
-	grep -E '^(FIGURE|CHECK|ok  |chain|mismatch|resets|last reset|ERROR)' $(1); \
+	grep -E '^(FIGURE|CHECK|ok  |note|chain|mismatch|resets|last reset|ERROR)' $(1); \
 	if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $(1); then \
 	    grep -q '^CHECK FAIL' $(1) || echo "CHECK FAIL the run ended without a verdict, see $(1)"; \
 	    exit 1; \
@@ -83,8 +85,17 @@ check-scan-enable:
 check-scan:
 	@test -r "$(SCAN_CHAINS)" || { echo "CHECK FAIL cannot read the chain list '$(SCAN_CHAINS)'"; exit 1; }
 	$(call simulation_check,$(CHECK_BUILD)/scan/shift.log,\
-	    $(CHECK_POPPY) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) --top scan_shift_tb \
+	    $(CHECK_POPPY) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) --top scan_shift_tb $(SCAN_ARGS) \
 	    $$(awk '{ length_of[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, length_of[chain] }' $(SCAN_CHAINS)))
+
+# The bench runs without cell delays, so every tree takes scan_clk at once
+# and a chain that changes domain without a lockup latch still shifts. This
+# run makes the lane and hclk trees 2 ns late against core's, which such a
+# chain fails and a latch on the launching tree passes.
+SCAN_LATE_NS := 2.0
+
+check-scan-skew:
+	@$(MAKE) --no-print-directory check-scan SCAN_ARGS=+late_ns=$(SCAN_LATE_NS) CHECK_BUILD=$(CHECK_BUILD)/scan_skew
 
 check-xprop:
 	$(call simulation_check,$(CHECK_BUILD)/xprop/reset.log,\
@@ -147,6 +158,74 @@ check-clocks-windows-negative:
 	caught windows_mux "scan_clk balance of lane2" $(MAKE) --no-print-directory check-clocks "CHECK_CORNERS=slow fast" \
 	    BALANCE_WINDOWS=$(BALANCE_WINDOWS) \
 	    CLOCK_MODES=capture:$(NEGATIVE)/slow_lane2_mux.sdc CHECK_BUILD=$(NEGATIVE)/windows_mux; \
+	test -z "$$failed"
+
+# The shift bench on lockup latches, with both the stand-in netlist of
+# release 2.0's chain shape (tests/cases/scan_lockup.v) and a netlist of
+# one domain a chain whose chain 0 starts with 100 flops moved to core's
+# tree. Each must pass with a latch open while the launching clock is low,
+# at zero delay and with the late trees, and must fail on the late trees
+# without a latch and with a latch open while the clock is high. The stand-in
+# must also fail when its chain list counts a latch as a flop. The runs
+# without delays on a bad latch are reported, not judged.
+LOCKUP_BUILD   := $(CHECK_BUILD)/scan_lockup
+LOCKUP_NETLIST ?= build/eco2/eco/ponrx.v
+LOCKUP_CHAINS  ?= build/place/scan_chains.txt
+LOCKUP_POPPY   := $(CHECK_POPPY) tests/scan/scan_shift_tb.sv --top scan_shift_tb
+
+check-scan-lockup:
+	@test -r $(LOCKUP_NETLIST) -a -r $(LOCKUP_CHAINS) \
+	    || { echo "CHECK FAIL cannot read $(LOCKUP_NETLIST) and $(LOCKUP_CHAINS)"; exit 1; }
+	@mkdir -p $(LOCKUP_BUILD)
+	@awk 'BEGIN { for (chain = 0; chain < 8; chain++) \
+	    if (chain < 5) { \
+	        for (position = 0; position < 8; position++) printf "%d core g_mixed[%d].g_core[%d].flop\n", chain, chain, position; \
+	        for (position = 0; position < 4; position++) printf "%d %s g_mixed[%d].g_far[%d].flop\n", chain, \
+	            (chain < 4 ? "lane" chain : "hclk"), chain, position; \
+	    } else for (position = 0; position < 12; position++) printf "%d core g_core_only[%d].g_core[%d].flop\n", chain, chain, position }' \
+	    > $(LOCKUP_BUILD)/standin_chains.txt
+	@awk '{ print } NR == 8 { print "0 core g_mixed[0].lockup" }' $(LOCKUP_BUILD)/standin_chains.txt > $(LOCKUP_BUILD)/standin_latch_counted.txt
+	@for latch in none low high; do \
+	    $(PYTHON_EXE) tests/scan/lockup_netlist.py reclock --netlist $(LOCKUP_NETLIST) --chains $(LOCKUP_CHAINS) \
+	        --latch $$latch --out $(LOCKUP_BUILD)/reclock_$$latch.v || exit 1; \
+	done
+	@failed=""; \
+	lengths() { awk '{ length_of[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, length_of[chain] }' $$1; }; \
+	run() { name=$$1; expect=$$2; shift 2; log=$(LOCKUP_BUILD)/$$name.log; "$$@" > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^CHECK PASS' $$log; then result=pass; \
+	    elif [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan chain' $$log; then result=fail; \
+	    else result=none; fi; \
+	    line="$$name: $$result ($$(grep -c '^mismatch' $$log) mismatches shown)"; \
+	    if [ $$expect = any ] && [ $$result != none ]; then echo "note $$line, not judged"; \
+	    elif [ $$result = $$expect ]; then echo "ok   $$line as required"; \
+	    else echo "CHECK FAIL $$line, required $$expect, see $$log"; failed="$$failed $$name"; fi; }; \
+	standin="$(LOCKUP_POPPY) tests/cases/scan_lockup.v $$(lengths $(LOCKUP_BUILD)/standin_chains.txt)"; \
+	run standin_low pass $$standin; \
+	run standin_low_late pass $$standin +late_ns=$(SCAN_LATE_NS); \
+	run standin_none any $$standin +define+LOCKUP_NONE; \
+	run standin_none_late fail $$standin +define+LOCKUP_NONE +late_ns=$(SCAN_LATE_NS); \
+	run standin_high any $$standin +define+LOCKUP_HIGH; \
+	run standin_high_late fail $$standin +define+LOCKUP_HIGH +late_ns=$(SCAN_LATE_NS); \
+	run standin_latch_counted fail $(LOCKUP_POPPY) tests/cases/scan_lockup.v $$(lengths $(LOCKUP_BUILD)/standin_latch_counted.txt); \
+	moved="$$(lengths $(LOCKUP_CHAINS))"; \
+	run reclock_low pass $(LOCKUP_POPPY) $(LOCKUP_BUILD)/reclock_low.v $$moved; \
+	run reclock_low_late pass $(LOCKUP_POPPY) $(LOCKUP_BUILD)/reclock_low.v $$moved +late_ns=$(SCAN_LATE_NS); \
+	run reclock_none any $(LOCKUP_POPPY) $(LOCKUP_BUILD)/reclock_none.v $$moved; \
+	run reclock_none_late fail $(LOCKUP_POPPY) $(LOCKUP_BUILD)/reclock_none.v $$moved +late_ns=$(SCAN_LATE_NS); \
+	run reclock_high_late fail $(LOCKUP_POPPY) $(LOCKUP_BUILD)/reclock_high.v $$moved +late_ns=$(SCAN_LATE_NS); \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL scan shift on lockup latches:$$failed"; exit 1; fi; \
+	echo "CHECK PASS scan shift on lockup latches"
+
+# A netlist with its lockup latches taken out must fail the late-tree shift
+# run. It needs a netlist with latches, which releases 1.0 to 1.2 lack.
+check-scan-skew-negative:
+	@test -r "$(CHECK_NETLIST)" || { echo "CHECK FAIL cannot read the netlist '$(CHECK_NETLIST)'"; exit 1; }
+	@mkdir -p $(NEGATIVE)
+	@$(PYTHON_EXE) tests/scan/lockup_netlist.py bypass --netlist $(CHECK_NETLIST) --out $(NEGATIVE)/no_lockup.v \
+	    || { echo "CHECK FAIL cannot take the lockup latches out of $(CHECK_NETLIST)"; exit 1; }
+	@failed=""; $(NEGATIVE_CAUGHT); \
+	caught scan_no_lockup "scan chain" $(MAKE) --no-print-directory check-scan-skew NETLIST=$(NEGATIVE)/no_lockup.v \
+	    CHECK_BUILD=$(NEGATIVE)/no_lockup; \
 	test -z "$$failed"
 
 own-checks-negative:
