@@ -403,6 +403,77 @@ $(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
 
 # Release 2.0 trees, routing and views
 
+# Release 2.0 checks
+# The 2.0 layout has its own chain list and test clock balance windows. The
+# RTL checks are release 1.1's, since the sources are. The windows file is
+# generated from the routed database by make r2-balance-windows and
+# committed.
+R2_BALANCE_WINDOWS ?= signoff/scripts/balance_windows_r2.txt
+R2_LAYOUT          := ODB=$(R2)/eco/ponrx.odb DEF= NETLIST=$(R2)/eco/ponrx.v CHECK_BUILD=$(R2)/checks \
+                      SCAN_CHAINS=$(R2)/place/scan_chains.txt BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS)
+
+.PHONY: r2-checks r2-negative r2-balance-negative r2-balance-windows
+
+r2-balance-windows: $(R2)/eco/ponrx.odb
+	$(MAKE) --no-print-directory balance-windows ODB=$(R2)/eco/ponrx.odb DEF= CHECK_BUILD=$(R2)/checks \
+	    BALANCE_WINDOWS_OUT=$(R2_BALANCE_WINDOWS)
+
+# The project's own checks on the 2.0 database: clocks in all three modes
+# against the 2.0 windows, Gray buses, scan_en's settle time, scan shift
+# through the mixed chains at zero delay and with late lane and hclk
+# trees, the four-state reset, the timestamp with the layout's latencies
+# and realignment.
+r2-checks: $(R2)/eco/ponrx.odb $(ECO1)/design.json
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 2.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks $(R2_LAYOUT); \
+	run scan-skew check-scan-skew $(R2_LAYOUT); \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(R2)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(R2)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(R2)/eco/reports/ponrx.spef \
+	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run realign check-realign LANE_BUILD=$(R2)/lane LANE_SYNC="$(call ECO1_RTL,$(LANE_SYNC))" \
+	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
+	run balance-negative r2-balance-negative; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.0 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 2.0 checks"
+
+# The 2.0 windows must reject the 1.2 database where it lies outside them.
+# Where it lies inside, the 2.0 database with lane 2's clock mux made 1.5 ns
+# slow must be rejected instead.
+R2_NEGATIVE := $(R2)/checks/negative
+
+r2-balance-negative: $(R2_NEGATIVE)/slow_lane2_mux.sdc
+	@log=$(R2_NEGATIVE)/balance_1.2.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(CAPTURE_SDC) "CHECK_CORNERS=slow fast" \
+	    ODB=$(ECO2)/eco/ponrx.odb DEF= BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS) CHECK_BUILD=$(R2_NEGATIVE)/balance_1.2 \
+	    > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of' $$log; then \
+	    echo "caught balance_1.2: $$(grep -m 1 '^CHECK FAIL scan_clk balance of' $$log)"; exit 0; \
+	fi; \
+	if [ $$status -ne 0 ] || [ "$$(grep -c '^CHECK PASS' $$log)" -ne 2 ]; then \
+	    echo "CHECK FAIL the 1.2 database against the 2.0 windows ended without a verdict, see $$log"; exit 1; \
+	fi; \
+	echo "note: the 1.2 database lies inside the 2.0 windows, so the 2.0 database with lane 2's mux 1.5 ns slow stands in"; \
+	log=$(R2_NEGATIVE)/balance_mux.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(R2_NEGATIVE)/slow_lane2_mux.sdc "CHECK_CORNERS=slow fast" \
+	    $(R2_LAYOUT) CHECK_BUILD=$(R2_NEGATIVE)/balance_mux > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of lane2' $$log; then \
+	    echo "caught balance_mux: $$(grep -m 1 '^CHECK FAIL scan_clk balance of lane2' $$log)"; \
+	else echo "CHECK FAIL the 2.0 windows did not catch lane 2's slow mux, see $$log"; exit 1; fi
+
+# Every own check on a bad input with the 2.0 files, the windows file's own
+# faults, the late-tree shift run on the netlist with its lockup latches
+# taken out, and the shift bench's lockup latch cases.
+r2-negative: $(R2)/eco/ponrx.odb
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 2.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks-negative own-checks-negative $(R2_LAYOUT); \
+	run windows check-clocks-windows-negative $(R2_LAYOUT); \
+	run scan-skew check-scan-skew-negative $(R2_LAYOUT); \
+	run scan-lockup check-scan-lockup CHECK_BUILD=$(R2)/checks; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.0 negative checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 2.0 negative checks"
+
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
 
