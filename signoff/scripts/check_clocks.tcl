@@ -109,7 +109,8 @@ if {$mode eq "capture"} {
 
     # windows of another layout
     # A file from make balance-windows replaces them whole. It must give
-    # every domain at the slow and fast corners, once each.
+    # every domain once at the slow and fast corners and at any other
+    # corner that it names.
     if {[info exists ::env(BALANCE_WINDOWS)] && $::env(BALANCE_WINDOWS) ne ""} {
         set window_file [file normalize $::env(BALANCE_WINDOWS)]
         if {![file readable $window_file] || [catch {open $window_file r} channel]} {
@@ -138,7 +139,7 @@ if {$mode eq "capture"} {
             dict set balance_window $window_corner $name [list $lower $upper]
         }
         close $channel
-        foreach window_corner {slow fast} {
+        foreach window_corner [lsort -unique [concat slow fast [dict keys $balance_window]]] {
             foreach name {lane0 lane1 lane2 lane3 hclk} {
                 if {![dict exists $balance_window $window_corner $name]} {
                     check_fail "$window_file has no window for $name at $window_corner"
