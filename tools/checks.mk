@@ -250,8 +250,9 @@ own-checks-negative:
 # Test clock balance windows of a layout, one laypnr session a corner in
 # capture mode, written as "window DOMAIN CORNER LOWER UPPER GAP" lines.
 # The file starts with the command that made it, so that a committed copy
-# names its generator.
-BALANCE_CORNERS     := slow fast
+# names its generator. Release 2.0 holds the typical corner to its window
+# too.
+BALANCE_CORNERS     := slow typical fast
 BALANCE_WINDOWS_OUT ?= $(CHECK_BUILD)/balance_windows/balance_windows.txt
 
 .PHONY: balance-windows
