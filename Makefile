@@ -578,30 +578,35 @@ ci:
 
 # whole sign-off
 # Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
-# the project's own checks on all three databases, then the sign-off command
-# on each, seven threads a run, with its output in build/signoff.log,
-# build/signoff-eco1.log and build/signoff-eco2.log. Two runs fit in the
-# machine's memory at once and three may not (run signoff-4), so 1.2 starts
-# when 1.0 has ended. Only SIGNOFF PASS counts, not OPEN. Every step runs,
-# and the target fails at the end if any of them failed.
+# release 2.0, the project's own checks on all four databases, then the
+# sign-off command on each, seven threads a run, with its output in
+# build/signoff.log, build/signoff-eco1.log, build/signoff-eco2.log and
+# build/signoff-r2.log. Two runs fit in the machine's memory at once and
+# three may not (run signoff-4), so 1.2 starts when 1.0 has ended and 2.0
+# when 1.1 has. Only SIGNOFF PASS counts, not OPEN. Every step runs, and the
+# target fails at the end if any of them failed.
 .PHONY: signoff
-signoff: eco gds views eco1 eco2
+signoff: eco gds views eco1 eco2 r2
 	@failed=""; \
 	$(MAKE) checks own-checks CLOCK_MODES="$(CLOCK_MODES_1_1)" || failed="$$failed checks-1.0"; \
 	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
 	$(MAKE) eco2-checks || failed="$$failed checks-1.2"; \
+	$(MAKE) r2-checks || failed="$$failed checks-2.0"; \
 	signoff run signoff/ponrx.toml -j 7 --out build/signoff > build/signoff.log 2>&1 & release_1_0=$$!; \
 	signoff run signoff/ponrx_eco1.toml -j 7 --out build/signoff-eco1 > build/signoff-eco1.log 2>&1 & release_1_1=$$!; \
 	wait $$release_1_0 || failed="$$failed ponrx"; \
 	signoff run signoff/ponrx_eco2.toml -j 7 --out build/signoff-eco2 > build/signoff-eco2.log 2>&1 & release_1_2=$$!; \
 	wait $$release_1_1 || failed="$$failed ponrx_eco1"; \
+	signoff run signoff/ponrx_r2.toml -j 7 --out build/signoff-r2 > build/signoff-r2.log 2>&1 & release_2_0=$$!; \
 	wait $$release_1_2 || failed="$$failed ponrx_eco2"; \
-	cat build/signoff.log build/signoff-eco1.log build/signoff-eco2.log; \
+	wait $$release_2_0 || failed="$$failed ponrx_r2"; \
+	cat build/signoff.log build/signoff-eco1.log build/signoff-eco2.log build/signoff-r2.log; \
 	grep -q '^SIGNOFF PASS' build/signoff.log || failed="$$failed ponrx-not-pass"; \
 	grep -q '^SIGNOFF PASS' build/signoff-eco1.log || failed="$$failed ponrx_eco1-not-pass"; \
 	grep -q '^SIGNOFF PASS' build/signoff-eco2.log || failed="$$failed ponrx_eco2-not-pass"; \
+	grep -q '^SIGNOFF PASS' build/signoff-r2.log || failed="$$failed ponrx_r2-not-pass"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all three configurations and every own check passed"
+	echo "make signoff: all four configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
