@@ -515,12 +515,12 @@ r2-checks: $(R2)/eco/ponrx.odb $(ECO1)/design.json
 # The 2.0 windows must reject the 1.2 database where it lies outside them.
 # Where it lies inside, the 2.0 database with lane 2's clock mux made 1.5 ns
 # slow must be rejected instead.
-R2_NEGATIVE := $(R2)/checks/negative
+R2_CHECK_NEGATIVE := $(R2)/checks/negative
 
-r2-balance-negative: $(R2_NEGATIVE)/slow_lane2_mux.sdc
-	@log=$(R2_NEGATIVE)/balance_1.2.log; \
+r2-balance-negative: $(R2_CHECK_NEGATIVE)/slow_lane2_mux.sdc
+	@log=$(R2_CHECK_NEGATIVE)/balance_1.2.log; \
 	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(CAPTURE_SDC) "CHECK_CORNERS=slow fast" \
-	    ODB=$(ECO2)/eco/ponrx.odb DEF= BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS) CHECK_BUILD=$(R2_NEGATIVE)/balance_1.2 \
+	    ODB=$(ECO2)/eco/ponrx.odb DEF= BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS) CHECK_BUILD=$(R2_CHECK_NEGATIVE)/balance_1.2 \
 	    > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of' $$log; then \
 	    echo "caught balance_1.2: $$(grep -m 1 '^CHECK FAIL scan_clk balance of' $$log)"; exit 0; \
@@ -529,9 +529,9 @@ r2-balance-negative: $(R2_NEGATIVE)/slow_lane2_mux.sdc
 	    echo "CHECK FAIL the 1.2 database against the 2.0 windows ended without a verdict, see $$log"; exit 1; \
 	fi; \
 	echo "note: the 1.2 database lies inside the 2.0 windows, so the 2.0 database with lane 2's mux 1.5 ns slow stands in"; \
-	log=$(R2_NEGATIVE)/balance_mux.log; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(R2_NEGATIVE)/slow_lane2_mux.sdc "CHECK_CORNERS=slow fast" \
-	    $(R2_LAYOUT) CHECK_BUILD=$(R2_NEGATIVE)/balance_mux > $$log 2>&1; status=$$?; \
+	log=$(R2_CHECK_NEGATIVE)/balance_mux.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(R2_CHECK_NEGATIVE)/slow_lane2_mux.sdc "CHECK_CORNERS=slow fast" \
+	    $(R2_LAYOUT) CHECK_BUILD=$(R2_CHECK_NEGATIVE)/balance_mux > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of lane2' $$log; then \
 	    echo "caught balance_mux: $$(grep -m 1 '^CHECK FAIL scan_clk balance of lane2' $$log)"; \
 	else echo "CHECK FAIL the 2.0 windows did not catch lane 2's slow mux, see $$log"; exit 1; fi
