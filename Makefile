@@ -30,10 +30,12 @@ include tools/*.mk
 # Stage stamps
 # Each stage reruns when the content of an input changes, not its date. The
 # stamp holds the inputs' hashes and is rewritten only when one differs.
+# Its lines run under make -n too, so that a dry run lists only the stages
+# whose inputs changed.
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@sha256sum $(filter-out FORCE,$^) > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
 FORCE:
@@ -202,21 +204,28 @@ build/views/ponrx_func.sdc build/views/ponrx_shift.sdc: build/views/ponrx_%.sdc:
 # Release 1.1 sources
 # Release 1.0's RTL is frozen. Every RTL or test change of the functional
 # ECO is a patch in eco/eco1/, applied in name order to a copy of rtl/,
-# tb/, tests/ and design.json under build/eco1/tree. The copy's design
-# description names its own files, so sign-off reads the patched sources.
+# tb/, design.json and the lane tests under build/eco1/tree. The copy's
+# design description names its own files, so sign-off reads the patched
+# sources.
+# Only the tests that the patches change or that a target reads from the
+# tree are copied and stamped, so that other test changes leave the 1.1
+# tree and its synthesis alone. A target that reads another test from the
+# tree must add it to ECO1_TESTS, or it finds no file.
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_SOURCES := design.json $(sort $(filter-out %/,$(wildcard rtl/*.v tb/*.sv tests/*/*.* tests/*/*/*.*)))
+ECO1_TESTS   := tests/lane/ponrx_8b10b_model.sv tests/lane/ponrx_sync_meta.sv tests/lane/tb_elastic_buf.sv \
+                tests/lane/tb_lane_rx.sv tests/realign/tb_realign.sv
+ECO1_SOURCES := design.json $(sort $(wildcard rtl/*.v tb/*.sv)) $(ECO1_TESTS)
 
 .PHONY: eco1-tree
 eco1-tree: $(ECO1)/design.json
 
-$(ECO1)/tree.sha256: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
+$(ECO1)/tree.sha256: $(ECO1_PATCHES) $(ECO1_SOURCES) flow/rtl.f FORCE
 	$(stamp)
 
 $(ECO1)/design.json: $(ECO1)/tree.sha256
 	rm -rf $(ECO1_TREE)
 	mkdir -p $(ECO1_TREE)
-	cp -r rtl tb tests design.json $(ECO1_TREE)/
+	cp --parents $(ECO1_SOURCES) $(ECO1_TREE)/
 	@for patch in $(ECO1_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
@@ -368,11 +377,14 @@ r2: r2-place-report r2-check-floorplan r2-cts r2-cts-gray r2-eco r2-route-report
 
 r2-floorplan: $(R2)/floorplan/ponrx.odb
 
-$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) flow/settings.tcl flow/floorplan.tcl FORCE
+# The signal pins are then put back where release 1.0's floorplan has them.
+$(R2)/floorplan/inputs.sha256: $(R2_NETLIST) build/floorplan/ponrx.odb flow/settings.tcl flow/floorplan.tcl \
+		flow/r2/settings.tcl flow/r2/pins.tcl FORCE
 	$(stamp)
 
 $(R2)/floorplan/ponrx.odb: $(R2)/floorplan/inputs.sha256
 	$(call r2_stage,floorplan,flow/floorplan.tcl,floorplan)
+	$(call r2_stage,floorplan,flow/r2/pins.tcl,pins)
 
 r2-scan: $(R2)/scan/ponrx.odb
 
@@ -391,6 +403,78 @@ $(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
 	$(call r2_stage,pdn,flow/pdn.tcl,pdn)
 
 # Release 2.0 placement
+# Spares and balanced chains with lockup latches. The placed database is
+# marked ready for the tree stage only by r2-check-floorplan.
+r2-place: $(R2)/place/ponrx.odb
+
+$(R2)/place/inputs.sha256: $(R2)/pdn/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/r2/settings.tcl flow/r2/place.tcl \
+		flow/r2/spares.tcl flow/r2/scan_stitch.tcl flow/clock_domains.tcl flow/tie_share.tcl FORCE
+	$(stamp)
+
+$(R2)/place/ponrx.odb: $(R2)/place/inputs.sha256
+	$(call r2_stage,place,flow/r2/place.tcl,place)
+	$(call sdc_match_check,r2/place,place)
+
+r2-place-report: $(R2)/place/reports/summary.txt
+
+$(R2)/place/report.sha256: $(R2)/place/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/report_place.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R2)/place/reports/summary.txt: $(R2)/place/report.sha256
+	$(call r2_stage,place,flow/report_place.tcl,report_place)
+	$(call sdc_match_check,r2/place,report_place)
+
+# floorplan, chain and spare check on the placed DEF
+# A database that passes is marked ready for the tree stage by a line in
+# READY with its hash.
+r2-check-floorplan: $(R2)/place/ponrx.odb
+	$(call r2_check_stage,place,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0)
+	@hash=$$(sha256sum $(R2)/place/ponrx.odb | cut -c1-16); \
+	    tail -n 1 $(R2)/place/READY 2>/dev/null | grep -q " $$hash$$" \
+	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R2)/place/READY
+
+# The check must fail on what it is meant to catch. Release 1.0's placed
+# DEF has no spares and chains of one domain each, with chain 1 ending on a
+# synchronizer's second stage. The other rules are seen failing on copies of
+# the 2.0 DEF, each with one planted fault. A run passes only if every
+# listed rule misses.
+R2_NEGATIVE := $(R2)/negative
+R2_FAULTS := segment_end:segment.ends latch_clock:lockup.latches chain_end_domain:chains.end.in.scan_out.s.domain \
+	spare_in_chain:no.spare.in.a.chain one_tie_group:spare.tie-offs one_tie_group:spare.mix \
+	shared_tie:spare.tie-offs spare_output:spare.outputs.open spare_clock:spare.flop.clocks \
+	spare_unfixed:spares.fixed
+R2_RELEASE_1_0_MISSES := chain.0.\(lane0\) chain.4.\(hclk\) chains.balanced segment.ends spare.groups spares.by.region
+
+.PHONY: r2-check-floorplan-negative
+r2-check-floorplan-negative: $(R2)/place/ponrx.odb build/place/ponrx.odb
+	@mkdir -p $(R2_NEGATIVE)
+	@failed=""; \
+	check() { \
+	    if $(call r2_script,$(R2_NEGATIVE)/$$1.log,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 CHECK_DEF=$$2); then \
+	        failed="$$failed $$1:passed"; \
+	    fi; \
+	    grep '^MISS' $(R2_NEGATIVE)/$$1.log | sed "s/^/$$1: /"; \
+	}; \
+	check release_1.0 build/place/ponrx.def; \
+	for rule in $(R2_RELEASE_1_0_MISSES); do \
+	    grep -q "^MISS $$rule " $(R2_NEGATIVE)/release_1.0.log || failed="$$failed release_1.0:$$rule"; \
+	done; \
+	for fault in $(sort $(foreach pair,$(R2_FAULTS),$(firstword $(subst :, ,$(pair))))); do \
+	    $(call r2_script,$(R2_NEGATIVE)/$$fault.copy.log,flow/r2/negative_def.tcl,NEGATIVE_FAULT=$$fault) \
+	        || { failed="$$failed $$fault:no-copy"; continue; }; \
+	    check $$fault $(R2_NEGATIVE)/$$fault.def; \
+	done; \
+	for pair in $(R2_FAULTS); do \
+	    grep -q "^MISS $${pair#*:} " $(R2_NEGATIVE)/$${pair%%:*}.log || failed="$$failed $$pair"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL floorplan check negative runs:$$failed"; exit 1; fi; \
+	echo "CHECK PASS floorplan check negative runs: every planted fault and release 1.0 fail the 2.0 rules"
+
+# picture of the 2.0 placement
+r2-placed-image: $(R2)/place/ponrx_placed.png
+
+$(R2)/place/ponrx_placed.png: $(R2)/place/ponrx.odb flow/placed_image.tcl
+	FLOW_BUILD=$(R2) $(call image_stage,r2/place,placed_image)
 
 # Release 2.0 trees, routing and views
 # The stages from the tree on time func, shift and capture at the slow and
@@ -399,7 +483,7 @@ $(R2)/pdn/ponrx.odb: $(R2)/pdn/inputs.sha256
 # capture stop check passes at every corner, a session each. The same check
 # runs on the final database with its extraction. GDS, views and picture
 # are made with release 1.0's scripts from build/r2/eco.
-R2_LAYOUT := flow/settings.tcl flow/r2/settings.tcl flow/r2/load.tcl flow/wire_rc.tcl \
+R2_STAGE_INPUTS := flow/settings.tcl flow/r2/settings.tcl flow/r2/load.tcl flow/wire_rc.tcl \
 	$(FUNC_SDC) sdc/ponrx_shift.sdc sdc/ponrx_capture.sdc
 R2_CAPTURE_CORNERS := slow typical fast
 R2_CAPTURE_INPUTS := flow/r2/capture_check.tcl flow/r2/capture_timing.tcl
@@ -409,7 +493,7 @@ R2_CAPTURE_INPUTS := flow/r2/capture_check.tcl flow/r2/capture_timing.tcl
 
 r2-cts: $(R2)/cts/ponrx.odb
 
-$(R2)/cts/inputs.sha256: $(R2)/place/ponrx.odb $(R2_LAYOUT) $(R2_CAPTURE_INPUTS) flow/clock_root.tcl \
+$(R2)/cts/inputs.sha256: $(R2)/place/ponrx.odb $(R2_STAGE_INPUTS) $(R2_CAPTURE_INPUTS) flow/clock_root.tcl \
 		flow/r2/cts.tcl tools/cts_hook.tcl FORCE
 	$(stamp)
 
@@ -427,7 +511,7 @@ r2-cts-gray: $(R2)/cts/ponrx.odb
 
 r2-groute: $(R2)/groute/ponrx.odb
 
-$(R2)/groute/inputs.sha256: $(R2)/cts/ponrx.odb $(R2_LAYOUT) flow/r2/global_route.tcl FORCE
+$(R2)/groute/inputs.sha256: $(R2)/cts/ponrx.odb $(R2_STAGE_INPUTS) flow/r2/global_route.tcl FORCE
 	$(stamp)
 
 $(R2)/groute/ponrx.odb: $(R2)/groute/inputs.sha256
@@ -436,7 +520,7 @@ $(R2)/groute/ponrx.odb: $(R2)/groute/inputs.sha256
 
 r2-route: $(R2)/route/ponrx.odb
 
-$(R2)/route/inputs.sha256: $(R2)/groute/ponrx.odb $(R2_LAYOUT) flow/r2/route.tcl FORCE
+$(R2)/route/inputs.sha256: $(R2)/groute/ponrx.odb $(R2_STAGE_INPUTS) flow/r2/route.tcl FORCE
 	$(stamp)
 
 $(R2)/route/ponrx.odb: $(R2)/route/inputs.sha256
@@ -447,7 +531,7 @@ $(R2)/route/ponrx.odb: $(R2)/route/inputs.sha256
 # so both are touched, as in release 1.0.
 r2-eco: $(R2)/eco/ponrx.odb
 
-$(R2)/eco/inputs.sha256: $(R2)/route/ponrx.odb $(R2_LAYOUT) $(R2_CAPTURE_INPUTS) flow/r2/eco.tcl FORCE
+$(R2)/eco/inputs.sha256: $(R2)/route/ponrx.odb $(R2_STAGE_INPUTS) $(R2_CAPTURE_INPUTS) flow/r2/eco.tcl FORCE
 	$(stamp)
 
 $(R2)/eco/ponrx.odb: $(R2)/eco/inputs.sha256
@@ -462,7 +546,7 @@ $(R2)/eco/ponrx.odb: $(R2)/eco/inputs.sha256
 
 r2-route-report: $(R2)/route/reports/summary.txt
 
-$(R2)/route/report.sha256: $(R2)/route/ponrx.odb $(R2_LAYOUT) flow/r2/report_route.tcl flow/cell_origins.tcl FORCE
+$(R2)/route/report.sha256: $(R2)/route/ponrx.odb $(R2_STAGE_INPUTS) flow/r2/report_route.tcl flow/cell_origins.tcl FORCE
 	$(stamp)
 
 $(R2)/route/reports/summary.txt: $(R2)/route/report.sha256
@@ -503,25 +587,96 @@ $(R2)/route/ponrx_routed.png: $(R2)/eco/ponrx.odb flow/routed_image.tcl
 R2_CHECK_LOG    ?= cts/check
 R2_CHECK_LAYOUT ?= $(R2)/cts/ponrx.odb
 R2_CHECK_SPEF   ?=
-R2_NEGATIVE     := $(R2)/cts/negative
+R2_CAPTURE_NEGATIVE := $(R2)/cts/negative
 
 r2-capture-check:
 	$(call r2_capture_check,$(R2_CHECK_LOG),$(R2_CAPTURE_CORNERS),\
 		CAPTURE_LAYOUT=$(R2_CHECK_LAYOUT) CAPTURE_SPEF=$(R2_CHECK_SPEF) CAPTURE_SDC=$(CAPTURE_SDC))
 
 r2-capture-check-negative: $(R2)/cts/ponrx.odb
-	@mkdir -p $(R2_NEGATIVE)
+	@mkdir -p $(R2_CAPTURE_NEGATIVE)
 	@{ cat sdc/ponrx_capture.sdc; echo "set_assigned_delay -cell -scene capture_fast" \
 	    "-from [get_pins {g_lane[2].u_rx_clk_mux.u_mux/A1}] -to [get_pins {g_lane[2].u_rx_clk_mux.u_mux/X}] 1.5"; } \
-	    > $(R2_NEGATIVE)/slow_lane2_mux.sdc
+	    > $(R2_CAPTURE_NEGATIVE)/slow_lane2_mux.sdc
 	@if $(MAKE) --no-print-directory r2-capture-check R2_CAPTURE_CORNERS=fast R2_CHECK_LOG=cts/negative \
-	    CAPTURE_SDC=$(R2_NEGATIVE)/slow_lane2_mux.sdc > $(R2_NEGATIVE)/check.log 2>&1; then \
-	    cat $(R2_NEGATIVE)/check.log; echo "CHECK FAIL the capture stop check passed with lane 2's mux 1.5 ns slow"; exit 1; \
+	    CAPTURE_SDC=$(R2_CAPTURE_NEGATIVE)/slow_lane2_mux.sdc > $(R2_CAPTURE_NEGATIVE)/check.log 2>&1; then \
+	    cat $(R2_CAPTURE_NEGATIVE)/check.log; echo "CHECK FAIL the capture stop check passed with lane 2's mux 1.5 ns slow"; exit 1; \
 	fi
-	@grep -E '^MISS capture hold .* -> lane2 ' $(R2_NEGATIVE)/check.log \
-	    || { cat $(R2_NEGATIVE)/check.log; echo "CHECK FAIL the capture stop check failed, but not on lane 2"; exit 1; }
+	@grep -E '^MISS capture hold .* -> lane2 ' $(R2_CAPTURE_NEGATIVE)/check.log \
+	    || { cat $(R2_CAPTURE_NEGATIVE)/check.log; echo "CHECK FAIL the capture stop check failed, but not on lane 2"; exit 1; }
 	@echo "CHECK PASS capture stop check negative run: it rejects a capture SDC with lane 2's mux 1.5 ns slow"
 
+
+# Release 2.0 checks
+# The 2.0 layout has its own chain list and test clock balance windows. The
+# RTL checks are release 1.1's, since the sources are. The windows file is
+# generated from the routed database by make r2-balance-windows and
+# committed.
+R2_BALANCE_WINDOWS ?= signoff/scripts/balance_windows_r2.txt
+R2_LAYOUT          := ODB=$(R2)/eco/ponrx.odb DEF= NETLIST=$(R2)/eco/ponrx.v CHECK_BUILD=$(R2)/checks \
+                      SCAN_CHAINS=$(R2)/place/scan_chains.txt BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS)
+
+.PHONY: r2-checks r2-negative r2-balance-negative r2-balance-windows
+
+r2-balance-windows: $(R2)/eco/ponrx.odb
+	$(MAKE) --no-print-directory balance-windows ODB=$(R2)/eco/ponrx.odb DEF= CHECK_BUILD=$(R2)/checks \
+	    BALANCE_WINDOWS_OUT=$(R2_BALANCE_WINDOWS)
+
+# The project's own checks on the 2.0 database: clocks in all three modes
+# against the 2.0 windows, Gray buses, scan_en's settle time, scan shift
+# through the mixed chains at zero delay and with late lane and hclk
+# trees, the four-state reset, the timestamp with the layout's latencies
+# and realignment.
+r2-checks: $(R2)/eco/ponrx.odb $(ECO1)/design.json
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 2.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks $(R2_LAYOUT); \
+	run scan-skew check-scan-skew $(R2_LAYOUT); \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(R2)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(R2)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(R2)/eco/reports/ponrx.spef \
+	    TIMESTAMP_RTL="$(call ECO1_RTL,$(TIMESTAMP_RTL))"; \
+	run realign check-realign LANE_BUILD=$(R2)/lane LANE_SYNC="$(call ECO1_RTL,$(LANE_SYNC))" \
+	    LANE_FRONT="$(call ECO1_RTL,$(LANE_FRONT))"; \
+	run balance-negative r2-balance-negative; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.0 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 2.0 checks"
+
+# The 2.0 windows must reject the 1.2 database where it lies outside them.
+# Where it lies inside, the 2.0 database with lane 2's clock mux made 1.5 ns
+# slow must be rejected instead.
+R2_CHECK_NEGATIVE := $(R2)/checks/negative
+
+r2-balance-negative: $(R2_CHECK_NEGATIVE)/slow_lane2_mux.sdc
+	@log=$(R2_CHECK_NEGATIVE)/balance_1.2.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(CAPTURE_SDC) "CHECK_CORNERS=slow fast" \
+	    ODB=$(ECO2)/eco/ponrx.odb DEF= BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS) CHECK_BUILD=$(R2_CHECK_NEGATIVE)/balance_1.2 \
+	    > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of' $$log; then \
+	    echo "caught balance_1.2: $$(grep -m 1 '^CHECK FAIL scan_clk balance of' $$log)"; exit 0; \
+	fi; \
+	if [ $$status -ne 0 ] || [ "$$(grep -c '^CHECK PASS' $$log)" -ne 2 ]; then \
+	    echo "CHECK FAIL the 1.2 database against the 2.0 windows ended without a verdict, see $$log"; exit 1; \
+	fi; \
+	echo "note: the 1.2 database lies inside the 2.0 windows, so the 2.0 database with lane 2's mux 1.5 ns slow stands in"; \
+	log=$(R2_CHECK_NEGATIVE)/balance_mux.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(R2_CHECK_NEGATIVE)/slow_lane2_mux.sdc "CHECK_CORNERS=slow fast" \
+	    $(R2_LAYOUT) CHECK_BUILD=$(R2_CHECK_NEGATIVE)/balance_mux > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of lane2' $$log; then \
+	    echo "caught balance_mux: $$(grep -m 1 '^CHECK FAIL scan_clk balance of lane2' $$log)"; \
+	else echo "CHECK FAIL the 2.0 windows did not catch lane 2's slow mux, see $$log"; exit 1; fi
+
+# Every own check on a bad input with the 2.0 files, the windows file's own
+# faults, the late-tree shift run on the netlist with its lockup latches
+# taken out, and the shift bench's lockup latch cases.
+r2-negative: $(R2)/eco/ponrx.odb
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 2.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks-negative own-checks-negative $(R2_LAYOUT); \
+	run windows check-clocks-windows-negative $(R2_LAYOUT); \
+	run scan-skew check-scan-skew-negative $(R2_LAYOUT); \
+	run scan-lockup check-scan-lockup CHECK_BUILD=$(R2)/checks; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.0 negative checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 2.0 negative checks"
 
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
@@ -531,7 +686,10 @@ checks: check-realign check-timestamp check-timestamp-layout
 # its floorplan check, equivalence of the placed netlist with the RTL and the
 # early sign-off run on the placed design, then the lock, design and bench
 # checks of release 1.1 on the patched sources, and the design check of
-# release 1.2, whose sources and benches are release 1.1's.
+# release 1.2, whose sources and benches are release 1.1's. Release 2.0 then
+# goes through placement with its floorplan, chain and spare check and that
+# check's negative runs, its placed netlist is proved equal to release 1.1's
+# RTL, and its early sign-off run is made on the placed DEF.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -543,33 +701,41 @@ ci:
 	$(MAKE) eco1-tree
 	signoff run signoff/ponrx_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run signoff/ponrx_eco2.toml --only design --out build/signoff-ci-eco2
+	$(MAKE) r2-place-report r2-check-floorplan r2-check-floorplan-negative
+	$(MAKE) r2-equivalence
+	signoff run signoff/ponrx_r2.toml --early build/r2/place/ponrx.def --out build/signoff-r2-early
 
 # whole sign-off
 # Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
-# the project's own checks on all three databases, then the sign-off command
-# on each, seven threads a run, with its output in build/signoff.log,
-# build/signoff-eco1.log and build/signoff-eco2.log. Two runs fit in the
-# machine's memory at once and three may not (run signoff-4), so 1.2 starts
-# when 1.0 has ended. Only SIGNOFF PASS counts, not OPEN. Every step runs,
-# and the target fails at the end if any of them failed.
+# release 2.0, the project's own checks on all four databases, then the
+# sign-off command on each, seven threads a run, with its output in
+# build/signoff.log, build/signoff-eco1.log, build/signoff-eco2.log and
+# build/signoff-r2.log. Two runs fit in the machine's memory at once and
+# three may not (run signoff-4), so 1.2 starts when 1.0 has ended and 2.0
+# when 1.1 has. Only SIGNOFF PASS counts, not OPEN. Every step runs, and the
+# target fails at the end if any of them failed.
 .PHONY: signoff
-signoff: eco gds views eco1 eco2
+signoff: eco gds views eco1 eco2 r2
 	@failed=""; \
 	$(MAKE) checks own-checks CLOCK_MODES="$(CLOCK_MODES_1_1)" || failed="$$failed checks-1.0"; \
 	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
 	$(MAKE) eco2-checks || failed="$$failed checks-1.2"; \
+	$(MAKE) r2-checks || failed="$$failed checks-2.0"; \
 	signoff run signoff/ponrx.toml -j 7 --out build/signoff > build/signoff.log 2>&1 & release_1_0=$$!; \
 	signoff run signoff/ponrx_eco1.toml -j 7 --out build/signoff-eco1 > build/signoff-eco1.log 2>&1 & release_1_1=$$!; \
 	wait $$release_1_0 || failed="$$failed ponrx"; \
 	signoff run signoff/ponrx_eco2.toml -j 7 --out build/signoff-eco2 > build/signoff-eco2.log 2>&1 & release_1_2=$$!; \
 	wait $$release_1_1 || failed="$$failed ponrx_eco1"; \
+	signoff run signoff/ponrx_r2.toml -j 7 --out build/signoff-r2 > build/signoff-r2.log 2>&1 & release_2_0=$$!; \
 	wait $$release_1_2 || failed="$$failed ponrx_eco2"; \
-	cat build/signoff.log build/signoff-eco1.log build/signoff-eco2.log; \
+	wait $$release_2_0 || failed="$$failed ponrx_r2"; \
+	cat build/signoff.log build/signoff-eco1.log build/signoff-eco2.log build/signoff-r2.log; \
 	grep -q '^SIGNOFF PASS' build/signoff.log || failed="$$failed ponrx-not-pass"; \
 	grep -q '^SIGNOFF PASS' build/signoff-eco1.log || failed="$$failed ponrx_eco1-not-pass"; \
 	grep -q '^SIGNOFF PASS' build/signoff-eco2.log || failed="$$failed ponrx_eco2-not-pass"; \
+	grep -q '^SIGNOFF PASS' build/signoff-r2.log || failed="$$failed ponrx_r2-not-pass"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all three configurations and every own check passed"
+	echo "make signoff: all four configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in

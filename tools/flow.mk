@@ -66,6 +66,12 @@ define r2_check_stage
 		grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R2)/$(1)/$(notdir $(basename $(2))).log; exit $$status
 endef
 
+# A release 2.0 script whose exit status the caller reads.
+# $(1) log, $(2) script, $(3) variables
+define r2_script
+FLOW_BUILD=$(R2) $(3) $(LAYPNR) -exit $(2) > $(1) 2>&1
+endef
+
 # Release 2.0's capture stop check, one session a corner. Every corner runs
 # and prints its misses and figures, and on any miss the files in $(4) are
 # removed, so that the stage's database is not kept.
