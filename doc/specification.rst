@@ -185,8 +185,9 @@ Scan chains
 -----------
 
 In releases 1.0 to 1.2 no chain mixes domains, so the longest core chain
-(3,653 flops) sets the shift time. Release 2.0 spreads the 11,892 scan
-flops of the 1.1 netlist evenly over the eight chains.
+(3,653 flops) sets the shift time. Release 2.0 spreads the 11,896 scan
+flops of the 1.1 netlist (212 in each lane, 90 on hclk and 10,958 on
+core_clk) evenly over the eight chains.
 
 .. list-table::
    :header-rows: 1
@@ -198,18 +199,18 @@ flops of the 1.1 netlist evenly over the eight chains.
      - Latches
      - Ends at scan_out[k] timed on
    * - 0 to 3
-     - core_clk (1,276), then lane k (211)
+     - core_clk (1,275), then lane k (212)
      - 1,487
      - 1
      - rx_clk k
    * - 4
-     - core_clk (1,396), then hclk (90)
-     - 1,486
+     - core_clk (1,397), then hclk (90)
+     - 1,487
      - 1
      - hclk
    * - 5 to 7
      - core_clk
-     - 1,486
+     - 1,487
      - 0
      - core_clk
 
