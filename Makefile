@@ -18,10 +18,10 @@ ECO2      := build/eco2
 # the functional and shift modes only.
 CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
 
-# The hand-off is release 1.2's. Another release sets HANDOFF_BUILD to its
+# The hand-off is release 2.0's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
-HANDOFF_BUILD ?= $(ECO2)
+HANDOFF_BUILD ?= build/r2
 HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
 LEF_NEGATIVE  := build/lef_negative
 
@@ -739,10 +739,10 @@ signoff: eco gds views eco1 eco2 r2
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The package is release 1.2's, from its ECO's
-# database, with the RTL timestamp reports of release 1.1, whose sources it
-# keeps. The reports are collected, not rerun, so run make eco1-checks and
-# make eco2-checks (or make signoff) first. Each mode's SDC is read in plain
+# one folder, with a manifest. The package is release 2.0's, with the chain
+# list and spare cell list of its placement and the RTL timestamp reports of
+# release 1.1, whose sources it keeps. The reports are collected, not rerun,
+# so run make eco1-checks and make r2-checks (or make signoff) first. Each mode's SDC is read in plain
 # sta with the hand-off netlist, SPEF and Liberty, since the chip reads it
 # there.
 HANDOFF ?= build/handoff
@@ -750,14 +750,16 @@ HANDOFF_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef $(HANDOFF_BUILD)/views/ponrx.v \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BUILD)/views/ponrx_$(corner).lib $(HANDOFF_BUILD)/views/ponrx_$(corner).spef) \
-	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc $(HANDOFF_BUILD)/views/ponrx_capture.sdc
+	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc $(HANDOFF_BUILD)/views/ponrx_capture.sdc \
+	$(HANDOFF_BUILD)/place/spares.txt
+HANDOFF_SCAN_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
 HANDOFF_RTL_BUILD ?= $(ECO1)
 HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_RTL_BUILD)/parser/timestamp/*.log)) \
 	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: eco2 trial-top
+handoff: r2 trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
@@ -773,7 +775,7 @@ handoff: eco2 trial-top
 	    views_log $(HANDOFF_BUILD)/views/views_typical.log clock_logs $(HANDOFF_BUILD)/checks/clocks \
 	    gray_logs $(HANDOFF_BUILD)/checks/gray timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" \
 	    timestamp_sources "$(TIMESTAMP_TB) $(call ECO1_RTL,$(TIMESTAMP_RTL) rtl/ponrx.v)" \
-	    scan_chains $(SCAN_CHAINS)
+	    scan_chains $(HANDOFF_SCAN_CHAINS)
 
 # LEF abstract check
 # The view session keeps the writer's own abstract, with every layer blocked
