@@ -14,7 +14,17 @@ unset_case_analysis $scan_enable
 set_input_delay 0.0 -clock scan_clk $scan_enable
 
 # enable pins
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+# Spare flops (release 2.0) keep SCE tied low until a fix uses them.
+set scan_flops {}
+set spare_flops 0
+foreach flop [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"] {
+    if {[string match spare_* [get_full_name $flop]]} {
+        incr spare_flops
+    } else {
+        lappend scan_flops $flop
+    }
+}
+puts "note: $spare_flops spare flops left out"
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
 if {[llength $scan_flops] == 0 || [llength $clock_gates] == 0} {
     check_fail "found [llength $scan_flops] scan flops and [llength $clock_gates] clock gates"
