@@ -384,6 +384,48 @@ core_clk's latest arrival at the slow corner must stay at or under release
 1.2's 2.514 ns, on placement estimates after the tree and on the extracted
 wires after routing.
 
+The tree stage of run r2-2 put ten buffers on the branches: three on lane
+1, two on lane 2, four on lane 3, one on hclk and none on lane 0 or core.
+Release 2.0's windows and gaps in ns, from its routed database one corner a
+session (``make r2-balance-windows``, run r2-2), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Domain
+     - Slow: window (gap)
+     - Typical: window (gap)
+     - Fast: window (gap)
+   * - lane 0
+     - -0.411 to +1.135 (-0.142)
+     - -0.200 to +0.606 (-0.074)
+     - -0.091 to +0.381 (-0.030)
+   * - lane 1
+     - -0.283 to +0.682 (+0.103)
+     - -0.137 to +0.330 (+0.051)
+     - -0.046 to +0.205 (+0.027)
+   * - lane 2
+     - -0.278 to +1.090 (+0.195)
+     - -0.123 to +0.579 (+0.108)
+     - -0.027 to +0.363 (+0.055)
+   * - lane 3
+     - -0.268 to +1.086 (+0.183)
+     - -0.114 to +0.579 (+0.103)
+     - -0.020 to +0.367 (+0.061)
+   * - hclk
+     - -0.248 to +0.461 (+0.072)
+     - -0.123 to +0.189 (+0.037)
+     - -0.042 to +0.095 (+0.024)
+
+The tree stage searched its buffer counts without the tester inputs, whose
+hold before repair lacks the delay that shift mode needs, so they are held
+only by the stage's stop check after repair. hclk took one buffer for its
+hold into the AHB outputs, and its window at fast is the narrowest, 0.137 ns wide,
+with the AHB inputs setting its upper edge. core_clk's latest arrival at
+slow is 2.461 ns on the flow's extraction and 2.503 ns in ``make
+check-clocks``.
+
 
 Resets
 ======
