@@ -109,3 +109,19 @@ database, one corner a session (signoff/scripts/balance_windows_r2.txt).
 Every domain lies inside its window at every corner, since the windows are
 where its worst crossing or tester pin would keep 0.03 ns. The figures are
 in the specification (Test clock balance in release 2.0).
+
+Own checks
+----------
+
+``make r2-checks`` on this database passed: clocks in all three modes at
+every corner against the 2.0 windows, Gray buses (worst skew 0.186 ns and
+worst arrival 1.732 ns, both at slow), scan_en settle (11.0 ns to the last
+scan flop at slow, 8.8 ns before the next scan_clk edge), the eight chains
+flushed through the lockup latches at zero delay and again with the lane and
+hclk trees 2 ns late, the four-state reset, the timestamp on the layout's
+latencies (13.20 ns at slow, 12.50 ns at fast) and realignment on the 1.1
+sources. The 1.2 database falls outside the 2.0 windows (hclk at fast, gap
+-0.076 ns against -0.042 to +0.095 ns), which the negative case requires.
+The first run of the checks failed the scan_en check on the 57 spare
+flip-flops, whose SCE is tied low. The check now leaves spares out, and
+says how many.
