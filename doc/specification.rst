@@ -85,9 +85,10 @@ Sign-off derates are 5% early and late.
        the functional domains are paths of one clock. The tester holds the
        reset pins inactive here too.
 
-The design has full scan with eight chains, and a chain never mixes clock
-domains: one chain for each lane, one for hclk and three balanced core
-chains. Clock gates are ``sg13g2_slgcp_1`` behind ``ponrx_clock_gate``, with
+The design has full scan with eight chains. In releases 1.0 to 1.2 a chain
+never mixes clock domains: one chain for each lane, one for hclk and three
+balanced core chains. Release 2.0 balances all eight across the domains,
+with lockup latches (Release 2.0 layout). Clock gates are ``sg13g2_slgcp_1`` behind ``ponrx_clock_gate``, with
 their test enable on scan_en. They sit on register banks with a write enable
 (packers, the write-behind buffer, the REPORT buffers, the port counters and
 the configuration registers). A gate drives at most six flip-flops, or one
@@ -104,8 +105,10 @@ muxes are longer than the one to the core_clk mux, so that the roots' later
 functional trees are made up for, and scan_clk reaches every domain at about
 the same time. The balance matters in capture mode only. There a crossing
 between domains is a hold path of scan_clk, and its launch and capture flops
-sit on different trees. Shift mode has no such path, because no chain mixes
-domains.
+sit on different trees. Shift mode has no such path in releases 1.0 to
+1.2, because no chain mixes domains. In release 2.0 a chain that changes
+domain does so through a lockup latch, which gives the step half a
+scan_clk cycle of hold.
 
 We measure the balance as the gap between a domain's mean scan_clk arrival
 (over its registers, midway between early and late) and the core_clk
