@@ -350,7 +350,8 @@ columns every 150 um, which gives about 114 groups and 57 flip-flops,
 about 18,500 um2 or 1.6% of the 1.14 mm2 of cells. Utilization rises by
 about 0.9 points from release 1.0's 54.8%, inside the floorplan check's
 57%. A denser grid of 100 um would take about 42,000 um2 and bring
-placement close to that bound once repair has added its cells.
+placement close to that bound once repair has added its cells. The layout of run r2-2 has 114 groups with 57 flip-flops, 1,767
+cells and 18,616 um2, 1.61% of its placed cell area, and places at 55.7%.
 
 Every input of a spare gate is tied to one of the group's own tie cells,
 which are placed and fixed with the group and never shared with the logic, so a fix

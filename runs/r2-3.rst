@@ -5,7 +5,10 @@ r2-3: release 2.0's first whole sign-off
 r2-2 (commit d14f885, with the windows file), on its own, so that the new
 configuration gets its rows in runs/signoff.csv before the release run. It
 took 46 min, most of it in DRC. Every check passed. The latches needed only
-their allow entry, and the spares no entry at all::
+their allow entry, and the spares no entry at all. The new chains needed no
+entry of their own either: the block settings' inserted entry already holds
+scan_en at 0 and names the scan ports, and equiv and rtl compare the
+functional mode, in which the latches feed only unread scan inputs::
 
     PASS  equiv        6 of 6 items passed, 174 s
     PASS  frozen       4 of 4 items passed, 270 s
