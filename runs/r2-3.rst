@@ -61,3 +61,9 @@ resized (15,276, 50,035, 13,399 and 28,360) and 73,932 nets rerouted, as a
 new placement must, and no goal bounds them. The capture hold goal at the
 fast corner (at least 0.03 ns) passed with +0.092 ns. Sign-off's capture
 hold at fast is 3 ps under our own stop check's +0.095 ns.
+
+The views of the 2.0 database were compared with the flat design on this
+run's parasitics, by hand as in run handoff-1 (COMPARE_SIDE flat and model,
+signoff/scripts/model_compare.tcl in sta): over 722 port figures the slow
+model is at most 0.038 ns optimistic and the fast one 0.012 ns, both on
+rpt_data's clock-to-output.
