@@ -72,3 +72,14 @@ Every own check passed on all four databases in the same run::
     2.0  scan-skew, timestamp, realign: CHECK PASS
     2.0  caught balance_1.2: CHECK FAIL scan_clk balance of hclk at fast: mean gap to core -0.076 ns, window -0.042 to 0.095 ns
     2.0  CHECK PASS 2.0 checks
+
+Hand-off
+--------
+
+``make handoff`` in the same clone at commit 0964ca4 (so that the manifest
+names this run) built the 2.0 package: 14 views and lists, the chain list
+and the spare cell list among them, and 18 reports. The LEF check passed on
+the 2.0 abstract, each mode's SDC read cleanly in the plain timer, and the
+trial top routed its nets onto every edge with no router violation. ``make
+check-lef-negative trial-top-negative`` then passed, so the LEF check still
+rejects an uncut abstract and the trial top its four planted faults.
