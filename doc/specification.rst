@@ -431,6 +431,48 @@ slow is 2.461 ns on the flow's extraction and 2.503 ns in ``make
 check-clocks``.
 
 
+Release 2.1 layout
+==================
+
+Release 2.1 is release 2.0's routed layout with the signal-detect change
+(`Signal detect in release 2.1`_) made in metal and via layers alone. Cells,
+their places, fill, the clock tree, ports, pins and the scan chains stay as
+they are, and so do the three modes and their constraints. Each lane takes
+three spare gates from the spare groups in its own band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Gate
+     - Function
+     - Nets
+   * - state gate
+     - old next state AND ``sigdet_sync``
+     - cuts the D net shared by ``hunt`` and ``group_valid`` (synthesis keeps
+       ``hunt`` as its complement, so both take the same net) at the two D
+       pins
+   * - decode mark
+     - old code_err next state OR NOT ``sigdet_sync``
+     - cuts the D net of ``wr_entry[9]`` at its D pin
+   * - output mark
+     - ``wr_entry[9]`` OR NOT ``sigdet_sync``
+     - cuts the net on ``wr_entry[9]``'s Q from its functional loads; the
+       next flop's scan input stays on Q, so the chains keep their order
+
+Each gate's inputs come off their tie cells, which stay in place, and
+``sigdet_sync`` gains three loads. A lane then has seven nets with new
+wires: the three cut nets, the three gate outputs and ``sigdet_sync``, 28
+in all, and the tie nets lose a load each without new wires. The spares
+are chosen from the slack of the aligner's state path and error-bit path
+and the wire length to each candidate, read on release 2.0's routed
+database at the slow corner. A gate with its two wires costs about 0.5 ns
+at slow. Only the chosen nets are routed, with every other net's wiring
+held, and an antenna fault on a new wire is mended with a layer jumper,
+never with a diode. If no choice of spares meets timing, the base layers
+are not touched and the fault stays open.
+
+
 Resets
 ======
 
@@ -715,6 +757,220 @@ false start and fails there. At two burst ends of each lane the bench keeps
 rx_sigdet high over 40 random words first, and the model allows up to two
 preamble errors there. Those dark times are not checked, because of the
 second gap above.
+
+
+Signal detect in release 2.1
+----------------------------
+
+Release 2.1 closes the second gap. The aligner leaves SYNC in the first
+cycle in which the second stage of the sigdet synchronizer shows rx_sigdet
+low, and no group that holds a bit which reached the pins after rx_sigdet
+fell is written as a good group. A sync taken on noise just before the
+fall therefore ends with the fall, and the dark line counts nothing.
+
+The second stage shows the fall two or three rx_clk edges after the pins.
+By then the select stage has passed up to two groups that can hold such
+bits, one in decode and one in the write register. Both are written with
+code_err set, and nothing is written after them until the next rise. The
+change needs no new register. It reuses the aligner's state, the write
+register and the synchronizer's second stage (``sigdet_sync`` below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Signal
+     - Release 1.1
+     - Release 2.1
+   * - ``hunt`` (next)
+     - as before
+     - also set while ``sigdet_sync`` is low
+   * - ``group_valid`` (next)
+     - as before
+     - also cleared while ``sigdet_sync`` is low
+   * - ``wr_entry[9]`` (next)
+     - code_err of the decoded group
+     - code_err, or ``sigdet_sync`` low
+   * - code_err of the entry written into the buffer
+     - ``wr_entry[9]``
+     - ``wr_entry[9]``, or ``sigdet_sync`` low
+
+While hunting, ``comma_take`` is already low with ``sigdet_sync`` low
+(release 1.1), so the first two rows only matter in SYNC. The last row is
+logic after the write register, so the group that sits there when the
+second stage first shows the fall is marked as it is written.
+
+Cycle by cycle
+~~~~~~~~~~~~~~
+
+Let rx_sigdet fall at the pins between rx edges E\ :sub:`f-1` and
+E\ :sub:`f`, so that the first stage can take the fall at E\ :sub:`f`. It
+does so at a fast resolution; at a slow one it resolves to the old level
+there and takes the fall at E\ :sub:`f+1`. Word n is on the pins from 3.2 ns
+after E\ :sub:`n-1`, 4.8 ns before E\ :sub:`n`. A fall in the first 3.2 ns
+of the cycle comes ahead of word f, which is then the first word after the
+fall (an early fall). A fall in the last 4.8 ns comes after word f has
+arrived, and word f+1 is the first after it (a late fall). We call g\
+:sub:`n` the group whose first bit is in word n. At offset 0 it lies in
+word n alone, and at offsets 1 to 9 it takes its last bits from word n+1. It
+is selected after E\ :sub:`n+1`, decoded after E\ :sub:`n+2`, sits in the
+write register after E\ :sub:`n+3` and is written at E\ :sub:`n+4`.
+
+.. list-table:: Edges after a fall, written entries
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Edge
+     - ``sigdet_sync`` after the edge
+     - Fast resolution
+     - Slow resolution
+   * - E\ :sub:`f`
+     - high
+     - g\ :sub:`f-4` written good
+     - g\ :sub:`f-4` written good
+   * - E\ :sub:`f+1`
+     - low (fast), high (slow)
+     - g\ :sub:`f-3` written good, the last good one
+     - g\ :sub:`f-3` written good
+   * - E\ :sub:`f+2`
+     - low
+     - g\ :sub:`f-2` written errored (write register); ``hunt`` set, g\
+       :sub:`f` not valid
+     - g\ :sub:`f-2` written good, the last good one
+   * - E\ :sub:`f+3`
+     - low
+     - g\ :sub:`f-1` written errored (was in decode), the last write
+     - g\ :sub:`f-1` written errored (write register); ``hunt`` set, g\
+       :sub:`f+1` not valid
+   * - E\ :sub:`f+4`
+     - low
+     - nothing
+     - g\ :sub:`f` written errored (was in decode), the last write
+
+The last write is four or five edges after the fall. Which groups hold bits
+from after the fall depends on the fall's place in the cycle and on the
+offset. Every one of them is written errored or not written at all, and up
+to three groups from before the fall are lost with them:
+
+.. list-table:: Groups after a fall
+   :header-rows: 1
+   :widths: 14 12 10 22 20 22
+
+   * - Resolution
+     - Fall
+     - Offset
+     - First group with bits after the fall
+     - Written errored
+     - Groups from before the fall lost
+   * - fast
+     - early
+     - 0
+     - g\ :sub:`f`
+     - g\ :sub:`f-2`, g\ :sub:`f-1`
+     - 2
+   * - fast
+     - early
+     - 1 to 9
+     - g\ :sub:`f-1`
+     - g\ :sub:`f-2`, g\ :sub:`f-1`
+     - 1
+   * - fast
+     - late
+     - 0
+     - g\ :sub:`f+1`
+     - g\ :sub:`f-2`, g\ :sub:`f-1`
+     - 3 (g\ :sub:`f` not written)
+   * - fast
+     - late
+     - 1 to 9
+     - g\ :sub:`f`
+     - g\ :sub:`f-2`, g\ :sub:`f-1`
+     - 2
+   * - slow
+     - early
+     - 0
+     - g\ :sub:`f`
+     - g\ :sub:`f-1`, g\ :sub:`f`
+     - 1
+   * - slow
+     - early
+     - 1 to 9
+     - g\ :sub:`f-1`
+     - g\ :sub:`f-1`, g\ :sub:`f`
+     - 0
+   * - slow
+     - late
+     - 0
+     - g\ :sub:`f+1`
+     - g\ :sub:`f-1`, g\ :sub:`f`
+     - 2
+   * - slow
+     - late
+     - 1 to 9
+     - g\ :sub:`f`
+     - g\ :sub:`f-1`, g\ :sub:`f`
+     - 1
+
+A rx_sigdet low for one or two cycles only shows at the second stage for as
+long, and the groups in decode and in the write register in that time are
+still marked, because the mark is taken into ``wr_entry[9]`` as well as
+applied at the output. The rise that follows restarts the hunt as any rise
+does.
+
+Read side, parser and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every burst end the last entry written is errored, so the buffer runs
+empty behind an errored entry, and no slip is counted at any seen fill
+(`Underflow between bursts`_). What the rest of the port sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case at the fall
+     - Outcome
+   * - No frame open, rx_lock held high
+     - The errored entries are read outside any frame and skipped. Counters
+       0 to 9 are unchanged over the dark time.
+   * - A frame still open
+     - The first errored entry closes it as a code error. It is counted
+       once in code_err, and the second errored entry falls in the skip to
+       the next /S/.
+   * - /T/ in one of the last three groups before the fall
+     - The /T/ is written errored or not written, so its frame is
+       discarded as code_err. A burst ends with /T/, /R/ and idles, so this
+       takes a rx_sigdet that falls before the burst's last idles.
+   * - A sync on the last comma before the fall (a burst of two entries)
+     - At most two entries, both errored, the first with burst_start. The
+       read side, in IDLE below a seen fill of EB_DEPTH/2, keeps them
+       until the next burst's writes bring the fill up. They are read
+       ahead of it outside any frame, and the next burst's burst_start
+       centres the buffer again. No slip and no count.
+   * - Noise while rx_sigdet is still high
+     - Unchanged. The aligner can still take a false sync there, and a /S/
+       decoded from it counts one crc8_err. The false sync ends at the
+       fall.
+   * - rx_sigdet rising
+     - Unchanged, with the same realignment figures (`Realignment`_).
+
+Lock loss and reset are unchanged. The sigdet synchronizer runs outside the
+lock reset, so a lane that leaves reset on a dark line stays in HUNT.
+STATUS.in_sync falls with the fall, two to three core_clk edges after
+``hunt`` is set, where release 1.1 could show SYNC over a dark line.
+
+Tests
+~~~~~
+
+``test=lock_held`` checks the dark time at every burst end, the two late
+ends a lane included, and release 2.1 must count nothing there. A second
+case sends a valid code stream at a false offset across the fall and on
+into the dark time, with /S/ and a preamble that lacks its SLD. Release 1.1
+keeps the false sync into the dark time and counts crc8_err there; release
+2.1 must not. The lane unit bench drops rx_sigdet at both fall places and
+both resolutions, at every offset, with noise that decodes as /S/ and as
+/T/ behind the fall and with a frame open, and compares each write with a
+model of the tables above at depths 12, 16 and 32.
 
 
 Elastic buffer
