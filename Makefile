@@ -364,6 +364,34 @@ eco2-checks: $(ECO2)/eco/ponrx.odb
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 1.2 checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 1.2 checks"
 
+# Release 2.1 sources
+# Release 2.1 changes the lane's signal-detect rule. Its RTL and test
+# changes are patches in eco/eco3/, applied in name order to a copy of
+# release 1.1's patched tree under build/eco3/tree, so that the 1.1 tree and
+# everything built from it stay as they are.
+ECO3         := build/eco3
+ECO3_TREE    := $(ECO3)/tree
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+
+.PHONY: eco3-tree
+eco3-tree: $(ECO3)/design.json
+
+$(ECO3)/tree.sha256: $(ECO1)/tree.sha256 $(ECO3_PATCHES) flow/rtl.f FORCE
+	$(stamp)
+
+$(ECO3)/design.json: $(ECO3)/tree.sha256 $(ECO1)/design.json
+	rm -rf $(ECO3_TREE)
+	mkdir -p $(ECO3_TREE)
+	cd $(ECO1_TREE) && cp --parents $(ECO1_SOURCES) $(abspath $(ECO3_TREE))/
+	@for patch in $(ECO3_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO3_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -e 's|"rtl/|"$(ECO3_TREE)/rtl/|' -e 's|"tb/|"$(ECO3_TREE)/tb/|' $(ECO3_TREE)/design.json > $@
+	sed -e 's|^rtl/|$(ECO3_TREE)/rtl/|' flow/rtl.f > $(ECO3)/rtl.f
+
+ECO3_RTL = $(patsubst rtl/%,$(ECO3_TREE)/rtl/%,$(1))
+
 # Release 2.0
 # A new place and route of release 1.1's netlist with release 1.2's
 # constraints, in build/r2. The floorplan, scan replacement and power grid
