@@ -73,3 +73,14 @@ r2-eqcheck: build/r2/place/ponrx.odb $(ECO1)/synth/ponrx.v
 .PHONY: equivalence
 equivalence: eqcheck
 r2-equivalence: r2-eqcheck
+
+# The 2.1 sources, synthesized as release 1.0 was. The netlist is the
+# reference of the 2.1 ECO's equivalence check, not an input of its layout.
+.PHONY: eco3-synth
+eco3-synth: $(ECO3)/synth/ponrx.v
+
+$(ECO3)/synth/ponrx.v: tools/synth.tcl sdc/ponrx_func.sdc $(ECO3)/design.json
+	mkdir -p $(ECO3)/synth
+	gatesyn --run-record $(ECO3)/synth/run.json tools/synth.tcl out=$(ECO3)/synth list=$(ECO3)/rtl.f \
+		> $(ECO3)/synth/synth.log 2>&1 || { grep -E 'ERROR|SDC-' $(ECO3)/synth/synth.log; rm -f $@; exit 1; }
+	cat $(ECO3)/synth/reports/counts.txt
