@@ -385,8 +385,9 @@ then mends what is left in all three modes. The stage stops if no count
 fits, and unless capture hold is at least 0.03 ns on every domain pair and
 every tester pin at all three corners, each timed in a session of its own.
 core_clk's latest arrival at the slow corner must stay at or under release
-1.2's 2.514 ns, on placement estimates after the tree and on the extracted
-wires after routing.
+1.2's, on placement estimates after the tree and on the extracted wires
+after routing. The stage reads the flow's cell Liberty, on which release
+1.2's latest sink arrives at 2.493 ns (run clock-1).
 
 The tree stage of run r2-2 put ten buffers on the branches: three on lane
 1, two on lane 2, four on lane 3, one on hclk and none on lane 0 or core.
@@ -427,8 +428,13 @@ hold before repair lacks the delay that shift mode needs, so they are held
 only by the stage's stop check after repair. hclk took one buffer for its
 hold into the AHB outputs, and its window at fast is the narrowest, 0.137 ns wide,
 with the AHB inputs setting its upper edge. core_clk's latest arrival at
-slow is 2.461 ns on the flow's extraction and 2.503 ns in ``make
-check-clocks``.
+slow is 2.461 ns in the flow's stop check and 2.503 ns in ``make
+check-clocks``, on the same sink, corner and wires. The 42 ps are the two
+cell Liberty files that they read. The clock check reads the kit's newer
+one, in which an input pin's capacitance is a range and the late path takes
+its upper end, and the layout flow and sign-off's timing read the flow's
+copy, which gives one value (run clock-1). The README gives the clock
+check's figure, as for releases 1.0 to 1.2.
 
 
 Release 2.1 layout

@@ -35,3 +35,4 @@ r2-1,2026-12-26,4dd310e-dirty,route,,,,,0,,release 2.0 tree to ECO stages on rel
 r2-2,2026-12-26,c1e1f2e,route,0.452,0.000,0.095,,0,1230163,release 2.0 placed and routed: 8 chains of 1487 flops with 5 lockup latches; 114 spare groups (1.61% of cell area); 10 scan_clk branch buffers set by the tree stage; capture hold +0.263/+0.165/+0.095 ns (own; slow/typical/fast); core_clk 2.461 ns
 r2-3,2026-12-26,d14f885,signoff,0.457,0.000,0.092,0,0,1230163,release 2.0 first whole sign-off on its own with --record: SIGNOFF PASS ponrx_r2 (30 checks); capture hold +0.267/+0.168/+0.092 ns; rows for the new configuration written to runs/signoff.csv
 signoff-5,2026-12-26,6bd6c5c,signoff,0.457,0.000,0.092,0,0,1230163,release 2.0: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) ponrx_eco2 (31) and ponrx_r2 (31); own checks passed on all four databases; 1.0 to 1.2 DEFs identical to signoff-4
+clock-1,2026-12-26,10ba693,report,,,,,,,core_clk insertion of 2.0 read in the clock check (2.503 ns) and the stop check (2.461 ns): the two cell Liberty revisions alone; the stop check's bound moves from 2.514 to 2.493 ns (1.2 on the flow's Liberty)

@@ -62,8 +62,11 @@ set layout_scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
 # Capture hold on every domain pair and tester pin group must keep this much
 # at each corner, timed one corner a session, and core_clk's latest sink at
 # the slow corner may come no later than in release 1.2.
+# The check reads the flow's cell Liberty, on which release 1.2's latest
+# sink arrives at 2.493 ns. The 2.514 ns of the clock check is read on the
+# kit's newer Liberty, whose pin capacitance ranges load the late path more.
 set capture_hold_bound 0.03
-set core_insertion_limit 2.514
+set core_insertion_limit 2.493
 
 # scan_clk branch buffers
 # Each domain's root mux takes scan_clk on A1, which no functional clock
