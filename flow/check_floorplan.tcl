@@ -620,8 +620,24 @@ if {$release_2} {
         "[llength $spares_chained] chained, first [lindex $spares_chained 0]" : "0 chained"}]
 
     # spare cells
-    # Groups by name, spare_gNNN_CELL_INDEX.
+    # Groups by name, spare_gNNN_CELL_INDEX. A later metal fix lists the
+    # spares it has wired in SPARES_USED (instance first on each line); those
+    # must drive a net and take no input from a tie, and the rest keep the
+    # 2.0 rules.
     set db [ord::get_db]
+    set spares_used [dict create]
+    if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+        set list_file [open $::env(SPARES_USED)]
+        foreach line [split [read $list_file] "\n"] {
+            if {[regexp {^\s*(#|$)} $line]} {
+                continue
+            }
+            dict set spares_used [lindex $line 0] 0
+        }
+        close $list_file
+    }
+    set used_faults {}
+    set unused_by_region [dict create]
     set spare_groups [dict create]
     set spare_faults {}
     set spare_area 0.0
@@ -696,6 +712,28 @@ if {$release_2} {
             set master_name [[$inst getMaster] getName]
             if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
                 lappend unfixed [$inst getName]
+            }
+            if {[dict exists $spares_used [$inst getName]]} {
+                dict set spares_used [$inst getName] 1
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal] && $net eq "NULL"} {
+                        lappend used_faults "[$inst getName]/$pin drives nothing"
+                    }
+                    if {![$iterm isInputSignal] || $net eq "NULL"} {
+                        continue
+                    }
+                    foreach driver [$net getITerms] {
+                        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $ties} {
+                            lappend used_faults "[$inst getName]/$pin is still tied"
+                        }
+                    }
+                }
+                continue
+            }
+            if {$master_name ni $ties} {
+                dict incr unused_by_region $region
             }
             if {$master_name in $ties} {
                 # loads of the group's own tie cells
@@ -778,6 +816,21 @@ if {$release_2} {
         "[llength $clock_faults] faults, first: [lindex $clock_faults 0]" : "$flop_groups on their region's root"}]
     verdict "spares fixed" [expr {[llength $unfixed] == 0}] [expr {[llength $unfixed] ? \
         "[llength $unfixed] not fixed, first [lindex $unfixed 0]" : "$spare_cells fixed"}]
+    if {[dict size $spares_used] > 0} {
+        dict for {name found} $spares_used {
+            if {!$found} {
+                lappend used_faults "$name is listed as used but is not a spare of this layout"
+            }
+        }
+        verdict "spares used" [expr {[llength $used_faults] == 0}] [expr {[llength $used_faults] ? \
+            "[llength $used_faults] faults, first: [lindex $used_faults 0]" : \
+            "[dict size $spares_used] wired in, as listed"}]
+    }
+    set unused {}
+    foreach region [lsort [dict keys $unused_by_region]] {
+        lappend unused "$region [dict get $unused_by_region $region]"
+    }
+    puts [format "%-4s %-34s %s" "" "spares unused, outputs open" [join $unused {, }]]
     set by_region {}
     set region_faults 0
     dict for {region count} $spare_groups_by_region {
