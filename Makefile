@@ -18,10 +18,10 @@ ECO2      := build/eco2
 # the functional and shift modes only.
 CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
 
-# The hand-off is release 2.0's. Another release sets HANDOFF_BUILD to its
+# The hand-off is release 2.1's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
-HANDOFF_BUILD ?= build/r2
+HANDOFF_BUILD ?= build/eco3
 HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
 LEF_NEGATIVE  := build/lef_negative
 
@@ -706,6 +706,122 @@ r2-negative: $(R2)/eco/ponrx.odb
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.0 negative checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 2.0 negative checks"
 
+# Release 2.1 ECO
+# The metal-only fix runs on a copy of release 2.0's routed database, and
+# only on the released one: the COMPONENTS section of the rebuilt 2.0 DEF,
+# fill included, must have the digest of run signoff-5's DEF, which
+# eco/eco3/r2_components.sha256 holds. GDS and views are made from the
+# result with release 1.0's stage scripts.
+R2_COMPONENTS_DEF ?= $(R2)/eco/ponrx.def
+
+.PHONY: eco3 eco3-layout eco3-views eco3-image eco3-start-check eco3-start-check-negative
+eco3: eco3-tree eco3-synth eco3-layout $(ECO3)/gds/ponrx.gds eco3-views
+
+eco3-start-check:
+	@digest=$$(sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $(R2_COMPONENTS_DEF) | sha256sum | cut -d' ' -f1); \
+	expected=$$(grep -v '^#' eco/eco3/r2_components.sha256 | cut -d' ' -f1); \
+	if [ -z "$$expected" ] || [ "$$digest" != "$$expected" ]; then \
+	    echo "CHECK FAIL $(R2_COMPONENTS_DEF): COMPONENTS digest $$digest, the released 2.0 layout has $$expected"; exit 1; \
+	fi; \
+	echo "CHECK PASS $(R2_COMPONENTS_DEF): cells and fill as released in 2.0"
+
+# The check must refuse a 2.0 DEF with one fill cell a site to the east.
+ECO3_START_NEGATIVE := $(ECO3)/negative
+
+eco3-start-check-negative: $(R2)/eco/ponrx.def
+	@mkdir -p $(ECO3_START_NEGATIVE)
+	@awk '/^COMPONENTS / { inside = 1 } \
+	    inside && !moved && /FILLER/ && match($$0, /PLACED \( [0-9]+ /) { \
+	        x = substr($$0, RSTART + 9, RLENGTH - 10) + 480; \
+	        $$0 = substr($$0, 1, RSTART + 8) x substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
+	    { print }' $< > $(ECO3_START_NEGATIVE)/moved_fill.def
+	@! cmp -s $< $(ECO3_START_NEGATIVE)/moved_fill.def || { echo "CHECK FAIL no fill cell was moved"; exit 1; }
+	@if $(MAKE) --no-print-directory eco3-start-check R2_COMPONENTS_DEF=$(ECO3_START_NEGATIVE)/moved_fill.def \
+	    > $(ECO3_START_NEGATIVE)/start_check.log 2>&1; then \
+	    cat $(ECO3_START_NEGATIVE)/start_check.log; echo "CHECK FAIL the start check passed a moved fill cell"; exit 1; \
+	fi
+	@grep '^CHECK FAIL' $(ECO3_START_NEGATIVE)/start_check.log
+	@echo "CHECK PASS start check negative run: it refuses a 2.0 DEF with one fill cell moved"
+
+eco3-layout: $(ECO3)/eco/ponrx.odb
+
+$(ECO3)/eco/inputs.sha256: $(R2)/eco/ponrx.odb $(R2)/eco/ponrx.def $(FUNC_SDC) sdc/ponrx_shift.sdc sdc/ponrx_capture.sdc \
+		flow/settings.tcl flow/wire_rc.tcl eco/eco3/layout.tcl eco/eco3/spares_used.txt eco/eco3/r2_components.sha256 FORCE
+	$(stamp)
+
+$(ECO3)/eco/ponrx.odb: $(ECO3)/eco/inputs.sha256
+	@$(MAKE) --no-print-directory eco3-start-check
+	$(call eco_stage,$(ECO3),eco/eco3/layout.tcl,$(ECO3)/eco/layout.log)
+	$(call sdc_match_check,eco3/eco,layout)
+	@cat $(ECO3)/eco/reports/summary.txt
+
+$(ECO3)/gds/ponrx.gds: $(ECO3)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(ECO3)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(ECO3)/eco/ponrx.def --out $@ > $(ECO3)/gds/gds.log 2>&1 \
+		|| { tail -20 $(ECO3)/gds/gds.log; exit 1; }
+
+eco3-views: $(foreach corner,$(VIEW_CORNERS),$(ECO3)/views/ponrx_$(corner).lib) \
+	$(ECO3)/views/ponrx_func.sdc $(ECO3)/views/ponrx_shift.sdc $(ECO3)/views/ponrx_capture.sdc
+
+$(ECO3)/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(ECO3)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO3)/views/ponrx_%.lib: $(ECO3)/eco/ponrx.odb $(ECO3)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(ECO3))
+
+$(ECO3)/views/ponrx_func.sdc $(ECO3)/views/ponrx_shift.sdc $(ECO3)/views/ponrx_capture.sdc: $(ECO3)/views/ponrx_%.sdc: \
+		$(ECO3)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(ECO3))
+
+eco3-image: $(ECO3)/route/ponrx_routed.png
+
+$(ECO3)/route/ponrx_routed.png: $(ECO3)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(ECO3)/route
+	FLOW_BUILD=$(ECO3) $(call image_stage,eco3/route,routed_image)
+
+# The 2.1 hand-off's spare list is 2.0's with a last column that names the
+# use of each spare that 2.1 wired in, and its chains are 2.0's.
+$(ECO3)/place/spares.txt: $(R2)/place/spares.txt eco/eco3/spares_used.txt
+	@mkdir -p $(@D)
+	awk 'NR == FNR { if ($$0 !~ /^#/ && NF) use[$$1] = $$3 "," $$2; next } \
+	    /^#/ { print $$0 ", use"; next } \
+	    { print $$0, ($$1 in use) ? use[$$1] : "unused"; found += ($$1 in use) } \
+	    END { if (found != length(use)) { print "spares_used.txt names a spare that 2.0 lacks" > "/dev/stderr"; exit 1 } }' \
+	    eco/eco3/spares_used.txt $< > $@
+
+$(ECO3)/place/scan_chains.txt: $(R2)/place/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Release 2.1 checks
+# Every check of 2.0 on the 2.1 database, with 2.0's windows and chains,
+# the 2.1 RTL where a check simulates RTL, the floorplan check with the
+# spares that 2.1 has wired in, and the 2.1 benches.
+ECO3_LAYOUT := ODB=$(ECO3)/eco/ponrx.odb DEF= NETLIST=$(ECO3)/eco/ponrx.v CHECK_BUILD=$(ECO3)/checks \
+               SCAN_CHAINS=$(R2)/place/scan_chains.txt BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS)
+
+.PHONY: eco3-checks eco3-check-floorplan
+eco3-check-floorplan: $(ECO3)/eco/ponrx.odb
+	$(call r2_check_stage,../eco3/checks,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 \
+	    CHECK_DEF=$(ECO3)/eco/ponrx.def SPARES_USED=eco/eco3/spares_used.txt)
+
+eco3-checks: $(ECO3)/eco/ponrx.odb $(ECO3)/design.json
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 2.1 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks $(ECO3_LAYOUT); \
+	run scan-skew check-scan-skew $(ECO3_LAYOUT); \
+	run floorplan eco3-check-floorplan; \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO3)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(ECO3)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO3)/eco/reports/ponrx.spef \
+	    TIMESTAMP_RTL="$(call ECO3_RTL,$(TIMESTAMP_RTL))"; \
+	run timestamp-rtl check-timestamp PARSER_BUILD=$(ECO3)/parser TIMESTAMP_RTL="$(call ECO3_RTL,$(TIMESTAMP_RTL))"; \
+	run realign check-realign LANE_BUILD=$(ECO3)/lane LANE_SYNC="$(call ECO3_RTL,$(LANE_SYNC))" \
+	    LANE_FRONT="$(call ECO3_RTL,$(LANE_FRONT))"; \
+	run start-negative eco3-start-check-negative; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.1 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 2.1 checks"
+
 # own checks
 checks: check-realign check-timestamp check-timestamp-layout
 
@@ -781,13 +897,14 @@ HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef
 	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc $(HANDOFF_BUILD)/views/ponrx_capture.sdc \
 	$(HANDOFF_BUILD)/place/spares.txt
 HANDOFF_SCAN_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
-HANDOFF_RTL_BUILD ?= $(ECO1)
+HANDOFF_RTL_BUILD ?= $(ECO3)
+HANDOFF_RTL_TREE ?= $(ECO3_TREE)
 HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_RTL_BUILD)/parser/timestamp/*.log)) \
 	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: r2 trial-top
+handoff: eco3 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
@@ -802,7 +919,7 @@ handoff: r2 trial-top
 	tclsh flow/handoff_manifest.tcl dir $(HANDOFF) run $(HANDOFF_RUN) commit $(HANDOFF_COMMIT) \
 	    views_log $(HANDOFF_BUILD)/views/views_typical.log clock_logs $(HANDOFF_BUILD)/checks/clocks \
 	    gray_logs $(HANDOFF_BUILD)/checks/gray timestamp_logs "$(HANDOFF_TIMESTAMP_LOGS)" \
-	    timestamp_sources "$(TIMESTAMP_TB) $(call ECO1_RTL,$(TIMESTAMP_RTL) rtl/ponrx.v)" \
+	    timestamp_sources "$(TIMESTAMP_TB) $(patsubst rtl/%,$(HANDOFF_RTL_TREE)/rtl/%,$(TIMESTAMP_RTL) rtl/ponrx.v)" \
 	    scan_chains $(HANDOFF_SCAN_CHAINS)
 
 # LEF abstract check

@@ -155,7 +155,7 @@ set contents {
     ponrx_shift.sdc     {constraints, scan shift mode}
     ponrx_capture.sdc   {constraints, scan capture mode}
     scan_chains.txt     {scan chains in shift order, one flop a line}
-    spares.txt          {spare cells: instance, cell, lower-left corner in um, region}
+    spares.txt          {spare cells: instance, cell, lower-left corner in um, region, use (unused, or function,lane)}
 }
 
 set manifest [open $handoff_dir/MANIFEST.txt w]
