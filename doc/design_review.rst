@@ -919,6 +919,118 @@ others are the review's findings.
        updated.
      - floorplan check of 2.0, sign-off of ponrx_r2 (logic)
 
+Review of release 2.1
+=====================
+
+Release 2.1 makes the aligner leave SYNC when signal detect falls, as a
+metal-only fix on release 2.0's layout (specification, Signal detect in
+release 2.1 and Release 2.1 layout). The plan was reviewed against the
+requirements by a reviewer who had no part in it and was given the
+requirements, the plan, the sections of the specification and the RTL that
+it builds on, and the counter table of the interface. The reviewer worked
+the cases by hand and simulated one on a scratch copy of the lane. No patch
+had been written. The plan was then revised, and the patches and the layout
+script were written from the revised plan. The first five rows are cases
+that the work order had already settled; the others are the review's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Groups decoded or waiting to be written when the synchronizer shows
+       the fall hold post-fall noise. Marking only the group selected then
+       lets a noise /S/ count crc8_err or a noise /T/ close a frame as
+       fcs_err or runt, about once per few thousand burst ends.
+     - serious
+     - The groups in decode and in the write register are both written with
+       code_err set, and nothing after them (the rule of the plan).
+     - the lane bench's fall case at every offset, both fall places and
+       both resolutions; ``test=lock_held`` with every dark time checked
+   * - A new register for the mark would fail register-by-register
+       equivalence if built from gates, and a spare sdfrbp_1 has RESET_B on
+       a fixed tie and sits outside every chain.
+     - serious
+     - The change uses only existing registers (``hunt``, ``group_valid``,
+       the write register and the synchronizer's second stage), and no
+       spare flip-flop is used.
+     - sign-off of ponrx_eco3 (equiv, rtl)
+   * - Moving the scan_out[3] route off lane 3's Gray pointer bit 4 with a
+       spare buffer would recover under 0.1 ns of a 0.186 ns skew that is
+       inside its 1.0 ns bound.
+     - minor
+     - Not done; it stays a known limit.
+     - ``make check-gray`` on 2.1
+   * - A gate at a spare costs about 0.5 ns at slow with its two wires, two
+       gates about 0.65 ns.
+     - minor
+     - The slack was read on 2.0's routed database before any choice: at
+       least 3.49 ns at the state flops' D pins and 3.87 ns at the error
+       bit's, so every lane meets timing in metal alone.
+     - the slack reading of run eco-3, the ECO stage's timing
+   * - make rebuilds 2.0 before the fix, so the frozen check would compare
+       against a rebuilt layout.
+     - minor
+     - ``make eco3`` stops unless the rebuilt 2.0 DEF's COMPONENTS section,
+       fill included, has the digest of the released 2.0 (run signoff-5),
+       recorded in the repository.
+     - ``make eco3-start-check``, ``make eco3-start-check-negative``
+   * - rx_sigdet low for about one cycle shows at the second stage for one
+       cycle or not at all. With one, ``sigdet_age[1]`` looks past the low
+       and a comma in a dark word is taken in the rise cycle; simulated at
+       offset 0, a K28.1 with burst_start is written from noise and the
+       first real comma is the seventh idle (limit six). Release 1.1
+       behaves the same.
+     - minor
+     - The integration notes require rx_sigdet to stay low for at least
+       three rx_clk cycles once it falls, and the specification states the
+       case. Adding ``sigdet_age[0]`` to the comma condition would take one
+       more spare a lane; it was not done, since a shorter pulse can be
+       missed by the synchronizer altogether.
+     - the lane bench's fall case (three-cycle lows); the shorter pulse is
+       a known limit
+   * - X OR NOT sigdet_sync has no single spare cell with its other inputs
+       on tie-low cells. nand3b_1 for both marks takes the second stage
+       from 4 (lane 1: 5) to 9 or 10 loads, over the fanout limit of 8.
+     - minor
+     - An inverter makes ``sigdet_low`` for both marks: an or2_1 for the
+       output mark and a nor2_1 with the group's second inverter for the
+       decode mark. Five spares a lane; the second stage gains two loads.
+     - sign-off of ponrx_eco3 (electrical), the ECO stage's report
+   * - A preamble open at the fall still counts one crc8_err, and a burst
+       shorter than EB_DEPTH/2 entries waits in IDLE, so the count comes at
+       the next burst or, if rx_lock falls in the guard time, in the dark
+       time by the drain.
+     - minor
+     - Both cases are in the specification's table. The bench's model
+       allows one preamble error for the noise ahead of each late fall;
+       ``test=lock_held`` drops rx_lock only after its dark-time reading.
+     - ``test=lock_held``
+   * - With rx_lock falling with rx_sigdet or within about three cycles
+       after it, the lane reset stops the writes behind a good group, so
+       "the last entry written is errored" does not hold and release 1.1's
+       slip at a seen fill of 1 remains.
+     - minor
+     - The sentence is limited to rx_lock held high, and the rx_lock table
+       of release 1.1 applies otherwise.
+     - ``make test-lane`` (long gap behind good groups)
+
+The review also worked these cases through the plan and found them to
+hold: both cycle tables for both resolutions, both fall places and offsets
+0 and 1 to 9; lows of two and three cycles at the second stage; a fall just
+after a rise and a fall while hunting; bursts of one and two entries; a
+frame open at the fall and a /T/ in the last three groups (code_err once);
+/S/ and /T/ decoded from noise behind the fall; the read side with rx_lock
+held at seen fills 1 to 9 for depths 12, 16 and 32; rx_lock falling before
+rx_sigdet or four or more cycles after it; lane reset; STATUS.in_sync;
+realignment after a normal rise; the shared D net of ``hunt`` and
+``group_valid`` in all four lanes; and setup slack. It did not compute hold
+after the change, which the ECO stage times in all three modes.
+
 Known limits
 ============
 

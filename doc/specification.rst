@@ -444,7 +444,8 @@ Release 2.1 is release 2.0's routed layout with the signal-detect change
 (`Signal detect in release 2.1`_) made in metal and via layers alone. Cells,
 their places, fill, the clock tree, ports, pins and the scan chains stay as
 they are, and so do the three modes and their constraints. Each lane takes
-three spare gates from the spare groups in its own band:
+five spare cells from one spare group near its aligner (two groups in lane
+1, whose aligner and write register lie apart):
 
 .. list-table::
    :header-rows: 1
@@ -453,30 +454,39 @@ three spare gates from the spare groups in its own band:
    * - Gate
      - Function
      - Nets
-   * - state gate
+   * - inverter (inv_1)
+     - NOT ``sigdet_sync``
+     - a new net, ``sigdet_low``, for both marks
+   * - state gate (and2_1)
      - old next state AND ``sigdet_sync``
      - cuts the D net shared by ``hunt`` and ``group_valid`` (synthesis keeps
        ``hunt`` as its complement, so both take the same net) at the two D
        pins
-   * - decode mark
-     - old code_err next state OR NOT ``sigdet_sync``
+   * - decode mark (nor2_1 and inv_1)
+     - NOT (old code_err next state OR ``sigdet_low``), inverted
      - cuts the D net of ``wr_entry[9]`` at its D pin
-   * - output mark
-     - ``wr_entry[9]`` OR NOT ``sigdet_sync``
+   * - output mark (or2_1)
+     - ``wr_entry[9]`` OR ``sigdet_low``
      - cuts the net on ``wr_entry[9]``'s Q from its functional loads; the
        next flop's scan input stays on Q, so the chains keep their order
 
-Each gate's inputs come off their tie cells, which stay in place, and
-``sigdet_sync`` gains three loads. A lane then has seven nets with new
-wires: the three cut nets, the three gate outputs and ``sigdet_sync``, 28
-in all, and the tie nets lose a load each without new wires. The spares
+No spare cell makes X OR NOT ``sigdet_sync`` from the two signals with its
+other inputs on tie-low cells: nand3b_1 would take ``sigdet_sync`` on two
+pins, and two of them would put the second stage over the fanout limit of
+8 (it drives four pins today, five in lane 1). With the inverter it gains
+two. Each spare's inputs come off their tie cells, which stay in place. A
+lane has nine nets with new wires (the three cut nets, ``sigdet_sync`` and
+five new nets) and the tie nets that lose spare inputs, whose count follows
+from the spares chosen. The spares
 are chosen from the slack of the aligner's state path and error-bit path
 and the wire length to each candidate, read on release 2.0's routed
 database at the slow corner. A gate with its two wires costs about 0.5 ns
 at slow. Only the chosen nets are routed, with every other net's wiring
 held, and an antenna fault on a new wire is mended with a layer jumper,
-never with a diode. If no choice of spares meets timing, the base layers
-are not touched and the fault stays open.
+never with a diode. The fix must keep setup and hold in all three modes at
+the three corners, with capture hold at least 0.03 ns at fast. If no choice
+of spares meets timing, the base layers are not touched and the fault
+stays open.
 
 
 Resets
@@ -917,18 +927,27 @@ to three groups from before the fall are lost with them:
      - g\ :sub:`f-1`, g\ :sub:`f`
      - 1
 
-A rx_sigdet low for one or two cycles only shows at the second stage for as
-long, and the groups in decode and in the write register in that time are
-still marked, because the mark is taken into ``wr_entry[9]`` as well as
-applied at the output. The rise that follows restarts the hunt as any rise
-does.
+The rule holds for a rx_sigdet that stays low for at least three rx_clk
+cycles once it falls, which the integration notes require. The second stage
+then shows the fall for at least two cycles, the groups in decode and in the
+write register are marked, and no comma is taken until two cycles after the
+second stage shows the rise. A shorter low can show for only one cycle at
+the second stage, or not at all. With one cycle, ``sigdet_age[1]`` still
+looks past the low, so a comma pattern in a dark word can be taken in the
+cycle that shows the rise. Worked through with the idles at offset 0, that
+writes a K28.1 with burst_start from the noise word and puts the first real
+comma at the seventh idle, against the realignment limit of six. Release
+1.1 behaves the same way.
 
 Read side, parser and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At every burst end the last entry written is errored, so the buffer runs
-empty behind an errored entry, and no slip is counted at any seen fill
-(`Underflow between bursts`_). What the rest of the port sees:
+With rx_lock held high, the last entry written at every burst end is
+errored, so the buffer runs empty behind an errored entry and no slip is
+counted at any seen fill (`Underflow between bursts`_). When rx_lock falls
+with rx_sigdet or within about three cycles after it, the lane reset stops
+the writes first, possibly behind a good group, and the rx_lock table of
+that section applies as in release 1.1. What the rest of the port sees:
 
 .. list-table::
    :header-rows: 1
@@ -936,9 +955,16 @@ empty behind an errored entry, and no slip is counted at any seen fill
 
    * - Case at the fall
      - Outcome
-   * - No frame open, rx_lock held high
+   * - No frame or preamble open, rx_lock held high
      - The errored entries are read outside any frame and skipped. Counters
        0 to 9 are unchanged over the dark time.
+   * - A preamble open (a /S/ written good in the last few groups, usually
+       decoded from noise)
+     - The errored entry ends the preamble, which counts one crc8_err when
+       the read side reaches it. A burst of fewer than EB_DEPTH/2 entries
+       waits in IDLE, so the count comes when the next burst's writes bring
+       the fill up, or in the dark time if rx_lock falls there and the
+       buffer drains.
    * - A frame still open
      - The first errored entry closes it as a code error. It is counted
        once in code_err, and the second errored entry falls in the skip to
@@ -952,7 +978,9 @@ empty behind an errored entry, and no slip is counted at any seen fill
        read side, in IDLE below a seen fill of EB_DEPTH/2, keeps them
        until the next burst's writes bring the fill up. They are read
        ahead of it outside any frame, and the next burst's burst_start
-       centres the buffer again. No slip and no count.
+       centres the buffer again. No slip and no count. A short burst with
+       more entries holds good groups first, and a /S/ among them counts
+       as in the row above.
    * - Noise while rx_sigdet is still high
      - Unchanged. The aligner can still take a false sync there, and a /S/
        decoded from it counts one crc8_err. The false sync ends at the
@@ -969,7 +997,8 @@ Tests
 ~~~~~
 
 ``test=lock_held`` checks the dark time at every burst end, the two late
-ends a lane included, and release 2.1 must count nothing there. A second
+ends a lane included, and release 2.1 must count nothing there; a preamble
+error from the noise ahead of a late fall is allowed at the next burst. A second
 case sends a valid code stream at a false offset across the fall and on
 into the dark time, with /S/ and a preamble that lacks its SLD. Release 1.1
 keeps the false sync into the dark time and counts crc8_err there; release
