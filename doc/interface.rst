@@ -39,7 +39,9 @@ the block's timing assumes, against the named clock at the block's pin.
      - 4
      - async
      - signal detect, synchronized in rx_clk p. In release 1.1 no comma is
-       taken while it is low, and it must be low on a dark line.
+       taken while it is low, and it must be low on a dark line. In release
+       2.1 a fall also ends SYNC, and once low it stays low for at least 3
+       rx_clk cycles.
    * - rx_lock
      - in
      - 4
@@ -531,6 +533,17 @@ Resets seen at the ports
      - Lane p hunts for a comma and reaches SYNC within six code groups of
        rx_sigdet rising, if rx_lock rises at most 2 rx_clk cycles after
        rx_sigdet. The first frame taken is the one whose /S/ follows.
+   * - rx_sigdet[p] falls (release 2.1)
+     - The aligner leaves SYNC two or three rx_clk edges later. The two
+       groups then in decode and in the write register are written with
+       code_err set, and nothing more until the next rise. A frame still
+       open is discarded once as code_err, and a frame whose /T/ is in one
+       of the last three groups before the fall is discarded as code_err
+       too. A preamble still open counts one crc8_err. With rx_lock held
+       high the buffer runs empty behind an errored entry and no slip is
+       counted, so counters 0 to 9 do not move over the dark time, except
+       for that crc8_err when the preamble's entries wait in the buffer
+       until a lock loss drains it. STATUS.in_sync[p] falls.
    * - rx_lock[p] high after a burst
      - Release 1.1 counts nothing at the burst's end, provided rx_sigdet[p]
        is low while the line is dark. Noise that arrives while rx_sigdet[p]
