@@ -84,3 +84,13 @@ $(ECO3)/synth/ponrx.v: tools/synth.tcl sdc/ponrx_func.sdc $(ECO3)/design.json
 	gatesyn --run-record $(ECO3)/synth/run.json tools/synth.tcl out=$(ECO3)/synth list=$(ECO3)/rtl.f \
 		> $(ECO3)/synth/synth.log 2>&1 || { grep -E 'ERROR|SDC-' $(ECO3)/synth/synth.log; rm -f $@; exit 1; }
 	cat $(ECO3)/synth/reports/counts.txt
+
+# Release 2.1's routed netlist against its RTL, with the stages of its own
+# synthesis, before the sign-off run.
+ECO3_EQ_DIR := build/eco3/eqcheck
+
+.PHONY: eco3-eqcheck eco3-equivalence
+eco3-eqcheck: $(ECO3)/eco/ponrx.odb $(ECO3)/synth/ponrx.v
+	$(call eqcheck_job,$(ECO3_EQ_DIR),$(ECO3)/eco/ponrx.v,$(ECO3)/synth/stages,$$(cat $(ECO3)/rtl.f))
+
+eco3-equivalence: eco3-eqcheck
