@@ -745,8 +745,8 @@ eco3-start-check-negative: $(R2)/eco/ponrx.def
 
 eco3-layout: $(ECO3)/eco/ponrx.odb
 
-$(ECO3)/eco/inputs.sha256: $(R2)/eco/ponrx.odb $(R2)/eco/ponrx.def $(FUNC_SDC) sdc/ponrx_shift.sdc sdc/ponrx_capture.sdc \
-		flow/settings.tcl flow/wire_rc.tcl eco/eco3/layout.tcl eco/eco3/spares_used.txt eco/eco3/r2_components.sha256 FORCE
+$(ECO3)/eco/inputs.sha256: $(R2)/eco/ponrx.odb $(R2)/eco/ponrx.def $(R2)/eco/reports/ponrx.spef \
+		$(R2_STAGE_INPUTS) $(R2_CAPTURE_INPUTS) $(sort $(wildcard eco/eco3/*.tcl)) eco/eco3/r2_components.sha256 FORCE
 	$(stamp)
 
 $(ECO3)/eco/ponrx.odb: $(ECO3)/eco/inputs.sha256
@@ -801,7 +801,16 @@ $(ECO3)/place/scan_chains.txt: $(R2)/place/scan_chains.txt
 ECO3_LAYOUT := ODB=$(ECO3)/eco/ponrx.odb DEF= NETLIST=$(ECO3)/eco/ponrx.v CHECK_BUILD=$(ECO3)/checks \
                SCAN_CHAINS=$(R2)/place/scan_chains.txt BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS)
 
-.PHONY: eco3-checks eco3-check-floorplan
+.PHONY: eco3-checks eco3-check-floorplan eco3-check-rewire
+
+# Every pin of the 2.1 netlist on its 2.0 net but those that the fix moves,
+# which must land where the change asks; it must refuse 2.0's own netlist.
+eco3-check-rewire: $(ECO3)/eco/ponrx.odb
+	@mkdir -p $(ECO3)/checks
+	tclsh eco/eco3/check_rewire.tcl $(R2)/eco/ponrx.v $(ECO3)/eco/ponrx.v
+	@if tclsh eco/eco3/check_rewire.tcl $(R2)/eco/ponrx.v $(R2)/eco/ponrx.v > $(ECO3)/checks/rewire_negative.log 2>&1; then \
+	    echo "CHECK FAIL the rewire check passed release 2.0's netlist"; exit 1; fi
+	@echo "CHECK PASS the rewire check refuses release 2.0's netlist"
 eco3-check-floorplan: $(ECO3)/eco/ponrx.odb
 	$(call r2_check_stage,../eco3/checks,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 \
 	    CHECK_DEF=$(ECO3)/eco/ponrx.def SPARES_USED=eco/eco3/spares_used.txt)
@@ -812,6 +821,7 @@ eco3-checks: $(ECO3)/eco/ponrx.odb $(ECO3)/design.json
 	run own-checks own-checks $(ECO3_LAYOUT); \
 	run scan-skew check-scan-skew $(ECO3_LAYOUT); \
 	run floorplan eco3-check-floorplan; \
+	run rewire eco3-check-rewire; \
 	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO3)/timestamp_layout \
 	    TIMESTAMP_LAYOUT_ODB=$(ECO3)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO3)/eco/reports/ponrx.spef \
 	    TIMESTAMP_RTL="$(call ECO3_RTL,$(TIMESTAMP_RTL))"; \
