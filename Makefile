@@ -9,10 +9,13 @@ export NETLIST FUNC_SDC
 
 all: place-report check-floorplan route-report eco gds views
 
-# The release 1.1 and 1.2 ECOs build in folders of their own.
+# The release 1.1, 1.2 and 2.1 ECOs build in folders of their own. They are
+# set ahead of the includes, whose rules name them.
 ECO1      := build/eco1
 ECO1_TREE := $(ECO1)/tree
 ECO2      := build/eco2
+ECO3      := build/eco3
+ECO3_TREE := $(ECO3)/tree
 
 # Releases 1.0 and 1.1 have no capture mode, so their own clock checks run
 # the functional and shift modes only.
@@ -369,8 +372,6 @@ eco2-checks: $(ECO2)/eco/ponrx.odb
 # changes are patches in eco/eco3/, applied in name order to a copy of
 # release 1.1's patched tree under build/eco3/tree, so that the 1.1 tree and
 # everything built from it stay as they are.
-ECO3         := build/eco3
-ECO3_TREE    := $(ECO3)/tree
 ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
 
 .PHONY: eco3-tree
