@@ -134,3 +134,76 @@ eco1-bench: $(ECO1)/design.json $(BENCH_BUILD)/obj/Vponrx_tb $(ECO1_BENCH)/obj/V
 	    --top tb_realign --seed 1; \
 	if [ $$failed -ne 0 ]; then echo "ECO1 BENCH FAIL"; exit 1; fi; \
 	echo "ECO1 BENCH PASS: lock_held fails on 1.0 and passes on 1.1, and the lane unit benches pass on 1.1"
+
+# Release 2.1 bench: lock_held +false_offset must fail on 1.1 and pass on 2.1,
+# in Poppy and in Verilator, with the 2.1 testbench on both. lock_held with
+# every dark time checked, the sign-off configurations' reset_all runs, the
+# unit benches and realignment must pass on 2.1. The lane bench is also run
+# on the 1.1 lane with the top's code error mark left out, where its signal
+# detect falls must fail.
+ECO3_BENCH       := $(ECO3)/bench
+ECO3_BENCH_TB    := $(patsubst tb/%,$(ECO3_TREE)/tb/%,$(BENCH_TB))
+ECO3_BENCH_RTL   := $(patsubst rtl/%,$(ECO3_TREE)/rtl/%,$(BENCH_RTL))
+ECO3_BENCH_SRC   := $(ECO3_BENCH_TB) $(ECO3_BENCH_RTL) $(BENCH_CELLS)
+ECO3_BENCH_1_1   := $(ECO3_BENCH_TB) $(ECO1_BENCH_RTL) $(BENCH_CELLS)
+ECO3_LANE_MODEL  := $(ECO3_TREE)/tests/lane/ponrx_8b10b_model.sv
+ECO3_LANE_FRONT  := $(ECO3_TREE)/rtl/ponrx_sync.v $(ECO3_TREE)/rtl/ponrx_reset_sync.v \
+                    $(ECO3_TREE)/rtl/ponrx_decode_8b10b.v $(ECO3_TREE)/rtl/ponrx_lane_rx.v
+ECO3_LANE_BUF    := $(ECO3_TREE)/tests/lane/ponrx_sync_meta.sv $(ECO3_TREE)/rtl/ponrx_reset_sync.v \
+                    $(ECO3_TREE)/rtl/ponrx_elastic_buf.v $(ECO3_TREE)/tests/lane/tb_elastic_buf.sv
+ECO3_POPPY       := poppy sim --threads 4 -DFUNCTIONAL --top ponrx_tb --seed 1
+
+$(ECO3_BENCH)/obj/Vponrx_tb: $(ECO3)/design.json
+	@mkdir -p $(ECO3_BENCH)
+	$(BENCH_VERILATOR) -Mdir $(ECO3_BENCH)/obj $(ECO3_BENCH_SRC) > $(ECO3_BENCH)/verilator.log 2>&1 \
+	    || (tail -n 20 $(ECO3_BENCH)/verilator.log; exit 1)
+
+$(ECO3_BENCH)/obj_1_1/Vponrx_tb: $(ECO3)/design.json
+	@mkdir -p $(ECO3_BENCH)
+	$(BENCH_VERILATOR) -Mdir $(ECO3_BENCH)/obj_1_1 $(ECO3_BENCH_1_1) > $(ECO3_BENCH)/verilator_1_1.log 2>&1 \
+	    || (tail -n 20 $(ECO3_BENCH)/verilator_1_1.log; exit 1)
+
+.PHONY: eco3-bench
+
+eco3-bench: $(ECO3)/design.json $(ECO3_BENCH)/obj/Vponrx_tb $(ECO3_BENCH)/obj_1_1/Vponrx_tb
+	@mkdir -p $(ECO3_BENCH)/logs
+	@$(BENCH_CHECK); logs=$(ECO3_BENCH)/logs; start=$$(date +%s); \
+	unit() { log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "pass $$log"; else echo "FAIL $$log"; tail -n 5 $$log; failed=1; fi; }; \
+	must_fail() { log=$$1; shift; "$$@" > $$log 2>&1; \
+	    if grep -q "^BENCH FAIL" $$log && grep -q "counter 1 moved by .* over a dark guard time" $$log; \
+	    then echo "pass $$log (fails as expected)"; \
+	    else echo "FAIL $$log: release 1.1 did not fail on dark preamble errors"; failed=1; fi; }; \
+	lane_fails() { log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "sigdet fall .* expected errored" $$log; \
+	    then echo "pass $$log (fails as expected)"; \
+	    else echo "FAIL $$log: the 1.1 lane passed the signal detect falls"; failed=1; fi; }; \
+	must_fail $$logs/poppy_false_offset_1.1.log $(ECO3_POPPY) $(ECO3_BENCH_1_1) +test=lock_held +false_offset; \
+	check $$logs/poppy_false_offset_2.1.log $(ECO3_POPPY) $(ECO3_BENCH_SRC) +test=lock_held +false_offset; \
+	check $$logs/poppy_lock_held_2.1.log $(ECO3_POPPY) $(ECO3_BENCH_SRC) +test=lock_held; \
+	must_fail $$logs/verilator_false_offset_1.1.log $(ECO3_BENCH)/obj_1_1/Vponrx_tb +test=lock_held +false_offset \
+	    +period_ns=8.0; \
+	check $$logs/verilator_false_offset_2.1.log $(ECO3_BENCH)/obj/Vponrx_tb +test=lock_held +false_offset +period_ns=8.0; \
+	check $$logs/verilator_lock_held_2.1.log $(ECO3_BENCH)/obj/Vponrx_tb +test=lock_held +period_ns=8.0; \
+	for seed in 2 3; do \
+	    check $$logs/verilator_reset_all_$$seed.log $(ECO3_BENCH)/obj/Vponrx_tb +test=reset_all +seed=$$seed \
+	        +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.0; \
+	    check $$logs/poppy_random$${seed}_reset_all.log $(ECO3_POPPY) $(ECO3_BENCH_SRC) \
+	        --two-state=random:$$seed --two-state-module ponrx +test=reset_all +seed=$$seed; \
+	done; \
+	for log in $$logs/*_false_offset_*.log $$logs/*_lock_held_*.log; do \
+	    grep -h "^port [0-3]: \|^BENCH" $$log | sed "s|^|  $$(basename $$log .log): |"; \
+	done; \
+	for depth in $(LANE_DEPTHS); do \
+	    unit $$logs/elastic_buf_$$depth.log poppy sim $(ECO3_LANE_BUF) --top tb_elastic_buf -G DEPTH=$$depth --seed 1; \
+	done; \
+	unit $$logs/lane_rx.log poppy sim $(ECO3_LANE_MODEL) $(ECO3_LANE_FRONT) $(ECO3_TREE)/tests/lane/tb_lane_rx.sv \
+	    --top tb_lane_rx --seed 1; \
+	grep -h "^tb_lane_rx: " $$logs/lane_rx.log | sed "s|^|  |"; \
+	lane_fails $$logs/lane_rx_1.1.log poppy sim -DLANE_WITHOUT_SIGDET_LOW $(ECO3_LANE_MODEL) $(ECO1_LANE_FRONT) \
+	    $(ECO3_TREE)/tests/lane/tb_lane_rx.sv --top tb_lane_rx --seed 1; \
+	unit $$logs/realign.log poppy sim $(ECO3_LANE_MODEL) $(ECO3_LANE_FRONT) $(ECO3_TREE)/tests/realign/tb_realign.sv \
+	    --top tb_realign --seed 1; \
+	echo "all runs took $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -ne 0 ]; then echo "ECO3 BENCH FAIL"; exit 1; fi; \
+	echo "ECO3 BENCH PASS: the false offset stream fails on 1.1 and passes on 2.1, lock_held checks every dark time on 2.1, and the unit benches pass on 2.1"
