@@ -444,50 +444,107 @@ Release 2.1 is release 2.0's routed layout with the signal-detect change
 (`Signal detect in release 2.1`_) made in metal and via layers alone. Cells,
 their places, fill, the clock tree, ports, pins and the scan chains stay as
 they are, and so do the three modes and their constraints. Each lane takes
-five spare cells from one spare group near its aligner (two groups in lane
-1, whose aligner and write register lie apart):
+four spare cells from the spare group beside its aligner. In every lane the
+state gate cuts the D net that ``hunt`` and ``group_valid`` share (synthesis
+keeps ``hunt`` as its complement, so both take the same net), the decode
+mark cuts the D net of ``wr_entry[9]`` at its D pin, and the output mark
+takes ``wr_entry[9]``'s functional loads off its Q, where the next flop's
+scan input stays, so the chains keep their order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 8 26 18 48
 
-   * - Gate
+   * - Lane
+     - Instance
+     - Cell
      - Function
-     - Nets
-   * - inverter (inv_1)
-     - NOT ``sigdet_sync``
-     - a new net, ``sigdet_low``, for both marks
-   * - state gate (and2_1)
-     - old next state AND ``sigdet_sync``
-     - cuts the D net shared by ``hunt`` and ``group_valid`` (synthesis keeps
-       ``hunt`` as its complement, so both take the same net) at the two D
-       pins
-   * - decode mark (nor2_1 and inv_1)
-     - NOT (old code_err next state OR ``sigdet_low``), inverted
-     - cuts the D net of ``wr_entry[9]`` at its D pin
-   * - output mark (or2_1)
-     - ``wr_entry[9]`` OR ``sigdet_low``
-     - cuts the net on ``wr_entry[9]``'s Q from its functional loads; the
-       next flop's scan input stays on Q, so the chains keep their order
+   * - 0
+     - spare_g000_mux2_0
+     - sg13g2_mux2_1
+     - state gate: old D AND ``sigdet_sync`` (select on ``sigdet_sync``, A0 on its tie)
+   * - 0
+     - spare_g000_nand3b_0
+     - sg13g2_nand3b_1
+     - decode mark: old D OR NOT ``sigdet_sync`` (A_N on old D, B and C on ``sigdet_sync``)
+   * - 0
+     - spare_g000_inv_0
+     - sg13g2_inv_1
+     - ``sigdet_low`` = NOT ``sigdet_sync``
+   * - 0
+     - spare_g000_or2_0
+     - sg13g2_or2_1
+     - output mark: ``wr_entry[9]`` OR ``sigdet_low``
+   * - 1
+     - spare_g006_and2_0
+     - sg13g2_and2_1
+     - state gate
+   * - 1
+     - spare_g007_mux2_0
+     - sg13g2_mux2_1
+     - decode mark (select on ``sigdet_sync``, A1 on old D, A0 on ``sigdet_low``)
+   * - 1
+     - spare_g007_inv_0
+     - sg13g2_inv_1
+     - ``sigdet_low``
+   * - 1
+     - spare_g007_or2_0
+     - sg13g2_or2_1
+     - output mark
+   * - 2
+     - spare_g014_and2_0
+     - sg13g2_and2_1
+     - state gate
+   * - 2
+     - spare_g014_nand3b_0
+     - sg13g2_nand3b_1
+     - decode mark
+   * - 2
+     - spare_g014_inv_0
+     - sg13g2_inv_1
+     - ``sigdet_low``
+   * - 2
+     - spare_g014_or2_0
+     - sg13g2_or2_1
+     - output mark
+   * - 3
+     - spare_g017_and2_0
+     - sg13g2_and2_1
+     - state gate
+   * - 3
+     - spare_g017_nand3b_0
+     - sg13g2_nand3b_1
+     - decode mark
+   * - 3
+     - spare_g017_inv_0
+     - sg13g2_inv_1
+     - ``sigdet_low``
+   * - 3
+     - spare_g017_or2_0
+     - sg13g2_or2_1
+     - output mark
 
-No spare cell makes X OR NOT ``sigdet_sync`` from the two signals with its
-other inputs on tie-low cells: nand3b_1 would take ``sigdet_sync`` on two
-pins, and two of them would put the second stage over the fanout limit of
-8 (it drives four pins today, five in lane 1). With the inverter it gains
-two. Each spare's inputs come off their tie cells, which stay in place. A
-lane has nine nets with new wires (the three cut nets, ``sigdet_sync`` and
-five new nets) and the tie nets that lose spare inputs, whose count follows
-from the spares chosen. The spares
-are chosen from the slack of the aligner's state path and error-bit path
-and the wire length to each candidate, read on release 2.0's routed
-database at the slow corner. A gate with its two wires costs about 0.5 ns
-at slow. Only the chosen nets are routed, with every other net's wiring
-held, and an antenna fault on a new wire is mended with a layer jumper,
-never with a diode. The fix must keep setup and hold in all three modes at
-the three corners, with capture hold at least 0.03 ns at fast. If no choice
-of spares meets timing, the base layers are not touched and the fault
-stays open.
+The second stage of the sigdet synchronizer drives four pins in lanes 0, 2
+and 3 and five in lane 1, and the fanout limit is 8. A nand3b_1 for a mark
+takes it on two pins, so lane 1's decode mark is its group's mux2_1, which
+selects ``sigdet_low`` while ``sigdet_sync`` is low, and every lane ends at
+8. Lane 0's and2_1 cannot be reached for its output without breaking a
+Metal2 spacing to a wire of another net, so its group's mux2_1 with A0 on
+its tie does the AND. Lane 1's aligner and write register lie 65 um apart
+and take a group each. Lane 2's front end was placed in the band's lane 3
+quarter, and its group is the one beside it there.
 
+Forty-three nets get new wires: in each lane the three cut nets, the
+``sigdet_sync`` net, which gains pins, and four new nets, and the eleven
+tie nets that lose spare inputs (the tie cells stay). The spares were chosen
+from the slack and the wire lengths read on release 2.0's routed database
+at the slow corner (run eco-3). The touched nets are routed in a session
+of their own from release 2.0's DEF with every other net held as special
+wiring, and their wires are copied into release 2.0's database, so every
+other wire, the fill and the cells stay as released. An antenna fault on a
+new wire would be mended with a layer jumper, never with a diode. The fix
+must keep setup and hold in all three modes at the three corners, with
+capture hold at least 0.03 ns at fast.
 
 Resets
 ======
@@ -996,16 +1053,23 @@ STATUS.in_sync falls with the fall, two to three core_clk edges after
 Tests
 ~~~~~
 
-``test=lock_held`` checks the dark time at every burst end, the two late
-ends a lane included, and release 2.1 must count nothing there; a preamble
-error from the noise ahead of a late fall is allowed at the next burst. A second
-case sends a valid code stream at a false offset across the fall and on
-into the dark time, with /S/ and a preamble that lacks its SLD. Release 1.1
-keeps the false sync into the dark time and counts crc8_err there; release
-2.1 must not. The lane unit bench drops rx_sigdet at both fall places and
-both resolutions, at every offset, with noise that decodes as /S/ and as
-/T/ behind the fall and with a frame open, and compares each write with a
-model of the tables above at depths 12, 16 and 32.
+``test=lock_held`` checks the dark time at every burst end whose guard
+time is long enough to read the counters in (40 groups or more, three a
+lane), the two late ends a lane among them, and release 2.1 must count
+nothing there; a preamble error from the noise ahead of a late fall is
+allowed at the next burst. With ``+false_offset`` the late ends carry four
+invalid groups and then a valid code stream slipped by 1 to 9 bits, with
+idles and /S/ and a preamble that lacks its SLD, from before the fall to the
+next burst. The aligner takes the false offset while rx_sigdet is still
+high. Release 1.1 keeps it into the dark time and counts crc8_err there, so
+the run fails; release 2.1 must not. The lane unit bench drops rx_sigdet
+with a frame open at both fall places and both resolutions, at every
+offset, with /S/ and a preamble, or /T/ and /R/, decoded behind the fall,
+and with /T/ among the last groups before it (120 falls). It holds the
+second table as data and checks every write against it, and that no group
+with a bit from after the fall is written good. The bench takes each entry
+as the buffer does, with the top's OR of ``sigdet_low``. The elastic buffer
+bench runs at depths 12, 16 and 32 on the 2.1 sources.
 
 
 Elastic buffer
