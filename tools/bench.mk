@@ -163,9 +163,12 @@ $(ECO3_BENCH)/obj_1_1/Vponrx_tb: $(ECO3)/design.json
 	$(BENCH_VERILATOR) -Mdir $(ECO3_BENCH)/obj_1_1 $(ECO3_BENCH_1_1) > $(ECO3_BENCH)/verilator_1_1.log 2>&1 \
 	    || (tail -n 20 $(ECO3_BENCH)/verilator_1_1.log; exit 1)
 
+# ECO3_VERILATOR=0 leaves out the Verilator runs and their two builds, for CI.
+ECO3_VERILATOR ?= 1
+
 .PHONY: eco3-bench
 
-eco3-bench: $(ECO3)/design.json $(ECO3_BENCH)/obj/Vponrx_tb $(ECO3_BENCH)/obj_1_1/Vponrx_tb
+eco3-bench: $(ECO3)/design.json $(if $(filter 1,$(ECO3_VERILATOR)),$(ECO3_BENCH)/obj/Vponrx_tb $(ECO3_BENCH)/obj_1_1/Vponrx_tb)
 	@mkdir -p $(ECO3_BENCH)/logs
 	@$(BENCH_CHECK); logs=$(ECO3_BENCH)/logs; start=$$(date +%s); \
 	unit() { log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
@@ -181,13 +184,17 @@ eco3-bench: $(ECO3)/design.json $(ECO3_BENCH)/obj/Vponrx_tb $(ECO3_BENCH)/obj_1_
 	must_fail $$logs/poppy_false_offset_1.1.log $(ECO3_POPPY) $(ECO3_BENCH_1_1) +test=lock_held +false_offset; \
 	check $$logs/poppy_false_offset_2.1.log $(ECO3_POPPY) $(ECO3_BENCH_SRC) +test=lock_held +false_offset; \
 	check $$logs/poppy_lock_held_2.1.log $(ECO3_POPPY) $(ECO3_BENCH_SRC) +test=lock_held; \
-	must_fail $$logs/verilator_false_offset_1.1.log $(ECO3_BENCH)/obj_1_1/Vponrx_tb +test=lock_held +false_offset \
-	    +period_ns=8.0; \
-	check $$logs/verilator_false_offset_2.1.log $(ECO3_BENCH)/obj/Vponrx_tb +test=lock_held +false_offset +period_ns=8.0; \
-	check $$logs/verilator_lock_held_2.1.log $(ECO3_BENCH)/obj/Vponrx_tb +test=lock_held +period_ns=8.0; \
+	if [ "$(ECO3_VERILATOR)" = 1 ]; then \
+	    must_fail $$logs/verilator_false_offset_1.1.log $(ECO3_BENCH)/obj_1_1/Vponrx_tb +test=lock_held +false_offset \
+	        +period_ns=8.0; \
+	    check $$logs/verilator_false_offset_2.1.log $(ECO3_BENCH)/obj/Vponrx_tb +test=lock_held +false_offset +period_ns=8.0; \
+	    check $$logs/verilator_lock_held_2.1.log $(ECO3_BENCH)/obj/Vponrx_tb +test=lock_held +period_ns=8.0; \
+	else echo "Verilator runs left out (ECO3_VERILATOR=0)"; fi; \
 	for seed in 2 3; do \
-	    check $$logs/verilator_reset_all_$$seed.log $(ECO3_BENCH)/obj/Vponrx_tb +test=reset_all +seed=$$seed \
-	        +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.0; \
+	    if [ "$(ECO3_VERILATOR)" = 1 ]; then \
+	        check $$logs/verilator_reset_all_$$seed.log $(ECO3_BENCH)/obj/Vponrx_tb +test=reset_all +seed=$$seed \
+	            +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=8.0; \
+	    fi; \
 	    check $$logs/poppy_random$${seed}_reset_all.log $(ECO3_POPPY) $(ECO3_BENCH_SRC) \
 	        --two-state=random:$$seed --two-state-module ponrx +test=reset_all +seed=$$seed; \
 	done; \
@@ -206,4 +213,4 @@ eco3-bench: $(ECO3)/design.json $(ECO3_BENCH)/obj/Vponrx_tb $(ECO3_BENCH)/obj_1_
 	    --top tb_realign --seed 1; \
 	echo "all runs took $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -ne 0 ]; then echo "ECO3 BENCH FAIL"; exit 1; fi; \
-	echo "ECO3 BENCH PASS: the false offset stream fails on 1.1 and passes on 2.1, lock_held checks every dark time on 2.1, and the unit benches pass on 2.1"
+	echo "ECO3 BENCH PASS: the false offset stream fails on 1.1 and passes on 2.1, lock_held checks every dark time on 2.1, and the unit benches pass on 2.1$(if $(filter 1,$(ECO3_VERILATOR)),, (Poppy runs only))"
