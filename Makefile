@@ -843,7 +843,10 @@ checks: check-realign check-timestamp check-timestamp-layout
 # release 1.2, whose sources and benches are release 1.1's. Release 2.0 then
 # goes through placement with its floorplan, chain and spare check and that
 # check's negative runs, its placed netlist is proved equal to release 1.1's
-# RTL, and its early sign-off run is made on the placed DEF.
+# RTL, and its early sign-off run is made on the placed DEF. Release 2.1's
+# patches are applied, its design check runs, and its bench cases run in
+# the simulator: the false offset stream failing on 1.1 and passing on 2.1,
+# lock_held, and the lane and elastic buffer unit benches.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -858,6 +861,9 @@ ci:
 	$(MAKE) r2-place-report r2-check-floorplan r2-check-floorplan-negative
 	$(MAKE) r2-equivalence
 	signoff run signoff/ponrx_r2.toml --early build/r2/place/ponrx.def --out build/signoff-r2-early
+	$(MAKE) eco3-tree
+	signoff run signoff/ponrx_eco3.toml --only lock,design --out build/signoff-ci-eco3
+	$(MAKE) eco3-bench ECO3_VERILATOR=0
 
 # whole sign-off
 # Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
