@@ -801,7 +801,24 @@ $(ECO3)/place/scan_chains.txt: $(R2)/place/scan_chains.txt
 ECO3_LAYOUT := ODB=$(ECO3)/eco/ponrx.odb DEF= NETLIST=$(ECO3)/eco/ponrx.v CHECK_BUILD=$(ECO3)/checks \
                SCAN_CHAINS=$(R2)/place/scan_chains.txt BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS)
 
-.PHONY: eco3-checks eco3-check-floorplan eco3-check-rewire
+.PHONY: eco3-checks eco3-check-floorplan eco3-check-rewire eco3-check-floorplan-negative
+
+# The spare rules must refuse 2.0's routed DEF with the 2.1 list (the listed
+# spares drive nothing) and 2.1's DEF without the list (16 spare outputs
+# connected).
+eco3-check-floorplan-negative: $(ECO3)/eco/ponrx.odb
+	@mkdir -p $(ECO3)/checks/negative
+	@failed=""; \
+	refused() { name=$$1; rule=$$2; shift 2; \
+	    if $(call r2_script,$(ECO3)/checks/negative/$$name.log,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 CHECK_ROUTED=1 env $$*); then \
+	        echo "CHECK FAIL floorplan check passed $$name"; failed="$$failed $$name"; \
+	    elif grep -q "^MISS $$rule " $(ECO3)/checks/negative/$$name.log; then \
+	        echo "caught $$name: $$(grep -m 1 "^MISS $$rule " $(ECO3)/checks/negative/$$name.log)"; \
+	    else echo "CHECK FAIL floorplan check failed $$name, but not on $$rule"; failed="$$failed $$name"; fi; }; \
+	refused r2_with_list "spares used" CHECK_DEF=$(R2)/eco/ponrx.def SPARES_USED=eco/eco3/spares_used.txt; \
+	refused eco3_without_list "spare outputs open" CHECK_DEF=$(ECO3)/eco/ponrx.def; \
+	if [ -n "$$failed" ]; then exit 1; fi; \
+	echo "CHECK PASS floorplan check negative runs of 2.1"
 
 # Every pin of the 2.1 netlist on its 2.0 net but those that the fix moves,
 # which must land where the change asks; it must refuse 2.0's own netlist.
@@ -813,7 +830,7 @@ eco3-check-rewire: $(ECO3)/eco/ponrx.odb
 	@echo "CHECK PASS the rewire check refuses release 2.0's netlist"
 eco3-check-floorplan: $(ECO3)/eco/ponrx.odb
 	$(call r2_check_stage,../eco3/checks,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0 \
-	    CHECK_DEF=$(ECO3)/eco/ponrx.def SPARES_USED=eco/eco3/spares_used.txt)
+	    CHECK_DEF=$(ECO3)/eco/ponrx.def CHECK_ROUTED=1 SPARES_USED=eco/eco3/spares_used.txt)
 
 eco3-checks: $(ECO3)/eco/ponrx.odb $(ECO3)/design.json
 	@failed=""; \
@@ -821,6 +838,7 @@ eco3-checks: $(ECO3)/eco/ponrx.odb $(ECO3)/design.json
 	run own-checks own-checks $(ECO3_LAYOUT); \
 	run scan-skew check-scan-skew $(ECO3_LAYOUT); \
 	run floorplan eco3-check-floorplan; \
+	run floorplan-negative eco3-check-floorplan-negative; \
 	run rewire eco3-check-rewire; \
 	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(ECO3)/timestamp_layout \
 	    TIMESTAMP_LAYOUT_ODB=$(ECO3)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(ECO3)/eco/reports/ponrx.spef \

@@ -32,6 +32,19 @@ proc verdict {name passed figure} {
     }
 }
 
+# A metal fix checks its routed DEF (CHECK_ROUTED=1). Fill then counts as
+# cells, and clock pins hang on the tree's leaves, not on the roots, so the
+# rules that read those are left out there and said so.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+proc placed_verdict {name passed figure} {
+    global routed
+    if {$routed} {
+        puts [format "%-4s %-34s %s" "" $name "not judged on a routed database"]
+        return
+    }
+    verdict $name $passed $figure
+}
+
 proc microns {value} {
     global dbu
     return [expr {$value / double($dbu)}]
@@ -70,7 +83,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {$width * $height}]
 set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
 set with_macros [expr {100 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - 100 * $target_utilization) <= 5}] \
+placed_verdict utilization [expr {abs($utilization - 100 * $target_utilization) <= 5}] \
     [format "%.1f%% of the core less macros (target %.0f%% within 5)" $utilization [expr {100 * $target_utilization}]]
 puts [format "     %-34s %.1f%% (cells and macros over the core, as sign-off counts)" utilisation_pct $with_macros]
 
@@ -609,12 +622,12 @@ if {$release_2} {
             }
         }
     }
-    verdict "lockup latches" [expr {[llength $latch_faults] == 0}] [expr {[llength $latch_faults] ? \
+    placed_verdict "lockup latches" [expr {[llength $latch_faults] == 0}] [expr {[llength $latch_faults] ? \
         "[llength $latch_faults] faults, first: [lindex $latch_faults 0]" : \
         "$latch_count latches at $change_count changes of domain, open low on the launching clock"}]
     verdict "chains end in scan_out's domain" [expr {[llength $end_domain_faults] == 0}] [expr {[llength $end_domain_faults] ? \
         [join $end_domain_faults {, }] : [join $chain_tail_domains { }]}]
-    verdict "segment ends" [expr {[llength $end_faults] == 0}] [expr {[llength $end_faults] ? \
+    placed_verdict "segment ends" [expr {[llength $end_faults] == 0}] [expr {[llength $end_faults] ? \
         "[llength $end_faults] faults, first: [lindex $end_faults 0]" : "no synchronizer stage, no gated junction"}]
     verdict "no spare in a chain" [expr {[llength $spares_chained] == 0}] [expr {[llength $spares_chained] ? \
         "[llength $spares_chained] chained, first [lindex $spares_chained 0]" : "0 chained"}]
@@ -622,8 +635,8 @@ if {$release_2} {
     # spare cells
     # Groups by name, spare_gNNN_CELL_INDEX. A later metal fix lists the
     # spares it has wired in SPARES_USED (instance first on each line); those
-    # must drive a net and take no input from a tie, and the rest keep the
-    # 2.0 rules.
+    # must drive a net and take at least one input off the ties (a mux2 used
+    # as an AND keeps one on its tie), and the rest keep the 2.0 rules.
     set db [ord::get_db]
     set spares_used [dict create]
     if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
@@ -715,6 +728,7 @@ if {$release_2} {
             }
             if {[dict exists $spares_used [$inst getName]]} {
                 dict set spares_used [$inst getName] 1
+                set untied 0
                 foreach iterm [$inst getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     set net [$iterm getNet]
@@ -724,11 +738,18 @@ if {$release_2} {
                     if {![$iterm isInputSignal] || $net eq "NULL"} {
                         continue
                     }
+                    set tied 0
                     foreach driver [$net getITerms] {
                         if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $ties} {
-                            lappend used_faults "[$inst getName]/$pin is still tied"
+                            set tied 1
                         }
                     }
+                    if {!$tied} {
+                        incr untied
+                    }
+                }
+                if {$untied == 0} {
+                    lappend used_faults "[$inst getName] has every input on a tie"
                 }
                 continue
             }
@@ -812,7 +833,7 @@ if {$release_2} {
         "own ties only, at most $spare_tie_fanout pins a tie"}]
     verdict "spare outputs open" [expr {[llength $output_faults] == 0}] [expr {[llength $output_faults] ? \
         "[llength $output_faults] connected, first [lindex $output_faults 0]" : "none connected"}]
-    verdict "spare flop clocks" [expr {[llength $clock_faults] == 0}] [expr {[llength $clock_faults] ? \
+    placed_verdict "spare flop clocks" [expr {[llength $clock_faults] == 0}] [expr {[llength $clock_faults] ? \
         "[llength $clock_faults] faults, first: [lindex $clock_faults 0]" : "$flop_groups on their region's root"}]
     verdict "spares fixed" [expr {[llength $unfixed] == 0}] [expr {[llength $unfixed] ? \
         "[llength $unfixed] not fixed, first [lindex $unfixed 0]" : "$spare_cells fixed"}]
