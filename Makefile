@@ -797,7 +797,8 @@ $(ECO3)/place/scan_chains.txt: $(R2)/place/scan_chains.txt
 # Release 2.1 checks
 # Every check of 2.0 on the 2.1 database, with 2.0's windows and chains,
 # the 2.1 RTL where a check simulates RTL, the floorplan check with the
-# spares that 2.1 has wired in, and the 2.1 benches.
+# spares that 2.1 has wired in and its negative runs, the rewired netlist
+# against 2.0's, the start check's negative run, and the 2.1 benches.
 ECO3_LAYOUT := ODB=$(ECO3)/eco/ponrx.odb DEF= NETLIST=$(ECO3)/eco/ponrx.v CHECK_BUILD=$(ECO3)/checks \
                SCAN_CHAINS=$(R2)/place/scan_chains.txt BALANCE_WINDOWS=$(R2_BALANCE_WINDOWS)
 
@@ -847,6 +848,7 @@ eco3-checks: $(ECO3)/eco/ponrx.odb $(ECO3)/design.json
 	run realign check-realign LANE_BUILD=$(ECO3)/lane LANE_SYNC="$(call ECO3_RTL,$(LANE_SYNC))" \
 	    LANE_FRONT="$(call ECO3_RTL,$(LANE_FRONT))"; \
 	run start-negative eco3-start-check-negative; \
+	run eco3-bench eco3-bench; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 2.1 checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 2.1 checks"
 
@@ -884,36 +886,49 @@ ci:
 	$(MAKE) eco3-bench ECO3_VERILATOR=0
 
 # whole sign-off
-# Release 1.0 through GDS and the hand-off views, the 1.1 and 1.2 ECOs on it,
-# release 2.0, the project's own checks on all four databases, then the
-# sign-off command on each, seven threads a run, with its output in
-# build/signoff.log, build/signoff-eco1.log, build/signoff-eco2.log and
-# build/signoff-r2.log. Two runs fit in the machine's memory at once and
-# three may not (run signoff-4), so 1.2 starts when 1.0 has ended and 2.0
-# when 1.1 has. Only SIGNOFF PASS counts, not OPEN. Every step runs, and the
-# target fails at the end if any of them failed.
+# Releases 1.0 to 2.1 are built first: 1.0 through GDS and the hand-off
+# views, the 1.1 and 1.2 ECOs on it, 2.0's new layout and the 2.1 metal fix
+# on it. Then the sign-off command runs on the five configurations, seven
+# threads a run and at most SIGNOFF_SLOTS runs at a time, in the
+# background, while the project's own checks run on all five databases.
+# Two runs peaked at 35.5 GB of the machine's 47 GB (run signoff-4), and
+# three at once ran out of memory (run eco-3), so two is the default. The
+# recipe starts runs even under make -n, as any recipe that calls make.
+# Memory is sampled every 15 s into build/signoff-memory.log (MB used and
+# available). Each run's output is in build/signoff*.log. Only SIGNOFF PASS
+# counts, not OPEN. Every step runs, and the target fails at the end if any
+# of them failed.
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_RUNS := ponrx:signoff ponrx_eco1:signoff-eco1 ponrx_r2:signoff-r2 ponrx_eco2:signoff-eco2 ponrx_eco3:signoff-eco3
+
 .PHONY: signoff
-signoff: eco gds views eco1 eco2 r2
+signoff: eco gds views eco1 eco2 r2 eco3
 	@failed=""; \
+	( while :; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3, $$7}')"; sleep 15; done ) \
+	    > build/signoff-memory.log 2>&1 & sampler=$$!; \
+	( started=""; \
+	  for run in $(SIGNOFF_RUNS); do \
+	      while :; do \
+	          alive=0; for pid in $$started; do kill -0 $$pid 2>/dev/null && alive=$$((alive + 1)); done; \
+	          [ $$alive -lt $(SIGNOFF_SLOTS) ] && break; sleep 20; \
+	      done; \
+	      echo "$$(date +%T) sign-off of $${run%%:*} starts"; \
+	      signoff run signoff/$${run%%:*}.toml -j 7 --out build/$${run#*:} > build/$${run#*:}.log 2>&1 & started="$$started $$!"; \
+	  done; \
+	  wait ) & runs=$$!; \
 	$(MAKE) checks own-checks CLOCK_MODES="$(CLOCK_MODES_1_1)" || failed="$$failed checks-1.0"; \
 	$(MAKE) eco1-checks || failed="$$failed checks-1.1"; \
 	$(MAKE) eco2-checks || failed="$$failed checks-1.2"; \
 	$(MAKE) r2-checks || failed="$$failed checks-2.0"; \
-	signoff run signoff/ponrx.toml -j 7 --out build/signoff > build/signoff.log 2>&1 & release_1_0=$$!; \
-	signoff run signoff/ponrx_eco1.toml -j 7 --out build/signoff-eco1 > build/signoff-eco1.log 2>&1 & release_1_1=$$!; \
-	wait $$release_1_0 || failed="$$failed ponrx"; \
-	signoff run signoff/ponrx_eco2.toml -j 7 --out build/signoff-eco2 > build/signoff-eco2.log 2>&1 & release_1_2=$$!; \
-	wait $$release_1_1 || failed="$$failed ponrx_eco1"; \
-	signoff run signoff/ponrx_r2.toml -j 7 --out build/signoff-r2 > build/signoff-r2.log 2>&1 & release_2_0=$$!; \
-	wait $$release_1_2 || failed="$$failed ponrx_eco2"; \
-	wait $$release_2_0 || failed="$$failed ponrx_r2"; \
-	cat build/signoff.log build/signoff-eco1.log build/signoff-eco2.log build/signoff-r2.log; \
-	grep -q '^SIGNOFF PASS' build/signoff.log || failed="$$failed ponrx-not-pass"; \
-	grep -q '^SIGNOFF PASS' build/signoff-eco1.log || failed="$$failed ponrx_eco1-not-pass"; \
-	grep -q '^SIGNOFF PASS' build/signoff-eco2.log || failed="$$failed ponrx_eco2-not-pass"; \
-	grep -q '^SIGNOFF PASS' build/signoff-r2.log || failed="$$failed ponrx_r2-not-pass"; \
+	$(MAKE) eco3-checks || failed="$$failed checks-2.1"; \
+	wait $$runs; \
+	kill $$sampler; \
+	for run in $(SIGNOFF_RUNS); do \
+	    cat build/$${run#*:}.log; \
+	    grep -q '^SIGNOFF PASS' build/$${run#*:}.log || failed="$$failed $${run%%:*}-not-pass"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all four configurations and every own check passed"
+	echo "make signoff: all five configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
