@@ -828,8 +828,9 @@ puts a comma, an idle and /S/ with a preamble lacking its SLD on the dark
 line, and reads them again before the next burst. Release 1.0 takes the
 false start and fails there. At two burst ends of each lane the bench keeps
 rx_sigdet high over 40 random words first, and the model allows up to two
-preamble errors there. Those dark times are not checked, because of the
-second gap above.
+preamble errors there. Those dark times are not checked in release 1.1,
+because of the second gap above. Release 2.1 closes that gap and checks
+them (below).
 
 
 Signal detect in release 2.1
