@@ -139,3 +139,28 @@ record passed. A ``make -n signoff``, run to list the target's commands, had sta
 sign-off runs of releases 1.0 and 1.1 beside it, since a recipe that calls
 make runs under ``-n`` too, and the three runs took the machine to 48 GB.
 Those two runs were ended and the run was started again on its own.
+
+The second run, on its own with ``--record``, took 54 minutes and ended in
+SIGNOFF PASS (rows in runs/signoff.csv)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        51 of 51 items passed
+    PASS  bench        20 of 20 items passed
+    PASS  mutants      2 of 2 items passed, 1818 s
+    PASS  drc          3 of 3 items passed, 3205 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS ponrx_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are release 2.0's wherever the fix does not reach: func setup
++0.457 ns at slow, hold +0.092 ns at fast, capture hold +0.267 / +0.168 /
++0.092 ns (goal at fast at least 0.03 ns), shift and capture setup +7.277
+ns, IR drop 0.977 mV (0.081%), no DRC violation, LVS clean. The frozen
+figures are 0 cells added, removed, resized or moved and 43 nets rerouted,
+the plan's count. 90.0% of mutants were caught (85.0% in control logic);
+the six survivors are release 2.0's (output arbiter port_busy, time base
+and REPORT word count never reset, the write buffer's lowest free slot, and
+ingress open and closing stamps), whose status is in runs bench-2 to
+bench-4. Run alone, the machine's memory in use peaked at 20.0 GB, with
+the CI run of the same commit beside it for its first 11 minutes.

@@ -36,3 +36,4 @@ r2-2,2026-12-26,c1e1f2e,route,0.452,0.000,0.095,,0,1230163,release 2.0 placed an
 r2-3,2026-12-26,d14f885,signoff,0.457,0.000,0.092,0,0,1230163,release 2.0 first whole sign-off on its own with --record: SIGNOFF PASS ponrx_r2 (30 checks); capture hold +0.267/+0.168/+0.092 ns; rows for the new configuration written to runs/signoff.csv
 signoff-5,2026-12-26,6bd6c5c,signoff,0.457,0.000,0.092,0,0,1230163,release 2.0: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) ponrx_eco2 (31) and ponrx_r2 (31); own checks passed on all four databases; 1.0 to 1.2 DEFs identical to signoff-4
 clock-1,2026-12-26,10ba693,report,,,,,,,core_clk insertion of 2.0 read in the clock check (2.503 ns) and the stop check (2.461 ns): the two cell Liberty revisions alone; the stop check's bound moves from 2.514 to 2.493 ns (1.2 on the flow's Liberty)
+eco-3,2026-12-26,aaa7e77,signoff,0.457,0.000,0.092,0,0,1230163,release 2.1: signal-detect fix in metal on 16 spare gates of 2.0's layout; 43 nets rerouted and no cell changed; first whole sign-off of ponrx_eco3 with --record: SIGNOFF PASS (30 checks) after a first attempt was killed for memory with three runs side by side

@@ -53,6 +53,24 @@ ponrx_eco2,setup_slack_ns,0.32711
 ponrx_eco2,synth_cells,47176
 ponrx_eco2,timed_endpoints,78846
 ponrx_eco2,wire_length_um,4.60529e+06
+ponrx_eco3,bench_cycles,22870
+ponrx_eco3,bench_drain_beats_per_cycle,1
+ponrx_eco3,bench_short_drain_beats_per_cycle,1
+ponrx_eco3,bench_short_drain_group5_beats_per_cycle,1
+ponrx_eco3,bench_stamp_error_max_ns,7.6
+ponrx_eco3,cell_area_um2,1.23016e+06
+ponrx_eco3,core_area_um2,3.00606e+06
+ponrx_eco3,die_area_um2,3.09477e+06
+ponrx_eco3,excepted_endpoints,12372
+ponrx_eco3,exceptions,36
+ponrx_eco3,hold_slack_ns,0.091606
+ponrx_eco3,max_delays_ns,24
+ponrx_eco3,period_ns,8
+ponrx_eco3,power_mw,66.5738
+ponrx_eco3,setup_slack_ns,0.457397
+ponrx_eco3,synth_cells,47138
+ponrx_eco3,timed_endpoints,78861
+ponrx_eco3,wire_length_um,4.64422e+06
 ponrx_r2,bench_cycles,22870
 ponrx_r2,bench_drain_beats_per_cycle,1
 ponrx_r2,bench_short_drain_beats_per_cycle,1
