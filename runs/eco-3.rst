@@ -127,7 +127,7 @@ scan pin moved. ``make eco3-bench`` passed: the false offset stream failed
 on the 1.1 sources (counter 1 moved by 24 over a dark time) and passed on
 2.1 in both simulators, lock_held checked three dark times a port with no
 count, and the lane bench checked 120 falls (24,005 checks, failing on the
-1.1 lane). ``make eco3-eqcheck`` found the routed netlist equivalent to the
+1.1 lane). ``make eco3-equivalence`` found the routed netlist equivalent to the
 2.1 RTL with scan_en held at 0.
 
 First sign-off
