@@ -15,6 +15,9 @@ ECO1_TREE := $(ECO1)/tree
 ECO2      := build/eco2
 ECO3      := build/eco3
 ECO3_TREE := $(ECO3)/tree
+# Release 3.0 is a new layout of the 2.1 sources with clock gates added.
+R3        := build/r3
+R3_TREE   := $(R3)/tree
 
 # Releases 1.0 and 1.1 have no capture mode, so their own clock checks run
 # the functional and shift modes only.
@@ -391,6 +394,38 @@ $(ECO3)/design.json: $(ECO3)/tree.sha256 $(ECO1)/design.json
 	sed -e 's|^rtl/|$(ECO3_TREE)/rtl/|' flow/rtl.f > $(ECO3)/rtl.f
 
 ECO3_RTL = $(patsubst rtl/%,$(ECO3_TREE)/rtl/%,$(1))
+
+# Release 3.0 sources
+# Release 3.0 adds clock gates to the 2.1 sources. Its RTL change is
+# flow/r3/rtl.patch, applied to a copy of the 2.1 tree under build/r3/tree.
+# The testbench is the 2.1 tree's, unchanged.
+R3_PATCH := flow/r3/rtl.patch
+
+.PHONY: r3-tree
+r3-tree: $(R3)/design.json
+
+$(R3)/tree.sha256: $(ECO3)/tree.sha256 $(R3_PATCH) flow/rtl.f FORCE
+	$(stamp)
+
+$(R3)/design.json: $(R3)/tree.sha256 $(ECO3)/design.json
+	rm -rf $(R3_TREE)
+	mkdir -p $(R3_TREE)
+	cp -r $(ECO3_TREE)/. $(R3_TREE)/
+	patch -d $(R3_TREE) -p1 --no-backup-if-mismatch --quiet < $(R3_PATCH)
+	sed -e 's|"rtl/|"$(R3_TREE)/rtl/|' -e 's|"tb/|"$(R3_TREE)/tb/|' $(R3_TREE)/design.json > $@
+	sed -e 's|^rtl/|$(R3_TREE)/rtl/|' flow/rtl.f > $(R3)/rtl.f
+
+R3_RTL = $(patsubst rtl/%,$(R3_TREE)/rtl/%,$(1))
+
+# Power by class and unit from a sign-off run's power report and activity,
+# on the routed netlist it read (run r3-1 took release 2.1's).
+POWER_RUN     ?= build/signoff-eco3
+POWER_NETLIST ?= $(ECO3)/eco/ponrx.v
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 flow/r3/power_breakdown.py --netlist $(POWER_NETLIST) --power $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl
 
 # Release 2.0
 # A new place and route of release 1.1's netlist with release 1.2's

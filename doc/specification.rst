@@ -546,6 +546,204 @@ new wire would be mended with a layer jumper, never with a diode. The fix
 must keep setup and hold in all three modes at the three corners, with
 capture hold at least 0.03 ns at fast.
 
+Release 3.0 power
+=================
+
+Release 3.0 is release 2.1's design laid out again with less clock power.
+Ports, pins, pin order, outline, macro placement, power grid, the 150 um
+spare grid, the three modes and the eight scan chains stay as in release
+2.0, so the chip takes it as a drop-in. The function seen at the ports is
+that of release 2.1 in every cycle.
+
+Where the power goes
+--------------------
+
+Release 2.1 draws 66.57 mW on the sign-off workload at the typical corner
+(run signoff-6). The table groups that run's power report by class, with
+the routed netlist's clock network traced from each clock pin through the
+root muxes, buffers and gates (run r3-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 14 14
+
+   * - Class
+     - Cells
+     - 2.1 (mW)
+     - 1.2 (mW)
+   * - flip-flops on a free-running clock
+     - 6,374
+     - 32.37
+     - 32.41
+   * - core_clk tree above the gates
+     - 1,526
+     - 12.75
+     - 10.93
+   * - SRAM macros
+     - 7
+     - 7.53
+     - 7.53
+   * - flip-flops behind a clock gate
+     - 5,522
+     - 3.74
+     - 3.72
+   * - repair buffers
+     - 9,831
+     - 3.37
+     - 3.11
+   * - combinational logic
+     - 32,359
+     - 2.37
+     - 2.45
+   * - rx_clk and hclk trees
+     - 254
+     - 3.41
+     - 3.39
+   * - spare cells
+     - 1,767
+     - 0.31
+     - 0
+   * - clock gates and the tree below them
+     - 3,509
+     - 0.43
+     - 0.45
+   * - lockup latches, port buffers, ties and fill
+     - 3,384
+     - 0.26
+     - 0.25
+   * - hold buffers (314 on functional paths, 467 on shift paths)
+     - 781
+     - 0.06
+     - 0.06
+
+A flip-flop on a free-running clock draws 5.1 uW on average, almost all of
+it internal power of its clock pin (about 0.02 pJ an edge in the typical
+Liberty). Behind a gate that is mostly closed it draws 0.36 uW (the REPORT
+extractor's table). The leaf buffers of the core_clk tree add about 1.5 uW
+for each free-running sink (9.66 mW over about 6,400 sinks). Every SRAM
+access of the workload is used, and the seven macros together draw
+7.53 mW, with 0.03 mW in the counter table. The hold buffers draw almost
+nothing, because their paths toggle rarely.
+
+Release 2.0 drew 2.26 mW more than release 1.2. Its core_clk tree has 70
+more cells and larger ones between root and leaves (198 sg13g2_buf_8 and
+33 sg13g2_buf_16 where release 1.2 has 171 sg13g2_buf_2 and 45
+sg13g2_buf_16), which gives 1.82 mW. The spare cells add 0.31 mW, mostly
+the clock pins of the spare flip-flops, and repair buffers 0.25 mW.
+
+Cuts
+----
+
+We gate registers that load under an enable that is rarely true. A new
+gate is a ``ponrx_clock_gate`` whose test enable is ``scan_en``, and a
+register behind it loads only through the gate. Its next value uses no
+term of the gate's enable, so holding the enable high changes what it
+holds. Each estimate below takes 4.7 uW at the clock pin and 1.5 uW of
+leaf tree for each flip-flop, times the share of cycles in which the
+enable is false in the workload, less 4 uW for each gate with its buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 8 30 18
+
+   * - Registers
+     - Flip-flops
+     - Gates
+     - Enable (share of cycles in the workload)
+     - Estimate (mW)
+   * - elastic buffer slots, 12 per lane
+     - 528
+     - 48
+     - write of that slot (under 0.08)
+     - 2.9
+   * - SRAM read registers of the six 512x64 wrappers and the link table
+     - 390
+     - 7
+     - read in the cycle before (0.02 to 0.08)
+     - 2.2
+   * - output FIFO words and byte counts
+     - 268
+     - 4
+     - write of that entry (0.07)
+     - 1.5
+   * - descriptor FIFO entries
+     - 246
+     - 3
+     - pick written to that entry (under 0.01)
+     - 1.5
+   * - user field slots
+     - 100
+     - 2
+     - descriptor loaded into that slot (0.01)
+     - 0.6
+   * - collected header word
+     - 59
+     - 1
+     - header arrives (0.01)
+     - 0.4
+   * - LLID search stage
+     - 80
+     - 1
+     - search in its scan cycle (0.03)
+     - 0.5
+   * - ingress open frame fields, each port
+     - 220
+     - 4
+     - frame start (under 0.01)
+     - 1.3
+   * - ingress closing frame fields, each port
+     - 312
+     - 4
+     - frame end (under 0.01)
+     - 1.9
+   * - ingress closing cell mask, each port
+     - 256
+     - 4
+     - frame end or close done (under 0.01)
+     - 1.6
+   * - all cuts
+     - 2,459
+     - 78
+     -
+     - 14.4
+
+The sum is far more than the 6.7 mW that the goal of 59.9 mW needs, so it
+holds even if the leaf share and the gates cost twice what we assume. The
+tree builder then builds the core_clk tree over about 2,500 fewer sinks.
+
+We leave these alone. The non-empty bits of the output arbiter (512) change
+one bit a write, so a register behind a gate would keep a bit select, and
+only a gate per bit would load without one. The open frame's cell mask
+accumulates the cells of a frame, so it would keep its own value as an
+input and a forced enable could not be seen. The parser, the queue
+context, the statistics and the register bridge keep their registers: their
+enables are true in many cycles, and the bridge's registers capture AHB
+pins, where a gate would take test-mode hold below zero. The spare
+flip-flops stay on their clocks, so that an ECO can use them.
+
+Gates and the tree
+------------------
+
+An sg13g2_slgcp_1 driving six flip-flops and 5 to 10 fF of wire reaches
+152 to 184 ps at the slow corner, so a new gate drives at most four
+flip-flops or one buffer, and the tree builder puts a tree below each gate.
+Each gate is placed at its registers. The 3.0 clock check reports every gate
+output's slew at the slow and typical corners. A gate adds 0.22 to 0.34 ns
+of insertion at slow, so the tree stage bounds core_clk's latest sink at
+2.7 ns, less the difference between the flow's reading and the clock
+check's (42 ps in run clock-1) and a margin of 0.1 ns, which gives 2.558 ns.
+
+Function
+--------
+
+A script runs every run of the sign-off bench and of release 2.1's extra
+benches on release 2.1's RTL and on 3.0's and compares the stream, REPORT
+and AHB outputs in every cycle. It must fail on a planted change that opens
+one gate a cycle late. The lane bench at depths 12, 16 and 32, the reset
+tests, realignment, the proofs, equivalence and the mutants run on the 3.0
+sources.
+
+
 Resets
 ======
 

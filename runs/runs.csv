@@ -38,3 +38,4 @@ signoff-5,2026-12-26,6bd6c5c,signoff,0.457,0.000,0.092,0,0,1230163,release 2.0: 
 clock-1,2026-12-26,10ba693,report,,,,,,,core_clk insertion of 2.0 read in the clock check (2.503 ns) and the stop check (2.461 ns): the two cell Liberty revisions alone; the stop check's bound moves from 2.514 to 2.493 ns (1.2 on the flow's Liberty)
 eco-3,2026-12-26,aaa7e77,signoff,0.457,0.000,0.092,0,0,1230163,release 2.1: signal-detect fix in metal on 16 spare gates of 2.0's layout; 43 nets rerouted and no cell changed; first whole sign-off of ponrx_eco3 with --record: SIGNOFF PASS (30 checks) after a first attempt was killed for memory with three runs side by side
 signoff-6,2026-12-26,2755c1a,signoff,0.457,0.000,0.092,0,0,1230163,release 2.1: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) ponrx_eco2 (31) ponrx_r2 (31) and ponrx_eco3 (31); own checks passed on all five databases; 1.0 to 2.0 DEFs identical to signoff-5; peak memory 38.7 GB with two runs
+r3-1,2026-12-26,0cc7542,report,,,,,,,release 2.1's sign-off power (66.57 mW) by class and unit: 32.4 mW in 6374 free-running flip-flops and 12.8 mW in the core_clk tree above the gates; 2.0's rise over 1.2 is its tree (+1.82 mW) and spares (+0.31 mW); no forwarded counter-table read in the workload
