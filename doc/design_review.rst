@@ -1031,6 +1031,134 @@ realignment after a normal rise; the shared D net of ``hunt`` and
 ``group_valid`` in all four lanes; and setup slack. It did not compute hold
 after the change, which the ECO stage times in all three modes.
 
+Review of release 3.0
+=====================
+
+Release 3.0 adds 78 clock gates to release 2.1's design and lays it out
+again (specification, Release 3.0 power). The plan, with the power
+breakdown of run r3-1, was reviewed by a reviewer who had no part in it
+and was given the requirements, the original plan, the plan's sections of
+the specification, the breakdown and its data, release 2.1's RTL and the
+cell Liberty. The reviewer recomputed the estimates from the sign-off
+report, read each gate's enable against the RTL and ran the twelve runs of
+the sign-off bench on release 2.1's RTL and on seven modified copies of
+it, each with one register group loading as a cut with its enable held
+high or misplaced. The plan was then revised and the patch written from
+it. The first five rows are cases that the work order had already
+settled; the others are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - About 3,000 free-running flip-flops load under an enable, about
+       5 mW at their clock pins and up to 3 mW on their leaf nets, so the
+       rest of 6.7 mW must come from the tree, the hold buffers and 2.0's
+       rise.
+     - serious
+     - The breakdown came first (run r3-1). In the sign-off report a
+       free-running flip-flop reads 5.1 uW, because it counts both internal
+       power groups of the clock pin, so 2,455 flip-flops give about
+       13.5 mW there (about 7 mW on the Liberty's matching condition
+       alone). The hold buffers draw 0.06 mW, so there is nothing to take
+       from them. 2.0's rise is its tree's second level, which the 3.0 tree
+       stage judges.
+     - power of ponrx_r3's sign-off run, and the breakdown on its netlist
+   * - A mutant holding a new gate's enable high, where the register keeps
+       its inner enable, changes no output, and its proof may not finish at
+       this size.
+     - serious
+     - A register behind a new gate loads only through it and its next
+       value uses no term of the gate's enable.
+     - the RTL patch; the sign-off mutants of ponrx_r3
+   * - sg13g2_slgcp_1 with six flip-flops and 5 to 10 fF of wire reaches
+       152 to 184 ps at the slow corner.
+     - serious
+     - A new gate drives one buffer or at most three flip-flops (four with
+       10 fF reach about 148 ps, against the 150 ps limit). The 3.0 clock
+       check reads every gate output at each corner and mode and fails
+       over the limit.
+     - the tree stage's gate check; the 3.0 clock check
+   * - The tree stage's insertion bound is 1.2's 2.493 ns while a gate adds
+       0.22 to 0.34 ns at slow.
+     - minor
+     - 3.0's bound is 2.7 ns less the flow-to-check difference (42 ps, run
+       clock-1) and 0.1 ns of margin, 2.558 ns. The difference is measured
+       again on the 3.0 tree.
+     - the tree stage's stop check; the 3.0 clock check
+   * - Gating hclk's bus registers takes test-mode hold at the AHB pins
+       below zero.
+     - minor
+     - The register bridge stays ungated, and no cut register captures a
+       port. The gated registers that drive the stream outputs had at least
+       1.6 ns of output setup at slow in release 2.1, which covers a gate's
+       0.34 ns.
+     - capture and shift timing of ponrx_r3
+   * - Counting register names by prefix put 312 flip-flops in the closing
+       frame fields. ``closing_header``, ``closing_granted`` and
+       ``closing`` also change at header push, grant and close done. Gated
+       on the frame end alone, every port stops (all twelve runs failed on
+       such a copy).
+     - serious
+     - Exactly nine fields are gated, 77 flip-flops a port (308).
+     - the 2.1-against-3.0 output comparison
+   * - The enables of the SRAM read registers, the search stage and the
+       header word can be held high without changing any output, because
+       the macro output changes only on a read, the search results are read
+       only in the next state and the collected bank is reserved. Each such
+       copy passed all twelve runs.
+     - serious
+     - The same holds for the enables of these registers in release 2.1, so
+       the gates add no new case. They stay, for about 3.1 mW. A mutant of
+       these enables is expected to survive or to be replaced as proved
+       equivalent.
+     - the sign-off mutants of ponrx_r3
+   * - With the closing frame fields' enable held high, the fields follow
+       the open frame. This shows only when the next frame starts before
+       the previous one's close is done, about 20 cycles, which no run of
+       the bench reaches.
+     - minor
+     - A directed case that keeps a close waiting across the next start, in
+       a new bench beside the sign-off bench.
+     - open until that bench is written
+   * - The plan gave 0.02 pJ an edge for the clock pin, where the Liberty
+       gives 0.0105 pJ for the matching condition. The sign-off report
+       adds the unconditioned group too.
+     - serious
+     - The estimates are derived from each register's own power in the
+       report, and the plan says which terms they are in.
+     - the specification's table
+   * - The leaf tree figure (9.66 mW over about 6,400 sinks) does not
+       reproduce. The leaf buffers are 1,226 cells with 7.83 mW for 5,606
+       sinks, and 528 of the cut flip-flops are on the rx clocks.
+     - minor
+     - 1.40 uW a sink, and about 1,930 core_clk sinks move behind gates.
+     - the specification's table
+   * - The slot bound of the elastic buffer ignores clock latency, and the
+       slots now take their clock a gate and a buffer after the Gray
+       pointer's. rx_clk's insertion and skew were not bounded in the plan.
+     - minor
+     - The margin of more than one core_clk cycle covers it. The clock
+       check reads the slots' clock against the pointer's per lane, with
+       rx_clk's insertion and skew.
+     - the 3.0 clock check
+   * - The 42 ps flow-to-check difference comes from release 2.0 and grows
+       with the new gates' pin capacitance ranges.
+     - minor
+     - Measured again on the 3.0 tree.
+     - the 3.0 clock check against the tree stage's reading
+   * - "Every SRAM access is used" is wrong for the link table: every
+       dequeue reads a link, used only when the queue holds more frames
+       (166 of 257 in the workload).
+     - minor
+     - The sentence is corrected. The macro draws 0.24 mW in all, so
+       nothing is gated for it.
+     - a probe in the workload run of the review
+
 Known limits
 ============
 

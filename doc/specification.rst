@@ -616,14 +616,20 @@ root muxes, buffers and gates (run r3-1).
      - 0.06
      - 0.06
 
-A flip-flop on a free-running clock draws 5.1 uW on average, almost all of
-it internal power of its clock pin (about 0.02 pJ an edge in the typical
-Liberty). Behind a gate that is mostly closed it draws 0.36 uW (the REPORT
-extractor's table). The leaf buffers of the core_clk tree add about 1.5 uW
-for each free-running sink (9.66 mW over about 6,400 sinks). Every SRAM
-access of the workload is used, and the seven macros together draw
-7.53 mW, with 0.03 mW in the counter table. The hold buffers draw almost
-nothing, because their paths toggle rarely.
+A flip-flop on a free-running clock draws 5.1 uW on average in the
+sign-off report, almost all of it internal power at its clock pin. The
+typical Liberty gives about 0.0105 pJ an edge for the matching condition
+of sg13g2_sdfrbpq_1, and the report adds the pin's unconditioned group as
+well, so an idle flip-flop reads about 5.5 uW (lane 0's slot 0 bit 9,
+which holds 0 through the workload). Behind a gate that is mostly closed
+a flip-flop draws 0.36 uW (the REPORT extractor's table). The 1,226 leaf
+buffers of the core_clk tree draw 7.83 mW for 5,606 sinks (flip-flops,
+gates and macros), 1.40 uW a sink. The seven macros draw 7.53 mW. The
+counter table forwards none of its reads in the workload, and the link
+table reads a link at every dequeue, which is used only when the queue
+holds more frames (166 of the workload's 257 dequeue reads, about 16% of
+its reads, are unused, in a macro that draws 0.24 mW in all). The hold
+buffers draw almost nothing, because their paths toggle rarely.
 
 Release 2.0 drew 2.26 mW more than release 1.2. Its core_clk tree has 70
 more cells and larger ones between root and leaves (198 sg13g2_buf_8 and
@@ -638,9 +644,13 @@ We gate registers that load under an enable that is rarely true. A new
 gate is a ``ponrx_clock_gate`` whose test enable is ``scan_en``, and a
 register behind it loads only through the gate. Its next value uses no
 term of the gate's enable, so holding the enable high changes what it
-holds. Each estimate below takes 4.7 uW at the clock pin and 1.5 uW of
-leaf tree for each flip-flop, times the share of cycles in which the
-enable is false in the workload, less 4 uW for each gate with its buffer.
+holds. Each estimate below takes each register's own power in the sign-off
+report less the 0.36 uW of a closed gate's flip-flop, and 1.40 uW of leaf
+tree, times the share of cycles in which the enable is false in the
+workload, less 4 uW for each gate with its buffer. The estimates are in
+the sign-off report's terms, which count both internal power groups of a
+clock pin. On the Liberty's matching condition alone they would be about
+half.
 
 .. list-table::
    :header-rows: 1
@@ -655,32 +665,32 @@ enable is false in the workload, less 4 uW for each gate with its buffer.
      - 528
      - 48
      - write of that slot (under 0.08)
-     - 2.9
+     - 2.8
    * - SRAM read registers of the six 512x64 wrappers and the link table
      - 390
      - 7
      - read in the cycle before (0.02 to 0.08)
-     - 2.2
+     - 2.3
    * - output FIFO words and byte counts
      - 268
      - 4
      - write of that entry (0.07)
-     - 1.5
+     - 1.4
    * - descriptor FIFO entries
      - 246
      - 3
      - pick written to that entry (under 0.01)
-     - 1.5
+     - 1.3
    * - user field slots
      - 100
      - 2
      - descriptor loaded into that slot (0.01)
-     - 0.6
+     - 0.5
    * - collected header word
      - 59
      - 1
      - header arrives (0.01)
-     - 0.4
+     - 0.3
    * - LLID search stage
      - 80
      - 1
@@ -690,26 +700,32 @@ enable is false in the workload, less 4 uW for each gate with its buffer.
      - 220
      - 4
      - frame start (under 0.01)
-     - 1.3
+     - 1.1
    * - ingress closing frame fields, each port
-     - 312
+     - 308
      - 4
      - frame end (under 0.01)
-     - 1.9
+     - 1.6
    * - ingress closing cell mask, each port
      - 256
      - 4
      - frame end or close done (under 0.01)
      - 1.6
    * - all cuts
-     - 2,459
+     - 2,455
      - 78
      -
-     - 14.4
+     - 13.5
 
-The sum is far more than the 6.7 mW that the goal of 59.9 mW needs, so it
-holds even if the leaf share and the gates cost twice what we assume. The
-tree builder then builds the core_clk tree over about 2,500 fewer sinks.
+The sum is about twice the 6.7 mW that the goal of 59.9 mW needs. The
+elastic buffer slots are on the rx clocks, so the core_clk tree loses
+about 1,930 sinks to the gates. Three rows gate a register whose enable
+in release 2.1 could already be held high without changing an output
+(the SRAM read registers, whose macro output changes only on a read, the
+search stage, which is read only in the next state, and the header word,
+whose bank nothing else reads while a pick is collected). Their gates add
+no new case of that kind, and without them the cuts still give about
+10.4 mW.
 
 We leave these alone. The non-empty bits of the output arbiter (512) change
 one bit a write, so a register behind a gate would keep a bit select, and
@@ -725,13 +741,24 @@ Gates and the tree
 ------------------
 
 An sg13g2_slgcp_1 driving six flip-flops and 5 to 10 fF of wire reaches
-152 to 184 ps at the slow corner, so a new gate drives at most four
-flip-flops or one buffer, and the tree builder puts a tree below each gate.
-Each gate is placed at its registers. The 3.0 clock check reports every gate
-output's slew at the slow and typical corners. A gate adds 0.22 to 0.34 ns
-of insertion at slow, so the tree stage bounds core_clk's latest sink at
-2.7 ns, less the difference between the flow's reading and the clock
-check's (42 ps in run clock-1) and a margin of 0.1 ns, which gives 2.558 ns.
+152 to 184 ps at the slow corner, and four with 10 fF about 148 ps, so a
+new gate drives one buffer or at most three flip-flops, and the tree
+builder puts a tree below each gate. Each gate is placed at its registers.
+The 3.0 clock check reads the slew at every gate output with the rest of
+the tree, at every corner and mode, and fails over the limit. A gate adds
+0.22 to 0.34 ns of insertion at slow, so the tree stage bounds core_clk's
+latest sink at 2.7 ns, less the difference between the flow's reading and
+the clock check's (42 ps in run clock-1) and a margin of 0.1 ns, which
+gives 2.558 ns. The difference comes from the kit Liberty's pin
+capacitance ranges and can grow with the new gates, so it is measured
+again on the 3.0 tree.
+
+The elastic buffer's slots now take their clock a gate and a buffer after
+the Gray pointer's. The slot bound of 8.0 ns ignores clock latency, and an
+entry is read only two or more core_clk cycles after the pointer shows it,
+so the later write clock takes a fraction of a cycle from a margin of more
+than one. The clock check reads, per lane at slow, the slots' latest clock
+arrival less the pointer's earliest, with rx_clk's insertion and skew.
 
 Function
 --------
