@@ -94,3 +94,24 @@ eco3-eqcheck: $(ECO3)/eco/ponrx.odb $(ECO3)/synth/ponrx.v
 	$(call eqcheck_job,$(ECO3_EQ_DIR),$(ECO3)/eco/ponrx.v,$(ECO3)/synth/stages,$$(cat $(ECO3)/rtl.f))
 
 eco3-equivalence: eco3-eqcheck
+
+# The 3.0 sources, synthesized as release 1.0 was. Unlike the ECO
+# netlists, this one is the input of release 3.0's layout.
+.PHONY: r3-synth r3-eqcheck r3-equivalence
+r3-synth: $(R3)/synth/ponrx.v
+
+$(R3)/synth/ponrx.v: tools/synth.tcl sdc/ponrx_func.sdc $(R3)/design.json
+	mkdir -p $(R3)/synth
+	gatesyn --run-record $(R3)/synth/run.json tools/synth.tcl out=$(R3)/synth list=$(R3)/rtl.f \
+		> $(R3)/synth/synth.log 2>&1 || { grep -E 'ERROR|SDC-' $(R3)/synth/synth.log; rm -f $@; exit 1; }
+	cat $(R3)/synth/reports/counts.txt
+
+# Release 3.0's placed and routed netlists against its RTL, with the stages
+# of its synthesis. R3_EQ_STAGE names the database (place or eco).
+R3_EQ_STAGE ?= eco
+R3_EQ_DIR   := build/r3/eqcheck_$(R3_EQ_STAGE)
+
+r3-eqcheck: $(R3)/$(R3_EQ_STAGE)/ponrx.odb $(R3)/synth/ponrx.v
+	$(call eqcheck_job,$(R3_EQ_DIR),$(R3)/$(R3_EQ_STAGE)/ponrx.v,$(R3)/synth/stages,$$(cat $(R3)/rtl.f))
+
+r3-equivalence: r3-eqcheck
