@@ -214,3 +214,58 @@ eco3-bench: $(ECO3)/design.json $(if $(filter 1,$(ECO3_VERILATOR)),$(ECO3_BENCH)
 	echo "all runs took $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -ne 0 ]; then echo "ECO3 BENCH FAIL"; exit 1; fi; \
 	echo "ECO3 BENCH PASS: the false offset stream fails on 1.1 and passes on 2.1, lock_held checks every dark time on 2.1, and the unit benches pass on 2.1$(if $(filter 1,$(ECO3_VERILATOR)),, (Poppy runs only))"
+
+# Release 3.0 close bench: the four ports' closes meet while the output
+# drains a backlog, so that the last one is still waiting at its port's next
+# /S/. The bench checks every frame, counter and timestamp at the ports, as
+# it does in sign-off. Here a bound probe also counts the closes still
+# waiting at the next pk_start, and the run fails unless some were. It
+# must pass on the 3.0 tree and fail on a copy of it whose end gate's
+# enable is tied high (tests/r3/end_gate_stuck.patch).
+R3_CLOSE           := $(R3)/close_bench
+R3_CLOSE_STUCK     := $(R3_CLOSE)/stuck_tree
+R3_CLOSE_TB        := $(R3_TREE)/tb/ponrx_tb_pkg.sv $(R3_TREE)/tb/ponrx_lane_driver.sv \
+                      $(R3_TREE)/tb/ponrx_ahb_master.sv $(R3_TREE)/tb/ponrx_model.sv tests/r3/ponrx_close_tb.sv \
+                      tests/r3/ponrx_close_reach.sv
+R3_CLOSE_SRC       := $(R3_CLOSE_TB) $(patsubst rtl/%,$(R3_TREE)/rtl/%,$(BENCH_RTL)) $(BENCH_CELLS)
+R3_CLOSE_STUCK_SRC := $(R3_CLOSE_TB) $(patsubst rtl/%,$(R3_CLOSE_STUCK)/rtl/%,$(BENCH_RTL)) $(BENCH_CELLS)
+R3_CLOSE_VERILATOR := $(patsubst ponrx_tb,ponrx_close_tb,$(BENCH_VERILATOR))
+
+$(R3_CLOSE)/obj/Vponrx_close_tb: $(R3)/design.json tests/r3/ponrx_close_tb.sv tests/r3/ponrx_close_reach.sv
+	@mkdir -p $(R3_CLOSE)
+	$(R3_CLOSE_VERILATOR) -Mdir $(R3_CLOSE)/obj $(R3_CLOSE_SRC) > $(R3_CLOSE)/verilator.log 2>&1 \
+	    || (tail -n 20 $(R3_CLOSE)/verilator.log; exit 1)
+
+$(R3_CLOSE_STUCK)/stamp: $(R3)/design.json tests/r3/end_gate_stuck.patch
+	rm -rf $(R3_CLOSE_STUCK)
+	mkdir -p $(R3_CLOSE_STUCK)
+	cp -r $(R3_TREE)/rtl $(R3_CLOSE_STUCK)/
+	patch -d $(R3_CLOSE_STUCK) -p1 --no-backup-if-mismatch --quiet < tests/r3/end_gate_stuck.patch
+	touch $@
+
+$(R3_CLOSE)/obj_stuck/Vponrx_close_tb: $(R3_CLOSE_STUCK)/stamp tests/r3/ponrx_close_tb.sv tests/r3/ponrx_close_reach.sv
+	@mkdir -p $(R3_CLOSE)
+	$(R3_CLOSE_VERILATOR) -Mdir $(R3_CLOSE)/obj_stuck $(R3_CLOSE_STUCK_SRC) > $(R3_CLOSE)/verilator_stuck.log 2>&1 \
+	    || (tail -n 20 $(R3_CLOSE)/verilator_stuck.log; exit 1)
+
+.PHONY: r3-close-bench r3-close-bench-negative
+
+r3-close-bench: $(R3_CLOSE)/obj/Vponrx_close_tb
+	@mkdir -p $(R3_CLOSE)/logs
+	@log=$(R3_CLOSE)/logs/verilator_close.log; \
+	$< +period_ns=8.0 > $$log 2>&1; status=$$?; grep -E '^(FIGURE|BENCH)' $$log; \
+	waits=$$(awk '/^FIGURE close_reach/ { sum += $$4 } END { print sum + 0 }' $$log); \
+	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ $$waits -gt 0 ]; then \
+	    echo "pass $$log: $$waits frames started while their port's close waited"; \
+	else echo "FAIL $$log (exit $$status, $$waits frames started while a close waited)"; exit 1; fi
+
+# With the fields following the open frame, a close granted after the next
+# /S/ carries the restarted length, which the octet counters show. The run
+# must end in BENCH FAIL with a non-zero exit, on the counters.
+r3-close-bench-negative: $(R3_CLOSE)/obj_stuck/Vponrx_close_tb
+	@mkdir -p $(R3_CLOSE)/logs
+	@log=$(R3_CLOSE)/logs/verilator_close_stuck.log; \
+	$< +period_ns=8.0 > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL .*octets" $$log; then \
+	    echo "pass $$log (caught: $$(grep '^BENCH FAIL' $$log))"; \
+	else echo "FAIL $$log: the stuck end gate was not caught (exit $$status)"; grep -v '^- ' $$log | tail -n 5; exit 1; fi

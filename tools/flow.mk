@@ -90,3 +90,73 @@ define r2_capture_check
 	done; \
 	if [ -n "$$failed" ]; then $(if $(4),rm -f $(4);) echo "capture stop check failed at$$failed"; exit 1; fi
 endef
+
+# A release 3.0 stage: the 3.0 netlist laid out in build/r3, with 3.0's
+# settings read on top of 2.0's.
+# $(1) stage folder, $(2) script, $(3) log name
+define r3_stage
+	@mkdir -p $(R3)/$(1)
+	FLOW_BUILD=$(R3) NETLIST=$(R3_NETLIST) LAYOUT_SETTINGS=$(R3_SETTINGS) $(LAYPNR) -exit $(2) > $(R3)/$(1)/$(3).log 2>&1 \
+		|| { tail -30 $(R3)/$(1)/$(3).log; exit 1; }
+endef
+
+# A release 3.0 check script; $(3) sets its environment.
+# $(1) stage folder, $(2) script, $(3) variables
+define r3_check_stage
+	@mkdir -p $(R3)/$(1)
+	@FLOW_BUILD=$(R3) LAYOUT_SETTINGS=$(R3_SETTINGS) $(3) $(LAYPNR) -exit $(2) > $(R3)/$(1)/$(notdir $(basename $(2))).log 2>&1; \
+		status=$$?; grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R3)/$(1)/$(notdir $(basename $(2))).log; exit $$status
+endef
+
+# A release 3.0 script whose exit status the caller reads.
+# $(1) log, $(2) script, $(3) variables
+define r3_script
+FLOW_BUILD=$(R3) LAYOUT_SETTINGS=$(R3_SETTINGS) $(3) $(LAYPNR) -exit $(2) > $(1) 2>&1
+endef
+
+# Release 2.0's capture stop check with 3.0's settings, one session a
+# corner. On any miss the files in $(4) are removed.
+# $(1) log folder under $(R3), $(2) corners, $(3) variables, $(4) files
+define r3_capture_check
+	@mkdir -p $(R3)/$(1)
+	@failed=""; \
+	for corner in $(2); do \
+	    log=$(R3)/$(1)/capture_check_$$corner.log; \
+	    FLOW_BUILD=$(R3) LAYOUT_SETTINGS=$(R3_SETTINGS) CAPTURE_CORNER=$$corner $(3) $(LAYPNR) -exit flow/r2/capture_check.tcl \
+	        > $$log 2>&1; status=$$?; \
+	    grep -E '^(MISS|FIGURE|CHECK|    )' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
+	        failed="$$failed $$corner"; \
+	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL capture check at $$corner ended without a verdict, see $$log"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then $(if $(4),rm -f $(4);) echo "capture stop check failed at$$failed"; exit 1; fi
+endef
+
+# Release 3.0's gate check after the tree, at the slow and typical corners
+# in a session each. On any miss the files in $(3) are removed.
+# $(1) stage folder, $(2) variables, $(3) files
+define r3_gate_check
+	@mkdir -p $(R3)/$(1)/reports
+	@failed=""; \
+	for corner in slow typical; do \
+	    log=$(R3)/$(1)/gate_check_$$corner.log; \
+	    FLOW_BUILD=$(R3) LAYOUT_SETTINGS=$(R3_SETTINGS) GATE_CORNER=$$corner \
+	        GATE_REPORT=$(R3)/$(1)/reports/gates_$$corner.txt $(2) $(LAYPNR) -exit flow/r3/gate_check.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(MISS|FIGURE|CHECK|    )' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
+	        failed="$$failed $$corner"; \
+	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL gate check at $$corner ended without a verdict, see $$log"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then $(if $(3),rm -f $(3);) echo "gate check failed at$$failed"; exit 1; fi
+endef
+
+# Release 3.0's power estimate on a stage's database.
+# $(1) stage folder, $(2) variables
+define r3_power
+	@mkdir -p $(R3)/$(1)/reports
+	@FLOW_BUILD=$(R3) LAYOUT_SETTINGS=$(R3_SETTINGS) POWER_LAYOUT=$(R3)/$(1)/ponrx.odb POWER_REPORT=$(R3)/$(1)/reports/power.txt \
+	    $(2) $(LAYPNR) -exit flow/r3/power.tcl > $(R3)/$(1)/power.log 2>&1 || { tail -30 $(R3)/$(1)/power.log; exit 1; }
+	@grep -E '^(activity|pins |Total|FIGURE)' $(R3)/$(1)/reports/power.txt
+endef

@@ -71,3 +71,27 @@ synth-lane:
 	done
 	LANE_NETLIST=$(LANE_BUILD)/synth/lane_rx.v sta -no_init -no_splash -exit tests/lane/synth/comma_path.tcl \
 	    > $(LANE_BUILD)/synth/comma_path.rpt 2>&1; status=$$?; grep -E "FIGURE|CHECK" $(LANE_BUILD)/synth/comma_path.rpt; exit $$status
+
+# Release 3.0
+# Every lane bench and the realignment check on the 3.0 tree. Its elastic
+# buffer has a clock gate on each slot and a test enable, which a copy of
+# the bench made here ties low. The gate is the kit's cell, taken from the
+# behavioural model that the register benches use.
+R3_LANE_BUILD := $(R3)/lane
+R3_LANE_TESTS  = $(R3_TREE)/tests/lane
+R3_LANE_GATE   = $(R3_TREE)/rtl/ponrx_clock_gate.v tests/regs/sg13g2_slgcp_1.sv
+
+.PHONY: r3-lane
+r3-lane: $(R3)/design.json
+	mkdir -p $(R3_LANE_BUILD)
+	sed 's/^\( *\)) dut ($$/&\n\1    .test_enable (1'"'"'b0),/' $(R3_LANE_TESTS)/tb_elastic_buf.sv > $(R3_LANE_BUILD)/tb_elastic_buf.sv
+	grep -q "test_enable (1'b0)" $(R3_LANE_BUILD)/tb_elastic_buf.sv
+	$(MAKE) --no-print-directory test-lane check-realign LANE_BUILD=$(R3_LANE_BUILD) \
+	    LANE_MODEL=$(R3_LANE_TESTS)/ponrx_8b10b_model.sv \
+	    LANE_SYNC="$(call R3_RTL,$(LANE_SYNC))" LANE_FRONT="$(call R3_RTL,$(LANE_FRONT))" \
+	    LANE_DECODE_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,rtl/ponrx_decode_8b10b.v) tests/lane/tb_decode_8b10b.sv" \
+	    LANE_BUF_SRC="$(R3_LANE_TESTS)/ponrx_sync_meta.sv $(call R3_RTL,rtl/ponrx_reset_sync.v) $(R3_LANE_GATE) \
+	        $(call R3_RTL,rtl/ponrx_elastic_buf.v) $(R3_LANE_BUILD)/tb_elastic_buf.sv" \
+	    LANE_RX_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(R3_LANE_TESTS)/tb_lane_rx.sv" \
+	    LANE_REALIGN_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
+	        $(R3_TREE)/tests/realign/tb_realign.sv"
