@@ -15,7 +15,9 @@ ECO1_TREE := $(ECO1)/tree
 ECO2      := build/eco2
 ECO3      := build/eco3
 ECO3_TREE := $(ECO3)/tree
-# Release 3.0 is a new layout of the 2.1 sources with clock gates added.
+# Release 2.0 is a new layout of release 1.1's netlist, and release 3.0 one
+# of the 2.1 sources with clock gates added.
+R2        := build/r2
 R3        := build/r3
 R3_TREE   := $(R3)/tree
 
@@ -417,6 +419,39 @@ $(R3)/design.json: $(R3)/tree.sha256 $(ECO3)/design.json
 
 R3_RTL = $(patsubst rtl/%,$(R3_TREE)/rtl/%,$(1))
 
+# Release 3.0 function check
+# Release 3.0 changes the RTL only to cut power, so its ports must show what
+# release 2.1 shows in every cycle. The RTL of both trees runs the sign-off
+# bench and 2.1's extra benches with a port trace bound in, and every run
+# must give equal traces.
+R3_COMPARE_REFERENCE ?= $(ECO3_TREE)
+R3_COMPARE_CANDIDATE ?= $(R3_TREE)
+R3_COMPARE_BUILD     ?= $(R3)/compare
+R3_COMPARE            = $(PYTHON_EXE) tests/r3/compare_outputs.py --extra-bench signoff/ponrx_eco3.toml \
+                        --verilator "$(BENCH_VERILATOR)" --cells "$(BENCH_CELLS)" --jobs 4
+
+.PHONY: r3-compare r3-compare-negative
+r3-compare: $(ECO3)/design.json $(R3)/design.json
+	$(R3_COMPARE) $(R3_COMPARE_REFERENCE) $(R3_COMPARE_CANDIDATE) $(R3_COMPARE_BUILD)
+
+# The compare must fail with a trace difference, not a build error, on a
+# copy of the candidate whose header word gate opens a cycle late.
+R3_COMPARE_NEGATIVE := $(R3_COMPARE_BUILD)/negative
+
+r3-compare-negative: $(ECO3)/design.json $(R3)/design.json
+	rm -rf $(R3_COMPARE_NEGATIVE)
+	mkdir -p $(R3_COMPARE_NEGATIVE)
+	cp -r $(R3_COMPARE_CANDIDATE) $(R3_COMPARE_NEGATIVE)/tree
+	patch -d $(R3_COMPARE_NEGATIVE)/tree -p1 --no-backup-if-mismatch < tests/r3/late_gate.patch
+	@$(R3_COMPARE) $(R3_COMPARE_REFERENCE) $(R3_COMPARE_NEGATIVE)/tree $(R3_COMPARE_NEGATIVE) \
+	    > $(R3_COMPARE_NEGATIVE)/compare.log 2>&1; \
+	    status=$$?; cat $(R3_COMPARE_NEGATIVE)/compare.log; \
+	    if [ $$status -ne 0 ] && grep -q '^CHECK FAIL .* runs failed' $(R3_COMPARE_NEGATIVE)/compare.log \
+	        && grep -q '^FAIL .*traces differ' $(R3_COMPARE_NEGATIVE)/compare.log \
+	        && ! grep -q '^FAIL build' $(R3_COMPARE_NEGATIVE)/compare.log; then \
+	        echo "CHECK PASS r3-compare-negative: the compare fails on the late header gate with a trace difference"; \
+	    else echo "CHECK FAIL r3-compare-negative: the compare did not fail on a trace difference"; exit 1; fi
+
 # Power by class and unit from a sign-off run's power report and activity,
 # on the routed netlist it read (run r3-1 took release 2.1's).
 POWER_RUN     ?= build/signoff-eco3
@@ -427,12 +462,255 @@ power-breakdown:
 	python3 flow/r3/power_breakdown.py --netlist $(POWER_NETLIST) --power $(POWER_RUN)/power/instances.tsv \
 	    --activity $(POWER_RUN)/activity/activity.tcl
 
+# Release 3.0 layout
+# A new place and route of the 3.0 netlist in build/r3, stage by stage as in
+# release 2.0, with 2.0's outline, pins, macros, power grid, spare grid and
+# balanced chains with lockup latches. The stages run 2.0's scripts, which
+# read flow/r3/settings.tcl on top of 2.0's own. Placement then puts every
+# clock gate at its registers, and the ECO stage is 3.0's, which fails on
+# any slew, capacitance or fanout miss that it leaves. The tree stage keeps
+# its database only when the capture stop check passes at every corner and
+# every new clock gate drives at most four flops or one buffer. The gate
+# rule tells 2.1's gates by release 2.1's netlist in build/eco3/synth. The
+# power estimates at placement and after the tree are reports of their own
+# (make r3-power), since they read the activity of a sign-off run.
+R3_NETLIST ?= $(R3)/synth/ponrx.v
+R3_SETTINGS := flow/r3/settings.tcl
+# The pins are placed from release 1.0's floorplan DEF, written beside this
+# database.
+R3_PIN_SOURCE ?= build/floorplan/ponrx.odb
+R3_STAGE_INPUTS := flow/settings.tcl flow/r2/settings.tcl $(R3_SETTINGS) flow/r2/load.tcl flow/wire_rc.tcl \
+	$(FUNC_SDC) sdc/ponrx_shift.sdc sdc/ponrx_capture.sdc
+R3_CAPTURE_CORNERS := slow typical fast
+R3_CAPTURE_INPUTS := flow/r2/capture_check.tcl flow/r2/capture_timing.tcl
+R3_POWER_INPUTS := flow/r2/settings.tcl $(R3_SETTINGS) flow/r3/power.tcl flow/r3/gates.tcl
+
+.PHONY: r3 r3-floorplan r3-scan r3-pdn r3-place r3-place-report r3-check-floorplan r3-check-floorplan-negative \
+	r3-cts r3-cts-gray r3-gate-check-negative r3-groute r3-route r3-eco r3-eco-negative r3-route-report \
+	r3-gds r3-views r3-image
+r3: r3-place-report r3-check-floorplan r3-check-floorplan-negative r3-cts r3-cts-gray r3-gate-check-negative \
+	r3-eco r3-eco-negative r3-route-report r3-gds r3-views r3-image
+
+r3-floorplan: $(R3)/floorplan/ponrx.odb
+
+$(R3)/floorplan/inputs.sha256: $(R3_NETLIST) $(R3_PIN_SOURCE) flow/settings.tcl flow/floorplan.tcl \
+		flow/r2/settings.tcl $(R3_SETTINGS) flow/r2/pins.tcl FORCE
+	$(stamp)
+
+$(R3)/floorplan/ponrx.odb: $(R3)/floorplan/inputs.sha256
+	$(call r3_stage,floorplan,flow/floorplan.tcl,floorplan)
+	$(call r3_stage,floorplan,flow/r2/pins.tcl,pins)
+
+r3-scan: $(R3)/scan/ponrx.odb
+
+$(R3)/scan/inputs.sha256: $(R3)/floorplan/ponrx.odb flow/settings.tcl flow/scan_replace.tcl FORCE
+	$(stamp)
+
+$(R3)/scan/ponrx.odb: $(R3)/scan/inputs.sha256
+	$(call r3_stage,scan,flow/scan_replace.tcl,scan_replace)
+
+r3-pdn: $(R3)/pdn/ponrx.odb
+
+$(R3)/pdn/inputs.sha256: $(R3)/scan/ponrx.odb flow/settings.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(R3)/pdn/ponrx.odb: $(R3)/pdn/inputs.sha256
+	$(call r3_stage,pdn,flow/pdn.tcl,pdn)
+
+# Release 3.0 placement
+# Release 2.0's placement with spares and balanced chains, in which no Gray
+# pointer flop starts or ends a segment, and every clock gate then moved to
+# the centre of its registers.
+r3-place: $(R3)/place/ponrx.odb
+
+$(R3)/place/inputs.sha256: $(R3)/pdn/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/r2/settings.tcl $(R3_SETTINGS) \
+		flow/r2/place.tcl flow/r2/spares.tcl flow/r2/scan_stitch.tcl flow/clock_domains.tcl flow/tie_share.tcl \
+		flow/r3/place.tcl flow/r3/gates.tcl FORCE
+	$(stamp)
+
+$(R3)/place/ponrx.odb: $(R3)/place/inputs.sha256
+	$(call r3_stage,place,flow/r3/place.tcl,place)
+	$(call sdc_match_check,$(R3:build/%=%)/place,place)
+	@grep '^gates:' $(R3)/place/place.log
+
+r3-place-report: $(R3)/place/reports/summary.txt
+
+$(R3)/place/report.sha256: $(R3)/place/ponrx.odb $(FUNC_SDC) flow/settings.tcl flow/report_place.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R3)/place/reports/summary.txt: $(R3)/place/report.sha256
+	$(call r3_stage,place,flow/report_place.tcl,report_place)
+	$(call sdc_match_check,$(R3:build/%=%)/place,report_place)
+
+# Power estimates at the typical corner on the placed database with ideal
+# clocks and on the tree's with its clocks propagated, with the workload's
+# activity from release 2.1's sign-off run (POWER_ACTIVITY). They serve to
+# judge a change before routing; sign-off's figure is the one that counts.
+POWER_ACTIVITY ?= build/signoff-eco3/activity/activity.tcl
+
+.PHONY: r3-power
+r3-power: $(R3)/place/ponrx.odb $(R3)/cts/ponrx.odb $(R3_POWER_INPUTS) $(POWER_ACTIVITY)
+	$(call r3_power,place,POWER_ACTIVITY=$(POWER_ACTIVITY))
+	$(call r3_power,cts,POWER_TREE=1 POWER_ACTIVITY=$(POWER_ACTIVITY))
+
+# floorplan, chain and spare check on the placed DEF, with 3.0's chain ends
+r3-check-floorplan: $(R3)/place/ponrx.odb
+	$(call r3_check_stage,place,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0)
+	@hash=$$(sha256sum $(R3)/place/ponrx.odb | cut -c1-16); \
+	    tail -n 1 $(R3)/place/READY 2>/dev/null | grep -q " $$hash$$" \
+	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R3)/place/READY
+
+# 3.0's chain end rule must refuse release 2.0's placed DEF, whose chain 3
+# ends on lane 3's Gray pointer bit 4. The DEF is written beside the
+# database that the prerequisite names.
+R3_CHAIN_NEGATIVE_SOURCE ?= $(R2)/place/ponrx.odb
+
+r3-check-floorplan-negative: $(R3_CHAIN_NEGATIVE_SOURCE)
+	@mkdir -p $(R3)/place/negative
+	@if $(call r3_script,$(R3)/place/negative/check_floorplan_r2.log,flow/check_floorplan.tcl,\
+	    LAYOUT_RELEASE=2.0 CHECK_DEF=$(R2)/place/ponrx.def); then \
+	    echo "CHECK FAIL the 3.0 chain rules passed release 2.0's placed DEF"; exit 1; fi
+	@grep -E '^MISS segment ends .*wr_gray' $(R3)/place/negative/check_floorplan_r2.log \
+	    || { grep '^MISS' $(R3)/place/negative/check_floorplan_r2.log; \
+	         echo "CHECK FAIL the 3.0 chain rules failed release 2.0's placed DEF, but not on a Gray pointer end"; exit 1; }
+	@echo "CHECK PASS floorplan check negative run: 3.0's chain ends refuse release 2.0's placed DEF"
+
+# Sign-off's early run on the placed DEF, with release 3.0's configuration
+.PHONY: r3-early
+r3-early: $(R3)/place/ponrx.odb $(R3)/design.json
+	signoff run signoff/ponrx_r3.toml --early $(R3)/place/ponrx.def --out build/signoff-r3-early
+
+# Release 3.0 trees, routing and views
+# As release 2.0's, with 3.0's settings. After the capture stop check the
+# gate check runs at slow and typical.
+r3-cts: $(R3)/cts/ponrx.odb
+
+$(R3)/cts/inputs.sha256: $(R3)/place/ponrx.odb $(R3_STAGE_INPUTS) $(R3_CAPTURE_INPUTS) $(ECO3)/synth/ponrx.v \
+		flow/r3/gates.tcl flow/clock_root.tcl flow/r2/cts.tcl tools/cts_hook.tcl flow/r3/gate_check.tcl FORCE
+	$(stamp)
+
+$(R3)/cts/ponrx.odb: $(R3)/cts/inputs.sha256
+	$(call r3_stage,cts,flow/r2/cts.tcl,cts)
+	$(call sdc_match_check,$(R3:build/%=%)/cts,cts)
+	@grep -E '^(branch|tree:|setup|hold)' $(R3)/cts/reports/summary.txt
+	$(call r3_capture_check,cts,$(R3_CAPTURE_CORNERS),CAPTURE_LAYOUT=$(R3)/cts/ponrx.odb,\
+		$(R3)/cts/ponrx.odb $(R3)/cts/ponrx.def $(R3)/cts/ponrx.v)
+	$(call r3_gate_check,cts,GATE_LAYOUT=$(R3)/cts/ponrx.odb,$(R3)/cts/ponrx.odb $(R3)/cts/ponrx.def $(R3)/cts/ponrx.v)
+
+# Gray pointer arrival and skew on the tree's estimates, as a report ahead
+# of routing
+r3-cts-gray: $(R3)/cts/ponrx.odb
+	$(MAKE) --no-print-directory check-gray ODB=$(R3)/cts/ponrx.odb DEF= CHECK_BUILD=$(R3)/cts/checks
+
+# The gate check must refuse the placed database, on which every gate still
+# drives its registers directly. Every gate is taken as new there, so that
+# the run fails with release 2.1's netlist too, which has no new gate.
+r3-gate-check-negative: $(R3)/place/ponrx.odb
+	@mkdir -p $(R3)/place/negative
+	@if $(call r3_script,$(R3)/place/negative/gate_check.log,flow/r3/gate_check.tcl,\
+	    GATE_CORNER=slow GATE_LAYOUT=$(R3)/place/ponrx.odb GATE_REPORT=$(R3)/place/negative/gates.txt GATE_REFERENCE=none); then \
+	    echo "CHECK FAIL the gate check passed the placed database"; exit 1; fi
+	@grep -q '^MISS new gate ' $(R3)/place/negative/gate_check.log \
+	    || { tail -5 $(R3)/place/negative/gate_check.log; echo "CHECK FAIL the gate check failed, but on no gate"; exit 1; }
+	@echo "CHECK PASS gate check negative run: it refuses the placed database," \
+	    "$$(grep -c '^MISS new gate ' $(R3)/place/negative/gate_check.log) gates over the rule"
+
+r3-groute: $(R3)/groute/ponrx.odb
+
+$(R3)/groute/inputs.sha256: $(R3)/cts/ponrx.odb $(R3_STAGE_INPUTS) flow/r2/global_route.tcl FORCE
+	$(stamp)
+
+$(R3)/groute/ponrx.odb: $(R3)/groute/inputs.sha256
+	$(call r3_stage,groute,flow/r2/global_route.tcl,global_route)
+	$(call sdc_match_check,$(R3:build/%=%)/groute,global_route)
+
+r3-route: $(R3)/route/ponrx.odb
+
+$(R3)/route/inputs.sha256: $(R3)/groute/ponrx.odb $(R3_STAGE_INPUTS) flow/r2/route.tcl FORCE
+	$(stamp)
+
+$(R3)/route/ponrx.odb: $(R3)/route/inputs.sha256
+	$(call r3_stage,route,flow/r2/route.tcl,route)
+	$(call sdc_match_check,$(R3:build/%=%)/route,route)
+
+# The ECO stage passes an unchanged database on with the routed one's date,
+# so both are touched, as in release 1.0.
+r3-eco: $(R3)/eco/ponrx.odb
+
+$(R3)/eco/inputs.sha256: $(R3)/route/ponrx.odb $(R3_STAGE_INPUTS) $(R3_CAPTURE_INPUTS) flow/r3/eco.tcl FORCE
+	$(stamp)
+
+$(R3)/eco/ponrx.odb: $(R3)/eco/inputs.sha256
+	$(call r3_stage,eco,flow/r3/eco.tcl,eco)
+	$(call sdc_match_check,$(R3:build/%=%)/eco,eco)
+	@cat $(R3)/eco/reports/summary.txt
+	@touch $@
+	@touch $(R3)/eco/reports/ponrx.spef
+	$(call r3_capture_check,eco,$(R3_CAPTURE_CORNERS),\
+		CAPTURE_LAYOUT=$(R3)/eco/ponrx.odb CAPTURE_SPEF=$(R3)/eco/reports/ponrx.spef,\
+		$(R3)/eco/ponrx.odb $(R3)/eco/ponrx.def $(R3)/eco/ponrx.v)
+
+# The ECO stage must fail on a miss that it cannot mend. A copy of the
+# functional SDC limits the transition at m_axis_tdata[0] to 1 ps, and the
+# stage runs on the routed database in a folder of its own.
+R3_ECO_NEGATIVE := $(R3)/eco-negative
+
+r3-eco-negative: $(R3)/route/ponrx.odb
+	@rm -rf $(R3_ECO_NEGATIVE)
+	@mkdir -p $(R3_ECO_NEGATIVE)
+	@ln -s $(abspath $(R3)/route) $(R3_ECO_NEGATIVE)/route
+	@{ cat $(FUNC_SDC); echo 'set_max_transition 0.001 [get_ports {m_axis_tdata[0]}]'; } > $(R3_ECO_NEGATIVE)/planted.sdc
+	@if $(call r3_script,$(R3_ECO_NEGATIVE)/eco.log,flow/r3/eco.tcl,\
+	    FLOW_BUILD=$(R3_ECO_NEGATIVE) FUNC_SDC=$(R3_ECO_NEGATIVE)/planted.sdc); then \
+	    echo "CHECK FAIL the ECO stage passed with a 1 ps transition limit on m_axis_tdata[0]"; exit 1; fi
+	@grep -E '^(before|after) ' $(R3_ECO_NEGATIVE)/eco/reports/summary.txt
+	@grep -q '^after miss slew m_axis_tdata\[0\] ' $(R3_ECO_NEGATIVE)/eco/reports/summary.txt \
+	    && grep -q 'eco: limit misses remain' $(R3_ECO_NEGATIVE)/eco.log \
+	    || { tail -5 $(R3_ECO_NEGATIVE)/eco.log; echo "CHECK FAIL the ECO stage failed, but not on the planted slew miss"; exit 1; }
+	@echo "CHECK PASS ECO negative run: the stage fails on the planted slew miss at m_axis_tdata[0]"
+
+r3-route-report: $(R3)/route/reports/summary.txt
+
+$(R3)/route/report.sha256: $(R3)/route/ponrx.odb $(R3_STAGE_INPUTS) flow/r2/report_route.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R3)/route/reports/summary.txt: $(R3)/route/report.sha256
+	$(call r3_stage,route,flow/r2/report_route.tcl,report_route)
+	$(call sdc_match_check,$(R3:build/%=%)/route,report_route)
+
+r3-gds: $(R3)/gds/ponrx.gds
+
+$(R3)/gds/ponrx.gds: $(R3)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(R3)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(R3)/eco/ponrx.def --out $@ > $(R3)/gds/gds.log 2>&1 \
+		|| { tail -20 $(R3)/gds/gds.log; exit 1; }
+
+r3-views: $(foreach corner,$(VIEW_CORNERS),$(R3)/views/ponrx_$(corner).lib) \
+	$(R3)/views/ponrx_func.sdc $(R3)/views/ponrx_shift.sdc $(R3)/views/ponrx_capture.sdc
+
+$(R3)/views/ponrx_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(R3)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(R3)/views/ponrx_%.lib: $(R3)/eco/ponrx.odb $(R3)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(R3))
+
+$(R3)/views/ponrx_func.sdc $(R3)/views/ponrx_shift.sdc $(R3)/views/ponrx_capture.sdc: $(R3)/views/ponrx_%.sdc: \
+		$(R3)/views/ponrx_typical.lib sdc/ponrx_%.sdc flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(R3))
+
+r3-image: $(R3)/route/ponrx_routed.png
+
+$(R3)/route/ponrx_routed.png: $(R3)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(R3)/route
+	FLOW_BUILD=$(R3) $(call image_stage,$(R3:build/%=%)/route,routed_image)
+
+
 # Release 2.0
 # A new place and route of release 1.1's netlist with release 1.2's
 # constraints, in build/r2. The floorplan, scan replacement and power grid
 # are release 1.0's scripts. Placement with spares and balanced chains, and
 # the trees with the capture mode, are 2.0's own.
-R2         := build/r2
 R2_NETLIST := $(ECO1)/synth/ponrx.v
 
 .PHONY: r2 r2-floorplan r2-scan r2-pdn r2-place r2-place-report r2-check-floorplan r2-placed-image

@@ -535,6 +535,16 @@ if {$release_2} {
         set name [$inst getName]
         return [expr {[string match {*.stage1*} $name] || [string match {*.stage2*} $name]}]
     }
+    # A later layout may keep more flops off the segment ends by name.
+    proc end_excluded {inst} {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $::segment_end_excluded {
+            if {[string match $pattern $name]} {
+                return 1
+            }
+        }
+        return 0
+    }
     proc driver_master {net} {
         if {$net eq "NULL"} {
             return {}
@@ -566,6 +576,9 @@ if {$release_2} {
                 dict set latch_seen [$latch getName] 1
             }
             if {$previous eq ""} {
+                if {[end_excluded $inst]} {
+                    lappend end_faults "chain $chain: starts on [$inst getName]"
+                }
                 set previous $inst
                 continue
             }
@@ -591,10 +604,10 @@ if {$release_2} {
                     lappend latch_faults "chain $chain: [$latch getName] has its reset not tied high"
                 }
             }
-            if {[synchronizer_stage $previous]} {
+            if {[synchronizer_stage $previous] || [end_excluded $previous]} {
                 lappend end_faults "chain $chain: segment ends on [$previous getName]"
             }
-            if {[synchronizer_stage $inst]} {
+            if {[synchronizer_stage $inst] || [end_excluded $inst]} {
                 lappend end_faults "chain $chain: segment starts on [$inst getName]"
             }
             if {![dict exists $root_net $from] || [[$previous findITerm CLK] getNet] ne [dict get $root_net $from]} {
@@ -605,7 +618,7 @@ if {$release_2} {
         if {$previous eq ""} {
             continue
         }
-        if {[synchronizer_stage $previous]} {
+        if {[synchronizer_stage $previous] || [end_excluded $previous]} {
             lappend end_faults "chain $chain: ends on [$previous getName]"
         }
         set last_domain [dict get $domain_of [$previous getName]]
@@ -627,8 +640,12 @@ if {$release_2} {
         "$latch_count latches at $change_count changes of domain, open low on the launching clock"}]
     verdict "chains end in scan_out's domain" [expr {[llength $end_domain_faults] == 0}] [expr {[llength $end_domain_faults] ? \
         [join $end_domain_faults {, }] : [join $chain_tail_domains { }]}]
+    set end_figure "no synchronizer stage, no gated junction"
+    if {[llength $segment_end_excluded] > 0} {
+        append end_figure ", none of $segment_end_excluded"
+    }
     placed_verdict "segment ends" [expr {[llength $end_faults] == 0}] [expr {[llength $end_faults] ? \
-        "[llength $end_faults] faults, first: [lindex $end_faults 0]" : "no synchronizer stage, no gated junction"}]
+        "[llength $end_faults] faults, first: [lindex $end_faults 0]" : $end_figure}]
     verdict "no spare in a chain" [expr {[llength $spares_chained] == 0}] [expr {[llength $spares_chained] ? \
         "[llength $spares_chained] chained, first [lindex $spares_chained 0]" : "0 chained"}]
 

@@ -56,14 +56,29 @@ proc end_on {order test} {
     return [concat [lreplace $order $position $position] [list $last]]
 }
 
+# Flops named in segment_end_excluded stay inside their segment.
+proc end_excluded {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::segment_end_excluded {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc core_segment_end {inst} {
     global root_net
     set clock [[$inst findITerm CLK] getNet]
-    return [expr {![synchronizer_stage $inst] && $clock eq [dict get $root_net core]}]
+    return [expr {![synchronizer_stage $inst] && ![end_excluded $inst] && $clock eq [dict get $root_net core]}]
+}
+
+proc core_segment_start {inst} {
+    return [expr {![end_excluded $inst]}]
 }
 
 proc tail_segment_end {inst} {
-    return [expr {![synchronizer_stage $inst]}]
+    return [expr {![synchronizer_stage $inst] && ![end_excluded $inst]}]
 }
 
 # lengths
@@ -79,8 +94,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # core order, cut west to east
 set core_order [serpentine [dict get $flops core] $column_width]
-set core_segments [dict create]
-set start 0
+set core_lengths [dict create]
 foreach chain $core_segment_order {
     set tail_domain [lindex $chain_tail_domains $chain]
     set length [lindex $lengths $chain]
@@ -90,7 +104,41 @@ foreach chain $core_segment_order {
     if {$length < 2} {
         error "chain $chain has no room for a core segment"
     }
+    dict set core_lengths $chain $length
+}
+
+# A stretch of gated registers can fill a whole core segment, which then
+# has no flop on the core_clk root to end on. The root-clocked flop nearest
+# to it in the order then trades places with the segment's flop on that
+# side.
+set start 0
+foreach chain $core_segment_order {
+    set last [expr {$start + [dict get $core_lengths $chain] - 1}]
+    set found 0
+    for {set position $start} {$position <= $last && !$found} {incr position} {
+        set found [core_segment_end [lindex $core_order $position]]
+    }
+    for {set step 1} {!$found && ($start - $step >= 0 || $last + $step < [llength $core_order])} {incr step} {
+        foreach {outside inside} [list [expr {$start - $step}] $start [expr {$last + $step}] $last] {
+            if {!$found && $outside >= 0 && $outside < [llength $core_order]
+                    && [core_segment_end [lindex $core_order $outside]]} {
+                set flop [lindex $core_order $outside]
+                lset core_order $outside [lindex $core_order $inside]
+                lset core_order $inside $flop
+                puts "chain $chain: [$flop getName] moved into the core segment, which held no root-clocked flop"
+                set found 1
+            }
+        }
+    }
+    set start [expr {$last + 1}]
+}
+
+set core_segments [dict create]
+set start 0
+foreach chain $core_segment_order {
+    set length [dict get $core_lengths $chain]
     set segment [lrange $core_order $start [expr {$start + $length - 1}]]
+    set segment [lreverse [end_on [lreverse $segment] core_segment_start]]
     dict set core_segments $chain [end_on $segment core_segment_end]
     incr start $length
 }

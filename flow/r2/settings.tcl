@@ -46,6 +46,9 @@ set chain_count 8
 set chain_tail_domains {lane0 lane1 lane2 lane3 hclk core core core}
 set core_segment_order {4 0 5 1 6 2 7 3}
 set lockup_latch sg13g2_dllrq_1
+# Name patterns of flops that may neither start nor end a segment, on top of
+# the synchronizer rule. Release 2.0 has none.
+set segment_end_excluded {}
 
 set capture_sdc $root/sdc/ponrx_capture.sdc
 if {[info exists ::env(CAPTURE_SDC)]} {
@@ -88,4 +91,9 @@ set branch_muxes {
     lane2 {g_lane\[2\].u_rx_clk_mux.u_mux}
     lane3 {g_lane\[3\].u_rx_clk_mux.u_mux}
     hclk  u_hclk_mux.u_mux
+}
+
+# A later layout names its own settings in LAYOUT_SETTINGS, read last.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source [file normalize $::env(LAYOUT_SETTINGS)]
 }
