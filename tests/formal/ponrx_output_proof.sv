@@ -137,6 +137,9 @@ module ponrx_output_proof #(
     ponrx_out_arb u_out_arb (
         .clk               (clk),
         .rst_n             (rst_n),
+`ifdef QUEUE_TEST_ENABLE
+        .test_enable       (1'b0),
+`endif
         .mark_valid        (mark_valid),
         .mark_set          (mark_set),
         .mark_port         (mark_port),

@@ -95,6 +95,9 @@ module ponrx_pool_proof #(
             ponrx_queue_ingress u_ingress (
                 .clk               (clk),
                 .rst_n             (rst_n),
+`ifdef QUEUE_TEST_ENABLE
+                .test_enable       (1'b0),
+`endif
                 .init_done         (init_done),
                 .pk_start          (pk_start[p]),
                 .pk_llid           (pk_llid[16 * p +: 16]),
