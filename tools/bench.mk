@@ -269,3 +269,53 @@ r3-close-bench-negative: $(R3_CLOSE)/obj_stuck/Vponrx_close_tb
 	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL .*octets" $$log; then \
 	    echo "pass $$log (caught: $$(grep '^BENCH FAIL' $$log))"; \
 	else echo "FAIL $$log: the stuck end gate was not caught (exit $$status)"; grep -v '^- ' $$log | tail -n 5; exit 1; fi
+
+# Release 3.0 bench in Poppy: every run of the sign-off bench and release
+# 2.1's extra runs on the 3.0 tree, four-state, from the RTL's start and
+# the joint reset run from random two-state values. It stands in for the
+# sign-off bench's Verilator runs that fail for the tool (signoff/pending).
+R3_BENCH       := $(R3)/bench
+R3_BENCH_SRC    = $(patsubst tb/%,$(R3_TREE)/tb/%,$(BENCH_TB)) $(patsubst rtl/%,$(R3_TREE)/rtl/%,$(BENCH_RTL)) $(BENCH_CELLS)
+R3_BENCH_POPPY  = poppy sim --threads 4 $(R3_BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1
+
+.PHONY: r3-bench
+r3-bench: $(R3)/design.json
+	@mkdir -p $(R3_BENCH)/logs
+	@$(BENCH_CHECK); \
+	for run in $(BENCH_RUNS) lock_held; do \
+	    check $(R3_BENCH)/logs/poppy_$$run.log $(R3_BENCH_POPPY) +test=$$run +period_ns=8.0; \
+	done; \
+	check $(R3_BENCH)/logs/poppy_lock_held_false_offset.log $(R3_BENCH_POPPY) +test=lock_held +false_offset +period_ns=8.0; \
+	for start in 2 3; do \
+	    check $(R3_BENCH)/logs/poppy_random$${start}_reset_all.log \
+	        $(R3_BENCH_POPPY) --two-state=random:$$start --two-state-module ponrx +test=reset_all +seed=$$start +period_ns=8.0; \
+	done; exit $$failed
+
+# Release 3.0 gate mutants in Poppy: every enable that the 3.0 patch adds,
+# held at 0 and at 1, one at a time, against the sign-off bench's twelve
+# runs, 2.1's two lock_held runs and the close bench. It stands in for
+# sign-off's mutant check, which stops on 3.0 at the bench run that fails
+# for the tool. Each run gets one simulation and one build thread, because
+# an uncapped build takes more than three cores for a two-thread run.
+R3_MUTANTS       := $(R3)/gate_mutants
+R3_MUTANTS_POPPY := poppy sim --threads 1 --build-threads 1 {files} -DFUNCTIONAL --top {top} --seed 1
+R3_MUTANTS_RUN    = $(PYTHON_EXE) tests/r3/gate_mutants.py --simulator '$(R3_MUTANTS_POPPY)' \
+                    --ignore-prefix '- ' --ignore-prefix 'poppy: ' --cells "$(BENCH_CELLS)" --jobs 4
+
+.PHONY: r3-gate-mutants r3-gate-mutants-negative
+r3-gate-mutants: $(R3)/design.json
+	@mkdir -p $(R3_MUTANTS)
+	@log=$(R3_MUTANTS)/check.log; \
+	$(R3_MUTANTS_RUN) $(R3_TREE) $(R3_MUTANTS) > $$log 2>&1; status=$$?; cat $$log; exit $$status
+
+# With the expected survivor list emptied, the enables that may be held high
+# survive as unexpected ones, and the check must fail on them.
+r3-gate-mutants-negative: $(R3)/design.json
+	@mkdir -p $(R3_MUTANTS)/negative
+	@log=$(R3_MUTANTS)/negative/check.log; \
+	$(R3_MUTANTS_RUN) --no-expected-survivors $(R3_TREE) $(R3_MUTANTS)/negative > $$log 2>&1; status=$$?; \
+	grep '^SURVIVED \|^UNDECIDED \|^CHECK ' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^SURVIVED ' $$log && ! grep -q '^UNDECIDED ' $$log \
+	    && grep -q '^CHECK FAIL .* [1-9][0-9]* unexpected survivors' $$log; then \
+	    echo "pass $$log (the check fails on the survivors)"; \
+	else echo "FAIL $$log: the check did not fail on unexpected survivors (exit $$status)"; exit 1; fi
