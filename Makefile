@@ -25,10 +25,10 @@ R3_TREE   := $(R3)/tree
 # the functional and shift modes only.
 CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
 
-# The hand-off is release 2.1's. Another release sets HANDOFF_BUILD to its
+# The hand-off is release 3.0's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
-HANDOFF_BUILD ?= build/eco3
+HANDOFF_BUILD ?= build/r3
 HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
 LEF_NEGATIVE  := build/lef_negative
 
@@ -706,6 +706,165 @@ $(R3)/route/ponrx_routed.png: $(R3)/eco/ponrx.odb flow/routed_image.tcl
 	FLOW_BUILD=$(R3) $(call image_stage,$(R3:build/%=%)/route,routed_image)
 
 
+# Release 3.0 checks
+# Every check of 2.1 on the 3.0 database, with 3.0's own chains and test
+# clock balance windows and the 3.0 RTL where a check simulates RTL. The
+# clock and Gray checks run through 3.0's own loader, once on the kit's cell
+# Liberty and once on the flow's copy that the flow and sign-off's timing
+# read. Both runs must pass, so the larger figure is held to each limit,
+# and the figures are then listed side by side. The clock check also reads
+# every clock gate output in every mode and at every corner and holds it
+# at the typical corner to the 150 ps that sign-off holds the registers'
+# clock pins to there, and it reads each lane's slot clock lag. The windows file is generated from the
+# routed database by make r3-balance-windows and committed.
+R3_CHECK_BUILD     ?= $(R3)/checks
+R3_ECO             ?= $(R3)/eco
+R3_VIEWS           ?= $(R3)/views
+R3_SCAN_CHAINS     ?= $(R3)/place/scan_chains.txt
+R3_BALANCE_WINDOWS ?= signoff/scripts/balance_windows_r3.txt
+R3_GATE_SLEW_LIMIT := 0.150
+R3_GATE_SLEW_CORNERS := typical
+R3_FLOW_LIBERTY    := $(R3_CHECK_BUILD)/flow_liberty
+R3_CHECK_NEGATIVE  := $(R3_CHECK_BUILD)/negative
+R3_LAYOUT          := ODB=$(R3_ECO)/ponrx.odb DEF= NETLIST=$(R3_ECO)/ponrx.v CHECK_BUILD=$(R3_CHECK_BUILD) \
+                      SCAN_CHAINS=$(R3_SCAN_CHAINS) BALANCE_WINDOWS=$(R3_BALANCE_WINDOWS)
+# $(1) kit or flow
+R3_LIBERTY          = CHECK_LOADER=load_layout_r3.tcl CHECK_LIBERTY=$(1) \
+                      CLOCK_GATE_SLEW_LIMIT=$(R3_GATE_SLEW_LIMIT) CLOCK_GATE_SLEW_CORNERS=$(R3_GATE_SLEW_CORNERS) \
+                      CLOCK_SLOT_LAG=1
+
+.PHONY: r3-balance-windows r3-checks r3-check-floorplan-routed r3-liberty-figures r3-negative r3-negative-additions \
+	r3-balance-negative
+
+r3-balance-windows: $(R3_ECO)/ponrx.odb
+	$(MAKE) --no-print-directory balance-windows ODB=$(R3_ECO)/ponrx.odb DEF= CHECK_BUILD=$(R3_CHECK_BUILD) \
+	    BALANCE_WINDOWS_OUT=$(R3_BALANCE_WINDOWS)
+
+# The timestamp bench's elastic buffer takes 3.0's test enable, which a copy
+# of the bench ties low, and the gate model of the lane bench.
+R3_TIMESTAMP_TB  := $(R3_CHECK_BUILD)/timestamp/timestamp_tb.sv
+R3_TIMESTAMP_RTL  = $(call R3_RTL,$(TIMESTAMP_RTL)) $(R3_LANE_GATE)
+
+$(R3_TIMESTAMP_TB): tests/timestamp/timestamp_tb.sv
+	@mkdir -p $(@D)
+	sed 's/^\( *\)) u_elastic_buf ($$/&\n\1    .test_enable (1'"'"'b0),/' $< > $@
+	grep -q "test_enable (1'b0)" $@
+
+# floorplan, chain and spare check on the routed DEF, on which no spare is
+# in use
+r3-check-floorplan-routed:
+	@mkdir -p $(R3_CHECK_BUILD)
+	@$(call r3_script,$(R3_CHECK_BUILD)/check_floorplan.log,flow/check_floorplan.tcl,\
+	    LAYOUT_RELEASE=2.0 CHECK_DEF=$(R3_ECO)/ponrx.def CHECK_ROUTED=1); status=$$?; \
+	grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R3_CHECK_BUILD)/check_floorplan.log; exit $$status
+
+r3-liberty-figures:
+	@mkdir -p $(R3_CHECK_BUILD)
+	@tclsh signoff/scripts/liberty_figures.tcl $(R3_CHECK_BUILD) $(R3_FLOW_LIBERTY) > $(R3_CHECK_BUILD)/liberty_figures.txt; \
+	    status=$$?; cat $(R3_CHECK_BUILD)/liberty_figures.txt; exit $$status
+
+# The helpers run from here have no prerequisites of their own, and r3-lane
+# is told that the tree it wants is made, so that only this target's
+# prerequisites can start a stage.
+r3-checks: $(R3_ECO)/ponrx.odb $(R3)/design.json $(R3_VIEWS)/ponrx_typical.lib $(R3_TIMESTAMP_TB)
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 3.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks $(R3_LAYOUT) $(call R3_LIBERTY,kit); \
+	run clocks-flow-liberty check-clocks $(R3_LAYOUT) CHECK_BUILD=$(R3_FLOW_LIBERTY) $(call R3_LIBERTY,flow); \
+	run gray-flow-liberty check-gray $(R3_LAYOUT) CHECK_BUILD=$(R3_FLOW_LIBERTY) $(call R3_LIBERTY,flow); \
+	run liberty-figures r3-liberty-figures; \
+	run scan-skew check-scan-skew $(R3_LAYOUT); \
+	run floorplan r3-check-floorplan-routed; \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(R3)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(R3_ECO)/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(R3_ECO)/reports/ponrx.spef \
+	    TIMESTAMP_TB=$(R3_TIMESTAMP_TB) TIMESTAMP_RTL="$(R3_TIMESTAMP_RTL)"; \
+	run timestamp-rtl check-timestamp PARSER_BUILD=$(R3)/parser \
+	    TIMESTAMP_TB=$(R3_TIMESTAMP_TB) TIMESTAMP_RTL="$(R3_TIMESTAMP_RTL)"; \
+	run realign -o $(R3)/design.json r3-lane R3_LANE_BUILD=$(R3_CHECK_BUILD)/lane; \
+	run lef check-lef HANDOFF_VIEWS=$(R3_VIEWS); \
+	run trial-top trial-top TRIAL_VIEWS=$(R3_VIEWS) TRIAL_TOP=$(R3_CHECK_BUILD)/trial_top \
+	    TRIAL_DIR=$(R3_CHECK_BUILD)/trial_top; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 3.0 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 3.0 checks"
+
+# The 3.0 windows must reject the 2.1 database where it lies outside them.
+# Where it lies inside, the 3.0 database with lane 2's clock mux made 1.5 ns
+# slow must be rejected instead.
+R3_BALANCE_NEGATIVE_ODB ?= $(ECO3)/eco/ponrx.odb
+
+r3-balance-negative: $(R3_CHECK_NEGATIVE)/slow_lane2_mux.sdc
+	@log=$(R3_CHECK_NEGATIVE)/balance_2.1.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(CAPTURE_SDC) "CHECK_CORNERS=slow fast" \
+	    ODB=$(R3_BALANCE_NEGATIVE_ODB) DEF= BALANCE_WINDOWS=$(R3_BALANCE_WINDOWS) CHECK_BUILD=$(R3_CHECK_NEGATIVE)/balance_2.1 \
+	    > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of' $$log; then \
+	    echo "caught balance_2.1: $$(grep -m 1 '^CHECK FAIL scan_clk balance of' $$log)"; exit 0; \
+	fi; \
+	if [ $$status -ne 0 ] || [ "$$(grep -c '^CHECK PASS' $$log)" -ne 2 ]; then \
+	    echo "CHECK FAIL the 2.1 database against the 3.0 windows ended without a verdict, see $$log"; exit 1; \
+	fi; \
+	echo "note: the 2.1 database lies inside the 3.0 windows, so the 3.0 database with lane 2's mux 1.5 ns slow stands in"; \
+	log=$(R3_CHECK_NEGATIVE)/balance_mux.log; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_MODES=capture:$(R3_CHECK_NEGATIVE)/slow_lane2_mux.sdc "CHECK_CORNERS=slow fast" \
+	    $(R3_LAYOUT) CHECK_BUILD=$(R3_CHECK_NEGATIVE)/balance_mux > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL scan_clk balance of lane2' $$log; then \
+	    echo "caught balance_mux: $$(grep -m 1 '^CHECK FAIL scan_clk balance of lane2' $$log)"; \
+	else echo "CHECK FAIL the 3.0 windows did not catch lane 2's slow mux, see $$log"; exit 1; fi
+
+# What 3.0 adds, each on a bad input: one new clock gate with 30 fF more on
+# its output at the typical corner, where every gate is inside the limit,
+# the loader with no Liberty named and with a loader file that is missing,
+# and the side-by-side list given the kit's runs on both sides or a flow
+# run short of one figure. The list reads the runs of make r3-checks.
+R3_NEGATIVE_GATE := u_queue_mgr.g_port[0].u_ingress.u_start_gate.u_gate
+
+$(R3_CHECK_NEGATIVE)/gate_load.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@{ cat $(FUNC_SDC); echo "set_load 0.03 [get_nets -of_objects [get_pins {$(R3_NEGATIVE_GATE)/GCLK}]]"; } > $@
+
+r3-negative-additions: $(R3_CHECK_NEGATIVE)/gate_load.sdc
+	@test -r $(R3_CHECK_BUILD)/clocks/func_slow.log -a -r $(R3_FLOW_LIBERTY)/clocks/func_slow.log \
+	    || { echo "CHECK FAIL no clock runs in $(R3_CHECK_BUILD) and $(R3_FLOW_LIBERTY), run make r3-checks first"; exit 1; }
+	@rm -rf $(R3_CHECK_NEGATIVE)/flow_short
+	@mkdir -p $(R3_CHECK_NEGATIVE)/flow_short/clocks $(R3_CHECK_NEGATIVE)/flow_short/gray
+	@cp $(R3_FLOW_LIBERTY)/clocks/*.log $(R3_CHECK_NEGATIVE)/flow_short/clocks/
+	@cp $(R3_FLOW_LIBERTY)/gray/*.log $(R3_CHECK_NEGATIVE)/flow_short/gray/
+	@sed -i '/^FIGURE clock_gate_slew_ns_core_clk_func_slow /d' $(R3_CHECK_NEGATIVE)/flow_short/clocks/func_slow.log
+	@failed=""; $(NEGATIVE_CAUGHT); \
+	caught gate_slew "core_clk clock gate output slew at typical" $(MAKE) --no-print-directory check-clocks \
+	    CLOCK_MODES=func:$(R3_CHECK_NEGATIVE)/gate_load.sdc CHECK_CORNERS=typical $(R3_LAYOUT) \
+	    CHECK_BUILD=$(R3_CHECK_NEGATIVE)/gate_slew $(call R3_LIBERTY,kit); \
+	grep -qF 'over: $(R3_NEGATIVE_GATE)/GCLK' $(R3_CHECK_NEGATIVE)/gate_slew/clocks/func_typical.log \
+	    || { echo "CHECK FAIL gate_slew failed, but not on $(R3_NEGATIVE_GATE)"; failed="$$failed gate_slew_gate"; }; \
+	caught liberty_missing "CHECK_LIBERTY must be kit or flow" $(MAKE) --no-print-directory check-gray CHECK_CORNERS=slow \
+	    $(R3_LAYOUT) CHECK_BUILD=$(R3_CHECK_NEGATIVE)/liberty_missing CHECK_LOADER=load_layout_r3.tcl CHECK_LIBERTY=; \
+	caught loader_missing "cannot read the loader" $(MAKE) --no-print-directory check-gray CHECK_CORNERS=slow \
+	    $(R3_LAYOUT) CHECK_BUILD=$(R3_CHECK_NEGATIVE)/loader_missing CHECK_LOADER=load_layout_missing.tcl; \
+	caught figures_same_side "names no flow Liberty" tclsh signoff/scripts/liberty_figures.tcl \
+	    $(R3_CHECK_BUILD) $(R3_CHECK_BUILD); \
+	caught figures_short "other figures" tclsh signoff/scripts/liberty_figures.tcl \
+	    $(R3_CHECK_BUILD) $(R3_CHECK_NEGATIVE)/flow_short; \
+	test -z "$$failed"
+
+# Every own check on a bad input with the 3.0 files, as for 2.0, the checks
+# that 3.0 adds, the balance negative and the hand-off views' negative runs
+r3-negative: $(R3_ECO)/ponrx.odb $(R3_VIEWS)/ponrx_typical.lib
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 3.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks-negative own-checks-negative $(R3_LAYOUT) $(call R3_LIBERTY,kit); \
+	run windows check-clocks-windows-negative $(R3_LAYOUT); \
+	run scan-skew check-scan-skew-negative $(R3_LAYOUT); \
+	run scan-lockup check-scan-lockup CHECK_BUILD=$(R3_CHECK_BUILD); \
+	run additions r3-negative-additions $(R3_LAYOUT); \
+	run balance-negative r3-balance-negative; \
+	run lef-negative check-lef-negative HANDOFF_VIEWS=$(R3_VIEWS) LEF_NEGATIVE=$(R3_CHECK_BUILD)/lef_negative; \
+	run trial-top-negative trial-top-negative TRIAL_VIEWS=$(R3_VIEWS) HANDOFF_VIEWS=$(R3_VIEWS) \
+	    LEF_NEGATIVE=$(R3_CHECK_BUILD)/lef_negative TRIAL_TOP_NEGATIVE=$(R3_CHECK_BUILD)/trial_top_negative; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 3.0 negative checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 3.0 negative checks"
+
+
+
 # Release 2.0
 # A new place and route of release 1.1's netlist with release 1.2's
 # constraints, in build/r2. The floorplan, scan replacement and power grid
@@ -1179,7 +1338,11 @@ checks: check-realign check-timestamp check-timestamp-layout
 # RTL, and its early sign-off run is made on the placed DEF. Release 2.1's
 # patches are applied, its design check runs, and its bench cases run in
 # the simulator: the false offset stream failing on 1.1 and passing on 2.1,
-# lock_held, and the lane and elastic buffer unit benches.
+# lock_held, and the lane and elastic buffer unit benches. Release 3.0's
+# patch is applied and its sources synthesized, its layout goes through
+# placement with the floorplan and chain checks, its placed netlist is
+# proved equal to its RTL, its lock, design and early sign-off checks run,
+# and its close bench runs in the simulator.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -1197,13 +1360,19 @@ ci:
 	$(MAKE) eco3-tree
 	signoff run signoff/ponrx_eco3.toml --only lock,design --out build/signoff-ci-eco3
 	$(MAKE) eco3-bench ECO3_VERILATOR=0
+	$(MAKE) r3-place-report r3-check-floorplan r3-check-floorplan-negative
+	$(MAKE) r3-equivalence R3_EQ_STAGE=place
+	signoff run signoff/ponrx_r3.toml --only lock,design --out build/signoff-ci-r3
+	signoff run signoff/ponrx_r3.toml --early build/r3/place/ponrx.def --out build/signoff-r3-early
+	$(MAKE) r3-close-bench
 
 # whole sign-off
-# Releases 1.0 to 2.1 are built first: 1.0 through GDS and the hand-off
-# views, the 1.1 and 1.2 ECOs on it, 2.0's new layout and the 2.1 metal fix
-# on it. Then the sign-off command runs on the five configurations, seven
-# threads a run and at most SIGNOFF_SLOTS runs at a time, in the
-# background, while the project's own checks run on all five databases.
+# Releases 1.0 to 3.0 are built first: 1.0 through GDS and the hand-off
+# views, the 1.1 and 1.2 ECOs on it, 2.0's new layout, the 2.1 metal fix
+# on it and 3.0's new layout. Then the sign-off command runs on the six
+# configurations, seven threads a run and at most SIGNOFF_SLOTS runs at a
+# time, in the background, while the project's own checks run on all six
+# databases.
 # Two runs peaked at 35.5 GB of the machine's 47 GB (run signoff-4), and
 # three at once ran out of memory (run eco-3), so two is the default. The
 # recipe starts runs even under make -n, as any recipe that calls make.
@@ -1212,10 +1381,11 @@ ci:
 # counts, not OPEN. Every step runs, and the target fails at the end if any
 # of them failed.
 SIGNOFF_SLOTS ?= 2
-SIGNOFF_RUNS := ponrx:signoff ponrx_eco1:signoff-eco1 ponrx_r2:signoff-r2 ponrx_eco2:signoff-eco2 ponrx_eco3:signoff-eco3
+SIGNOFF_RUNS := ponrx:signoff ponrx_eco1:signoff-eco1 ponrx_r2:signoff-r2 ponrx_eco2:signoff-eco2 ponrx_eco3:signoff-eco3 \
+	ponrx_r3:signoff-r3
 
 .PHONY: signoff
-signoff: eco gds views eco1 eco2 r2 eco3
+signoff: eco gds views eco1 eco2 r2 eco3 r3
 	@failed=""; \
 	( while :; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3, $$7}')"; sleep 15; done ) \
 	    > build/signoff-memory.log 2>&1 & sampler=$$!; \
@@ -1234,6 +1404,7 @@ signoff: eco gds views eco1 eco2 r2 eco3
 	$(MAKE) eco2-checks || failed="$$failed checks-1.2"; \
 	$(MAKE) r2-checks || failed="$$failed checks-2.0"; \
 	$(MAKE) eco3-checks || failed="$$failed checks-2.1"; \
+	$(MAKE) r3-checks || failed="$$failed checks-3.0"; \
 	wait $$runs; \
 	kill $$sampler; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -1241,14 +1412,14 @@ signoff: eco gds views eco1 eco2 r2 eco3
 	    grep -q '^SIGNOFF PASS' build/$${run#*:}.log || failed="$$failed $${run%%:*}-not-pass"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all five configurations and every own check passed"
+	echo "make signoff: all six configurations and every own check passed"
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The package is release 2.0's, with the chain
+# one folder, with a manifest. The package is release 3.0's, with the chain
 # list and spare cell list of its placement and the RTL timestamp reports of
-# release 1.1, whose sources it keeps. The reports are collected, not rerun,
-# so run make eco1-checks and make r2-checks (or make signoff) first. Each mode's SDC is read in plain
+# its sources. The reports are collected, not rerun, so run make r3-checks
+# (or make signoff) first. Each mode's SDC is read in plain
 # sta with the hand-off netlist, SPEF and Liberty, since the chip reads it
 # there.
 HANDOFF ?= build/handoff
@@ -1259,14 +1430,14 @@ HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef
 	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc $(HANDOFF_BUILD)/views/ponrx_capture.sdc \
 	$(HANDOFF_BUILD)/place/spares.txt
 HANDOFF_SCAN_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
-HANDOFF_RTL_BUILD ?= $(ECO3)
-HANDOFF_RTL_TREE ?= $(ECO3_TREE)
+HANDOFF_RTL_BUILD ?= $(R3)
+HANDOFF_RTL_TREE ?= $(R3_TREE)
 HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_RTL_BUILD)/parser/timestamp/*.log)) \
 	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: eco3 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
+handoff: r3 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/

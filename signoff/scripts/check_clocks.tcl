@@ -19,7 +19,17 @@ proc set_max_transition {args} {
     uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 
-source [file dirname [info script]]/load_layout.tcl
+# loader
+# A release may name a loader of its own in CHECK_LOADER.
+set loader [file dirname [info script]]/load_layout.tcl
+if {[info exists ::env(CHECK_LOADER)] && $::env(CHECK_LOADER) ne ""} {
+    set loader [file dirname [info script]]/$::env(CHECK_LOADER)
+    if {![file readable $loader]} {
+        puts "CHECK FAIL cannot read the loader $loader"
+        exit 1
+    }
+}
+source $loader
 
 # Limits of the specification's clock plan, in ns. hclk and scan_clk have
 # none and are reported only.
@@ -90,6 +100,48 @@ if {[dict exists $measured_clocks $mode]} {
             verdict [expr {$skew < $limit}] [format "%s skew at %s %.3f ns, limit %.1f ns" \
                 $clock_name $corner $skew $limit]
         }
+    }
+}
+
+# elastic buffer slots against the Gray pointer
+# Where each slot takes its clock through a gate and a buffer (release 3.0),
+# the slots are clocked later than their lane's Gray pointer flops. With
+# CLOCK_SLOT_LAG set, each lane's lag is read as the slots' latest late
+# arrival less the pointer flops' earliest early arrival. It is reported
+# only, since the slot bound leaves more than a cycle of margin.
+if {$mode eq "func" && [info exists ::env(CLOCK_SLOT_LAG)] && $::env(CLOCK_SLOT_LAG) ne ""} {
+    foreach lane {0 1 2 3} {
+        set slot_pins [get_pins -quiet "g_lane\[$lane\].u_elastic_buf.slots*/CLK"]
+        set pointer_pins [get_pins -quiet "g_lane\[$lane\].u_elastic_buf.wr_gray*/CLK"]
+        if {[llength $slot_pins] == 0 || [llength $pointer_pins] == 0} {
+            check_fail "lane $lane: [llength $slot_pins] slot and [llength $pointer_pins] Gray pointer clock pins"
+        }
+        set slot_latest -1e9
+        foreach pin $slot_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                check_fail "no clock arrival at [get_full_name $pin]"
+            }
+            if {$arrival > $slot_latest} {
+                set slot_latest $arrival
+                set slot_pin [get_full_name $pin]
+            }
+        }
+        set pointer_earliest 1e9
+        foreach pin $pointer_pins {
+            set arrival [get_property $pin arrival_min_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                check_fail "no clock arrival at [get_full_name $pin]"
+            }
+            if {$arrival < $pointer_earliest} {
+                set pointer_earliest $arrival
+                set pointer_pin [get_full_name $pin]
+            }
+        }
+        set lag [expr {$slot_latest - $pointer_earliest}]
+        puts [format "lane %d slot clock lag at %s %.3f ns: %d slot flops, latest %.3f ns at %s; %d Gray pointer flops, earliest %.3f ns at %s" \
+            $lane $corner $lag [llength $slot_pins] $slot_latest $slot_pin [llength $pointer_pins] $pointer_earliest $pointer_pin]
+        puts [format "FIGURE slot_clock_lag_ns_lane%d_%s %.3f" $lane $corner $lag]
     }
 }
 
@@ -221,6 +273,25 @@ if {[llength $slew_limits] == 0} {
     puts "note: [file tail $sdc] sets no set_max_transition -clock_path, so the slews below are reported only"
 }
 
+# clock gate outputs
+# With CLOCK_GATE_SLEW_LIMIT set, the output of every clock gate on the
+# walk below is read in every mode, and every gate of the design must be
+# reached by one of the mode's clocks. The limit binds at the corners that
+# CLOCK_GATE_SLEW_CORNERS names (all, when it is unset), and elsewhere the
+# slews are reported only.
+set gate_slew_limit ""
+set gate_slew_binds 1
+if {[info exists ::env(CLOCK_GATE_SLEW_LIMIT)] && $::env(CLOCK_GATE_SLEW_LIMIT) ne ""} {
+    set gate_slew_limit $::env(CLOCK_GATE_SLEW_LIMIT)
+    if {![string is double -strict $gate_slew_limit]} {
+        check_fail "cannot read CLOCK_GATE_SLEW_LIMIT $gate_slew_limit"
+    }
+    if {[info exists ::env(CLOCK_GATE_SLEW_CORNERS)] && $::env(CLOCK_GATE_SLEW_CORNERS) ne ""} {
+        set gate_slew_binds [expr {[lsearch -exact $::env(CLOCK_GATE_SLEW_CORNERS) $corner] >= 0}]
+    }
+}
+set gates_reached [dict create]
+
 # Every pin from the clock port to the sinks is taken: buffers, inverters,
 # clock gates and muxes on both sides, and the sink pins.
 foreach clock [all_clocks] {
@@ -291,6 +362,48 @@ foreach clock [all_clocks] {
         verdict [expr {$over == 0}] [format "%s clock-path slew at %s in %s: %d pins, worst %.3f ns, %d over %.3f ns" \
             $clock_name $corner $mode [llength $tree_pins] $worst $over $limit]
     }
+
+    if {$gate_slew_limit ne ""} {
+        set gate_outputs {}
+        foreach pin $tree_pins {
+            if {[get_property $pin direction] eq "output"
+                && [string match {sg13g2_slgcp*} [get_property [get_property $pin instance] ref_name]]} {
+                lappend gate_outputs $pin
+                dict set gates_reached [get_full_name [get_property $pin instance]] 1
+            }
+        }
+        if {[llength $gate_outputs] > 0} {
+            set worst 0.0
+            set over 0
+            foreach pin $gate_outputs {
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+                if {$slew > $gate_slew_limit} {
+                    incr over
+                    if {$over <= 10} {
+                        puts [format "         over: %s %.3f ns" [get_full_name $pin] $slew]
+                    }
+                }
+            }
+            puts [format "FIGURE clock_gate_slew_ns_%s_%s_%s %.3f" $clock_name $mode $corner $worst]
+            set message [format "%s clock gate output slew at %s in %s: %d gates, worst %.3f ns at %s, %d over %.3f ns" \
+                $clock_name $corner $mode [llength $gate_outputs] $worst $worst_pin $over $gate_slew_limit]
+            if {$gate_slew_binds} {
+                verdict [expr {$over == 0}] $message
+            } else {
+                puts "note: $message, reported only at this corner"
+            }
+        }
+    }
+}
+
+if {$gate_slew_limit ne ""} {
+    set gate_count [llength [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]]
+    verdict [expr {$gate_count > 0 && [dict size $gates_reached] == $gate_count}] \
+        [format "clock gate outputs read at %s in %s: %d of %d gates" $corner $mode [dict size $gates_reached] $gate_count]
 }
 
 if {$misses > 0} {

@@ -1,5 +1,16 @@
 # Specification targets for the Gray pointer buses: bit-to-bit skew and arrival
-source [file dirname [info script]]/load_layout.tcl
+
+# loader
+# A release may name a loader of its own in CHECK_LOADER.
+set loader [file dirname [info script]]/load_layout.tcl
+if {[info exists ::env(CHECK_LOADER)] && $::env(CHECK_LOADER) ne ""} {
+    set loader [file dirname [info script]]/$::env(CHECK_LOADER)
+    if {![file readable $loader]} {
+        puts "CHECK FAIL cannot read the loader $loader"
+        exit 1
+    }
+}
+source $loader
 
 set skew_limit 1.0
 set arrival_limit 6.0
