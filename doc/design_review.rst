@@ -1078,10 +1078,13 @@ settled; the others are the review's findings.
    * - sg13g2_slgcp_1 with six flip-flops and 5 to 10 fF of wire reaches
        152 to 184 ps at the slow corner.
      - serious
-     - A new gate drives one buffer or at most three flip-flops (four with
-       10 fF reach about 148 ps, against the 150 ps limit). The 3.0 clock
-       check reads every gate output at each corner and mode and fails
-       over the limit.
+     - A new gate drives one buffer or at most four flip-flops (four with
+       10 fF reach about 148 ps, against the 150 ps limit), and every gate
+       of 3.0 drives one buffer. The 3.0 clock
+       check reads every gate output at each corner and mode and holds it
+       to 150 ps at the typical corner, where sign-off holds the registers'
+       clock pins to it. At slow, three gate outputs read 0.150 to
+       0.203 ns, two of them release 2.1's gates (run r3-4), and stay open.
      - the tree stage's gate check; the 3.0 clock check
    * - The tree stage's insertion bound is 1.2's 2.493 ns while a gate adds
        0.22 to 0.34 ns at slow.
@@ -1116,15 +1119,19 @@ settled; the others are the review's findings.
        the gates add no new case. They stay, for about 3.1 mW. A mutant of
        these enables is expected to survive or to be replaced as proved
        equivalent.
-     - the sign-off mutants of ponrx_r3
+     - ``make r3-gate-mutants``: the four stuck-at-1 cases survive, every
+       other stuck enable is caught
    * - With the closing frame fields' enable held high, the fields follow
        the open frame. This shows only when the next frame starts before
        the previous one's close is done, about 20 cycles, which no run of
        the bench reaches.
      - minor
      - A directed case that keeps a close waiting across the next start, in
-       a new bench beside the sign-off bench.
-     - open until that bench is written
+       a new bench beside the sign-off bench. In the four-state simulator
+       the workload run catches the same change too (a frame's last four
+       bytes), where the review's copy had passed all twelve runs.
+     - the close bench (``make r3-close-bench``, and its negative run with
+       the end gate stuck open); ``make r3-gate-mutants``
    * - The plan gave 0.02 pJ an edge for the clock pin, where the Liberty
        gives 0.0105 pJ for the matching condition. The sign-off report
        adds the unconditioned group too.

@@ -740,18 +740,20 @@ flip-flops stay on their clocks, so that an ECO can use them.
 Gates and the tree
 ------------------
 
-An sg13g2_slgcp_1 driving six flip-flops and 5 to 10 fF of wire reaches
-152 to 184 ps at the slow corner, and four with 10 fF about 148 ps, so a
-new gate drives one buffer or at most three flip-flops, and the tree
-builder puts a tree below each gate. Each gate is placed at its registers.
-The 3.0 clock check reads the slew at every gate output with the rest of
-the tree, at every corner and mode, and fails over the limit. A gate adds
+An sg13g2_slgcp_1 driving six flip-flops and 5 to 10 fF of wire reaches 152
+to 184 ps at the slow corner, and four with 10 fF about 148 ps, so a new
+gate drives one buffer or at most four flip-flops, and the tree builder
+puts a tree below each gate. In 3.0 every gate drives one buffer. Each gate is placed at its registers. The 3.0
+clock check reads the slew at every gate output with the rest of the tree,
+at every corner and mode, and holds it to 150 ps at the typical corner,
+where sign-off holds the registers' clock pins to that figure. A gate adds
 0.22 to 0.34 ns of insertion at slow, so the tree stage bounds core_clk's
 latest sink at 2.7 ns, less the difference between the flow's reading and
 the clock check's (42 ps in run clock-1) and a margin of 0.1 ns, which
-gives 2.558 ns. The difference comes from the kit Liberty's pin
-capacitance ranges and can grow with the new gates, so it is measured
-again on the 3.0 tree.
+gives 2.558 ns. The difference comes from the kit Liberty's pin capacitance
+ranges and can grow with the new gates, so it is measured again on the 3.0
+tree, where it is 21 ps (2.574 ns in the clock check, 2.553 ns in the stop
+check).
 
 The elastic buffer's slots now take their clock a gate and a buffer after
 the Gray pointer's. The slot bound of 8.0 ns ignores clock latency, and an
@@ -759,6 +761,66 @@ entry is read only two or more core_clk cycles after the pointer shows it,
 so the later write clock takes a fraction of a cycle from a margin of more
 than one. The clock check reads, per lane at slow, the slots' latest clock
 arrival less the pointer's earliest, with rx_clk's insertion and skew.
+
+Result
+------
+
+Release 3.0 draws 52.29 mW on the workload at the typical corner, 14.29 mW
+(21%) less than release 2.1 (sign-off power of run r3-4). The table
+compares the two runs' power reports, grouped in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Class
+     - 2.1 (mW)
+     - 3.0 (mW)
+     - Change
+   * - flip-flops on a free-running clock (6,374 in 2.1, 3,919 in 3.0)
+     - 32.37
+     - 20.92
+     - -11.45
+   * - core_clk tree above the gates
+     - 12.75
+     - 8.43
+     - -4.32
+   * - flip-flops behind a gate (5,522 and 7,977)
+     - 3.74
+     - 5.78
+     - +2.04
+   * - clock gates (125 and 203) and the trees below them
+     - 0.43
+     - 1.01
+     - +0.58
+   * - rx_clk and hclk trees above the gates
+     - 3.41
+     - 2.61
+     - -0.80
+   * - SRAM macros
+     - 7.53
+     - 7.53
+     - 0
+   * - repair buffers
+     - 3.37
+     - 3.02
+     - -0.35
+   * - combinational logic
+     - 2.37
+     - 2.28
+     - -0.09
+   * - spare cells, latches, port buffers, hold buffers, ties and fill
+     - 0.62
+     - 0.71
+     - +0.09
+   * - total
+     - 66.57
+     - 52.29
+     - -14.29
+
+The cuts gave about what the plan's table estimated (13.5 mW) and the
+core_clk tree shrank with its sinks. The tree builder kept to buffers on
+3.0's placement, as on 1.0's, so 2.0's larger second level did not return.
 
 Function
 --------

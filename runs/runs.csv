@@ -39,3 +39,6 @@ clock-1,2026-12-26,10ba693,report,,,,,,,core_clk insertion of 2.0 read in the cl
 eco-3,2026-12-26,aaa7e77,signoff,0.457,0.000,0.092,0,0,1230163,release 2.1: signal-detect fix in metal on 16 spare gates of 2.0's layout; 43 nets rerouted and no cell changed; first whole sign-off of ponrx_eco3 with --record: SIGNOFF PASS (30 checks) after a first attempt was killed for memory with three runs side by side
 signoff-6,2026-12-26,2755c1a,signoff,0.457,0.000,0.092,0,0,1230163,release 2.1: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) ponrx_eco2 (31) ponrx_r2 (31) and ponrx_eco3 (31); own checks passed on all five databases; 1.0 to 2.0 DEFs identical to signoff-5; peak memory 38.7 GB with two runs
 r3-1,2026-12-26,0cc7542,report,,,,,,,release 2.1's sign-off power (66.57 mW) by class and unit: 32.4 mW in 6374 free-running flip-flops and 12.8 mW in the core_clk tree above the gates; 2.0's rise over 1.2 is its tree (+1.82 mW) and spares (+0.31 mW); no forwarded counter-table read in the workload
+r3-2,2026-12-26,47a4b1b,bench,,,,,,,release 3.0 RTL against 2.1: 16 of 16 runs with equal port traces (the late header gate fails 11); close bench reaches 24 waiting closes and catches the stuck end gate; lane bench passes; 3 pool proofs undecided at 40 min as in 1.0; sign-off's bench build misses an rx_clk edge in the lane driver on 3.0 (test=reset_lane)
+r3-3,2026-12-26,47a4b1b,route,0.341,0.000,0.094,0,0,1204901,release 3.0 layout: 2.0's floorplan and chains with no Gray pointer at a segment end; gates at their registers; core_clk latest sink 2.553 ns (bound 2.558); power estimate 50.45 mW after the tree against 59.33 on the 2.1 stand-in
+r3-4,2026-12-26,47a4b1b,signoff,0.424,0.000,0.093,0,0,1204901,release 3.0 first whole sign-off with --record: 52.29 mW (goal 59.9); 26 checks pass; bench coverage mutants gatesim fail on test=reset_lane where sign-off's Verilator build misses a lane driver clock edge (tool rows in signoff/pending); own checks pass

@@ -89,3 +89,21 @@ ponrx_r2,setup_slack_ns,0.457397
 ponrx_r2,synth_cells,47176
 ponrx_r2,timed_endpoints,78861
 ponrx_r2,wire_length_um,4.64299e+06
+ponrx_r3,bench_cycles,22870
+ponrx_r3,bench_drain_beats_per_cycle,1
+ponrx_r3,bench_short_drain_beats_per_cycle,1
+ponrx_r3,bench_short_drain_group5_beats_per_cycle,1
+ponrx_r3,bench_stamp_error_max_ns,7.6
+ponrx_r3,cell_area_um2,1.2049e+06
+ponrx_r3,core_area_um2,3.00606e+06
+ponrx_r3,die_area_um2,3.09477e+06
+ponrx_r3,excepted_endpoints,12372
+ponrx_r3,exceptions,36
+ponrx_r3,hold_slack_ns,0.092957
+ponrx_r3,max_delays_ns,24
+ponrx_r3,period_ns,8
+ponrx_r3,power_mw,52.2892
+ponrx_r3,setup_slack_ns,0.423629
+ponrx_r3,synth_cells,41763
+ponrx_r3,timed_endpoints,79095
+ponrx_r3,wire_length_um,4.58703e+06
