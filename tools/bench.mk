@@ -319,3 +319,19 @@ r3-gate-mutants-negative: $(R3)/design.json
 	    && grep -q '^CHECK FAIL .* [1-9][0-9]* unexpected survivors' $$log; then \
 	    echo "pass $$log (the check fails on the survivors)"; \
 	else echo "FAIL $$log: the check did not fail on unexpected survivors (exit $$status)"; exit 1; fi
+
+# The same runs on release 3.0's routed netlist, from the kit's cell models
+# without delays.
+R3_NETLIST_BENCH_SRC   = $(patsubst tb/%,$(R3_TREE)/tb/%,$(BENCH_TB)) $(R3)/eco/ponrx.v
+R3_NETLIST_BENCH_POPPY = poppy sim -nospecify --timescale 1ns/1ps --threads 4 $(CHECK_CELLS) $(R3_NETLIST_BENCH_SRC) \
+                         -DFUNCTIONAL --top ponrx_tb --seed 1
+
+.PHONY: r3-bench-netlist
+r3-bench-netlist: $(R3)/design.json $(R3)/eco/ponrx.odb
+	@mkdir -p $(R3_BENCH)/netlist
+	@$(BENCH_CHECK); \
+	for run in $(BENCH_RUNS) lock_held; do \
+	    check $(R3_BENCH)/netlist/poppy_$$run.log $(R3_NETLIST_BENCH_POPPY) +test=$$run +period_ns=8.0; \
+	done; \
+	check $(R3_BENCH)/netlist/poppy_lock_held_false_offset.log $(R3_NETLIST_BENCH_POPPY) +test=lock_held +false_offset \
+	    +period_ns=8.0; exit $$failed
