@@ -71,7 +71,8 @@ What stands in. The same run passes on the 3.0 RTL in the four-state
 simulator (``make r3-bench``, all twelve runs and 2.1's extra runs, 32 s)
 and in the project's own Verilator build, where the port traces equal
 2.1's in every cycle (``make r3-compare``, run r3-2), and on the routed
-netlist in the four-state simulator (15,129 cycles, BENCH PASS). For the
+netlist in the four-state simulator (``make r3-bench-netlist``, the twelve
+runs and both lock_held runs, 2 min 27 s). For the
 mutants, ``make r3-gate-mutants`` holds each of the 11 enable expressions
 that 3.0 adds at 0 and at 1 against the benches: 18 of the 22 are caught
 and the 4 survivors are the stuck-at-1 cases that the design review
