@@ -708,7 +708,10 @@ $(R3)/route/ponrx_routed.png: $(R3)/eco/ponrx.odb flow/routed_image.tcl
 
 # Release 3.0 checks
 # Every check of 2.1 on the 3.0 database, with 3.0's own chains and test
-# clock balance windows and the 3.0 RTL where a check simulates RTL. The
+# clock balance windows and the 3.0 RTL where a check simulates RTL, and
+# the checks that stand in for sign-off's bench, gatesim and mutants on 3.0
+# (signoff/pending): the port traces against 2.1, the bench in four states
+# on the RTL and the routed netlist, the gate mutants and the close bench. The
 # clock and Gray checks run through 3.0's own loader, once on the kit's cell
 # Liberty and once on the flow's copy that the flow and sign-off's timing
 # read. Both runs must pass, so the larger figure is held to each limit,
@@ -784,6 +787,11 @@ r3-checks: $(R3_ECO)/ponrx.odb $(R3)/design.json $(R3_VIEWS)/ponrx_typical.lib $
 	run lef check-lef HANDOFF_VIEWS=$(R3_VIEWS); \
 	run trial-top trial-top TRIAL_VIEWS=$(R3_VIEWS) TRIAL_TOP=$(R3_CHECK_BUILD)/trial_top \
 	    TRIAL_DIR=$(R3_CHECK_BUILD)/trial_top; \
+	run compare r3-compare; \
+	run bench r3-bench; \
+	run bench-netlist r3-bench-netlist; \
+	run gate-mutants r3-gate-mutants; \
+	run close-bench r3-close-bench; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 3.0 checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 3.0 checks"
 
@@ -860,6 +868,10 @@ r3-negative: $(R3_ECO)/ponrx.odb $(R3_VIEWS)/ponrx_typical.lib
 	run lef-negative check-lef-negative HANDOFF_VIEWS=$(R3_VIEWS) LEF_NEGATIVE=$(R3_CHECK_BUILD)/lef_negative; \
 	run trial-top-negative trial-top-negative TRIAL_VIEWS=$(R3_VIEWS) HANDOFF_VIEWS=$(R3_VIEWS) \
 	    LEF_NEGATIVE=$(R3_CHECK_BUILD)/lef_negative TRIAL_TOP_NEGATIVE=$(R3_CHECK_BUILD)/trial_top_negative; \
+	run compare-negative r3-compare-negative; \
+	run gate-mutants-negative r3-gate-mutants-negative; \
+	run close-bench-negative r3-close-bench-negative; \
+	run eco-negative r3-eco-negative; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 3.0 negative checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 3.0 negative checks"
 
