@@ -42,3 +42,4 @@ r3-1,2026-12-26,0cc7542,report,,,,,,,release 2.1's sign-off power (66.57 mW) by 
 r3-2,2026-12-26,47a4b1b,bench,,,,,,,release 3.0 RTL against 2.1: 16 of 16 runs with equal port traces (the late header gate fails 11); close bench reaches 24 waiting closes and catches the stuck end gate; lane bench passes; 3 pool proofs undecided at 40 min as in 1.0; sign-off's bench build misses an rx_clk edge in the lane driver on 3.0 (test=reset_lane)
 r3-3,2026-12-26,47a4b1b,route,0.341,0.000,0.094,0,0,1204901,release 3.0 layout: 2.0's floorplan and chains with no Gray pointer at a segment end; gates at their registers; core_clk latest sink 2.553 ns (bound 2.558); power estimate 50.45 mW after the tree against 59.33 on the 2.1 stand-in
 r3-4,2026-12-26,47a4b1b,signoff,0.424,0.000,0.093,0,0,1204901,release 3.0 first whole sign-off with --record: 52.29 mW (goal 59.9); 26 checks pass; bench coverage mutants gatesim fail on test=reset_lane where sign-off's Verilator build misses a lane driver clock edge (tool rows in signoff/pending); own checks pass
+r3-5,2026-12-27,846316c,bench,,,,,,,sign-off's bench on 3.0 tried again: reset_lane still fails; the same build passes with the kit's model of the clock root mux in place of sign-off's and fails with every other single change tried
