@@ -14,8 +14,11 @@ PASS in run eco-3. Release 2.1 is commit 2755c1a. ``make signoff`` from a
 clean checkout of it rebuilt releases 1.0 to 2.1, passed every own check on
 all five databases and ended in SIGNOFF PASS for ponrx (release 1.0),
 ponrx_eco1 (1.1), ponrx_eco2 (1.2), ponrx_r2 (2.0) and ponrx_eco3 (2.1) in
-run signoff-6 (runs/signoff-6.rst). The routed DEFs of releases 1.0 to 2.0
-came out identical to run signoff-5's.
+run signoff-6. The routed DEFs of releases 1.0 to 2.0
+came out identical to run signoff-5's. Release 3.0's release run,
+signoff-7 at commit 846316c, rebuilt and signed off releases 1.0 to 2.1
+again with the same routed DEFs, and left 3.0 open on the tool rows that
+the README names.
 
 Release 2.0 is a new place and route of release 1.2's design, with scan
 chains balanced across the domains, lockup latches and spare cells for
@@ -24,7 +27,7 @@ Release 2.0 is commit 6bd6c5c. ``make signoff`` from a clean checkout of
 it rebuilt releases 1.0 to 1.2 and 2.0, passed every own check on all four
 databases and ended in SIGNOFF PASS for ponrx (release 1.0), ponrx_eco1
 (release 1.1), ponrx_eco2 (release 1.2) and ponrx_r2 (release 2.0) in run
-signoff-5 (runs/signoff-5.rst). The routed DEFs of releases 1.0 to 1.2
+signoff-5. The routed DEFs of releases 1.0 to 1.2
 came out identical to run signoff-4's.
 
 Release 1.2 is commit 1305b32. It adds the scan capture mode to the
@@ -33,14 +36,13 @@ scan_clk's branch into lane 3 (runs capture-1 and eco-2). ``make signoff``
 from a clean checkout of it rebuilt releases 1.0 and 1.1 and both ECOs,
 passed every own check on all three databases and ended in SIGNOFF PASS for
 ponrx (release 1.0), ponrx_eco1 (release 1.1) and ponrx_eco2 (release 1.2)
-in run signoff-4 (runs/signoff-4.rst).
+in run signoff-4.
 
 Release 1.1 is commit 179dcbf. It is release 1.0's routed layout with a
 functional ECO of 12 gates (run eco-1). ``make signoff`` from a clean
 checkout of it rebuilt release 1.0 and the ECO, passed every own check on
 both databases and ended in SIGNOFF PASS for both sign-off configurations,
-ponrx (release 1.0) and ponrx_eco1 (release 1.1), in run signoff-3
-(runs/signoff-3.rst).
+ponrx (release 1.0) and ponrx_eco1 (release 1.1), in run signoff-3.
 
 Release 1.0 is commit 46659c3, signed off in run signoff-2. Its RTL and
 layout scripts are frozen, and ``make`` still builds its database from them.

@@ -43,3 +43,4 @@ r3-2,2026-12-26,47a4b1b,bench,,,,,,,release 3.0 RTL against 2.1: 16 of 16 runs w
 r3-3,2026-12-26,47a4b1b,route,0.341,0.000,0.094,0,0,1204901,release 3.0 layout: 2.0's floorplan and chains with no Gray pointer at a segment end; gates at their registers; core_clk latest sink 2.553 ns (bound 2.558); power estimate 50.45 mW after the tree against 59.33 on the 2.1 stand-in
 r3-4,2026-12-26,47a4b1b,signoff,0.424,0.000,0.093,0,0,1204901,release 3.0 first whole sign-off with --record: 52.29 mW (goal 59.9); 26 checks pass; bench coverage mutants gatesim fail on test=reset_lane where sign-off's Verilator build misses a lane driver clock edge (tool rows in signoff/pending); own checks pass
 r3-5,2026-12-27,846316c,bench,,,,,,,sign-off's bench on 3.0 tried again: reset_lane still fails; the same build passes with the kit's model of the clock root mux in place of sign-off's and fails with every other single change tried
+signoff-7,2026-12-27,846316c,signoff,0.424,0.000,0.093,0,0,1204901,release 3.0: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) ponrx_eco2 (31) ponrx_r2 (31) and ponrx_eco3 (31); SIGNOFF OPEN for ponrx_r3 (27 passed; bench coverage mutants gatesim open on the tool rows); own checks passed on all six databases; 1.0 to 2.1 DEFs identical to signoff-6; peak memory 39.8 GB with two runs
