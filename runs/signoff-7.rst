@@ -94,4 +94,11 @@ Hand-off
 --------
 
 ``make handoff HANDOFF_RUN=signoff-7`` built the 3.0 package in the same
-clone from the databases of this run.
+clone from the databases of this run, after the clone was brought to
+commit e54c721, which adds this record and changes no build input (a
+first try at 846316c stopped with ``CHECK FAIL hand-off: run signoff-7
+has no row in runs/runs.csv``). It took 4 minutes and wrote 14 views, 18
+reports and the manifest, which names run signoff-7 and the database of
+DEF 6a3f2bd2.... Its LEF check, the three SDC reads in the plain timer,
+the Gray checks and the negative runs of the floorplan, gate and ECO
+checks passed.
