@@ -335,3 +335,18 @@ r3-bench-netlist: $(R3)/design.json $(R3)/eco/ponrx.odb
 	done; \
 	check $(R3_BENCH)/netlist/poppy_lock_held_false_offset.log $(R3_NETLIST_BENCH_POPPY) +test=lock_held +false_offset \
 	    +period_ns=8.0; exit $$failed
+
+# The same runs on release 4.0's routed netlist
+R4_BENCH               := $(R4)/bench
+R4_NETLIST_BENCH_POPPY = poppy sim -nospecify --timescale 1ns/1ps --threads 4 $(CHECK_CELLS) \
+                         $(patsubst tb/%,$(R3_TREE)/tb/%,$(BENCH_TB)) $(R4)/eco/ponrx.v -DFUNCTIONAL --top ponrx_tb --seed 1
+
+.PHONY: r4-bench-netlist
+r4-bench-netlist: $(R3)/design.json $(R4)/eco/ponrx.odb
+	@mkdir -p $(R4_BENCH)/netlist
+	@$(BENCH_CHECK); \
+	for run in $(BENCH_RUNS) lock_held; do \
+	    check $(R4_BENCH)/netlist/poppy_$$run.log $(R4_NETLIST_BENCH_POPPY) +test=$$run +period_ns=8.0; \
+	done; \
+	check $(R4_BENCH)/netlist/poppy_lock_held_false_offset.log $(R4_NETLIST_BENCH_POPPY) +test=lock_held +false_offset \
+	    +period_ns=8.0; exit $$failed

@@ -160,3 +160,73 @@ define r3_power
 	    $(2) $(LAYPNR) -exit flow/r3/power.tcl > $(R3)/$(1)/power.log 2>&1 || { tail -30 $(R3)/$(1)/power.log; exit 1; }
 	@grep -E '^(activity|pins |Total|FIGURE)' $(R3)/$(1)/reports/power.txt
 endef
+
+# A release 4.0 stage: the 3.0 netlist laid out in build/r4, with 4.0's
+# settings read on top of 3.0's and 2.0's, and 4.0's constraints.
+# $(1) stage folder, $(2) script, $(3) log name
+R4_ENV = FLOW_BUILD=$(R4) NETLIST=$(R4_NETLIST) LAYOUT_SETTINGS=$(R4_SETTINGS) FUNC_SDC=$(R4_FUNC_SDC)
+
+define r4_stage
+	@mkdir -p $(R4)/$(1)
+	$(R4_ENV) $(LAYPNR) -exit $(2) > $(R4)/$(1)/$(3).log 2>&1 || { tail -30 $(R4)/$(1)/$(3).log; exit 1; }
+endef
+
+# A release 4.0 check script; $(3) sets its environment.
+# $(1) stage folder, $(2) script, $(3) variables
+define r4_check_stage
+	@mkdir -p $(R4)/$(1)
+	@$(R4_ENV) $(3) $(LAYPNR) -exit $(2) > $(R4)/$(1)/$(notdir $(basename $(2))).log 2>&1; \
+		status=$$?; grep -E '^(ok|MISS|    ) |^core |^die |^floorplan check|^Error' $(R4)/$(1)/$(notdir $(basename $(2))).log; exit $$status
+endef
+
+# A release 4.0 script whose exit status the caller reads.
+# $(1) log, $(2) script, $(3) variables
+define r4_script
+$(R4_ENV) $(3) $(LAYPNR) -exit $(2) > $(1) 2>&1
+endef
+
+# Release 2.0's capture stop check with 4.0's settings, one session a
+# corner. On any miss the files in $(4) are removed.
+# $(1) log folder under $(R4), $(2) corners, $(3) variables, $(4) files
+define r4_capture_check
+	@mkdir -p $(R4)/$(1)
+	@failed=""; \
+	for corner in $(2); do \
+	    log=$(R4)/$(1)/capture_check_$$corner.log; \
+	    $(R4_ENV) CAPTURE_CORNER=$$corner $(3) $(LAYPNR) -exit flow/r2/capture_check.tcl \
+	        > $$log 2>&1; status=$$?; \
+	    grep -E '^(MISS|FIGURE|CHECK|    )' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
+	        failed="$$failed $$corner"; \
+	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL capture check at $$corner ended without a verdict, see $$log"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then $(if $(4),rm -f $(4);) echo "capture stop check failed at$$failed"; exit 1; fi
+endef
+
+# Release 3.0's gate check after the tree with 4.0's settings.
+# $(1) stage folder, $(2) variables, $(3) files
+define r4_gate_check
+	@mkdir -p $(R4)/$(1)/reports
+	@failed=""; \
+	for corner in slow typical; do \
+	    log=$(R4)/$(1)/gate_check_$$corner.log; \
+	    $(R4_ENV) GATE_CORNER=$$corner GATE_REPORT=$(R4)/$(1)/reports/gates_$$corner.txt $(2) \
+	        $(LAYPNR) -exit flow/r3/gate_check.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(MISS|FIGURE|CHECK|    )' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then \
+	        failed="$$failed $$corner"; \
+	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL gate check at $$corner ended without a verdict, see $$log"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then $(if $(3),rm -f $(3);) echo "gate check failed at$$failed"; exit 1; fi
+endef
+
+# Release 4.0's power estimate on a stage's database.
+# $(1) stage folder, $(2) variables
+define r4_power
+	@mkdir -p $(R4)/$(1)/reports
+	@$(R4_ENV) POWER_LAYOUT=$(R4)/$(1)/ponrx.odb POWER_REPORT=$(R4)/$(1)/reports/power.txt \
+	    $(2) $(LAYPNR) -exit flow/r3/power.tcl > $(R4)/$(1)/power.log 2>&1 || { tail -30 $(R4)/$(1)/power.log; exit 1; }
+	@grep -E '^(activity|pins |Total|FIGURE)' $(R4)/$(1)/reports/power.txt
+endef

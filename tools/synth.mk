@@ -115,3 +115,15 @@ r3-eqcheck: $(R3)/$(R3_EQ_STAGE)/ponrx.odb $(R3)/synth/ponrx.v
 	$(call eqcheck_job,$(R3_EQ_DIR),$(R3)/$(R3_EQ_STAGE)/ponrx.v,$(R3)/synth/stages,$$(cat $(R3)/rtl.f))
 
 r3-equivalence: r3-eqcheck
+
+# Release 4.0's placed and routed netlists against release 3.0's RTL, with
+# the stages of 3.0's synthesis, which 4.0 lays out unchanged. R4_EQ_STAGE
+# names the database (place or eco).
+R4_EQ_STAGE ?= eco
+R4_EQ_DIR   := build/r4/eqcheck_$(R4_EQ_STAGE)
+
+.PHONY: r4-eqcheck r4-equivalence
+r4-eqcheck: $(R4)/$(R4_EQ_STAGE)/ponrx.odb $(R3)/synth/ponrx.v
+	$(call eqcheck_job,$(R4_EQ_DIR),$(R4)/$(R4_EQ_STAGE)/ponrx.v,$(R3)/synth/stages,$$(cat $(R3)/rtl.f))
+
+r4-equivalence: r4-eqcheck
