@@ -25,10 +25,10 @@ R3_TREE   := $(R3)/tree
 # the functional and shift modes only.
 CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
 
-# The hand-off is release 3.0's. Another release sets HANDOFF_BUILD to its
+# The hand-off is release 4.0's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
-HANDOFF_BUILD ?= build/r3
+HANDOFF_BUILD ?= build/r4
 HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
 LEF_NEGATIVE  := build/lef_negative
 
@@ -877,6 +877,303 @@ r3-negative: $(R3_ECO)/ponrx.odb $(R3_VIEWS)/ponrx_typical.lib
 
 
 
+# Release 4.0 layout
+# Release 3.0's netlist placed and routed again in the next chip's smaller
+# slot, in build/r4. The stages run 2.0's and 3.0's scripts with
+# flow/r4/settings.tcl read last: the outline and bands, release 3.0's pins
+# moved group by group onto the new edges, the density, tie sharing and the
+# spare grid of the new outline. Every mode's constraints get 4.0's clock
+# transition limit appended.
+R4            := build/r4
+R4_NETLIST    ?= $(R3)/synth/ponrx.v
+R4_SETTINGS   := flow/r4/settings.tcl
+R4_FUNC_SDC   := $(R4)/sdc/ponrx_func.sdc
+R4_SDC        := $(R4_FUNC_SDC) $(R4)/sdc/ponrx_shift.sdc $(R4)/sdc/ponrx_capture.sdc
+R4_CLOCK_SDC  := sdc/ponrx_r4_clock_transition.sdc
+R4_PIN_SOURCE ?= $(R3)/floorplan/ponrx.def
+R4_SETTING_FILES := flow/settings.tcl flow/r2/settings.tcl $(R3_SETTINGS) $(R4_SETTINGS)
+R4_STAGE_INPUTS := $(R4_SETTING_FILES) flow/r2/load.tcl flow/wire_rc.tcl $(R4_SDC)
+R4_CAPTURE_CORNERS := slow typical fast
+R4_CAPTURE_INPUTS := flow/r2/capture_check.tcl flow/r2/capture_timing.tcl
+
+$(R4_SDC): $(R4)/sdc/ponrx_%.sdc: sdc/ponrx_%.sdc $(R4_CLOCK_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+.PHONY: r4 r4-floorplan r4-scan r4-pdn r4-place r4-place-report r4-check-floorplan r4-check-floorplan-negative \
+	r4-cts r4-groute r4-route r4-eco r4-route-report r4-gds r4-views r4-image r4-breakdown r4-early
+r4: r4-place-report r4-check-floorplan r4-check-floorplan-negative r4-cts r4-eco r4-route-report \
+	r4-gds r4-views r4-image
+
+r4-floorplan: $(R4)/floorplan/ponrx.odb
+
+$(R4)/floorplan/inputs.sha256: $(R4_NETLIST) $(R4_PIN_SOURCE) $(R4_SETTING_FILES) flow/r4/floorplan.tcl FORCE
+	$(stamp)
+
+$(R4)/floorplan/ponrx.odb: $(R4)/floorplan/inputs.sha256
+	$(call r4_stage,floorplan,flow/r4/floorplan.tcl,floorplan)
+	@grep -E '^(pins:|row |netlist:)' $(R4)/floorplan/floorplan.log
+
+r4-scan: $(R4)/scan/ponrx.odb
+
+$(R4)/scan/inputs.sha256: $(R4)/floorplan/ponrx.odb flow/settings.tcl flow/scan_replace.tcl FORCE
+	$(stamp)
+
+$(R4)/scan/ponrx.odb: $(R4)/scan/inputs.sha256
+	$(call r4_stage,scan,flow/scan_replace.tcl,scan_replace)
+
+r4-pdn: $(R4)/pdn/ponrx.odb
+
+$(R4)/pdn/inputs.sha256: $(R4)/scan/ponrx.odb flow/settings.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(R4)/pdn/ponrx.odb: $(R4)/pdn/inputs.sha256
+	$(call r4_stage,pdn,flow/pdn.tcl,pdn)
+
+# Release 4.0 placement
+# Release 3.0's placement script: spares, balanced chains without a Gray
+# pointer at a segment's end, and every clock gate at its registers.
+r4-place: $(R4)/place/ponrx.odb
+
+$(R4)/place/inputs.sha256: $(R4)/pdn/ponrx.odb $(R4_FUNC_SDC) $(R4_SETTING_FILES) \
+		flow/r2/place.tcl flow/r2/spares.tcl flow/r2/scan_stitch.tcl flow/clock_domains.tcl flow/tie_share.tcl \
+		flow/r3/place.tcl flow/r3/gates.tcl FORCE
+	$(stamp)
+
+$(R4)/place/ponrx.odb: $(R4)/place/inputs.sha256
+	$(call r4_stage,place,flow/r3/place.tcl,place)
+	$(call sdc_match_check,$(R4:build/%=%)/place,place)
+	@grep '^gates:' $(R4)/place/place.log
+
+r4-place-report: $(R4)/place/reports/summary.txt
+
+$(R4)/place/report.sha256: $(R4)/place/ponrx.odb $(R4_FUNC_SDC) flow/settings.tcl flow/report_place.tcl \
+		flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R4)/place/reports/summary.txt: $(R4)/place/report.sha256
+	$(call r4_stage,place,flow/report_place.tcl,report_place)
+	$(call sdc_match_check,$(R4:build/%=%)/place,report_place)
+
+# floorplan, chain and spare check on the placed DEF, with 4.0's outline,
+# utilization and pin rules
+r4-check-floorplan: $(R4)/place/ponrx.odb
+	$(call r4_check_stage,place,flow/check_floorplan.tcl,LAYOUT_RELEASE=2.0)
+	@hash=$$(sha256sum $(R4)/place/ponrx.odb | cut -c1-16); \
+	    tail -n 1 $(R4)/place/READY 2>/dev/null | grep -q " $$hash$$" \
+	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R4)/place/READY
+
+# The 4.0 rules must reject release 3.0's placed DEF on its die area and
+# utilization. Its aspect (3.00) lies inside 4.0's range, so the aspect
+# rule is not seen failing here.
+R4_FLOORPLAN_NEGATIVE_SOURCE ?= $(R3)/place/ponrx.def
+R4_FLOORPLAN_NEGATIVE_MISSES := die.area utilization
+
+r4-check-floorplan-negative: $(R4_FLOORPLAN_NEGATIVE_SOURCE)
+	@mkdir -p $(R4)/place/negative
+	@if $(call r4_script,$(R4)/place/negative/check_floorplan_r3.log,flow/check_floorplan.tcl,\
+	    LAYOUT_RELEASE=2.0 CHECK_DEF=$(R4_FLOORPLAN_NEGATIVE_SOURCE)); then \
+	    echo "CHECK FAIL the 4.0 floorplan check passed release 3.0's placed DEF"; exit 1; fi
+	@failed=""; for rule in $(R4_FLOORPLAN_NEGATIVE_MISSES); do \
+	    grep -q "^MISS $$rule " $(R4)/place/negative/check_floorplan_r3.log || failed="$$failed $$rule"; \
+	done; \
+	grep '^MISS' $(R4)/place/negative/check_floorplan_r3.log; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL the 4.0 floorplan check did not miss:$$failed"; exit 1; fi; \
+	echo "CHECK PASS the 4.0 floorplan check rejects release 3.0's placed DEF"
+
+r4-early: $(R4)/place/ponrx.odb
+	signoff run signoff/ponrx_r4.toml --early $(R4)/place/ponrx.def --out build/signoff-r4-early
+
+# area breakdown of a routed database (run r4-1 read release 3.0's)
+BREAKDOWN_LAYOUT ?= $(R3)/eco/ponrx.odb
+BREAKDOWN_OUT    ?= $(R3)/breakdown
+
+r4-breakdown: $(BREAKDOWN_LAYOUT)
+	@mkdir -p $(BREAKDOWN_OUT)
+	BREAKDOWN_LAYOUT=$(BREAKDOWN_LAYOUT) BREAKDOWN_OUT=$(BREAKDOWN_OUT) $(LAYPNR) -exit flow/r4/breakdown.tcl \
+	    > $(BREAKDOWN_OUT)/breakdown.log 2>&1 || { tail -20 $(BREAKDOWN_OUT)/breakdown.log; exit 1; }
+	python3 flow/r4/gap_wires.py --def $(basename $(BREAKDOWN_LAYOUT)).def --macros $(BREAKDOWN_OUT)/macros.txt \
+	    --core "$$(cat $(BREAKDOWN_OUT)/core.txt)" > $(BREAKDOWN_OUT)/gap_wires.txt
+	@cat $(BREAKDOWN_OUT)/cells_by_class.txt $(BREAKDOWN_OUT)/bands.txt $(BREAKDOWN_OUT)/pins_by_edge.txt \
+	    $(BREAKDOWN_OUT)/gap_wires.txt
+	@head -12 $(BREAKDOWN_OUT)/repair_nets.txt
+
+
+# Release 4.0 trees, routing and views
+# Release 3.0's stages with 4.0's settings. The tree stage keeps its
+# database only when the capture stop check passes at every corner and
+# every new clock gate keeps release 3.0's rule. After global routing,
+# 4.0's clock step mends the clock nets that miss the clock transition
+# limit.
+r4-cts: $(R4)/cts/ponrx.odb
+
+$(R4)/cts/inputs.sha256: $(R4)/place/ponrx.odb $(R4_STAGE_INPUTS) $(R4_CAPTURE_INPUTS) $(ECO3)/synth/ponrx.v \
+		flow/r3/gates.tcl flow/clock_root.tcl flow/r2/cts.tcl tools/cts_hook.tcl flow/r3/gate_check.tcl FORCE
+	$(stamp)
+
+$(R4)/cts/ponrx.odb: $(R4)/cts/inputs.sha256
+	$(call r4_stage,cts,flow/r2/cts.tcl,cts)
+	$(call sdc_match_check,$(R4:build/%=%)/cts,cts)
+	@grep -E '^(branch|tree:|setup|hold)' $(R4)/cts/reports/summary.txt
+	$(call r4_capture_check,cts,$(R4_CAPTURE_CORNERS),CAPTURE_LAYOUT=$(R4)/cts/ponrx.odb,\
+		$(R4)/cts/ponrx.odb $(R4)/cts/ponrx.def $(R4)/cts/ponrx.v)
+	$(call r4_gate_check,cts,GATE_LAYOUT=$(R4)/cts/ponrx.odb,$(R4)/cts/ponrx.odb $(R4)/cts/ponrx.def $(R4)/cts/ponrx.v)
+
+r4-groute: $(R4)/groute/ponrx.odb
+
+$(R4)/groute/inputs.sha256: $(R4)/cts/ponrx.odb $(R4_STAGE_INPUTS) flow/r2/global_route.tcl flow/r4/clock_slew.tcl FORCE
+	$(stamp)
+
+$(R4)/groute/ponrx.odb: $(R4)/groute/inputs.sha256
+	$(call r4_stage,groute,flow/r2/global_route.tcl,global_route)
+	$(call sdc_match_check,$(R4:build/%=%)/groute,global_route)
+	$(call r4_stage,groute,flow/r4/clock_slew.tcl,clock_slew)
+	@grep -v '^  miss' $(R4)/groute/reports/clock_slew.txt
+
+r4-route: $(R4)/route/ponrx.odb
+
+$(R4)/route/inputs.sha256: $(R4)/groute/ponrx.odb $(R4_STAGE_INPUTS) flow/r2/route.tcl FORCE
+	$(stamp)
+
+$(R4)/route/ponrx.odb: $(R4)/route/inputs.sha256
+	$(call r4_stage,route,flow/r2/route.tcl,route)
+	$(call sdc_match_check,$(R4:build/%=%)/route,route)
+
+# The ECO stage is release 3.0's: repair on the extracted routed database,
+# failing on any slew, capacitance or fanout miss that the timer still
+# prints.
+r4-eco: $(R4)/eco/ponrx.odb
+
+$(R4)/eco/inputs.sha256: $(R4)/route/ponrx.odb $(R4_STAGE_INPUTS) $(R4_CAPTURE_INPUTS) flow/r3/eco.tcl FORCE
+	$(stamp)
+
+$(R4)/eco/ponrx.odb: $(R4)/eco/inputs.sha256
+	$(call r4_stage,eco,flow/r3/eco.tcl,eco)
+	$(call sdc_match_check,$(R4:build/%=%)/eco,eco)
+	@cat $(R4)/eco/reports/summary.txt
+	@touch $(R4)/eco/ponrx.odb $(R4)/eco/ponrx.def $(R4)/eco/ponrx.v $(R4)/eco/reports/ponrx.spef
+	$(call r4_capture_check,eco,$(R4_CAPTURE_CORNERS),\
+		CAPTURE_LAYOUT=$(R4)/eco/ponrx.odb CAPTURE_SPEF=$(R4)/eco/reports/ponrx.spef,\
+		$(R4)/eco/ponrx.odb $(R4)/eco/ponrx.def $(R4)/eco/ponrx.v)
+
+r4-route-report: $(R4)/route/reports/summary.txt
+
+$(R4)/route/report.sha256: $(R4)/route/ponrx.odb $(R4_STAGE_INPUTS) flow/r2/report_route.tcl flow/cell_origins.tcl FORCE
+	$(stamp)
+
+$(R4)/route/reports/summary.txt: $(R4)/route/report.sha256
+	$(call r4_stage,route,flow/r2/report_route.tcl,report_route)
+	$(call sdc_match_check,$(R4:build/%=%)/route,report_route)
+
+r4-gds: $(R4)/gds/ponrx.gds
+
+$(R4)/gds/ponrx.gds: $(R4)/eco/ponrx.odb flow/gds.py
+	@mkdir -p $(R4)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(R4)/eco/ponrx.def --out $@ > $(R4)/gds/gds.log 2>&1 \
+		|| { tail -20 $(R4)/gds/gds.log; exit 1; }
+
+r4-views: $(foreach corner,$(VIEW_CORNERS),$(R4)/views/ponrx_$(corner).lib) \
+	$(R4)/views/ponrx_func.sdc $(R4)/views/ponrx_shift.sdc $(R4)/views/ponrx_capture.sdc
+
+$(R4)/views/ponrx_func_model.sdc: $(R4_FUNC_SDC)
+	@mkdir -p $(R4)/views
+	grep -v '^set_driving_cell' $< > $@
+
+$(R4)/views/ponrx_%.lib: $(R4)/eco/ponrx.odb $(R4)/views/ponrx_func_model.sdc flow/settings.tcl flow/wire_rc.tcl flow/views.tcl
+	$(call view_stage,$*,$(R4))
+
+$(R4)/views/ponrx_func.sdc $(R4)/views/ponrx_shift.sdc $(R4)/views/ponrx_capture.sdc: $(R4)/views/ponrx_%.sdc: \
+		$(R4)/views/ponrx_typical.lib sdc/ponrx_%.sdc $(R4_CLOCK_SDC) flow/settings.tcl flow/mode_sdc.tcl
+	$(call mode_sdc_stage,$*,$(R4))
+	cat $(R4_CLOCK_SDC) >> $@
+
+r4-image: $(R4)/route/ponrx_routed.png
+
+$(R4)/route/ponrx_routed.png: $(R4)/eco/ponrx.odb flow/routed_image.tcl
+	@mkdir -p $(R4)/route
+	FLOW_BUILD=$(R4) $(call image_stage,$(R4:build/%=%)/route,routed_image)
+
+# Power estimates of the placed and tree databases, as for release 3.0
+.PHONY: r4-power
+r4-power: $(R4)/place/ponrx.odb $(R4)/cts/ponrx.odb flow/r3/power.tcl flow/r3/gates.tcl $(POWER_ACTIVITY)
+	$(call r4_power,place,POWER_ACTIVITY=$(POWER_ACTIVITY))
+	$(call r4_power,cts,POWER_TREE=1 POWER_ACTIVITY=$(POWER_ACTIVITY))
+
+
+# Release 4.0 checks
+# Every check of 3.0 that reads the layout, on the 4.0 database: clocks in
+# three modes with 4.0's constraints and test clock balance windows derived
+# from the 4.0 database, Gray buses, scan_en settle, the four-state reset
+# run and the scan shift through all eight chains on the routed netlist,
+# the floorplan with 4.0's outline rules, the timestamp with the layout's
+# latencies, the LEF, the trial top, the sign-off bench on the routed
+# netlist and the clock transition check. The clock and Gray checks run on
+# the kit's Liberty and on the flow's copy, as for 3.0. The checks that
+# read only the RTL (the port traces against 2.1, the bench in four states,
+# the gate mutants, the close bench, realignment and the RTL timestamp)
+# are 3.0's, since 4.0 keeps 3.0's sources, and run in make r3-checks.
+R4_CHECK_BUILD     ?= $(R4)/checks
+R4_ECO             ?= $(R4)/eco
+R4_VIEWS           ?= $(R4)/views
+R4_BALANCE_WINDOWS ?= signoff/scripts/balance_windows_r4.txt
+R4_FLOW_LIBERTY    := $(R4_CHECK_BUILD)/flow_liberty
+R4_CLOCK_MODES     := func:$(R4_FUNC_SDC) shift:$(R4)/sdc/ponrx_shift.sdc capture:$(R4)/sdc/ponrx_capture.sdc
+R4_LAYOUT          := ODB=$(R4_ECO)/ponrx.odb DEF= NETLIST=$(R4_ECO)/ponrx.v CHECK_BUILD=$(R4_CHECK_BUILD) \
+                      SCAN_CHAINS=$(R4)/place/scan_chains.txt BALANCE_WINDOWS=$(R4_BALANCE_WINDOWS) \
+                      FUNC_SDC=$(R4_FUNC_SDC) SHIFT_SDC=$(R4)/sdc/ponrx_shift.sdc CAPTURE_SDC=$(R4)/sdc/ponrx_capture.sdc
+
+.PHONY: r4-balance-windows r4-checks r4-check-floorplan-routed r4-liberty-figures
+
+r4-balance-windows: $(R4_ECO)/ponrx.odb $(R4_SDC)
+	$(MAKE) --no-print-directory balance-windows ODB=$(R4_ECO)/ponrx.odb DEF= CHECK_BUILD=$(R4_CHECK_BUILD) \
+	    CAPTURE_SDC=$(R4)/sdc/ponrx_capture.sdc BALANCE_WINDOWS_OUT=$(R4_BALANCE_WINDOWS)
+
+# floorplan, chain, spare, outline and pin check on the routed DEF
+r4-check-floorplan-routed:
+	@mkdir -p $(R4_CHECK_BUILD)
+	@$(call r4_script,$(R4_CHECK_BUILD)/check_floorplan.log,flow/check_floorplan.tcl,\
+	    LAYOUT_RELEASE=2.0 CHECK_DEF=$(R4_ECO)/ponrx.def CHECK_ROUTED=1); status=$$?; \
+	grep -E '^(ok|MISS|    ) |^core |^floorplan check|^Error' $(R4_CHECK_BUILD)/check_floorplan.log; exit $$status
+
+r4-liberty-figures:
+	@mkdir -p $(R4_CHECK_BUILD)
+	@tclsh signoff/scripts/liberty_figures.tcl $(R4_CHECK_BUILD) $(R4_FLOW_LIBERTY) > $(R4_CHECK_BUILD)/liberty_figures.txt; \
+	    status=$$?; cat $(R4_CHECK_BUILD)/liberty_figures.txt; exit $$status
+
+# Every 4.0 addition on a bad input: the floorplan check on 3.0's placed
+# DEF, the clock transition check, and the kept verdicts' digest check.
+.PHONY: r4-negative
+r4-negative:
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 4.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run floorplan-negative r4-check-floorplan-negative; \
+	run clock-transition-negative check-clock-transition-negative; \
+	run kept-verdicts-negative kept-verdicts-negative; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.0 negative checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 4.0 negative checks"
+
+r4-checks: $(R4_ECO)/ponrx.odb $(R3)/design.json $(R4_VIEWS)/ponrx_typical.lib $(R3_TIMESTAMP_TB) $(R4_SDC)
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 4.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run own-checks own-checks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" $(call R3_LIBERTY,kit); \
+	run clocks-flow-liberty check-clocks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" CHECK_BUILD=$(R4_FLOW_LIBERTY) \
+	    $(call R3_LIBERTY,flow); \
+	run gray-flow-liberty check-gray $(R4_LAYOUT) CHECK_BUILD=$(R4_FLOW_LIBERTY) $(call R3_LIBERTY,flow); \
+	run liberty-figures r4-liberty-figures; \
+	run clock-transition check-clock-transition; \
+	run scan-skew check-scan-skew $(R4_LAYOUT); \
+	run floorplan r4-check-floorplan-routed; \
+	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(R4)/timestamp_layout \
+	    TIMESTAMP_LAYOUT_ODB=$(R4_ECO)/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(R4_ECO)/reports/ponrx.spef \
+	    TIMESTAMP_TB=$(R3_TIMESTAMP_TB) TIMESTAMP_RTL="$(R3_TIMESTAMP_RTL)"; \
+	run lef check-lef HANDOFF_VIEWS=$(R4_VIEWS); \
+	run trial-top trial-top TRIAL_VIEWS=$(R4_VIEWS) TRIAL_TOP=$(R4_CHECK_BUILD)/trial_top \
+	    TRIAL_DIR=$(R4_CHECK_BUILD)/trial_top; \
+	run bench-netlist r4-bench-netlist; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.0 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 4.0 checks"
+
+
 # Release 2.0
 # A new place and route of release 1.1's netlist with release 1.2's
 # constraints, in build/r2. The floorplan, scan replacement and power grid
@@ -1354,7 +1651,10 @@ checks: check-realign check-timestamp check-timestamp-layout
 # patch is applied and its sources synthesized, its layout goes through
 # placement with the floorplan and chain checks, its placed netlist is
 # proved equal to its RTL, its lock, design and early sign-off checks run,
-# and its close bench runs in the simulator.
+# and its close bench runs in the simulator. Release 4.0's layout goes
+# through placement with its floorplan check and that check's run on 3.0's
+# placed DEF, its placed netlist is proved equal to 3.0's RTL, and its
+# lock, design and early sign-off checks run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -1377,14 +1677,23 @@ ci:
 	signoff run signoff/ponrx_r3.toml --only lock,design --out build/signoff-ci-r3
 	signoff run signoff/ponrx_r3.toml --early build/r3/place/ponrx.def --out build/signoff-r3-early
 	$(MAKE) r3-close-bench
+	$(MAKE) r4-place-report r4-check-floorplan r4-check-floorplan-negative
+	$(MAKE) r4-equivalence R4_EQ_STAGE=place
+	signoff run signoff/ponrx_r4.toml --only lock,design --out build/signoff-ci-r4
+	signoff run signoff/ponrx_r4.toml --early build/r4/place/ponrx.def --out build/signoff-r4-early
 
 # whole sign-off
-# Releases 1.0 to 3.0 are built first: 1.0 through GDS and the hand-off
+# Releases 1.0 to 4.0 are built first: 1.0 through GDS and the hand-off
 # views, the 1.1 and 1.2 ECOs on it, 2.0's new layout, the 2.1 metal fix
-# on it and 3.0's new layout. Then the sign-off command runs on the six
-# configurations, seven threads a run and at most SIGNOFF_SLOTS runs at a
-# time, in the background, while the project's own checks run on all six
+# on it, 3.0's new layout and 4.0's. Releases 1.0 to 2.1 keep the SIGNOFF
+# PASS of run signoff-7, so make kept-verdicts and its negative runs go
+# first, and the target stops there if a file that the sign-off command
+# read for them in that run has changed since. The command then runs on
+# 3.0 and 4.0, seven threads a run and at most SIGNOFF_SLOTS runs at a
+# time, in the background, while the project's own checks run on all seven
 # databases.
+# make signoff-all runs the command on all seven configurations instead
+# (about 5 h 45 min at two at a time).
 # Two runs peaked at 35.5 GB of the machine's 47 GB (run signoff-4), and
 # three at once ran out of memory (run eco-3), so two is the default. The
 # recipe starts runs even under make -n, as any recipe that calls make.
@@ -1393,16 +1702,19 @@ ci:
 # counts, not OPEN. Every step runs, and the target fails at the end if any
 # of them failed.
 SIGNOFF_SLOTS ?= 2
-SIGNOFF_RUNS := ponrx:signoff ponrx_eco1:signoff-eco1 ponrx_r2:signoff-r2 ponrx_eco2:signoff-eco2 ponrx_eco3:signoff-eco3 \
-	ponrx_r3:signoff-r3
+SIGNOFF_RUNS := ponrx_r3:signoff-r3 ponrx_r4:signoff-r4
+SIGNOFF_ALL_RUNS := ponrx:signoff ponrx_eco1:signoff-eco1 ponrx_r2:signoff-r2 ponrx_eco2:signoff-eco2 \
+	ponrx_eco3:signoff-eco3 $(SIGNOFF_RUNS)
 
-.PHONY: signoff
-signoff: eco gds views eco1 eco2 r2 eco3 r3
+# sign-off runs and own checks
+# $(1) lists the runs as configuration:output folder, $(2) the verdicts
+# kept from an earlier run.
+define signoff_runs
 	@failed=""; \
 	( while :; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3, $$7}')"; sleep 15; done ) \
 	    > build/signoff-memory.log 2>&1 & sampler=$$!; \
 	( started=""; \
-	  for run in $(SIGNOFF_RUNS); do \
+	  for run in $(1); do \
 	      while :; do \
 	          alive=0; for pid in $$started; do kill -0 $$pid 2>/dev/null && alive=$$((alive + 1)); done; \
 	          [ $$alive -lt $(SIGNOFF_SLOTS) ] && break; sleep 20; \
@@ -1417,21 +1729,105 @@ signoff: eco gds views eco1 eco2 r2 eco3 r3
 	$(MAKE) r2-checks || failed="$$failed checks-2.0"; \
 	$(MAKE) eco3-checks || failed="$$failed checks-2.1"; \
 	$(MAKE) r3-checks || failed="$$failed checks-3.0"; \
+	$(MAKE) r4-checks || failed="$$failed checks-4.0"; \
 	wait $$runs; \
 	kill $$sampler; \
-	for run in $(SIGNOFF_RUNS); do \
+	for run in $(1); do \
 	    cat build/$${run#*:}.log; \
 	    grep -q '^SIGNOFF PASS' build/$${run#*:}.log || failed="$$failed $${run%%:*}-not-pass"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all six configurations and every own check passed"
+	echo "make $@: verdicts $(2)"; \
+	echo "make $@: sign-off run now on $(foreach run,$(1),$(firstword $(subst :, ,$(run))))"; \
+	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
+	echo "make $@: every sign-off run passed, and every own check of the seven releases"
+endef
+
+.PHONY: signoff signoff-all
+signoff: eco gds views eco1 eco2 r2 eco3 r3 r4
+	@$(MAKE) kept-verdicts || { echo "make signoff failed: the inputs of $(KEPT_VERDICT_CONFIGS) differ from run" \
+	    "$(KEPT_VERDICT_RUN)'s (above), so their verdicts cannot be kept; make signoff-all runs them all"; exit 1; }
+	@$(MAKE) kept-verdicts-negative || { echo "make signoff failed: the kept-verdict check missed a changed input"; exit 1; }
+	$(call signoff_runs,$(SIGNOFF_RUNS),$(KEPT_VERDICT_SUMMARY))
+
+signoff-all: eco gds views eco1 eco2 r2 eco3 r3 r4
+	$(call signoff_runs,$(SIGNOFF_ALL_RUNS),kept from an earlier run: none)
+
+# kept verdicts
+# Releases 1.0 to 2.1 keep the SIGNOFF PASS of run signoff-7 only while
+# every file that the sign-off command reads for them, and its version, are
+# as they were in that run. The list holds their sha256, with each
+# configuration's rows of the pending lists and of runs/signoff.csv, which
+# the command reads too. make kept-verdict-digests writes it only from a
+# build whose routed DEFs are signoff-7's.
+# A GDS file is digested with its dates cleared, because every write stamps
+# them and a rebuilt GDS differs from signoff-7's in those bytes alone.
+KEPT_VERDICT_RUN     := signoff-7
+KEPT_VERDICT_CONFIGS := ponrx ponrx_eco1 ponrx_eco2 ponrx_r2 ponrx_eco3
+KEPT_VERDICT_DEFS    := ponrx=c51749bc ponrx_eco1=569f3330 ponrx_eco2=ee271609 ponrx_r2=417c3074 ponrx_eco3=5f5acaf9
+KEPT_VERDICT_LIST    := signoff/kept_verdicts.sha256
+KEPT_VERDICT_SUMMARY  = kept from run $(KEPT_VERDICT_RUN) with identical inputs: $(KEPT_VERDICT_CONFIGS)
+KEPT_VERDICTS_BUILD  ?= build/r4-inputs
+INPUT_DIGESTS = $(PYTHON_EXE) signoff/scripts/input_digests.py \
+	--tree $(ECO1)/design.json "$(ECO1_PATCHES)" \
+	--tree $(ECO3)/design.json "$(ECO1_PATCHES) $(ECO3_PATCHES)" \
+	--tree $(R3)/design.json "$(ECO1_PATCHES) $(ECO3_PATCHES) $(R3_PATCH)"
+
+.PHONY: kept-verdict-digests kept-verdicts kept-verdicts-negative
+kept-verdict-digests:
+	$(INPUT_DIGESTS) --run $(KEPT_VERDICT_RUN) $(addprefix --def-prefix ,$(KEPT_VERDICT_DEFS)) \
+	    --out $(KEPT_VERDICT_LIST) $(KEPT_VERDICT_CONFIGS:%=signoff/%.toml)
+
+kept-verdicts:
+	$(INPUT_DIGESTS) --check $(KEPT_VERDICT_LIST) $(KEPT_VERDICT_CONFIGS:%=signoff/%.toml)
+
+# The check must fail on a copy of the functional SDC with a clock
+# transition limit added, digested in place of the real one, and name that
+# file in every configuration and nothing else. The list writer must stop
+# on a key that it does not know and on a file that it cannot read, in
+# copies of release 1.0's configuration.
+KEPT_VERDICT_NEGATIVE := $(KEPT_VERDICTS_BUILD)/negative
+
+# $(1) names the case, $(2) is the command, and $(3) matches the $(4) lines
+# that must name the fault.
+define kept_verdicts_caught
+	@$(2) > $(KEPT_VERDICT_NEGATIVE)/$(1).log 2>&1; status=$$?; cat $(KEPT_VERDICT_NEGATIVE)/$(1).log; \
+	named=$$(grep -c -E '$(3)' $(KEPT_VERDICT_NEGATIVE)/$(1).log); \
+	other=$$(grep -E '^(DIFFERS|MISSING|NEW|NOT READ) ' $(KEPT_VERDICT_NEGATIVE)/$(1).log | grep -c -v -E '$(3)'); \
+	if [ $$status -ne 0 ] && grep -q '^CHECK FAIL' $(KEPT_VERDICT_NEGATIVE)/$(1).log \
+	    && [ $$named -eq $(4) ] && [ $$other -eq 0 ]; then \
+	    echo "CHECK PASS kept-verdicts negative run $(1): caught"; \
+	else \
+	    echo "CHECK FAIL kept-verdicts negative run $(1): exit $$status, $$named of $(4) lines naming it, $$other others"; \
+	    exit 1; \
+	fi
+endef
+
+KEPT_VERDICT_CHANGED_SDC = $(INPUT_DIGESTS) --check $(KEPT_VERDICT_LIST) \
+	--substitute sdc/ponrx_func.sdc=$(KEPT_VERDICT_NEGATIVE)/ponrx_func.sdc $(KEPT_VERDICT_CONFIGS:%=signoff/%.toml)
+KEPT_VERDICT_UNKNOWN_KEY = $(INPUT_DIGESTS) --out $(KEPT_VERDICT_NEGATIVE)/unknown_key.sha256 \
+	$(KEPT_VERDICT_NEGATIVE)/unknown_key.toml
+KEPT_VERDICT_MISSING_DEF = $(INPUT_DIGESTS) --out $(KEPT_VERDICT_NEGATIVE)/missing_def.sha256 \
+	$(KEPT_VERDICT_NEGATIVE)/missing_def.toml
+
+kept-verdicts-negative:
+	rm -rf $(KEPT_VERDICT_NEGATIVE)
+	mkdir -p $(KEPT_VERDICT_NEGATIVE)
+	cp sdc/ponrx_func.sdc $(KEPT_VERDICT_NEGATIVE)/ponrx_func.sdc
+	echo "set_max_transition -clock_path 0.150 [all_clocks]" >> $(KEPT_VERDICT_NEGATIVE)/ponrx_func.sdc
+	cp signoff/ponrx.toml $(KEPT_VERDICT_NEGATIVE)/unknown_key.toml
+	printf '\n[decks]\nown = "%s/own.drc"\n' $(KEPT_VERDICT_NEGATIVE) >> $(KEPT_VERDICT_NEGATIVE)/unknown_key.toml
+	sed 's|^def = .*|def = "$(KEPT_VERDICT_NEGATIVE)/absent.def"|' signoff/ponrx.toml > $(KEPT_VERDICT_NEGATIVE)/missing_def.toml
+	$(call kept_verdicts_caught,changed_sdc,$(KEPT_VERDICT_CHANGED_SDC),^DIFFERS [a-z0-9_]+ sdc/ponrx_func.sdc$$,$(words $(KEPT_VERDICT_CONFIGS)))
+	$(call kept_verdicts_caught,unknown_key,$(KEPT_VERDICT_UNKNOWN_KEY),^CHECK FAIL input digests: key decks.own of,1)
+	$(call kept_verdicts_caught,missing_def,$(KEPT_VERDICT_MISSING_DEF),^MISSING missing_def $(KEPT_VERDICT_NEGATIVE)/absent.def:,1)
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The package is release 3.0's, with the chain
+# one folder, with a manifest. The package is release 4.0's, with the chain
 # list and spare cell list of its placement and the RTL timestamp reports of
-# its sources. The reports are collected, not rerun, so run make r3-checks
-# (or make signoff) first. Each mode's SDC is read in plain
+# its sources, which are release 3.0's. The reports are collected, not
+# rerun, so run make r3-checks and make r4-checks (or make signoff) first.
+# Each mode's SDC is read in plain
 # sta with the hand-off netlist, SPEF and Liberty, since the chip reads it
 # there.
 HANDOFF ?= build/handoff
@@ -1449,7 +1845,7 @@ HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard 
 STA ?= sta
 
 .PHONY: handoff
-handoff: r3 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
+handoff: r4 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/

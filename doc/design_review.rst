@@ -1166,6 +1166,172 @@ settled; the others are the review's findings.
        nothing is gated for it.
      - a probe in the workload run of the review
 
+Review of release 4.0
+=====================
+
+Release 4.0 lays out release 3.0's design again in the next chip's smaller
+slot, with a die of at most 2,720,000 um2 (specification, Release 4.0
+outline). The review had no part in the plan and worked from the
+requirements, the plan with its settings, floorplan script, floorplan
+rules, constraints and sign-off configuration, the breakdown of 3.0's
+routed layout (run r4-1) and the kit's LEF and Liberty. It recomputed the
+die, core, bands, gaps, pin windows and spare grid from sites and rows,
+counted the nets that cross each gap in 3.0's routed DEF by where their
+pins sit, read the clock cells' transition tables at slow and typical and
+the clock pin slews of run r4-5's routed database at both corners, and ran
+4.0's floorplan check on 3.0's placed DEF and the kept-verdicts check on
+the plan's tree. The die (2,719,734 um2 at aspect 3.02), the band heights,
+the gaps of 246.56 and 246.40 um, the pin windows, the 96 spare groups, the
+densities of the lane band (70.0%) and spine (70.8%) with 3.0's cells, the
+insertion bound of 2.558 ns and the power margin of 1.01 mW hold. The first
+seven rows are cases that the work order had already settled, and the
+others are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - On a core that fits the slot (about 1.707 mm2 outside the macros),
+       3.0's cells sit at about 65% placed and 71% routed, more once the
+       halos and pin bands are taken off. The floorplan check's window of
+       52% within 5 points and the placement density of 0.60 would stop
+       the first placement, and 3.0 at 58% already had 321 gcell edges
+       over their adjusted capacity (run r3-3).
+     - serious
+     - The 52% stays with releases 1.0 to 3.0. 4.0 holds its placed
+       figure to 66% within 5 points and places at a target density of
+       0.76. Congestion is read on the first global route before the
+       outline is fixed.
+     - 4.0's floorplan check and its negative run on 3.0's placed DEF
+       (53.6%); the density in 4.0's settings. The congestion reading of
+       the first global route is open, since no run records it yet.
+   * - A core of 2.84 x 0.93 mm rounds up to whole sites and rows and,
+       with the margins, to a die of 2,735,438 um2, over the goal.
+     - serious
+     - The goal holds after rounding. 5,930 sites by 245 rows give a core
+       of 2846.40 x 926.10 um and a die of 2866.56 x 948.78 um
+       (2,719,734 um2, aspect 3.02).
+     - the die area rule of 4.0's floorplan check; the die_area_um2 goal
+       of ponrx_r4
+   * - Keeping 1.0 to 2.1's verdicts because their DEFs are identical lets
+       a stale pass stand when a shared constraint, configuration, source
+       or the sign-off version changes.
+     - serious
+     - make signoff stops unless every file that the sign-off command
+       reads for 1.0 to 2.1, their pending and record rows and the
+       sign-off version are those of run signoff-7. make signoff-all runs
+       the command on all seven.
+     - ``make kept-verdicts`` (signoff/scripts/input_digests.py against
+       signoff/kept_verdicts.sha256) and its negative runs (a functional
+       SDC with a clock transition limit, an unknown key, a missing DEF)
+   * - Figures taken from other layouts: 3.0 has 2.077 mm2 outside the
+       macros and a spine of 418.68 um, and 9,831 repair buffers is 2.1's
+       count.
+     - minor
+     - Taken from 3.0's routed layout: 9,777 repair buffers (setup 8,096,
+       fanout 1,439, slew 237, capacitance 5).
+     - the breakdown of run r4-1 (``make r4-breakdown``)
+   * - The 2% power margin is about 1 mW, less than a tree's buffer choice
+       has moved power before (2.0's cost 1.82 mW).
+     - minor
+     - The goal is 53.3 mW, 3.0's 52.29 mW plus 2%, and the plan no longer
+       says that none of 3.0's saving is given back. The tree stage's
+       estimate is read against 3.0's at the same stage before routing.
+     - ``make r4-power`` against 3.0's 50.45 mW (run r3-3), and the
+       power_mw goal of ponrx_r4. 4.0's estimate is open.
+   * - The inherited bench fault may never reduce to a small case, or may
+       be the design's.
+     - minor
+     - The search is time-boxed. A small case outside the design is kept
+       in a run record, a cause in the design is fixed by a patch for 4.0
+       with the port traces compared again, and otherwise 4.0 goes on
+       with tool rows of its own.
+     - the two-hour reduction of run r4-2 (tests/cases/missed_edge)
+   * - Area cuts in the shared synthesis or tie scripts would change the
+       older releases' DEFs.
+     - minor
+     - Every 4.0 change is in files of its own, and tie sharing and spares
+       are settings read only by 4.0's build.
+     - flow/r4/, signoff/ponrx_r4.toml, signoff/ponrx_r4_block.toml and
+       sdc/ponrx_r4_clock_transition.sdc; ``make kept-verdicts``
+   * - The specification is among the files that the sign-off command
+       reads for every configuration (each design.json names it), and the
+       4.0 outline is a new section of it. With the plan in the tree,
+       ``make kept-verdicts`` reports the specification as changed for all
+       five kept configurations, so make signoff stops at its first step,
+       and every later edit of the specification does the same.
+     - serious
+     - Either the specification stays as in run signoff-7 while 1.0 to 2.1
+       keep their verdicts, with 4.0's outline and results in a document
+       that only 3.0's and 4.0's configurations read, or every change of
+       the specification is followed by make signoff-all. The list writer
+       takes every committed input from the kept run's commit (846316c)
+       rather than from the working tree, so that writing the list again
+       cannot take in a change.
+     - ``make kept-verdicts``, which fails now. The choice of fix is open.
+   * - ``make r4-check-floorplan-negative`` wants 3.0's placed DEF to miss
+       the die area, aspect range and utilization rules. 3.0's core is
+       3000.96 x 1001.70 um, aspect 3.00, inside 2.8 to 3.2, so only the
+       die area (3,094,775 um2) and utilization (53.6%) miss, the negative
+       run fails and make r4 stops. The aspect rule has no input on which
+       it is seen to fail.
+     - serious
+     - The negative run expects the die area and utilization misses from
+       3.0's DEF. The aspect rule is run on a bad input of its own, for
+       example 3.0's DEF with the aspect range set to 3.1 to 3.2.
+     - ``make r4-check-floorplan-negative``, open until its list changes
+   * - The gaps of row S are budgeted on raw tracks (1,180 nets in 1,026
+       tracks a layer, 58%). The global router gives Metal2 35% and Metal4
+       85% of their tracks (the flow's layer adjustments), so a 246.5 um
+       gap offers about 616 vertical tracks. 3.0's 1,180 crossing nets take
+       96% of the two gaps' 1,231, and the west gap's 626 (run r4-1) are
+       over its 616. Of these nets, 259 (west) and 309 (east) have pins on
+       both sides of the row and must cross it in any placement. The rest
+       have pins in the gap or on one side only, and scaled to the
+       narrower gap they leave the west gap at about 87%, against 77% in
+       3.0.
+     - minor
+     - The router has raw tracks left under the adjustments, and 3.0's
+       overflow routed clean. The plan states the gap budget on adjusted
+       tracks and reads the first global route's overflow gap by gap. If
+       row S overflows, cells are kept out of its gaps or Metal2's
+       adjustment is lowered over the gaps alone.
+     - the first global route of 4.0, read by gap; open, since no run
+       records it yet
+   * - The clock transition limit is 150 ps at typical carried to slow by
+       the cells' ratio (rise 1.53 to 1.55 near 150 ps, fall 1.60 to
+       1.65). Sign-off's 150 ps applies at registers' clock pins, where
+       that ratio holds (1.50 to 1.66 in run r4-5), but the limit binds on
+       the long nets of the upper levels. There wire resistance is the
+       same at both corners and capacitance differs by 1.12, and in run
+       r4-5 the worst buffer inputs read 0.245 to 0.325 ns at slow and
+       0.197 to 0.266 ns at typical, a ratio of 1.20 to 1.34. At such a
+       pin 0.220 ns at slow stands for about 165 to 185 ps at typical, so
+       the 11 ps under 231 ps are no room for the wires, and the limit is
+       looser there than sign-off's figure would be.
+     - minor
+     - No sign-off figure moves, because register clock pins read at most
+       0.117 ns at typical in run r4-5. The derivation keeps 0.220 ns
+       from the cells' ratio as a bound on the tree, and says that it
+       holds sign-off's figure at register pins only.
+     - 4.0's clock transition check, every pin at each corner and mode;
+       sign-off's clock slew at register pins
+   * - Three of 3.0's figures in the plan differ from its layout. Row S
+       starts at 211.68 um, so the lane band is 200.34 um and 573,085 um2
+       lies outside the link table (58.4% of it held by cells), not 201.60
+       um and 577,000 um2. The REPORT group spans 286.08 um (1930.08 to
+       2216.16 um), not 303.7 um. The die is 3,094,775 um2, not 3,094,786.
+     - minor
+     - The plan takes the measured figures. None changes a conclusion, as
+       the lane band stays at the spine's density and the REPORT group is
+       still spread.
+     - the breakdown of run r4-1; 3.0's floorplan DEF; die_area_um2 of
+       run signoff-7
+
 Known limits
 ============
 

@@ -833,6 +833,250 @@ tests, realignment, the proofs, equivalence and the mutants run on the 3.0
 sources.
 
 
+Release 4.0 outline
+===================
+
+Release 4.0 is release 3.0's design placed and routed again for the next
+chip, which gives the block a slot of at most 2.72 mm2. The RTL, the
+testbench and the synthesized netlist are release 3.0's, and the ports,
+their edges and their order along each edge, the three modes, the eight
+scan chains, the power grid and the 150 um spare grid keep 3.0's rules.
+The die shrinks from 3,094,775 um2 to 2,719,734 um2, 12% less.
+
+Where the area goes
+-------------------
+
+Release 3.0's routed cells take 1,204,901 um2, 58.0% of its 2.077 mm2 of
+core outside the macros. The table groups them by class (run r4-1, on 3.0's
+routed database). About 190,000 um2 of it is added by the layout flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Share
+   * - flip-flops: queue manager (6,833), REPORT extractor (1,710),
+       statistics (1,289), lanes (456 each), register bridge (174), time
+       base (64), core reset (2)
+     - 11,896
+     - 755,792
+     - 62.7%
+   * - combinational logic
+     - 27,103
+     - 252,022
+     - 20.9%
+   * - repair buffers: setup 8,096, fanout 1,439, slew 237, capacitance 5
+     - 9,777
+     - 72,525
+     - 6.0%
+   * - clock tree buffers (6,057) and scan_clk branch buffers (12)
+     - 6,069
+     - 63,072
+     - 5.2%
+   * - tie cells
+     - 2,659
+     - 19,298
+     - 1.6%
+   * - spare cells (114 groups)
+     - 1,767
+     - 18,616
+     - 1.5%
+   * - hold buffers: SRAM inputs 375, data inputs 568, scan inputs 558
+     - 1,501
+     - 14,318
+     - 1.2%
+   * - clock gates (203) and root muxes (6)
+     - 209
+     - 6,377
+     - 0.5%
+   * - port buffers, lockup latches and antenna diodes
+     - 382
+     - 2,879
+     - 0.2%
+
+Each repair buffer is charged to the net that it splits, traced upstream
+to the first cell that repair did not add. Two nets hold a third of them.
+scan_en has 2,110 buffers (14,064 um2) for its 11,944 SCE pins, where the
+kit's fanout limit of 8 needs about 1,710, and the core reset behind its
+test mux has 1,209 (10,192 um2) for 4,828 RESET_B pins, where about 700
+would do. The rest lie on about 2,700 nets, most with one to a few
+buffers and 52 with 15 or more (up to 30), which are long wires, such as
+those between a lane's parser and the spine. The tie cells are the shared ties of about 8,200 tied
+pins (1,511 after sharing in 40 um squares) and 1,148 that repair adds
+after sharing, one for each tied pin of an SRAM (the bit mask and BIST
+inputs, 207 on each 512x64 and 72 on the link table). Repair gives every
+tied pin of a macro a tie cell of its own, whatever the sharing does. The
+clock tree's leaf buffers drive 2.5 sinks on average (975 drive one, 1,789
+two), far under the cluster size of 8, because each leaf cluster is held
+to 50 um across and its slew to 150 ps at the slow corner.
+
+The macro rows' gaps carry the north-south wires on Metal2 and Metal4.
+In 3.0 each gap of row S is 323.8 um wide, 674 tracks a layer, and 626
+(west) and 554 (east) routed nets cross it; each gap of row N carries 233
+and 295. The south edge holds 52 pins on Metal2 in four lane groups at
+0.96 um pitch, the north edge 194 on Metal2 (125 in the west gap of row N,
+69 in the east gap), the west edge 111 on Metal3 at 0.84 um and the east
+edge 32 on Metal3.
+
+Candidate cuts
+--------------
+
+Each cut was estimated on the breakdown before the outline was chosen, and
+is measured on 4.0's layout further below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Cut
+     - Estimate (um2)
+     - Cause and action
+   * - tie sharing in 100 um squares instead of 40
+     - -2,900
+     - about 390 fewer shared ties; the tie nets stay within the fanout
+       limit and are constants, so their length costs no timing
+   * - one tie for several tied SRAM pins
+     - -8,300
+     - not possible in the flow: repair splits every tied macro pin off
+       again, also when the pins are grouped by their own positions
+       (tried in run r4-4, 1,158 ties added back)
+   * - spare grid on the smaller outline
+     - -2,900
+     - 96 groups instead of 114, the same mix and pitch
+   * - clock leaf clusters nearer the fanout limit
+     - up to -20,000
+     - the denser placement puts more sinks within 50 um; a higher slew
+       aim is not taken (below)
+   * - scan_en and core reset trees at the fanout limit
+     - -7,000
+     - about 400 and 500 buffers over the least tree; left to repair
+   * - shorter wires across the die
+     - -10,000
+     - the core is 154.6 um narrower and 75.6 um lower, which shortens
+       the lane-to-spine and spine-to-bank nets that repair buffers
+
+Outline
+-------
+
+The slot fixes the die, and the macro rows fix the least core. Three
+512x64 macros in a row take 2,353.44 um and the floorplan check wants gaps
+of at least 140 um, and two macro rows (382.68 um) with a lane band and a
+spine of at least 180 um set the height. We keep release 2.0's arrangement,
+because the data flow is unchanged: lanes at the south edge, row S with
+data banks 0 and 3 and the counters with pins to the north, the spine with
+the queue manager, statistics, REPORT buffers and arbiter, row N with data
+banks 1 and 2 and the context with pins to the south, and the link table
+in the lane band under the counters.
+
+The core is 5,930 sites by 245 rows, 2846.40 um by 926.10 um (aspect
+3.07). With the 10 um margins rounded up to a site (10.08 um) and a row
+(11.34 um), the die is 2866.56 um by 948.78 um, 2,719,734 um2 (aspect
+3.02), 266 um2 under the limit. A core of 2.84 mm by 0.93 mm would round up
+to 2,735,438 um2 and miss it. The core less the macros is 1,707,309 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Band (south to north)
+     - 3.0 (um)
+     - 4.0 (um)
+     - Why
+   * - lane band
+     - 200.34
+     - 177.66 (47 rows)
+     - 3.0's lane band held 334,434 um2 of cells in 573,085 um2 outside the
+       link table; 47 rows keep it at the spine's density
+   * - macro row S, gaps
+     - 323.84
+     - 246.56 and 246.40
+     - 1,180 crossing nets in 513 tracks a layer a gap on Metal2 and
+       Metal4; see below
+   * - spine
+     - 418.68
+     - 365.76
+     - the rest of the height
+   * - macro row N, gaps
+     - 323.84
+     - 246.56 and 246.40
+     - 528 crossing nets and the 194 north pins
+
+The narrower gaps are the tightest part of the plan. The global router
+sees only 35% of Metal2's tracks and 85% of Metal4's (the routing
+adjustments that keep detailed routing fast), so a 246.5 um gap offers it
+about 616 vertical tracks. 3.0's 626 and 554 nets across row S would fill
+the two gaps to 96%, and 259 and 309 of them have pins on both sides of the
+row and must cross it wherever the cells go. The first global route is
+therefore read for overflow in the gaps before detailed routing (run r4-5),
+and detailed routing must leave no violation there.
+
+Pins
+----
+
+Every signal pin keeps its edge, layer, shape and place in the order along
+its edge. The pins of a group move together by a whole number of tracks:
+each lane's 13 pins keep their offsets from the centre of the lane's
+quarter of the south edge, the stream pins theirs from the west end of row
+N's west gap, and the west and east pins theirs from the south end of the
+spine. The REPORT group with core_clk and core_rst_n spans 286.08 um in 3.0
+and does not fit the 226.4 um between the 10 um insets of row N's east gap,
+so it is spread over that window in the same order, at least two tracks
+apart. The floorplan check compares each edge's order and layers with 3.0's
+floorplan.
+
+Utilization and placement
+-------------------------
+
+Release 3.0's cells would fill 70.6% of the new core outside the macros.
+The placed figure (after repair, before the trees) is held to 66% within 5
+points by 4.0's floorplan check, and global placement runs at a target
+density of 0.76, since the 0.60 of release 2.0 is under the utilization
+itself. The check's window is 4.0's own: 3.0's placed database (53.6%)
+fails it, as it fails the die area.
+
+Clock plan and transition limit
+-------------------------------
+
+The trees are built again on the new placement, with every clock gate at
+the centre of its registers, as in 3.0. Sign-off holds every register's
+clock pin to 150 ps at the typical corner. The kit's clock buffers, gates
+and muxes (sg13g2_buf_1 to sg13g2_buf_16, sg13g2_slgcp_1, sg13g2_mux2_2)
+rise 1.53 to 1.55 times slower at the slow corner than at typical into the
+same load (their Liberty tables at input transitions of 0.0966 and 0.174
+ns and the second to fifth load points; sg13g2_buf_1 into 0.039 pF rises
+in 0.257 ns at slow and 0.167 ns at typical), so 150 ps at typical is about
+231 ps at slow. 4.0's constraints set ``set_max_transition -clock_path
+0.220`` on every clock in every mode. The limit binds at every pin of a
+tree, not only at the registers. On the long nets of a tree's upper levels
+the wire's resistance adds the same slew at both corners, so there the
+limit is stricter than sign-off's 150 ps at the registers.
+
+The tree builder aims at 150 ps at the slow corner as in 3.0, with 50 um
+leaf clusters. Its upper levels are timed on estimated wires, and after
+routing a few long nets below the older gates and at core_clk's upper
+levels missed the limit (run r4-5). Most of them have loads on both sides
+of row S's east macro, which is flush with the core's east edge, so their
+wire goes round the macro. Bounding the builder's hops at 250 um made
+core_clk's latest sink 3.01 ns, and a wider-wire rule on the upper levels
+changed nothing. A step after global routing therefore mends the clock
+nets that the global route's wires put within 40 ps of the limit, in up to
+four rounds: a net's driver takes the next size of its kind, and where the
+net misses by more than 30 ps, or its driver has no larger size, its loads
+in another band than the driver, or else its far loads on each side, get
+an sg13g2_buf_16 halfway to them (moved to the end of a macro that lies in
+the way). A clock port's wire gets one at its pin. Detailed routing then
+routes the changed nets with the rest (run r4-7). Done after detailed
+routing, the same step left shorts where the larger cells met the old
+wires (run r4-6). 4.0's clock transition check then reads every pin of
+every tree (tree cells' inputs and outputs, gates, root muxes and the
+clock pins of registers, latches and macros), at each corner and mode on
+the final layout, in a session each, and holds the worse of rise and fall
+to the limit that each mode's constraints set. core_clk's latest sink is bound at 2.558 ns at the
+tree stage, as in 3.0.
+
 Resets
 ======
 

@@ -882,6 +882,11 @@ if {$release_2} {
         [join $by_region {, }]
 }
 
+# A later layout adds rules of its own in a file that its settings name.
+if {[info exists outline_rules]} {
+    source $outline_rules
+}
+
 if {$misses > 0} {
     puts "floorplan check: $misses misses"
     exit 1
