@@ -230,3 +230,11 @@ define r4_power
 	    $(2) $(LAYPNR) -exit flow/r3/power.tcl > $(R4)/$(1)/power.log 2>&1 || { tail -30 $(R4)/$(1)/power.log; exit 1; }
 	@grep -E '^(activity|pins |Total|FIGURE)' $(R4)/$(1)/reports/power.txt
 endef
+
+# Area breakdown of a routed database, as in run r4-1.
+# $(1) database, $(2) report folder
+define r4_breakdown
+	@mkdir -p $(2)
+	BREAKDOWN_LAYOUT=$(1) BREAKDOWN_OUT=$(2) $(LAYPNR) -exit flow/r4/breakdown.tcl > $(2)/breakdown.log 2>&1 \
+		|| { tail -20 $(2)/breakdown.log; exit 1; }
+endef
