@@ -20,6 +20,8 @@ ECO3_TREE := $(ECO3)/tree
 R2        := build/r2
 R3        := build/r3
 R3_TREE   := $(R3)/tree
+# Release 4.0 lays out 3.0's netlist again in a smaller outline.
+R4        := build/r4
 
 # Releases 1.0 and 1.1 have no capture mode, so their own clock checks run
 # the functional and shift modes only.
@@ -884,7 +886,6 @@ r3-negative: $(R3_ECO)/ponrx.odb $(R3_VIEWS)/ponrx_typical.lib
 # moved group by group onto the new edges, the density, tie sharing and the
 # spare grid of the new outline. Every mode's constraints get 4.0's clock
 # transition limit appended.
-R4            := build/r4
 R4_NETLIST    ?= $(R3)/synth/ponrx.v
 R4_SETTINGS   := flow/r4/settings.tcl
 R4_FUNC_SDC   := $(R4)/sdc/ponrx_func.sdc
@@ -964,8 +965,8 @@ r4-check-floorplan: $(R4)/place/ponrx.odb
 	    || echo "$$(date -u +%FT%TZ) $$hash" >> $(R4)/place/READY
 
 # The 4.0 rules must reject release 3.0's placed DEF on its die area and
-# utilization. Its aspect (3.00) lies inside 4.0's range, so the aspect
-# rule is not seen failing here.
+# utilization. Its aspect (3.00) lies inside 4.0's range, so a second run
+# narrows the range to 3.1 to 3.2, where the aspect rule must miss.
 R4_FLOORPLAN_NEGATIVE_SOURCE ?= $(R3)/place/ponrx.def
 R4_FLOORPLAN_NEGATIVE_MISSES := die.area utilization
 
@@ -980,6 +981,12 @@ r4-check-floorplan-negative: $(R4_FLOORPLAN_NEGATIVE_SOURCE)
 	grep '^MISS' $(R4)/place/negative/check_floorplan_r3.log; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL the 4.0 floorplan check did not miss:$$failed"; exit 1; fi; \
 	echo "CHECK PASS the 4.0 floorplan check rejects release 3.0's placed DEF"
+	@if $(call r4_script,$(R4)/place/negative/check_floorplan_aspect.log,flow/check_floorplan.tcl,\
+	    LAYOUT_RELEASE=2.0 CHECK_DEF=$(R4_FLOORPLAN_NEGATIVE_SOURCE) CHECK_ASPECT_RANGE="3.1 3.2"); then \
+	    echo "CHECK FAIL the 4.0 floorplan check passed with the aspect range narrowed"; exit 1; fi
+	@grep '^MISS aspect range ' $(R4)/place/negative/check_floorplan_aspect.log \
+	    && echo "CHECK PASS the 4.0 aspect rule rejects 3.0's aspect against a range of 3.1 to 3.2" \
+	    || { echo "CHECK FAIL the aspect rule did not miss with the range narrowed"; exit 1; }
 
 r4-early: $(R4)/place/ponrx.odb
 	signoff run signoff/ponrx_r4.toml --early $(R4)/place/ponrx.def --out build/signoff-r4-early
@@ -989,9 +996,7 @@ BREAKDOWN_LAYOUT ?= $(R3)/eco/ponrx.odb
 BREAKDOWN_OUT    ?= $(R3)/breakdown
 
 r4-breakdown: $(BREAKDOWN_LAYOUT)
-	@mkdir -p $(BREAKDOWN_OUT)
-	BREAKDOWN_LAYOUT=$(BREAKDOWN_LAYOUT) BREAKDOWN_OUT=$(BREAKDOWN_OUT) $(LAYPNR) -exit flow/r4/breakdown.tcl \
-	    > $(BREAKDOWN_OUT)/breakdown.log 2>&1 || { tail -20 $(BREAKDOWN_OUT)/breakdown.log; exit 1; }
+	$(call r4_breakdown,$(BREAKDOWN_LAYOUT),$(BREAKDOWN_OUT))
 	python3 flow/r4/gap_wires.py --def $(basename $(BREAKDOWN_LAYOUT)).def --macros $(BREAKDOWN_OUT)/macros.txt \
 	    --core "$$(cat $(BREAKDOWN_OUT)/core.txt)" > $(BREAKDOWN_OUT)/gap_wires.txt
 	@cat $(BREAKDOWN_OUT)/cells_by_class.txt $(BREAKDOWN_OUT)/bands.txt $(BREAKDOWN_OUT)/pins_by_edge.txt \
@@ -1021,7 +1026,8 @@ $(R4)/cts/ponrx.odb: $(R4)/cts/inputs.sha256
 
 r4-groute: $(R4)/groute/ponrx.odb
 
-$(R4)/groute/inputs.sha256: $(R4)/cts/ponrx.odb $(R4_STAGE_INPUTS) flow/r2/global_route.tcl flow/r4/clock_slew.tcl FORCE
+$(R4)/groute/inputs.sha256: $(R4)/cts/ponrx.odb $(R4_STAGE_INPUTS) flow/r2/global_route.tcl flow/r4/clock_slew.tcl \
+		flow/r4/port_hold.tcl FORCE
 	$(stamp)
 
 $(R4)/groute/ponrx.odb: $(R4)/groute/inputs.sha256
@@ -1029,6 +1035,8 @@ $(R4)/groute/ponrx.odb: $(R4)/groute/inputs.sha256
 	$(call sdc_match_check,$(R4:build/%=%)/groute,global_route)
 	$(call r4_stage,groute,flow/r4/clock_slew.tcl,clock_slew)
 	@grep -v '^  miss' $(R4)/groute/reports/clock_slew.txt
+	$(call r4_stage,groute,flow/r4/port_hold.tcl,port_hold)
+	@cat $(R4)/groute/reports/port_hold.txt
 
 r4-route: $(R4)/route/ponrx.odb
 
@@ -1108,7 +1116,8 @@ r4-power: $(R4)/place/ponrx.odb $(R4)/cts/ponrx.odb flow/r3/power.tcl flow/r3/ga
 # the floorplan with 4.0's outline rules, the timestamp with the layout's
 # latencies, the LEF, the trial top, the sign-off bench on the routed
 # netlist and the clock transition check. The clock and Gray checks run on
-# the kit's Liberty and on the flow's copy, as for 3.0. The checks that
+# the kit's Liberty and on the flow's copy, as for 3.0, through 4.0's own
+# loader (signoff/scripts/load_layout_r4.tcl). The checks that
 # read only the RTL (the port traces against 2.1, the bench in four states,
 # the gate mutants, the close bench, realignment and the RTL timestamp)
 # are 3.0's, since 4.0 keeps 3.0's sources, and run in make r3-checks.
@@ -1118,6 +1127,10 @@ R4_VIEWS           ?= $(R4)/views
 R4_BALANCE_WINDOWS ?= signoff/scripts/balance_windows_r4.txt
 R4_FLOW_LIBERTY    := $(R4_CHECK_BUILD)/flow_liberty
 R4_CLOCK_MODES     := func:$(R4_FUNC_SDC) shift:$(R4)/sdc/ponrx_shift.sdc capture:$(R4)/sdc/ponrx_capture.sdc
+# $(1) kit or flow
+R4_LIBERTY          = CHECK_LOADER=load_layout_r4.tcl CHECK_LIBERTY=$(1) \
+                      CLOCK_GATE_SLEW_LIMIT=$(R3_GATE_SLEW_LIMIT) CLOCK_GATE_SLEW_CORNERS=$(R3_GATE_SLEW_CORNERS) \
+                      CLOCK_SLOT_LAG=1
 R4_LAYOUT          := ODB=$(R4_ECO)/ponrx.odb DEF= NETLIST=$(R4_ECO)/ponrx.v CHECK_BUILD=$(R4_CHECK_BUILD) \
                       SCAN_CHAINS=$(R4)/place/scan_chains.txt BALANCE_WINDOWS=$(R4_BALANCE_WINDOWS) \
                       FUNC_SDC=$(R4_FUNC_SDC) SHIFT_SDC=$(R4)/sdc/ponrx_shift.sdc CAPTURE_SDC=$(R4)/sdc/ponrx_capture.sdc
@@ -1126,7 +1139,7 @@ R4_LAYOUT          := ODB=$(R4_ECO)/ponrx.odb DEF= NETLIST=$(R4_ECO)/ponrx.v CHE
 
 r4-balance-windows: $(R4_ECO)/ponrx.odb $(R4_SDC)
 	$(MAKE) --no-print-directory balance-windows ODB=$(R4_ECO)/ponrx.odb DEF= CHECK_BUILD=$(R4_CHECK_BUILD) \
-	    CAPTURE_SDC=$(R4)/sdc/ponrx_capture.sdc BALANCE_WINDOWS_OUT=$(R4_BALANCE_WINDOWS)
+	    CAPTURE_SDC=$(R4)/sdc/ponrx_capture.sdc BALANCE_WINDOWS_OUT=$(R4_BALANCE_WINDOWS) $(call R4_LIBERTY,kit)
 
 # floorplan, chain, spare, outline and pin check on the routed DEF
 r4-check-floorplan-routed:
@@ -1155,10 +1168,10 @@ r4-negative:
 r4-checks: $(R4_ECO)/ponrx.odb $(R3)/design.json $(R4_VIEWS)/ponrx_typical.lib $(R3_TIMESTAMP_TB) $(R4_SDC)
 	@failed=""; \
 	run() { name=$$1; shift; echo "== 4.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
-	run own-checks own-checks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" $(call R3_LIBERTY,kit); \
+	run own-checks own-checks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" $(call R4_LIBERTY,kit); \
 	run clocks-flow-liberty check-clocks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" CHECK_BUILD=$(R4_FLOW_LIBERTY) \
-	    $(call R3_LIBERTY,flow); \
-	run gray-flow-liberty check-gray $(R4_LAYOUT) CHECK_BUILD=$(R4_FLOW_LIBERTY) $(call R3_LIBERTY,flow); \
+	    $(call R4_LIBERTY,flow); \
+	run gray-flow-liberty check-gray $(R4_LAYOUT) CHECK_BUILD=$(R4_FLOW_LIBERTY) $(call R4_LIBERTY,flow); \
 	run liberty-figures r4-liberty-figures; \
 	run clock-transition check-clock-transition; \
 	run scan-skew check-scan-skew $(R4_LAYOUT); \

@@ -1207,8 +1207,10 @@ others are the review's findings.
        0.76. Congestion is read on the first global route before the
        outline is fixed.
      - 4.0's floorplan check and its negative run on 3.0's placed DEF
-       (53.6%); the density in 4.0's settings. The congestion reading of
-       the first global route is open, since no run records it yet.
+       (53.6%); the density in 4.0's settings; the first global route of
+       run r4-5a (826 gcell edges over their adjusted capacity by 1,428
+       tracks, all with free tracks) and the clean detailed routes of
+       runs r4-5a to r4-7
    * - A core of 2.84 x 0.93 mm rounds up to whole sites and rows and,
        with the margins, to a die of 2,735,438 um2, over the goal.
      - serious
@@ -1241,8 +1243,8 @@ others are the review's findings.
      - The goal is 53.3 mW, 3.0's 52.29 mW plus 2%, and the plan no longer
        says that none of 3.0's saving is given back. The tree stage's
        estimate is read against 3.0's at the same stage before routing.
-     - ``make r4-power`` against 3.0's 50.45 mW (run r3-3), and the
-       power_mw goal of ponrx_r4. 4.0's estimate is open.
+     - ``make r4-power``: 49.18 mW after 4.0's tree against 3.0's 50.45
+       mW (runs r4-7 and r3-3); the power_mw goal of ponrx_r4
    * - The inherited bench fault may never reduce to a small case, or may
        be the design's.
      - minor
@@ -1265,14 +1267,16 @@ others are the review's findings.
        five kept configurations, so make signoff stops at its first step,
        and every later edit of the specification does the same.
      - serious
-     - Either the specification stays as in run signoff-7 while 1.0 to 2.1
-       keep their verdicts, with 4.0's outline and results in a document
-       that only 3.0's and 4.0's configurations read, or every change of
-       the specification is followed by make signoff-all. The list writer
-       takes every committed input from the kept run's commit (846316c)
-       rather than from the working tree, so that writing the list again
-       cannot take in a change.
-     - ``make kept-verdicts``, which fails now. The choice of fix is open.
+     - The specification is left out of the digests. The command's own
+       record of what it read (the inputs of report.json in runs r3-4 and
+       signoff-7) does not list it, so it names the document without its
+       content deciding a verdict. The list was written again from the
+       working tree, and the only rows that changed were the
+       specification's. The list writer still reads the working tree, so
+       a later rewrite needs the same comparison.
+     - ``make kept-verdicts``, which passes with the specification left
+       out; that the command does not read it rests on its input record
+       only
    * - ``make r4-check-floorplan-negative`` wants 3.0's placed DEF to miss
        the die area, aspect range and utilization rules. 3.0's core is
        3000.96 x 1001.70 um, aspect 3.00, inside 2.8 to 3.2, so only the
@@ -1281,9 +1285,9 @@ others are the review's findings.
        it is seen to fail.
      - serious
      - The negative run expects the die area and utilization misses from
-       3.0's DEF. The aspect rule is run on a bad input of its own, for
-       example 3.0's DEF with the aspect range set to 3.1 to 3.2.
-     - ``make r4-check-floorplan-negative``, open until its list changes
+       3.0's DEF, and a second run narrows the aspect range to 3.1 to 3.2,
+       where 3.0's aspect must miss.
+     - ``make r4-check-floorplan-negative``, which passes
    * - The gaps of row S are budgeted on raw tracks (1,180 nets in 1,026
        tracks a layer, 58%). The global router gives Metal2 35% and Metal4
        85% of their tracks (the flow's layer adjustments), so a 246.5 um
@@ -1300,8 +1304,10 @@ others are the review's findings.
        tracks and reads the first global route's overflow gap by gap. If
        row S overflows, cells are kept out of its gaps or Metal2's
        adjustment is lowered over the gaps alone.
-     - the first global route of 4.0, read by gap; open, since no run
-       records it yet
+     - the first global route (run r4-5a), whose edges over the adjusted
+       capacity all had free tracks, and the clean detailed routes of
+       runs r4-5a to r4-7; 4.0's routed gaps carry 629 and 520 nets across
+       row S (run r4-7)
    * - The clock transition limit is 150 ps at typical carried to slow by
        the cells' ratio (rise 1.53 to 1.55 near 150 ps, fall 1.60 to
        1.65). Sign-off's 150 ps applies at registers' clock pins, where
@@ -1316,8 +1322,10 @@ others are the review's findings.
      - minor
      - No sign-off figure moves, because register clock pins read at most
        0.117 ns at typical in run r4-5. The derivation keeps 0.220 ns
-       from the cells' ratio as a bound on the tree, and says that it
-       holds sign-off's figure at register pins only.
+       from the cells' ratio as a bound on the tree, and the
+       specification now says that at upper-level pins it stands for 165
+       to 185 ps at typical and that sign-off's figure holds register
+       pins only.
      - 4.0's clock transition check, every pin at each corner and mode;
        sign-off's clock slew at register pins
    * - Three of 3.0's figures in the plan differ from its layout. Row S

@@ -4,6 +4,23 @@ ponrx releases
 Sign-off of each release
 ------------------------
 
+Release 4.0 is release 3.0's design placed and routed again in the
+smaller slot of the next chip (specification, Release 4.0 outline; runs
+r4-1 to r4-7 and r4-9). Its final layout is run r4-9's (DEF eec5e30d), on
+which ``make r4-checks`` and ``make r4-negative`` pass. Its first whole
+sign-off, ponrx_r4, ran on run r4-7's layout, which differs from the final
+one by the 74 hold buffers on hclk's AHB outputs. It ended in SIGNOFF OPEN
+in run r4-8, with 26 checks passed and bench, coverage, mutants and
+gatesim open on the tool rows of signoff/pending. Those rows are release
+3.0's: 4.0 runs 3.0's RTL and locked bench unchanged, and sign-off's
+Verilator build misses the same lane driver edge in test=reset_lane (run
+r4-2). Sign-off has not yet run on the final layout. From release 4.0 on,
+``make signoff`` runs the sign-off command on 3.0 and 4.0 only. Releases
+1.0 to 2.1 keep the SIGNOFF PASS of run signoff-7, and the target stops
+unless every file that the command read for them in that run, and the
+command's version, are unchanged. ``make signoff-all`` runs the command on
+all seven configurations.
+
 Release 2.1 is release 2.0's routed layout with the lane's signal-detect
 rule changed in metal and via layers alone, on 16 spare gates in the lane
 band: the aligner now leaves SYNC when the sigdet synchronizer shows
@@ -247,6 +264,141 @@ the project's own checks in the same ``make signoff``.
      - not met; release 1.0 also syncs on a dark line
      - ``make eco3-bench``
 
+Release 3.0 against 2.1
+-----------------------
+
+Release 3.0's sign-off figures come from its first whole sign-off (run
+r3-4) and its own checks' from ``make r3-checks`` on the same database.
+The release run (signoff-7) gave the same sign-off figures.
+Release 2.1's sign-off figures come from its first whole sign-off and its
+own checks' from ``make eco3-checks`` on the same database (run eco-3).
+A cell that begins with "as 2.0" gives release 2.0's figure from the run
+that it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Release 3.0 (r3-4)
+     - Release 2.1 (eco-3)
+     - Check
+   * - Power on the sign-off workload at the typical corner, at most
+       59.9 mW (from release 3.0)
+     - 52.29 mW
+     - 66.57 mW (signoff-6)
+     - sign-off power
+   * - Setup and hold in every mode at the slow, typical and fast corners,
+       5% OCV, scaled extraction
+     - func setup +0.424 ns (slow), hold +0.093 ns (fast); shift and capture
+       hold +0.093 ns (fast), setup +6.971 ns
+     - func setup +0.457 ns (slow), hold +0.092 ns (fast); shift and
+       capture hold +0.092 ns (fast), setup +7.277 ns; as 2.0
+     - sign-off timing
+   * - Test clock balance: each domain's mean scan_clk arrival within its
+       window of core_clk's (slow and fast corners)
+     - every domain inside its 3.0 window at every corner; largest gap
+       lane 1 -0.155 ns at slow
+     - as 2.0 (run r2-2): every domain inside its 2.0 window at every
+       corner; hclk +0.024 ns at fast (window -0.042 to +0.095)
+     - ``make check-clocks``
+   * - Insertion under 2.7 ns for core_clk and each rx_clk (slow corner,
+       latest late arrival)
+     - core_clk 2.574 ns (2.553 ns on the flow's Liberty), rx_clk0 to
+       rx_clk3 1.087 to 1.482 ns
+     - core_clk 2.503 ns, rx_clk0 to rx_clk3 0.715 to 1.059 ns, as 2.0
+     - ``make check-clocks``
+   * - Skew under 0.6 ns for core_clk and 0.5 ns for each rx_clk
+     - core_clk 0.301 ns, rx clocks 0.050 to 0.088 ns (slow corner)
+     - as 2.0 (run r2-2): core_clk 0.406 ns, rx clocks 0.011 to 0.018 ns
+       (slow corner)
+     - ``make check-clocks``
+   * - Gray pointer buses: bit skew under 1.0 ns, arrival under 6.0 ns
+     - worst skew 0.145 ns, worst arrival 2.201 ns
+     - as 2.0 (run r2-2): worst skew 0.186 ns, worst arrival 1.732 ns
+     - ``make check-gray``
+   * - Timestamp within one 16 ns quantum
+     - 12.80 ns (slow) and 12.30 ns (fast) with the layout's clock
+       latencies; 11.80 ns with ideal clocks on the 3.0 sources
+     - as 2.0 (run r2-2): 13.20 ns (slow) and 12.50 ns (fast) with the
+       layout's clock latencies; 11.80 ns with ideal clocks on the 2.1
+       sources
+     - ``make check-timestamp-layout``, ``make check-timestamp``
+   * - scan_en settled before the next scan_clk edge, within half a
+       period
+     - 7.4 ns at slow
+     - 8.8 ns at slow, as 2.0
+     - ``make check-scan-enable``
+   * - Comma realignment within six idle code groups
+     - 4 groups, on the 3.0 sources
+     - 4 groups, on the 2.1 sources
+     - ``make check-realign``
+   * - Lane input to buffer write at most 5 rx_clk cycles
+     - 4 cycles
+     - 4 cycles
+     - ``make check-realign``
+   * - No slip and no preamble error counted between bursts with rx_lock
+       held high (from release 1.1)
+     - as 2.1, in sign-off's extra bench (test=lock_held) on the 3.0 sources
+     - 0 slips and 0 preamble errors in every checked dark time, the late
+       ends' included
+     - ``make eco1-bench`` (test=lock_held)
+   * - Stream drain of one 64-bit beat per core cycle (goal 1.0)
+     - 1.000
+     - 1.000, as 2.0
+     - sign-off bench, test=workload
+   * - Static IR drop under 3% per rail
+     - 1.793 mV, 0.149%
+     - 0.977 mV, 0.081%
+     - sign-off ir
+   * - Die area at most 3,095,000 um2 (outline fixed at RTL freeze)
+     - 3021.12 x 1024.38 um, as release 1.0; placed utilization 53.6%
+     - as 2.0 (runs r2-3 and r2-2): 3021.12 x 1024.38 um, as release 1.0;
+       placed utilization 55.7%
+     - sign-off goals, ``make check-floorplan``
+   * - DRC and LVS clean, no waiver
+     - clean
+     - clean
+     - sign-off drc, lvs
+   * - ECO: no start cell moved, only the change's own cells and nets
+     - not an ECO; ports, pins, pin order and outline frozen against 2.1
+     - 0 cells added, moved, removed or resized; 43 nets rerouted (goals
+       0 and 43); ports, pins, pin order, outline, clock tree and base
+       layers frozen against 2.0
+     - sign-off frozen, goals
+   * - Mutants caught, 85% at least
+     - not judged (tool row in signoff/pending); 18 of 22 stuck enables of
+       the new gates caught, and the 4 survivors those the design review
+       expects (``make r3-gate-mutants``)
+     - 90.0% of 30 over all modules, 85.0% of 20 in control logic, the
+       2.1 sources
+     - sign-off mutants
+   * - Full scan, eight chains, no unknown control output after reset
+     - eight chains flushed, also with the lane and hclk trees 2 ns late; no
+       control output unknown
+     - eight chains flushed, also with the lane and hclk trees 2 ns late;
+       no control output unknown
+     - ``make check-scan``, ``make check-xprop``
+   * - Hand-off LEF: supply pins open on TopMetal1, signal pins open on
+       their layer to the outline
+     - both (``make check-lef`` on the 3.0 views)
+     - both (``make check-lef`` on the 2.1 views)
+     - ``make check-lef``, ``make trial-top``
+   * - Shift cycles a pattern (longest chain), at 25 MHz
+     - 1,487, 59.5 us
+     - 1,487, 59.5 us
+     - ``make check-floorplan``, ``make check-scan``
+   * - Spare cells for metal-only fixes
+     - 114 groups with 1,767 cells, none used
+     - 16 cells of five lane-band groups wired in; 1,751 left open
+     - floorplan check of 2.0
+   * - A signal-detect fall ends SYNC, and no group with a bit from after
+       the fall is written good (from release 2.1)
+     - as 2.1: the lane bench's falls on the 3.0 sources (``make r3-lane``)
+       and the false offset stream in sign-off's extra bench
+     - 120 falls in the lane bench, every write as the fall tables; the
+       false offset stream counts nothing in the dark time
+     - ``make eco3-bench``
+
 Closed in each release
 ----------------------
 
@@ -318,6 +470,64 @@ Closed in release 1.1:
   run, which now also sweeps lock against the last comma and holds the
   lock_at_once case (run bench-3).
 - The README picture shows cells, SRAMs and pin sides.
+
+Release notes 4.0
+-----------------
+
+Not signed off: release 4.0's first whole sign-off, run r4-8 on run
+r4-7's layout, ended SIGNOFF OPEN on the four tool rows that it shares with
+release 3.0, all on test=reset_lane. Every other check passed: timing in
+the functional, shift and capture modes at the slow, typical and fast
+corners (setup +0.458 ns at slow, hold +0.089 ns at fast in every mode),
+DRC and LVS clean, static IR drop 1.49 mV (0.125%), and 4.0's goals of die
+area, power and capture hold. The final layout, run r4-9's (DEF eec5e30d),
+differs from r4-7's by 74 hold buffers on hclk's AHB outputs, and sign-off
+has not yet run on it.
+
+Own checks: ``make r4-checks`` and ``make r4-negative`` pass on the final
+layout, with every domain inside its test clock balance window at every
+corner (run r4-9). On r4-7's layout they failed on hclk's window at the
+fast corner, which came out empty (run r4-8). Their loader read the
+constraints before the wires, so the tester ports' budgets counted from a
+register that arrives 0.157 ns after the mean clock arrival, and hclk's
+output to ahb_readyout read -0.011 ns of capture hold. 4.0's loader reads
+the constraints again once the wires are loaded (+0.024 ns), and the layout
+flow gives hclk's AHB outputs 0.12 ns of capture hold beyond their budget
+with the 74 hold buffers. hclk's gap at fast is now -0.020 ns in a window
+of -0.081 to 0.018 ns. Lane 1 has the least room, 0.041 ns of capture hold
+at fast on its crossing into core_clk against the windows' 0.03 ns
+(integration notes, Test).
+
+Changed: the block is placed and routed again in an outline for the next
+chip's slot, 2866.56 by 948.78 um (2,719,734 um2 against a goal of at most
+2,720,000 um2), 12% less than release 3.0's 3,094,775 um2. The core is
+5,930 sites by 245 rows (2846.40 by 926.10 um), with a lane band of 47 rows,
+macro row gaps of about 246.5 um and a spine of 365.76 um, and it is placed
+at 4.0's own utilization target and density (specification, Release 4.0
+outline; runs r4-4 and r4-7). Every pin keeps its edge, layer, shape and
+order along its edge from release 3.0. The pins move by group, by whole
+tracks, and the REPORT group is spread over the east gap of macro row N in
+the same order (integration notes, Pins). 4.0's constraints add a clock
+transition limit, ``set_max_transition -clock_path 0.220`` on every clock
+in every mode, and the trees are built to meet it at the slow corner. A
+clock slew repair step after global routing gives the clock nets that the
+global route puts within 40 ps of the limit a larger driver or a buffer
+halfway to their loads (59 drivers resized and 19 buffers, run r4-7), and
+the project's clock transition check reads every pin of every tree at each
+corner and mode on the final layout (worst 0.216 ns at slow, run r4-9).
+Ties are shared in 100 um squares, and the spare grid keeps its pitch and
+mix with 96 groups instead of 114. Power on the sign-off workload is
+52.51 mW against 4.0's goal of 53.3 mW (run r4-8) and release 3.0's
+52.29 mW (run signoff-7). ``make signoff`` keeps the verdicts of releases
+1.0 to 2.1 from run signoff-7 only while every input that the sign-off
+command read for them is identical, and runs the command on 3.0 and 4.0.
+
+Not changed: RTL, testbench and synthesized netlist (release 3.0's), net
+names and directions of the pins, the modes and their budgets, the eight
+chains' domains and lengths, the power grid's layers, strap widths and
+pitches, and the spare cell mix. Every cell is placed anew, so the pin
+positions, supply pin count, clock latencies, chain order and scan_en
+settle time are the 4.0 layout's own (integration notes).
 
 Release notes 2.1
 -----------------
@@ -428,3 +638,103 @@ at the slow, typical and fast corners, with DRC and LVS clean, by run signoff-2
 at commit 46659c3. Known limits are those listed under Open or known
 limits in the README, and in 1.0 an empty buffer between bursts with
 rx_lock high counts a slip.
+
+Known limits
+------------
+
+The limits below were listed for releases up to 3.0 and stay open. Release
+4.0 keeps them, with those of its own in the README.
+
+- Release 3.0 is not signed off: bench, gatesim, coverage and mutants
+  fail on test=reset_lane in the sign-off command's Verilator builds,
+  where the lane driver of the locked bench misses a clock edge (tool rows
+  in signoff/pending, runs r3-4, r3-5 and signoff-7). The four-state simulator and the
+  project's own Verilator build stand in. Coverage of 3.0 was not measured
+  and sign-off drew no mutant of it.
+- Of 3.0's proofs, the lists, pool and stamp tasks end undecided at their
+  40-minute limit, as on release 1.0, so ``make r3-proof`` fails; the
+  output proof and the bounded pool run pass.
+- At the slow corner three gate outputs of 3.0 read over 150 ps (0.203 and
+  0.150 ns at two of 2.1's REPORT table gates, 0.158 ns at port 2's ingress
+  start gate), each driving one large buffer placed up to 81 um away. The
+  clock check holds gate outputs to 150 ps at the typical corner only.
+- 3.0's core_clk latest sink reads 2.553 ns in the flow's stop check
+  against its bound of 2.558 ns, 5 ps of margin, and routing added 83 ps
+  over the tree stage's estimate.
+- Holding the enable of 3.0's SRAM read registers, search stage or header
+  word high changes no output, as in 2.1, so those mutants survive.
+- In the two random-start runs, ``make r3-compare`` accepts differences
+  before the first reset and in a payload whose valid is low, since
+  unreset storage is seeded by variable name and 3.0 renames some of it.
+- The flow's power estimate reads 59.39 mW on 2.1's routed database where
+  sign-off reads 66.57 mW, so it serves only to compare layouts.
+- Two drawn mutants survive (the write buffer's lowest free slot and port
+  0's closing stamp), and one proof holds only with resets that span a
+  clock edge (runs bench-2, bench-3). Both need a write-behind pool of 31
+  or 32 words. The queue manager's unit testbench drives the pool to 29
+  words, one over the yield level, from legal port traffic, and no run of
+  31,480 drawn rounds went past 29 (run bench-4). A formal proof of the
+  bound was tried and stayed undecided. It did prove that the stream never
+  reads a bank at the yield level and that header reads are at least six
+  cycles apart (run proof-1, ``make proof-pool``, which fails while the
+  bound is undecided). That the pool cannot reach 31 rests on reasoning
+  only.
+- A real underflow directly behind an errored group is not counted from
+  1.1 on, and noise that arrives before rx_sigdet falls can still give a
+  false sync and a preamble error (design review, Review of release 1.1).
+  In 2.1 such a sync ends at the fall.
+- Release 2.1 needs rx_sigdet to stay low for at least three rx_clk cycles
+  once it falls. A shorter low can be missed by the synchronizer or show for
+  one cycle, and then a comma pattern in a dark word can be taken as it
+  ends (design review, Review of release 2.1). A frame whose /T/ is in the
+  last three groups before the fall is discarded as code_err.
+- In releases 1.1 to 2.0, test=lock_held is an extra bench and a step of
+  ``make eco1-checks``, not a run of the sign-off bench, whose twelve runs
+  are release 1.0's; release 2.1's configuration runs it.
+- Drain below 1.0 with one or two ports backlogged, and one closing slot
+  per port (design review).
+- Capture with the functional clocks running is not timed. Shift and
+  capture run on scan_clk alone.
+- In the test modes, the AHB pins' hold into hclk (+0.078 ns at the fast
+  corner) and the worst crossing into core_clk (+0.05 ns by our own timing)
+  leave less room than the functional mode's +0.084 ns. The reset pins'
+  release is timed in no mode, and the patterns must hold them (integration
+  notes, Test).
+- IR drop is fed at all TopMetal1 pin shapes of the block, which holds only
+  with the TopMetal2 straps the integration notes ask of the chip.
+- Release 2.0's Gray pointer skew is 0.186 ns at worst (lane 3, slow),
+  against 0.020 ns in releases 1.0 to 1.2, well inside the 1.0 ns bound.
+  Chain 3 ends on lane 3's pointer bit 4, whose output also drives the
+  3.3 mm route to scan_out[3], so that bit reaches its synchronizer 0.18 ns
+  after the others (0.550 against 0.368 ns from the clock pin). The stitch
+  does not keep Gray pointer flops off chain ends.
+- Release 2.0's tree stage searches its branch buffers without the tester
+  inputs, and stops only after repair if a pair or pin keeps less than
+  0.03 ns, not when no buffer count fits (run r2-2).
+- The own checks and synthesis read the kit's cell Liberty (0.1.4), and the
+  layout flow and sign-off's timing the flow's copy (0.1.3), whose pins have
+  no capacitance range. Release 2.0's core_clk insertion is 2.503 ns in
+  ``make check-clocks`` and 2.461 ns in the flow's stop check for that
+  reason alone (run clock-1); the stop check's bound is release 1.2's
+  figure on the flow's Liberty, 2.493 ns.
+- A core_clk fix in the lane band finds its nearest core_clk spare
+  flip-flop in the spine, since the lane band's spare flip-flops are on the
+  rx clocks.
+- Release 2.1's lane 0 uses its group's mux2 as the AND, because a Metal2
+  wire of another net runs over the and2's output, and lane 1 a mux2 for
+  its decode mark, because a nand3b would put its synchronizer net over the
+  fanout limit. Each synchronizer net now drives exactly 8 pins, the
+  limit, so a later fix there must buffer it first.
+- The limit count of the ECO stages of releases 1.0 and 2.0 (flow/eco.tcl,
+  flow/r2/eco.tcl) reads 0 whatever the design, since the timer prints
+  report_check_types's report instead of returning it. 2.1's script counts
+  from the printed report. The 1.0 and 2.0 scripts are left as they are;
+  sign-off's electrical check holds every limit in all releases.
+- The floorplan check, run on a routed database for 2.1, leaves out the
+  rules that read fill or clock nets before the tree (utilization, lockup
+  latch clocks, segment ends, spare flop clocks). Those hold from 2.0's
+  placement, and sign-off's frozen check holds 2.1's cells and tree to
+  2.0's.
+- The locked cell cap of 62,000 is twice the 31,000 estimate; the
+  requirements give about 31,000, and the specification corrects it to
+  about 47,000 (47,180 synthesized).

@@ -608,7 +608,7 @@ root muxes, buffers and gates (run r3-1).
      - 0.43
      - 0.45
    * - lockup latches, port buffers, ties and fill
-     - 3,384
+     - 3,398
      - 0.26
      - 0.25
    * - hold buffers (314 on functional paths, 467 on shift paths)
@@ -1051,8 +1051,10 @@ in 0.257 ns at slow and 0.167 ns at typical), so 150 ps at typical is about
 231 ps at slow. 4.0's constraints set ``set_max_transition -clock_path
 0.220`` on every clock in every mode. The limit binds at every pin of a
 tree, not only at the registers. On the long nets of a tree's upper levels
-the wire's resistance adds the same slew at both corners, so there the
-limit is stricter than sign-off's 150 ps at the registers.
+the wire's resistance adds the same slew at both corners, so there 0.220 ns
+at slow stands for about 165 to 185 ps at typical (run r4-5). Sign-off's
+150 ps holds only the registers' clock pins, where the cells' ratio
+applies.
 
 The tree builder aims at 150 ps at the slow corner as in 3.0, with 50 um
 leaf clusters. Its upper levels are timed on estimated wires, and after
@@ -1074,8 +1076,111 @@ wires (run r4-6). 4.0's clock transition check then reads every pin of
 every tree (tree cells' inputs and outputs, gates, root muxes and the
 clock pins of registers, latches and macros), at each corner and mode on
 the final layout, in a session each, and holds the worse of rise and fall
-to the limit that each mode's constraints set. core_clk's latest sink is bound at 2.558 ns at the
-tree stage, as in 3.0.
+to the limit that each mode's constraints set.
+
+core_clk's latest sink is bound at the tree stage by 2.7 ns less the
+difference between the clock check's reading and the flow's, and a margin
+of 0.1 ns, as in 3.0. On 4.0's final layout the clock check reads 2.487 ns
+on the kit's Liberty and 2.376 ns on the flow's, and the flow's stop check
+2.376 ns, so the difference is 111 ps (21 ps in 3.0), where the larger
+drivers of the clock slew step load the tree more in the kit's pin
+capacitance ranges. The bound is therefore 2.489 ns. The tree stage reads
+2.190 ns, and routing adds 0.19 ns to it (run r4-9).
+
+Test clock balance
+------------------
+
+4.0's own checks derive the test clock windows from the 4.0 database
+(signoff/scripts/balance_windows_r4.txt), as in 3.0. On the first 4.0
+layout hclk's window at the fast corner came out empty: hclk's output to
+ahb_readyout kept 0.119 ns of capture hold in the flow's reading but
+-0.011 ns in the own check's (run r4-8). The tester outputs' budget counts
+from the register nearest the mean clock arrival, which the constraints
+pick when they are read, and the own checks' loader read them before the
+wires, so it picked a register that arrives 0.16 ns after the mean.
+4.0's loader (signoff/scripts/load_layout_r4.tcl) reads the constraints
+again once the wires are loaded, which brings that reading to 0.024 ns,
+still under the 0.03 ns that the windows keep. A step after global
+routing therefore gives hclk's AHB outputs 0.12 ns of capture hold beyond
+their budget in the flow's reading (74 hold buffers), and hclk's window at
+fast becomes -0.081 to 0.018 ns around its gap of -0.020 ns (run r4-9).
+The constraints themselves are unchanged.
+
+Result
+------
+
+The final 4.0 layout routes at 69.4% of its core outside the macros, with
+no violation after detailed routing and no limit miss in the ECO stage
+(run r4-9, DEF eec5e30d). Its first whole sign-off (run r4-8, on run
+r4-7's layout, which lacks only the hold delay of hclk's outputs) met the
+die, power and capture hold goals: 2,719,735 um2, 52.51 mW against 53.3,
+and +0.089 ns. The table compares the routed cells with 3.0's (runs r4-1
+and r4-9, the same breakdown script on both databases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - 3.0 cells
+     - 3.0 (um2)
+     - 4.0 cells
+     - 4.0 (um2)
+   * - flip-flops
+     - 11,896
+     - 755,792
+     - 11,896
+     - 755,834
+   * - combinational logic
+     - 27,103
+     - 252,022
+     - 27,078
+     - 252,245
+   * - repair buffers
+     - 9,777
+     - 72,525
+     - 9,766
+     - 72,187
+   * - clock tree and scan_clk branch buffers
+     - 6,069
+     - 63,072
+     - 5,758
+     - 51,765
+   * - tie cells
+     - 2,659
+     - 19,298
+     - 2,268
+     - 16,460
+   * - spare cells
+     - 1,767
+     - 18,616
+     - 1,488
+     - 15,676
+   * - hold buffers
+     - 1,501
+     - 14,318
+     - 1,014
+     - 10,977
+   * - clock gates, root muxes, port buffers, lockup latches, diodes
+     - 591
+     - 9,256
+     - 590
+     - 9,494
+   * - total
+     - 61,363
+     - 1,204,901
+     - 59,858
+     - 1,184,640
+
+The layout adds 20,261 um2 less than in 3.0. The clock trees lose 11,307
+um2, with the leaf clusters fuller on the denser placement, and 19
+buffers and 59 larger drivers of the clock slew step included. The ties
+shared in 100 um squares save 2,838 um2, the smaller spare grid 2,940 and
+the hold buffers 3,341. Repair stays where it was: the scan_en and core
+reset trees (2,081 and 1,104 buffers) and the long nets did not shrink
+with the outline, and the 1,150 ties of the SRAM pins remain. No
+synthesis change was made, so the netlist is 3.0's. The row S gaps carry
+629 and 523 routed nets in 513 tracks a layer, and row N's 229 and 294.
 
 Resets
 ======

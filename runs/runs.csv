@@ -44,3 +44,15 @@ r3-3,2026-12-26,47a4b1b,route,0.341,0.000,0.094,0,0,1204901,release 3.0 layout: 
 r3-4,2026-12-26,47a4b1b,signoff,0.424,0.000,0.093,0,0,1204901,release 3.0 first whole sign-off with --record: 52.29 mW (goal 59.9); 26 checks pass; bench coverage mutants gatesim fail on test=reset_lane where sign-off's Verilator build misses a lane driver clock edge (tool rows in signoff/pending); own checks pass
 r3-5,2026-12-27,846316c,bench,,,,,,,sign-off's bench on 3.0 tried again: reset_lane still fails; the same build passes with the kit's model of the clock root mux in place of sign-off's and fails with every other single change tried
 signoff-7,2026-12-27,846316c,signoff,0.424,0.000,0.093,0,0,1204901,release 3.0: make signoff from a clean checkout; SIGNOFF PASS for ponrx (30 checks) ponrx_eco1 (31) ponrx_eco2 (31) ponrx_r2 (31) and ponrx_eco3 (31); SIGNOFF OPEN for ponrx_r3 (27 passed; bench coverage mutants gatesim open on the tool rows); own checks passed on all six databases; 1.0 to 2.1 DEFs identical to signoff-6; peak memory 39.8 GB with two runs
+r4-1,2026-12-27,c4f9f8d,breakdown,,,,,,1204901,release 3.0's routed cells by class (flip-flops 755792 um2; layout adds 190000: repair 72525 clock trees 63072 ties 19298 spares 18616 hold 14318); scan_en and core reset trees 2110 and 1209 buffers; 1148 ties one per tied SRAM pin; row S gaps crossed by 626 and 554 nets
+r4-2,2026-12-27,c4f9f8d-dirty,bench,,,,,,,sign-off's missed lane edge traced to Verilator 5.046: its wake-up test before a new wait reads the wrong bit for a trigger in the upper half of a 64-bit word; 3.0's lane triggers sit at bits 32-35 (2.1's at 2-5); with the four tests corrected sign-off's bench build passes 16 of 16 runs; tests/cases/missed_edge reproduces it; no design cause
+r4-3,2026-12-27,c4f9f8d-dirty,bench,,,,,,,coverage in the project's own Verilator build (make coverage-own): 3.0 99.69% lines 99.49% branch arms 93.04% toggle bits on 17 runs; 2.1 99.69% 99.50% 92.70% on 16 runs; the negative fails on an injected failing run
+r4-4,2026-12-27,c4f9f8d-dirty,place,-0.061,-0.061,,1268,,1105137,first placement in the 4.0 outline (5930 sites by 245 rows; 47-row lane band; density 0.76; ties in 100 um squares) at 64.7%; floorplan check met; tie sharing by pin position tried and dropped since repair splits the SRAM ties again
+r4-5a,2026-12-27,c4f9f8d-dirty,eco,0.624,0.000,0.088,1428,0,1184460,tree aimed at 180 ps; first global route 826 gcell edges over adjusted capacity all with free tracks; detailed route clean; 15 clock pins over 0.220 ns (worst 0.33); tree 65591 um2; rejected
+r4-5b,2026-12-27,c4f9f8d-dirty,eco,0.565,0.000,0.092,,0,,tree at 150 ps as in 3.0: 23 clock pins over 0.220 ns (worst 0.39) on nets that go round row S's east macro and weak drivers
+r4-5c,2026-12-27,c4f9f8d-dirty,cts,,,,,,,tree hops bounded at 250 um: core_clk latest sink 3.010 ns against the 2.558 ns bound; stopped at the capture check
+r4-5d,2026-12-27,c4f9f8d-dirty,eco,0.565,0.000,0.092,,0,,wider wires on the upper half of the tree levels: same tree and same 23 misses
+r4-6,2026-12-27,c4f9f8d-dirty,route,,,,,31,,clock slew repair after detailed routing: shorts where resized cells met old wires and extraction stopped; moved before detailed routing
+r4-7,2026-12-27,c4f9f8d-dirty,eco,0.504,0.000,0.090,0,0,1184359,clock slew repair on the global route with 40 ps in hand (316 misses to 2; 59 drivers resized; 19 buffers); no clock pin over 0.220 ns after routing; 69.4% routed; DEF 23add5fe
+r4-8,2026-12-27,1444ca5,signoff,0.458,0.000,0.089,0,0,1184359,first whole sign-off of 4.0 with --record on r4-7's layout: SIGNOFF OPEN 26 passed; bench coverage mutants gatesim open on the Verilator tool rows; 52.51 mW; die 2719735 um2; goals 5 of 5; own checks found hclk's test clock window at fast empty
+r4-9,2026-12-27,fe19daf-dirty,own-checks,0.538,0.000,0.091,0,0,1184640,final 4.0 layout (DEF eec5e30d): hclk's AHB outputs get 0.12 ns more capture hold in the flow (74 hold buffers) and 4.0's loader reads the constraints again with the wires; hclk window at fast -0.081 to 0.018 ns around -0.020; make r4-checks and r4-negative pass; core_clk insertion 2.487 ns on the kit's Liberty (bound 2.489)

@@ -107,3 +107,21 @@ ponrx_r3,setup_slack_ns,0.423629
 ponrx_r3,synth_cells,41763
 ponrx_r3,timed_endpoints,79095
 ponrx_r3,wire_length_um,4.58703e+06
+ponrx_r4,bench_cycles,22870
+ponrx_r4,bench_drain_beats_per_cycle,1
+ponrx_r4,bench_short_drain_beats_per_cycle,1
+ponrx_r4,bench_short_drain_group5_beats_per_cycle,1
+ponrx_r4,bench_stamp_error_max_ns,7.6
+ponrx_r4,cell_area_um2,1.18436e+06
+ponrx_r4,core_area_um2,2.63605e+06
+ponrx_r4,die_area_um2,2.71973e+06
+ponrx_r4,excepted_endpoints,12372
+ponrx_r4,exceptions,36
+ponrx_r4,hold_slack_ns,0.089111
+ponrx_r4,max_delays_ns,24
+ponrx_r4,period_ns,8
+ponrx_r4,power_mw,52.508
+ponrx_r4,setup_slack_ns,0.457872
+ponrx_r4,synth_cells,41763
+ponrx_r4,timed_endpoints,79095
+ponrx_r4,wire_length_um,4.41432e+06

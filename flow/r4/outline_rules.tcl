@@ -4,6 +4,10 @@
 set die_area [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]
 verdict "die area" [expr {$die_area <= $die_area_limit}] \
     [format "%.0f um2 (at most %.0f)" $die_area $die_area_limit]
+# A negative run narrows the range, since 3.0's aspect lies inside it.
+if {[info exists ::env(CHECK_ASPECT_RANGE)]} {
+    set aspect_range $::env(CHECK_ASPECT_RANGE)
+}
 lassign $aspect_range aspect_low aspect_high
 set aspect [expr {$width / $height}]
 verdict "aspect range" [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \

@@ -63,3 +63,14 @@ set outline_rules $root/flow/r4/outline_rules.tcl
 # The limit of 4.0's constraints, which the clock step after global routing
 # reads with a margin.
 set clock_transition_limit 0.220
+
+# tester outputs
+# Capture hold that hclk's outputs keep beyond their budget in the flow's
+# reading, for the own clock check's later reference register.
+set port_hold_extra 0.12
+
+# clock trees
+# core_clk's latest sink is held to 2.7 ns less the 111 ps by which the
+# clock check on the kit's Liberty reads later than the flow on 4.0's
+# layout (run r4-9) and a margin of 0.1 ns.
+set core_insertion_limit 2.489

@@ -3,7 +3,12 @@
 # The layout is routed, so the tester pins' budgets count from the
 # registers' mean clock arrival, as in sign-off.
 set ::clock_tree_built 1
-source [file dirname [info script]]/load_layout.tcl
+# A release may name a loader of its own in CHECK_LOADER.
+set loader [file dirname [info script]]/load_layout.tcl
+if {[info exists ::env(CHECK_LOADER)] && $::env(CHECK_LOADER) ne ""} {
+    set loader [file dirname [info script]]/$::env(CHECK_LOADER)
+}
+source $loader
 source [file dirname [info script]]/clock_domains.tcl
 
 if {$mode ne "capture"} {
