@@ -14,7 +14,11 @@ in run r4-8, with 26 checks passed and bench, coverage, mutants and
 gatesim open on the tool rows of signoff/pending. Those rows are release
 3.0's: 4.0 runs 3.0's RTL and locked bench unchanged, and sign-off's
 Verilator build misses the same lane driver edge in test=reset_lane (run
-r4-2). Sign-off has not yet run on the final layout. From release 4.0 on,
+r4-2). The release run, signoff-8 from a clean checkout of commit
+ce42c00, rebuilt releases 1.0 to 4.0 with the DEFs of signoff-7 and run
+r4-9, kept 1.0 to 2.1's verdicts on 207 identical inputs, and ended in
+SIGNOFF OPEN for ponrx_r3 and ponrx_r4 with 27 checks passed each, open
+only on those tool rows, with every own check passing. From release 4.0 on,
 ``make signoff`` runs the sign-off command on 3.0 and 4.0 only. Releases
 1.0 to 2.1 keep the SIGNOFF PASS of run signoff-7, and the target stops
 unless every file that the command read for them in that run, and the
@@ -474,9 +478,9 @@ Closed in release 1.1:
 Release notes 4.0
 -----------------
 
-Not signed off: release 4.0's first whole sign-off, run r4-8 on run
-r4-7's layout, ended SIGNOFF OPEN on the four tool rows that it shares with
-release 3.0, all on test=reset_lane. Every other check passed: timing in
+Not signed off: release 4.0's sign-off in the release run (signoff-8), as
+its first whole sign-off (run r4-8) before it, ended SIGNOFF OPEN on the
+four tool rows that it shares with release 3.0, all on test=reset_lane. Every other check passed: timing in
 the functional, shift and capture modes at the slow, typical and fast
 corners (setup +0.458 ns at slow, hold +0.089 ns at fast in every mode),
 DRC and LVS clean, static IR drop 1.49 mV (0.125%), and 4.0's goals of die
@@ -517,7 +521,7 @@ the project's clock transition check reads every pin of every tree at each
 corner and mode on the final layout (worst 0.216 ns at slow, run r4-9).
 Ties are shared in 100 um squares, and the spare grid keeps its pitch and
 mix with 96 groups instead of 114. Power on the sign-off workload is
-52.51 mW against 4.0's goal of 53.3 mW (run r4-8) and release 3.0's
+52.49 mW against 4.0's goal of 53.3 mW (run signoff-8) and release 3.0's
 52.29 mW (run signoff-7). ``make signoff`` keeps the verdicts of releases
 1.0 to 2.1 from run signoff-7 only while every input that the sign-off
 command read for them is identical, and runs the command on 3.0 and 4.0.

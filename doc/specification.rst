@@ -1111,10 +1111,11 @@ Result
 
 The final 4.0 layout routes at 69.4% of its core outside the macros, with
 no violation after detailed routing and no limit miss in the ECO stage
-(run r4-9, DEF eec5e30d). Its first whole sign-off (run r4-8, on run
-r4-7's layout, which lacks only the hold delay of hclk's outputs) met the
-die, power and capture hold goals: 2,719,735 um2, 52.51 mW against 53.3,
-and +0.089 ns. The table compares the routed cells with 3.0's (runs r4-1
+(run r4-9, DEF eec5e30d). Its sign-off in the release run (signoff-8)
+met the die, power and capture hold goals: 2,719,735 um2, 52.49 mW against
+53.3, and +0.090 ns, with setup +0.481 ns at slow. The first whole
+sign-off (run r4-8, on run r4-7's layout, which lacks only the hold delay
+of hclk's outputs) gave 52.51 mW and +0.089 ns. The table compares the routed cells with 3.0's (runs r4-1
 and r4-9, the same breakdown script on both databases).
 
 .. list-table::

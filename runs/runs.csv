@@ -56,3 +56,4 @@ r4-6,2026-12-27,c4f9f8d-dirty,route,,,,,31,,clock slew repair after detailed rou
 r4-7,2026-12-27,c4f9f8d-dirty,eco,0.504,0.000,0.090,0,0,1184359,clock slew repair on the global route with 40 ps in hand (316 misses to 2; 59 drivers resized; 19 buffers); no clock pin over 0.220 ns after routing; 69.4% routed; DEF 23add5fe
 r4-8,2026-12-27,1444ca5,signoff,0.458,0.000,0.089,0,0,1184359,first whole sign-off of 4.0 with --record on r4-7's layout: SIGNOFF OPEN 26 passed; bench coverage mutants gatesim open on the Verilator tool rows; 52.51 mW; die 2719735 um2; goals 5 of 5; own checks found hclk's test clock window at fast empty
 r4-9,2026-12-27,fe19daf-dirty,own-checks,0.538,0.000,0.091,0,0,1184640,final 4.0 layout (DEF eec5e30d): hclk's AHB outputs get 0.12 ns more capture hold in the flow (74 hold buffers) and 4.0's loader reads the constraints again with the wires; hclk window at fast -0.081 to 0.018 ns around -0.020; make r4-checks and r4-negative pass; core_clk insertion 2.487 ns on the kit's Liberty (bound 2.489)
+signoff-8,2026-12-27,ce42c00,signoff,0.481,0.000,0.090,0,0,1184640,release 4.0: make signoff from a clean checkout; 1.0 to 2.1 verdicts kept from signoff-7 on 207 identical inputs; SIGNOFF OPEN for ponrx_r3 (27 passed) and ponrx_r4 (27 passed; goals 5 of 5; 52.49 mW; die 2719735 um2); bench coverage mutants gatesim open on the Verilator tool rows; DEFs 1.0 to 3.0 identical to signoff-7 and 4.0's eec5e30d
