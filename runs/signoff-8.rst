@@ -47,3 +47,9 @@ databases (1.0's checks and own checks, then ``make eco1-checks``,
     make signoff failed: ponrx_r3-not-pass ponrx_r4-not-pass
 
 It ended so, with exit 2, as it must while 3.0 and 4.0 are not signed off.
+
+After the record commit (11a4eff, which changes no build input), ``make
+handoff HANDOFF_RUN=signoff-8`` in the same clone built 4.0's package from
+the release run's databases in 4 min: 14 views and 18 reports, with the
+LEF, SDC and trial top checks passing, and a manifest naming run
+signoff-8 and commit 11a4eff.
