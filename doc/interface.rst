@@ -233,8 +233,8 @@ on the stream, the lowest byte in the lowest bits.
        FCS and are not sent)
 
 Records of different ports leave round-robin. A REPORT frame does not appear
-on the stream, whether or not it has an error, and it causes no LLID counter
-update.
+on the stream, whether or not it has an error, and a good one causes no LLID
+counter update.
 
 
 Register map
@@ -348,8 +348,8 @@ counter, whatever the data.
      - frames whose context entry is disabled or expects another LLID
    * - 6
      - no_buffer
-     - frames that found no free cell, and every frame received during the
-       init sweep
+     - frames that found no free cell, and every frame without a parser
+       error received during the init sweep, good REPORTs aside
    * - 7
      - depth_limit
      - frames that found their LLID at its depth limit
@@ -362,14 +362,16 @@ counter, whatever the data.
        errored group is a burst's end and is not counted.
    * - 10
      - report_drop
-     - good REPORTs dropped because the port's record was still unsent
+     - good REPORTs dropped because the port's record buffer was still busy
    * - 11
      - report_sent
      - REPORT records whose last beat was taken
 
 A discarded frame is counted once, under the first reason that applies, in
 this order: lane_reset, code_err, giant, runt, fcs_err, then no_buffer,
-llid_miss and depth_limit. A REPORT frame is counted in none of them.
+llid_miss and depth_limit. A good REPORT is counted in none of them. A
+REPORT with a parser error is counted under that error like any other
+frame.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +406,8 @@ llid_miss and depth_limit. A REPORT frame is counted in none of them.
      - read 0
 
 A write to CONTEXT_LOW replaces bits [22:0] of the entry, stores bits [31:23]
-as 0 and leaves the queue state alone. A write to CONTEXT_HIGH is answered
+as 0 and leaves the queue state alone. Frames already queued at the entry
+still leave. A write to CONTEXT_HIGH is answered
 OKAY and ignored. After the init sweep every
 entry reads 0, except entry 127 of each port, which reads 0x007FFFFF (expected
 LLID 0x7FFF, enable 1, limit 127) for the broadcast LLID. A frame with LLID
@@ -433,7 +436,8 @@ A write to a counter entry replaces the half written, so writing 0 clears it.
 The octet count adds the frame's length from DA to FCS. A discard is counted
 at an entry only when the entry was enabled and expected the frame's LLID,
 and never for a frame that started before the init sweep ended. Frames
-received during the sweep are counted in the port counters only.
+received during the sweep are counted in the port counters only, as
+no_buffer or under their parser error.
 
 
 Collisions and ordering
@@ -477,15 +481,17 @@ Collisions and ordering
        words. When the words held for that bank come near the buffer's free
        space, the output yields one cycle (a stream bubble). No word is lost.
    * - good REPORT while its port's record buffer is busy
-     - The new REPORT is dropped and counted in report_drop. The record being
-       sent is not affected. A REPORT whose pk_start meets the cycle in which
-       the buffer frees is dropped too.
+     - The new REPORT is dropped and counted in report_drop. The buffer is
+       busy until the record's sixth beat is accepted. The record being sent
+       is not affected. A REPORT whose pk_start meets the cycle in which the
+       buffer frees is dropped too.
    * - two records ready at once
      - Round-robin over the ports.
    * - frames of several ports ready at once
      - Round-robin over the ports, and over the LLIDs within a port.
    * - frame received during the init sweep
-     - Discarded and counted as no_buffer, not in any LLID counter.
+     - Discarded and counted as no_buffer, or under its parser error, and in
+       no LLID counter. A good REPORT is recorded and sent.
    * - AHB table access during the init sweep
      - Held with wait states until the sweep ends, then done. init_done rises
        512 core_clk cycles after core reset release.
@@ -561,7 +567,9 @@ Resets seen at the ports
      - The bus side leaves reset with the release. A transfer whose address
        phase is sampled at the first hclk edge after the rise is taken. It
        waits until the core has finished any access abandoned by the reset,
-       then completes normally.
+       then completes normally. With the core in reset, a transfer sampled
+       at the first hclk edge after the rise ends with ERROR after five wait
+       states, and a later one after four.
 
 Each reset can be asserted alone at any time, and a reset shorter than its
 minimum length has no defined outcome.

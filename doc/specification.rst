@@ -2144,7 +2144,8 @@ buffer is free, it keeps the stamp and LLID field and captures words 2 to 7 of
 the frame (bytes 16 to 63). At pk_end the buffer is kept as a record if the
 frame is a REPORT with no error, and freed otherwise. Records leave
 round-robin over the ports, seven beats each, and the buffer is freed when
-the last beat is accepted. A good REPORT whose port buffer was still busy at
+the record's sixth beat is accepted, while the seventh waits in the output
+register. A good REPORT whose port buffer was still busy at
 pk_start is dropped and counted. A pk_start in the very cycle in which the
 buffer frees also finds it busy. REPORT frames never enter the stream, and the
 record format is given in the interface document.
@@ -2228,9 +2229,11 @@ After core reset the queue manager writes all 512 context entries and the
 statistics unit all 512 counter entries, one per cycle. init_done rises 512
 core cycles (4.1 us) after the reset's release. Context entries are cleared to
 0, except entry 127 of each port, which is set to expected LLID 0x7FFF,
-enable 1 and limit 127. Until the sweep ends, frames are discarded as
-no_buffer and AHB accesses to the tables wait, to be answered after it. Such
-frames are counted in the port's no_buffer counter but in no LLID counter.
+enable 1 and limit 127. Until the sweep ends, frames are discarded and AHB
+accesses to the tables wait, to be answered after it. Such a frame is
+counted in the port's no_buffer counter, or under its parser error, but in
+no LLID counter. A good REPORT is recorded and sent as at any other time,
+since its path needs no table.
 Software must then program the LLID contexts again.
 
 Write-behind buffer
