@@ -413,6 +413,8 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.build, exist_ok=True)
+    if not os.path.isfile(args.files):
+        sys.exit(f"CHECK FAIL reset-paths: file list {args.files} is missing")
     with open(args.files) as handle:
         files = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
     for path in files + args.liberty + [args.list]:
