@@ -95,3 +95,137 @@ r3-lane: $(R3)/design.json
 	    LANE_RX_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(R3_LANE_TESTS)/tb_lane_rx.sv" \
 	    LANE_REALIGN_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
 	        $(R3_TREE)/tests/realign/tb_realign.sv"
+
+# Release 4.1 lock mend
+# Release 3.0's tree with flow/r41/lock.patch, under build/lock/tree. The
+# lane benches and the realignment check run on it as r3-lane runs them on
+# 3.0's tree.
+LOCK_PATCH := flow/r41/lock.patch
+LOCK       := build/lock
+LOCK_TREE  := $(LOCK)/tree
+LOCK_RTL    = $(patsubst rtl/%,$(LOCK_TREE)/rtl/%,$(1))
+LOCK_TESTS := $(LOCK_TREE)/tests/lane
+
+$(LOCK)/tree.sha256: $(R3)/tree.sha256 $(LOCK_PATCH) FORCE
+	$(stamp)
+
+$(LOCK_TREE)/stamp: $(LOCK)/tree.sha256 $(R3)/design.json
+	rm -rf $(LOCK_TREE)
+	mkdir -p $(LOCK_TREE)
+	cp -r $(R3_TREE)/. $(LOCK_TREE)/
+	patch -d $(LOCK_TREE) -p1 --no-backup-if-mismatch --quiet < $(LOCK_PATCH)
+	touch $@
+
+.PHONY: lock-tree lock-lane lock-split lock-split-r3 lock-bench lock-lint
+
+lock-tree: $(LOCK_TREE)/stamp
+
+lock-lane: $(LOCK_TREE)/stamp
+	mkdir -p $(LOCK)/lane
+	sed 's/^\( *\)) dut ($$/&\n\1    .test_enable (1'"'"'b0),/' $(LOCK_TESTS)/tb_elastic_buf.sv > $(LOCK)/lane/tb_elastic_buf.sv
+	grep -q "test_enable (1'b0)" $(LOCK)/lane/tb_elastic_buf.sv
+	$(MAKE) --no-print-directory test-lane check-realign LANE_BUILD=$(LOCK)/lane \
+	    LANE_MODEL=$(LOCK_TESTS)/ponrx_8b10b_model.sv \
+	    LANE_SYNC="$(call LOCK_RTL,$(LANE_SYNC))" LANE_FRONT="$(call LOCK_RTL,$(LANE_FRONT))" \
+	    LANE_DECODE_SRC="$(LOCK_TESTS)/ponrx_8b10b_model.sv $(call LOCK_RTL,rtl/ponrx_decode_8b10b.v) tests/lane/tb_decode_8b10b.sv" \
+	    LANE_BUF_SRC="$(LOCK_TESTS)/ponrx_sync_meta.sv $(call LOCK_RTL,rtl/ponrx_reset_sync.v) $(call LOCK_RTL,rtl/ponrx_clock_gate.v) tests/regs/sg13g2_slgcp_1.sv \
+	        $(call LOCK_RTL,rtl/ponrx_elastic_buf.v) $(LOCK)/lane/tb_elastic_buf.sv" \
+	    LANE_RX_SRC="$(LOCK_TESTS)/ponrx_8b10b_model.sv $(call LOCK_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(LOCK_TESTS)/tb_lane_rx.sv" \
+	    LANE_REALIGN_SRC="$(LOCK_TESTS)/ponrx_8b10b_model.sv $(call LOCK_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
+	        $(LOCK_TREE)/tests/realign/tb_realign.sv"
+
+# Write side split at a lock loss
+# Three copies of the top run at each depth, in both simulators. The mended
+# tree sets LANE_WRITE_GATE, under which the bench also splits the entry
+# flag and the falling-edge lock sample of the front end.
+SPLIT_SRC       = tests/lane/ponrx_8b10b_model.sv $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_RTL)) $(BENCH_CELLS) \
+                  tests/lane/tb_lock_split.sv
+SPLIT_POPPY     = poppy sim --threads 2 $(call SPLIT_SRC,$(1)) -DFUNCTIONAL $(2) --top tb_lock_split --seed 1
+SPLIT_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(2) \
+                  --top-module tb_lock_split $(call SPLIT_SRC,$(1))
+
+lock-split: $(LOCK_TREE)/stamp
+	@mkdir -p $(LOCK)/split
+	@for depth in $(LANE_DEPTHS); do \
+	    log=$(LOCK)/split/poppy_$$depth.log; \
+	    $(call SPLIT_POPPY,$(LOCK_TREE),-DLANE_WRITE_GATE) -G DEPTH=$$depth > $$log 2>&1 \
+	        || { grep "FAIL\|FATAL" $$log; echo "FAIL $$log"; exit 1; }; \
+	    echo "pass $$log: $$(grep '^tb_lock_split' $$log)"; \
+	    $(call SPLIT_VERILATOR,$(LOCK_TREE),-DLANE_WRITE_GATE) -GDEPTH=$$depth -Mdir $(LOCK)/split/vl$$depth \
+	        > $(LOCK)/split/vl$$depth.log 2>&1 || { tail -n 20 $(LOCK)/split/vl$$depth.log; exit 1; }; \
+	    log=$(LOCK)/split/verilator_$$depth.log; \
+	    $(LOCK)/split/vl$$depth/Vtb_lock_split > $$log 2>&1 || { grep "FAIL\|FATAL" $$log; echo "FAIL $$log"; exit 1; }; \
+	    echo "pass $$log: $$(grep '^tb_lock_split' $$log)"; \
+	done
+
+# On release 3.0's tree the bench must fail at every depth, on each split
+# pattern at the multi-bit steps and at the wrap, and on no control.
+SPLIT_NAMED := "address ahead at 7->8" "position ahead at 7->8" "bits mixed at 15->16" \
+               "bits mixed inverse at 15->16" "address ahead at wrap" "position ahead at wrap" "gray ahead at wrap"
+
+lock-split-r3: $(R3)/design.json
+	@mkdir -p $(LOCK)/split_r3
+	@for depth in $(LANE_DEPTHS); do \
+	    log=$(LOCK)/split_r3/poppy_$$depth.log; \
+	    $(call SPLIT_POPPY,$(R3_TREE)) -G DEPTH=$$depth > $$log 2>&1; status=$$?; \
+	    test $$status -ne 0 || { echo "FAIL $$log: the split was not caught"; exit 1; }; \
+	    for split in $(SPLIT_NAMED); do \
+	        grep -q "^SPLIT FAIL depth $$depth $$split" $$log || { echo "FAIL $$log: $$split not caught"; exit 1; }; \
+	    done; \
+	    if grep -q "^SPLIT FAIL.* all \(early\|late\) at" $$log; then echo "FAIL $$log: a control failed"; exit 1; fi; \
+	    echo "pass $$log (caught: $$(grep -c '^SPLIT FAIL' $$log) splits, $$(grep '^tb_lock_split' $$log))"; \
+	done
+
+# The locked top-level testbench on the mended top, four-state, with the
+# runs of r3-bench. LOCK_BENCH_RUNS picks runs, and the false-offset and
+# random-start runs come only with the whole set.
+LOCK_BENCH_SRC   = $(patsubst tb/%,$(LOCK_TREE)/tb/%,$(BENCH_TB)) $(call LOCK_RTL,$(BENCH_RTL)) $(BENCH_CELLS)
+LOCK_BENCH_POPPY = poppy sim --threads 4 $(LOCK_BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1
+LOCK_BENCH_RUNS ?= all
+
+lock-bench: $(LOCK_TREE)/stamp
+	@mkdir -p $(LOCK)/bench/logs
+	@$(BENCH_CHECK); \
+	runs="$(LOCK_BENCH_RUNS)"; test "$$runs" = all && runs="$(BENCH_RUNS) lock_held"; \
+	for run in $$runs; do \
+	    check $(LOCK)/bench/logs/poppy_$$run.log $(LOCK_BENCH_POPPY) +test=$$run +period_ns=8.0; \
+	done; \
+	if [ "$(LOCK_BENCH_RUNS)" = all ]; then \
+	    check $(LOCK)/bench/logs/poppy_lock_held_false_offset.log $(LOCK_BENCH_POPPY) +test=lock_held +false_offset \
+	        +period_ns=8.0; \
+	    for start in 2 3; do \
+	        check $(LOCK)/bench/logs/poppy_random$${start}_reset_all.log $(LOCK_BENCH_POPPY) \
+	            --two-state=random:$$start --two-state-module ponrx +test=reset_all +seed=$$start +period_ns=8.0; \
+	    done; \
+	fi; exit $$failed
+
+# The mended top under the chip rules, with the kit's cell and macro models
+# taken as trusted
+lock-lint: $(LOCK_TREE)/stamp
+	sed -e 's|^rtl/|$(LOCK_TREE)/rtl/|' flow/rtl.f > $(LOCK)/rtl.f
+	gatesyn lint --top ponrx --rules chip --no-latches --blackbox ponrx_clock_gate $(addprefix --ours ,$(BENCH_CELLS)) \
+	    -f $(LOCK)/rtl.f
+
+# Lane reset reach on the elaborated top: no flop that a lane reset clears
+# may load a register outside it but the entry flag, data registers and the
+# core_clk synchronizers, and rx_lock may reach only its falling-edge sample.
+# The negative runs it on release 3.0's tree, where it must fail on the
+# write pointers.
+REACH_READ = TMPDIR=/tmp yosys -q -p "read_slang tests/lane/cell_stubs.v $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_RTL)) --top ponrx; \
+             hierarchy -top ponrx; proc; flatten; opt_clean; write_json $(2)"
+REACH_CHECK = $(PYTHON_EXE) tests/lane/lane_reset_reach.py --settle u_lane_rx.entry_valid --sample u_lane_rx.lock_sample
+
+.PHONY: lock-reach lock-reach-r3
+
+lock-reach: $(LOCK_TREE)/stamp
+	@mkdir -p $(LOCK)/reach
+	@$(call REACH_READ,$(LOCK_TREE),$(LOCK)/reach/ponrx.json)
+	@$(REACH_CHECK) $(LOCK)/reach/ponrx.json
+
+lock-reach-r3: $(R3)/design.json
+	@mkdir -p $(LOCK)/reach
+	@$(call REACH_READ,$(R3_TREE),$(LOCK)/reach/ponrx_r3.json)
+	@$(REACH_CHECK) $(LOCK)/reach/ponrx_r3.json > $(LOCK)/reach/r3.log; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK FAIL lane 0: g_lane\[0\].u_elastic_buf.wr_pos (D)" $(LOCK)/reach/r3.log; then \
+	    echo "pass $(LOCK)/reach/r3.log (caught: $$(grep -c '^CHECK FAIL' $(LOCK)/reach/r3.log) loads from the lane reset)"; \
+	else echo "FAIL $(LOCK)/reach/r3.log: the check did not fire"; exit 1; fi
