@@ -27,8 +27,18 @@ module tb_lock_split #(
     logic       lock_late  = 1'b0;
     logic [9:0] code       = 10'd0;
 
-    // rx_clk rises at 8k + 4, core_clk 2 ns later
-    always #4 rx_clk = ~rx_clk;
+    // rx_clk rises at 8k + 4, core_clk 2 ns later, until a pause holds
+    // rx_clk low after a falling edge
+    real rx_pause = 0.0;
+
+    initial forever begin
+        #4 rx_clk = 1'b1;
+        #4 rx_clk = 1'b0;
+        if (rx_pause > 0.0) begin
+            #(rx_pause);
+            rx_pause = 0.0;
+        end
+    end
 
     initial begin
         #2;
@@ -163,6 +173,13 @@ module tb_lock_split #(
                                  pos, addr, gray, addr_of(pos), to_gray(pos));
         end
     end
+
+    // writes of the split copy's buffer
+    int writes = 0;
+
+    always @(posedge rx_clk)
+        if (u_split.g_lane[0].wr_valid)
+            writes++;
 
     // split patterns
     // A set bit takes the late copy's value, a clear one the early copy's.
@@ -389,6 +406,93 @@ module tb_lock_split #(
         end
     endtask
 
+    // rx_clk stops at the falling edge before E and lock falls 1 ns later,
+    // in all three copies. The clock comes back 400 ns later, after the
+    // drain, with lock still low or back since 200 ns. At most the one entry
+    // decoded before the fall may be written then, with its pointer step.
+    task automatic clock_stop_trial(input int target, input bit lock_back);
+        string name;
+        string problem = "";
+        int    count = DEPTH + 8;
+        int    written;
+
+        name = $sformatf("rx_clk stopped at the fall before %0d->%0d, lock back after", target, target + 1);
+        if (lock_back)
+            name = $sformatf("rx_clk stopped at the fall before %0d->%0d, lock back while stopped", target, target + 1);
+        core_rst_n = 1'b0;
+        lock_early = 1'b0;
+        lock_late  = 1'b0;
+        sigdet     = 1'b0;
+        send_data  = 1'b0;
+        words.delete();
+        repeat (4) @(posedge rx_clk);
+        #1 core_rst_n = 1'b1;
+        repeat (8) @(posedge rx_clk);
+        #0.5;
+        sigdet     = 1'b1;
+        lock_early = 1'b1;
+        lock_late  = 1'b1;
+        data_next  = 0;
+        repeat (8) begin
+            put_group(8'hBC, 1'b1);
+            put_group(8'h50, 1'b0);
+        end
+        send_data = 1'b1;
+        do begin
+            @(posedge rx_clk);
+            #1;
+        end while (!(`BUF(u_early).wr_pos == PW'(target) && u_early.g_lane[0].wr_valid));
+
+        reads_split.delete();
+        torn = "";
+        recording = 1'b1;
+        rx_pause = 400.0;
+        @(negedge rx_clk);
+        #1;
+        lock_early = 1'b0;
+        lock_late  = 1'b0;
+        send_data  = 1'b0;
+        written    = writes;
+        if (lock_back) begin
+            #200;
+            lock_early = 1'b1;
+            lock_late  = 1'b1;
+            repeat (4) @(posedge rx_clk);
+            written = writes - written;
+        end else begin
+            repeat (4) @(posedge rx_clk);
+            written = writes - written;
+            #0.5;
+            lock_early = 1'b1;
+            lock_late  = 1'b1;
+        end
+        repeat (8) begin
+            put_group(8'hBC, 1'b1);
+            put_group(8'h50, 1'b0);
+        end
+        for (int i = 0; i < count; i++)
+            put_group(8'(128 + i), 1'b0);
+        repeat (3 * DEPTH + 80) @(posedge rx_clk);
+        recording = 1'b0;
+        sigdet = 1'b0;
+
+        problem = second_burst(reads_split, count);
+        if (written > 1 && problem == "")
+            problem = $sformatf("%0d writes after the fall", written);
+        else if (written > 1)
+            problem = {problem, "; ", $sformatf("%0d writes after the fall", written)};
+        if (torn != "")
+            problem = (problem == "") ? torn : {problem, "; ", torn};
+        if (problem != "") begin
+            $display("SPLIT FAIL depth %0d %s: %s", DEPTH, name, problem);
+            failed++;
+        end else begin
+            $display("split pass depth %0d %s: %0d writes after the fall, %0d reads", DEPTH, name, written,
+                     reads_split.size());
+            passed++;
+        end
+    endtask
+
     // Steps where several bits change, the address wrap and the wrap of
     // the position, each at the rising edge with every pattern and at the
     // falling edge before it with either lock sample.
@@ -410,6 +514,8 @@ module tb_lock_split #(
             for (int i = 0; i < 2; i++)
                 trial(targets[t], 1'b1, pattern(i));
         end
+        clock_stop_trial(7, 1'b0);
+        clock_stop_trial(7, 1'b1);
         $display("tb_lock_split: depth %0d, %0d trials passed, %0d failed", DEPTH, passed, failed);
         if (failed != 0)
             $fatal(1, "lock split check failed");
