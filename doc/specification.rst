@@ -1209,17 +1209,22 @@ AHB fabric already released on an hclk edge and is used directly.
      - rx_clk p
      - core_rst_n
      - (as core_rst_n)
-     - the write pointer of elastic buffer p
+     - the write side of elastic buffer p (position, slot address and Gray
+       code), and the entry flag and the lock sample of front end p
    * - rx_lane_rst_n[p]
      - rx_clk p
      - core_rst_n and rx_lock[p]
      - rx_lock[p] low for 4 rx_clk cycles
-     - lane front end p: aligner, decoder and write enable
+     - lane front end p: aligner and decoder
    * - hrst_n (used directly)
      - hclk
      - hrst_n, released on an hclk edge by the AHB fabric
      - 4 hclk cycles
      - bus side of the register bridge
+
+rx_lock[p] also goes, without a synchronizer, to the lock sample of front
+end p, a flop on the falling edge of rx_clk that gates the buffer's write
+(see `Lane front end`_). It is not a reset.
 
 lane_up[p] is not a reset. It is rx_lane_rst_n[p] taken into core_clk by a
 two-flop synchronizer (``ponrx_sync``), so the core logic sees the lane going
@@ -1236,7 +1241,12 @@ The minimum lengths are derived from what each reset must reach:
 * rx_lock[p]: the lane must be seen down in core_clk. rx_lane_rst_n[p] stays
   low for the time rx_lock[p] is low plus the two edges of its release, at
   least 6 rx_clk cycles (48 ns), where the lane_up synchronizer needs one core
-  cycle plus its setup and hold window to be sure to catch it.
+  cycle plus its setup and hold window to be sure to catch it. The write
+  gate needs less. The lock sample must see the low at one falling edge, and
+  the entry flag, which can settle late at the fall, must be clear before
+  the sample rises again. A low of one rx_clk cycle gives both, and the
+  lane reset then holds group_valid low until two rising edges after lock
+  returns.
 * hrst_n: the bus side resets at once and its status synchronizers come out
   of reset at the busy value. A request withdrawn by the reset can still be
   taken by the core for about two core cycles, so the bus side is held for
@@ -1277,8 +1287,12 @@ reset.
        release.
    * - rx_lock[p] low
      - elastic buffer p (rx to core)
-     - The front end stops writing at once and the write pointer freezes. It
-       is not reset. The read side keeps reading every entry already written,
+     - The write side stops at one rising edge of rx_clk, as a whole. A fall
+       in the first half of a cycle stops the write at the next rising edge.
+       A fall in the second half lets that edge write one more entry, decoded
+       before the fall, with its pointer step, and stops the edge after. The
+       pointers then stay as they are, and are not reset. The read side keeps
+       reading every entry already written,
        counts no slip while lane_up[p] is low and closes an open frame as a
        lane-reset discard only once the buffer is drained, also when lock
        has returned before that. Other lanes are not affected.
@@ -1323,8 +1337,13 @@ word n, and n+1 is the next word.
        window sets the offset in the same cycle.
    * - E2 to E3
      - 8b/10b decode with running disparity
+   * - E3
+     - the write register takes the decoded entry, and entry_valid takes
+       group_valid
    * - E4
-     - the entry is written into the elastic buffer
+     - the entry is written into the elastic buffer when the entry flag and
+       the lock sample, taken at the falling edge half a cycle before E4,
+       are both set
 
 A selected group always starts in the older word, whatever its offset, so a
 code group whose first bit is in word n is written at E4, four rx_clk cycles
@@ -1337,6 +1356,48 @@ the lane input to the buffer write is 4.6 cycles, within the limit of five.
 An entry is {burst_start, code_err, k_flag, data[7:0]}. code_err marks an
 invalid code group or a running-disparity error. burst_start marks the first
 entry written after the aligner enters SYNC.
+
+The buffer's write enable is the entry flag ``entry_valid`` AND the lock
+sample ``lock_sample``. It drives the write position, the slot address, the
+Gray code and the clock gate of every slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Register
+     - Edge
+     - Reset
+     - Takes
+   * - entry_valid
+     - rising
+     - rx_core_rst_n[p]
+     - group_valid, which the lane reset clears
+   * - lock_sample
+     - falling
+     - rx_core_rst_n[p]
+     - rx_lock[p] at the pin, with no synchronizer
+
+A lock loss is asynchronous to rx_clk, and we let exactly these two flops
+take it. The lane reset can clear group_valid inside the setup window of a
+rising edge, so entry_valid may settle late there, but the lock sample is
+low by the next rising edge and blocks the write that entry_valid would
+enable. The lock sample itself may go metastable at a falling edge, and it
+has half a cycle, less the enable logic, to settle before the rising edge
+that uses it. Every register that the lane reset still clears (aligner,
+decoder and group_valid) reaches only the group register and the write
+register, whose contents go into a slot only while the enable is high.
+So at each edge after a lock loss the write side has either written an
+entry and stepped its position, slot address and Gray code together, or
+done none of this. For example, take the group that the write register
+takes at E3, with times at the flops. With rx_lock falling 1 ns after E3,
+the sample 4 ns after E3 is low and E4 writes nothing. With rx_lock
+falling 6 ns after E3, the sample is still high, so E4 writes that group,
+which was decoded before the fall, and the edge after E4 writes nothing.
+
+In test mode the lock sample is an ordinary scan flop on the lane's
+inverted clock, and in capture it takes the rx_lock pin, which the tester
+drives.
 
 The aligner is in HUNT after reset release. In HUNT the first comma at any
 offset sets the offset and the state becomes SYNC, and that group is written.
@@ -1801,13 +1862,15 @@ and the Gray pointer moves one bit per step across the wrap at each of them.
 Lock loss
 ---------
 
-When rx_lock[p] falls, the front end stops writing and the write pointer
-stays where it is. lane_up[p] falls two to three core edges later. The read
-side keeps reading what was written, so a frame whose /T/ reached the buffer
-before lock loss is delivered normally. Only when the buffer is drained does
-the parser close a frame that is still open, with the lane-reset discard
-reason. After lock returns, the front end writes from the frozen pointer, and
-the read side, which is in IDLE, centres on the new burst.
+When rx_lock[p] falls, the write side stops at the first or second rising
+edge of rx_clk, as `Lane front end`_ gives, with its position, slot address
+and Gray code in step, and the write pointer stays where it is. lane_up[p]
+falls two to three core edges after the lane reset. The read side keeps
+reading what was written, so a frame whose /T/ reached the buffer before
+lock loss is delivered normally. Only when the buffer is drained does the
+parser close a frame that is still open, with the lane-reset discard
+reason. After lock returns, the front end writes from the frozen pointer,
+and the read side, which is in IDLE, centres on the new burst.
 
 A lock loss can be shorter than the drain. Lock low for the minimum of 4
 rx_clk cycles keeps lane_up low for only about five core cycles. The buffer
@@ -1815,6 +1878,25 @@ then stays in drain mode and reads only up to the last write position seen
 while the lane was down, so entries of the next burst wait. ``drained`` is
 then a one-cycle pulse with lane_up already high, and the parser takes it as
 the lane-reset close of the open frame, as for a long lock loss.
+
+Nothing needs rx_clk after the fall. If rx_clk stops there, the write side
+holds, and at the first rising edge when it returns it writes at most the
+one entry that was decoded before the fall, with its pointer step. The lane
+reset, which stays asserted for two rising edges after lock returns, then
+stops the writes. When rx_clk returns only after the buffer has drained,
+that entry is read ahead of the next burst, outside any frame. The parser
+ignores it, unless it is /S/, whose preamble the next burst's first entry
+then rejects as one crc8_err.
+
+The lock split bench (``make lock-split``) runs three copies of the top on
+one lane at depths 12, 16 and 32. Lock falls just before a rising edge in
+one copy and just after it in another, and the third takes every
+write-side register outside the lane reset bit by bit from either of them,
+at the steps 7 to 8, 15 to 16, the address wrap and the position wrap, and
+in the same way at the falling edge. Its reads must be those of one of the
+two copies, cycle for cycle, with its position, slot address and Gray code
+in step. It also stops rx_clk at the fall for 400 ns and allows one write
+when the clock returns.
 
 Underflow between bursts
 ------------------------
