@@ -1385,8 +1385,10 @@ low by the next rising edge and blocks the write that entry_valid would
 enable. The lock sample itself may go metastable at a falling edge, and it
 has half a cycle, less the enable logic, to settle before the rising edge
 that uses it. Every register that the lane reset still clears (aligner,
-decoder and group_valid) reaches only the group register and the write
+decoder and group_valid) reaches, besides entry_valid and the in_sync
+synchronizer into core_clk, only the group register and the write
 register, whose contents go into a slot only while the enable is high.
+``make lock-reach`` lists these loads on the elaborated top.
 So at each edge after a lock loss the write side has either written an
 entry and stepped its position, slot address and Gray code together, or
 done none of this. For example, take the group that the write register
