@@ -1916,3 +1916,89 @@ endef
 check-lef-negative: $(HANDOFF_VIEWS)/ponrx_typical.lib $(LEF_NEGATIVE)/ponrx_uncut.lef
 	$(call lef_check_negative,abstract,$(HANDOFF_VIEWS)/ponrx_abstract.lef,supply,pin shapes lie under the)
 	$(call lef_check_negative,uncut,$(LEF_NEGATIVE)/ponrx_uncut.lef,signal,signal pin shapes lie under the)
+
+
+# Release 4.1 sources
+# Release 4.1 is release 3.0's sources with the patches in flow/r41/,
+# applied in name order to a copy of the 3.0 tree under build/r41/tree. The
+# testbench is the 3.0 tree's, unchanged.
+R41         := build/r41
+R41_TREE    := $(R41)/tree
+R41_PATCHES := $(sort $(wildcard flow/r41/*.patch))
+
+.PHONY: r41-tree
+r41-tree: $(R41)/design.json
+
+$(R41)/tree.sha256: $(R3)/tree.sha256 $(R41_PATCHES) flow/rtl.f FORCE
+	$(stamp)
+
+$(R41)/design.json: $(R41)/tree.sha256 $(R3)/design.json
+	rm -rf $(R41_TREE)
+	mkdir -p $(R41_TREE)
+	cp -r $(R3_TREE)/. $(R41_TREE)/
+	@for patch in $(R41_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(R41_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -e 's|"rtl/|"$(R41_TREE)/rtl/|' -e 's|"tb/|"$(R41_TREE)/tb/|' $(R41_TREE)/design.json > $@
+	sed -e 's|^rtl/|$(R41_TREE)/rtl/|' flow/rtl.f > $(R41)/rtl.f
+
+R41_RTL = $(patsubst rtl/%,$(R41_TREE)/rtl/%,$(1))
+
+# Release 4.1 timestamp checks
+# The RTL check with ideal clocks, the check on release 4.0's routed layout
+# (4.1 has no layout of its own yet), the parser's unit testbench with the
+# early bit, and their negative runs. The same checks on release 3.0's RTL
+# give its figures under the launch window reading.
+R41_CHECK_BUILD    ?= $(R41)/checks
+R41_LAYOUT_ODB     ?= $(R4)/eco/ponrx.odb
+R41_LAYOUT_SPEF    ?= $(R4)/eco/reports/ponrx.spef
+R41_TIMESTAMP_TB   := $(R41_CHECK_BUILD)/timestamp/timestamp_tb.sv
+R41_TIMESTAMP_RTL   = $(call R41_RTL,$(TIMESTAMP_RTL)) $(R41_TREE)/rtl/ponrx_clock_gate.v tests/regs/sg13g2_slgcp_1.sv
+R41_TIMESTAMP       = TIMESTAMP_TB=$(R41_TIMESTAMP_TB) TIMESTAMP_RTL="$(R41_TIMESTAMP_RTL)" \
+                      TIMESTAMP_TOP=$(R41_TREE)/rtl/ponrx.v
+R3_TIMESTAMP        = TIMESTAMP_TB=$(R3_TIMESTAMP_TB) TIMESTAMP_RTL="$(R3_TIMESTAMP_RTL)" \
+                      TIMESTAMP_TOP=$(R3_TREE)/rtl/ponrx.v
+R41_LAYOUT_INPUTS   = TIMESTAMP_LAYOUT_ODB=$(R41_LAYOUT_ODB) TIMESTAMP_LAYOUT_SPEF=$(R41_LAYOUT_SPEF)
+
+$(R41_TIMESTAMP_TB): tests/timestamp/timestamp_tb.sv
+	@mkdir -p $(@D)
+	sed 's/^\( *\)) u_elastic_buf ($$/&\n\1    .test_enable (1'"'"'b0),/' $< > $@
+	grep -q "test_enable (1'b0)" $@
+
+.PHONY: r41-timestamp r41-timestamp-layout r41-timestamp-negative r41-timestamp-r3 r41-parser
+
+r41-timestamp: $(R41)/design.json $(R41_TIMESTAMP_TB)
+	$(MAKE) --no-print-directory check-timestamp PARSER_BUILD=$(R41)/parser $(R41_TIMESTAMP)
+
+r41-timestamp-layout: $(R41)/design.json $(R41_TIMESTAMP_TB)
+	$(MAKE) --no-print-directory check-timestamp-layout TIMESTAMP_LAYOUT=$(R41)/timestamp_layout \
+	    $(R41_LAYOUT_INPUTS) $(R41_TIMESTAMP)
+
+r41-parser: $(R41)/design.json
+	$(MAKE) --no-print-directory test-parser-poppy test-parser-verilator test-parser-negative \
+	    PARSER_BUILD=$(R41)/parser PARSER_RTL=$(call R41_RTL,$(PARSER_RTL)) PARSER_DEFINES=+define+ENTRY_BITS=12
+
+# The stamp one core cycle late, which the capture reading passes, TS_OFFSET
+# three cycles off, and core_clk 5 ns late on the layout must each fail.
+r41-timestamp-negative: $(R41)/design.json $(R41_TIMESTAMP_TB)
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 4.1 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run reading check-timestamp-reading-negative PARSER_BUILD=$(R41)/parser $(R41_TIMESTAMP); \
+	run offset check-timestamp-negative PARSER_BUILD=$(R41)/parser $(R41_TIMESTAMP); \
+	run late-core-clk check-timestamp-layout-negative TIMESTAMP_LAYOUT=$(R41)/timestamp_layout \
+	    $(R41_LAYOUT_INPUTS) $(R41_TIMESTAMP); \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.1 timestamp negative runs:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 4.1 timestamp negative runs"
+
+# Release 3.0's RTL under the launch window reading, with ideal clocks and
+# with release 4.0's latencies. The figures are findings, so both runs are
+# reported and the target fails if either misses.
+r41-timestamp-r3: $(R3)/design.json $(R3_TIMESTAMP_TB)
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 3.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run timestamp-rtl check-timestamp PARSER_BUILD=$(R41)/r3_parser $(R3_TIMESTAMP); \
+	run timestamp-layout check-timestamp-layout TIMESTAMP_LAYOUT=$(R41)/r3_timestamp_layout \
+	    $(R41_LAYOUT_INPUTS) $(R3_TIMESTAMP); \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 3.0 under the launch window reading:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 3.0 under the launch window reading"

@@ -73,6 +73,16 @@ proc clock_range {pins} {
     return [list $early $late]
 }
 
+# core_clk at the registers
+# mpcp_time counts from the core_clk edge that the chip launches it with,
+# which the constraints take at core_clk's mean arrival at the registers.
+# This is the same figure, read after the extraction.
+set core_mean [mean_clock_arrival core_clk $corner]
+if {![string is double -strict $core_mean] || $core_mean <= 0.0} {
+    check_fail "no mean arrival of core_clk at the registers"
+}
+puts [format "core_clk mean arrival at the registers: %.3f ns" $core_mean]
+
 # time base register
 set time_pins [get_pins -quiet {u_time_base.time_reg*/CLK}]
 if {[llength $time_pins] != 32} {
@@ -133,12 +143,12 @@ foreach lane {0 1 2 3} {
     puts [format "lane %d rx_clk%d at the input register %.3f to %.3f ns, at the Gray pointer %.3f to %.3f ns" \
         $lane $lane $rx_early $rx_late $pointer_early $pointer_late]
     puts [format "lane %d crossing shift %.3f to %.3f ns" $lane $early_shift $late_shift]
-    lappend runs [format "%s %d core_late %.3f %.3f %.3f %.3f" $corner $lane {*}$late_run]
-    lappend runs [format "%s %d core_early %.3f %.3f %.3f %.3f" $corner $lane {*}$early_run]
+    lappend runs [format "%s %d core_late %.3f %.3f %.3f %.3f %.3f" $corner $lane {*}$late_run $core_mean]
+    lappend runs [format "%s %d core_early %.3f %.3f %.3f %.3f %.3f" $corner $lane {*}$early_run $core_mean]
 }
 
 # one line a run: corner, lane, case, then the rx_clk, Gray pointer,
-# core_clk and time base latencies in ns
+# core_clk, time base and mean core_clk latencies in ns
 set table [open $out/latency_$corner.txt w]
 puts $table [join $runs "\n"]
 close $table

@@ -6,6 +6,14 @@ module port_parser_tb;
 
     localparam int TS_OFFSET = 10;
 
+    // Release 4.1's entry carries the early bit in bit 11, older ones have
+    // 11 bits.
+`ifdef ENTRY_BITS
+    localparam int ENTRY = `ENTRY_BITS;
+`else
+    localparam int ENTRY = 11;
+`endif
+
     localparam logic [7:0] SYM_S  = 8'hFB;
     localparam logic [7:0] SYM_T  = 8'hFD;
     localparam logic [7:0] SYM_R  = 8'hF7;
@@ -42,7 +50,7 @@ module port_parser_tb;
 
     // buffer side, driven 1 ns after each edge
     logic        rd_valid = 1'b0;
-    logic [10:0] rd_entry = 11'd0;
+    logic [ENTRY-1:0] rd_entry = '0;
     logic [5:0]  rd_fill = 6'd0;
     logic        rd_slip = 1'b0;
     logic        drained = 1'b0;
@@ -142,15 +150,15 @@ module port_parser_tb;
     endfunction
 
     // stimulus, one word per core cycle:
-    // {stamped, lane_up, drained, slip, valid, fill[5:0], entry[10:0]}
-    logic [21:0] stimulus[$];
+    // {stamped, lane_up, drained, slip, valid, fill[5:0], early, entry[10:0]}
+    logic [22:0] stimulus[$];
     logic        lane_level = 1'b1;
 
     task automatic push_cycle(logic valid, logic slip, logic burst, logic code_error,
                               logic k, logic [7:0] value, logic stamped = 1'b0,
-                              logic drain = 1'b0);
+                              logic drain = 1'b0, logic early = 1'b0);
         logic [5:0] fill = 6'(random_range(1, 20));
-        stimulus.push_back({stamped, lane_level, drain, slip, valid, fill, burst, code_error, k, value});
+        stimulus.push_back({stamped, lane_level, drain, slip, valid, fill, early, burst, code_error, k, value});
     endtask
 
     task automatic push_data(logic [7:0] value);
@@ -218,8 +226,8 @@ module port_parser_tb;
         started = (preamble_kind == PRE_GOOD);
         frames_sent++;
 
-        // preamble
-        push_cycle(1'b1, 1'b0, 1'b0, 1'b0, 1'b1, SYM_S, started);
+        // preamble, with /S/ early on every other frame
+        push_cycle(1'b1, 1'b0, 1'b0, 1'b0, 1'b1, SYM_S, started, 1'b0, frames_sent[0]);
         push_data(preamble_kind == PRE_FIRST ? 8'h54 : 8'h55);
         push_data(preamble_kind == PRE_SLD ? 8'hD4 : 8'hD5);
         if (preamble_kind == PRE_CODE)
@@ -329,9 +337,12 @@ module port_parser_tb;
     endtask
 
     // driver
-    logic [21:0] current;
+    logic [22:0] current;
     logic        stim_done = 1'b0;
     logic [32:0] stamp_skew = 33'd0;
+    logic [32:0] early_cycles;
+    bit          early_ignored = 1'b0;
+    int          stamps_early[2];
 
     initial begin
         @(posedge rst_n);
@@ -347,14 +358,19 @@ module port_parser_tb;
             end else begin
                 current = stimulus.pop_front();
                 stim_done = 1'b0;
-                lane_up = current[20];
-                drained = current[19];
-                rd_slip = current[18];
-                rd_valid = current[17];
-                rd_fill = current[16:11];
-                rd_entry = current[10:0];
-                if (current[21])
-                    expect_stamp.push_back(33'(half_count - 33'(current[16:11]) - 33'(TS_OFFSET) + 33'd1 + stamp_skew) >> 1);
+                lane_up = current[21];
+                drained = current[20];
+                rd_slip = current[19];
+                rd_valid = current[18];
+                rd_fill = current[17:12];
+                rd_entry = current[ENTRY-1:0];
+                // an early /S/ is stamped one core cycle earlier
+                early_cycles = (ENTRY > 11 && !early_ignored) ? 33'(current[11]) : 33'd0;
+                if (current[22]) begin
+                    expect_stamp.push_back(33'(half_count - 33'(current[17:12]) - 33'(TS_OFFSET) + 33'd1
+                                               - early_cycles + stamp_skew) >> 1);
+                    stamps_early[current[11]]++;
+                end
             end
         end
     end
@@ -460,6 +476,9 @@ module port_parser_tb;
             rand_state = rand_state ^ 32'(seed);
         if ($test$plusargs("inject=stamp"))
             stamp_skew = 33'd2;
+        // +inject=early expects every stamp as if /S/ were late
+        if ($test$plusargs("inject=early"))
+            early_ignored = 1'b1;
         repeat (4) @(posedge clk);
         rst_n = 1'b1;
 
@@ -575,6 +594,11 @@ module port_parser_tb;
         end
         $display("frames sent %0d, started %0d, good %0d, preambles rejected %0d",
                  frames_sent, frames_started, frames_good, crc8_events);
+        $display("stamps with /S/ early %0d, late %0d, on a %0d-bit entry", stamps_early[1], stamps_early[0], ENTRY);
+        if (stamps_early[0] == 0 || stamps_early[1] == 0) begin
+            $error("no stamp on one side of the early bit");
+            errors++;
+        end
         if (errors != 0)
             $fatal(1, "BENCH FAIL %0d errors", errors);
         $display("BENCH PASS");

@@ -12,7 +12,17 @@ FNR == 1 {
 }
 
 /^clock latencies:/            { latency[name] = $0 }
-/^error window /               { low[name] = $3; high[name] = $5 }
+/^error window .* over the launch window$/ { low[name] = $3; high[name] = $5 }
+/^capture reading:/            { capture[name] = $NF == "ns" ? $(NF - 1) : "" }
+/^TS_EARLY [0-9]+: error window / {
+    early = $2
+    sub(/:/, "", early)
+    earlies[early] = 1
+    if (!((corner, early) in early_low) || $5 + 0 < early_low[corner, early] + 0)
+        early_low[corner, early] = $5
+    if (!((corner, early) in early_high) || $7 + 0 > early_high[corner, early] + 0)
+        early_high[corner, early] = $7
+}
 /^worst case:/                 { worst_case[name] = $0 }
 /^FIGURE timestamp_worst_error_ns / { figure[name] = $3 }
 /^CHECK PASS timestamp$/       { passed[name] = 1 }
@@ -38,6 +48,8 @@ END {
             window_low[corner] = low[name]
         if (!(corner in window_high) || high[name] + 0 > window_high[corner] + 0)
             window_high[corner] = high[name]
+        if (name in capture && (!(corner in capture_worst) || capture[name] + 0 > capture_worst[corner] + 0))
+            capture_worst[corner] = capture[name]
     }
 
     split(corners, order, " ")
@@ -52,9 +64,15 @@ END {
         if (!(corner in worst))
             continue
         name = worst_run[corner]
-        printf "%s: %d runs, error window %s to %s ns, worst %s ns in %s\n", corner, runs[corner],
+        printf "%s: %d runs, error window %s to %s ns over the launch window, worst %s ns in %s\n", corner, runs[corner],
             window_low[corner], window_high[corner], worst[corner], name
         printf "    %s\n    %s\n", latency[name], worst_case[name]
+        printf "    capture reading, for comparison: worst %s ns\n", capture_worst[corner]
+        for (early = 0; early in earlies; early++) {
+            bound = -early_low[corner, early] > early_high[corner, early] + 0 ? -early_low[corner, early] : early_high[corner, early]
+            printf "    TS_EARLY %d: error window %s to %s ns, worst %.2f ns\n", early, early_low[corner, early],
+                early_high[corner, early], bound
+        }
         if (corner == "ideal")
             continue
         printf "FIGURE timestamp_layout_worst_error_ns_%s %s\n", corner, worst[corner]

@@ -9,6 +9,12 @@ module timestamp_tb;
 `else
     localparam int    DEPTH        = 16;
 `endif
+    // Release 4.1's entry carries the early bit, older ones have 11 bits.
+`ifdef ENTRY_BITS
+    localparam int    ENTRY        = `ENTRY_BITS;
+`else
+    localparam int    ENTRY        = 11;
+`endif
     localparam real   INPUT_DELAY  = 3.2;
     localparam real   TIME_DELAY   = 4.4;
     localparam real   BIT_NS       = 0.8;
@@ -87,11 +93,11 @@ module timestamp_tb;
     wire rx_core_rst_n;
     wire rx_lane_rst_n;
     wire wr_valid;
-    wire [10:0] wr_entry;
+    wire [ENTRY-1:0] wr_entry;
     wire in_sync;
     wire lane_up;
     wire rd_valid;
-    wire [10:0] rd_entry;
+    wire [ENTRY-1:0] rd_entry;
     wire [5:0] rd_fill;
     wire rd_slip;
     wire drained;
@@ -137,7 +143,13 @@ module timestamp_tb;
         .rst_n_out (rx_lane_rst_n)
     );
 
+`ifdef TS_EARLY
+    ponrx_lane_rx #(
+        .TS_EARLY (`TS_EARLY)
+    ) u_lane_rx (
+`else
     ponrx_lane_rx u_lane_rx (
+`endif
         .clk          (rx_clk_lane),
         .rst_n        (rx_lane_rst_n),
         .code_in      (rx_code),
@@ -163,7 +175,7 @@ module timestamp_tb;
     real         time_to_parser = 0.0;
     logic        buffer_rst_late_n = 1'b0;
     logic        wr_valid_late = 1'b0;
-    logic [10:0] wr_entry_late = 11'd0;
+    logic [ENTRY-1:0] wr_entry_late = '0;
     logic [31:0] time_q_late = 32'd0;
     logic        time_phase_late = 1'b0;
 
@@ -175,7 +187,7 @@ module timestamp_tb;
 
     wire        buffer_rst_n = layout ? buffer_rst_late_n : rx_core_rst_n;
     wire        buffer_wr_valid = layout ? wr_valid_late : wr_valid;
-    wire [10:0] buffer_wr_entry = layout ? wr_entry_late : wr_entry;
+    wire [ENTRY-1:0] buffer_wr_entry = layout ? wr_entry_late : wr_entry;
     wire [31:0] parser_time_q = layout ? time_q_late : time_q;
     wire        parser_time_phase = layout ? time_phase_late : time_phase;
 
@@ -360,9 +372,17 @@ module timestamp_tb;
         bits_pushed += 10;
     endtask
 
-    // true arrival of each /S/, by both readings of the input budget
+    // arrival of each /S/
+    // The first bit of /S/ reaches the pins at L + d + 0.8k, with L the
+    // rx_clk edge that its word is sent with, d the input delay (0 to
+    // INPUT_DELAY) and k the bit offset. The bench drives every word at the
+    // latest d. The stamp does not depend on d while setup and hold are met
+    // at both ends of the input delay, and the error falls linearly with d,
+    // so each frame is judged at d = 0 and d = INPUT_DELAY. The capture
+    // reading (capture edge less INPUT_DELAY) is later than any legal
+    // arrival and is printed only for comparison.
+    real arrival_first[int];
     real arrival_capture[int];
-    real arrival_launch[int];
     int  arrival_offset[int];
     real arrival_phase[int];
     int  pending_frame = -1;
@@ -377,8 +397,8 @@ module timestamp_tb;
 
         // the word captured at this edge
         if (pending_frame >= 0) begin
+            arrival_first[pending_frame] = pending_launch + BIT_NS * pending_offset;
             arrival_capture[pending_frame] = edge_time - INPUT_DELAY + BIT_NS * pending_offset;
-            arrival_launch[pending_frame] = pending_launch + INPUT_DELAY + BIT_NS * pending_offset;
             arrival_offset[pending_frame] = pending_offset;
             arrival_phase[pending_frame] = edge_time - 4.0 - 8.0 * $floor((edge_time - 4.0) / 8.0);
             pending_frame = -1;
@@ -399,9 +419,14 @@ module timestamp_tb;
         rx_code = word;
     end
 
-    // time base, launched at a core edge and at the pins 4.4 ns later
+    // time base
+    // A value counts from the core_clk edge at the block's registers, the
+    // edge that the chip launches it from, and reaches the pins TIME_DELAY
+    // later. With the layout's latencies that edge is the pin edge plus
+    // core_clk's mean arrival at the registers.
     longint time_value = 64'h00000000FFFFF000;
     real    time_anchor = 0.0;
+    real    core_mean = 0.0;
     int     time_parity = 0;
     int     core_cycle = 0;
     bit     time_hold = 1'b0;
@@ -410,8 +435,8 @@ module timestamp_tb;
         core_cycle++;
         if ((core_cycle % 2) == time_parity && !time_hold) begin
             time_value++;
-            time_anchor = $realtime;
-            #(TIME_DELAY);
+            time_anchor = $realtime + core_mean;
+            #(core_mean + TIME_DELAY);
             mpcp_time = time_value[31:0];
         end
         time_hold = 1'b0;
@@ -422,20 +447,30 @@ module timestamp_tb;
         return 16.0 * real'(time_value) + (moment - time_anchor);
     endfunction
 
-    // errors against the true arrival
-    localparam int CANDIDATES = 17;
+    // errors against the arrival
+    // Candidate stamps are recomputed from the time and fill taken with /S/
+    // for other values of TS_OFFSET and TS_EARLY. TS_EARLY runs to 9, since
+    // 10 equals TS_OFFSET one higher.
+    localparam int OFFSETS = 17;
+    localparam int EARLIES = 10;
 
     logic [32:0] seen_half;
     logic [5:0]  seen_fill;
     int          offset_low;
-    real         worst_capture = 0.0;
+    int          top_early;
+    real         worst = 0.0;
     int          worst_frame = -1;
     int          worst_fill = 0;
-    real         worst_launch = 0.0;
-    real         error_min = 1.0e9;
-    real         error_max = -1.0e9;
-    real         candidate_worst[CANDIDATES];
-    int          candidate_match[CANDIDATES];
+    real         worst_delay = 0.0;
+    real         first_low = 1.0e9;
+    real         first_high = -1.0e9;
+    real         last_low = 1.0e9;
+    real         last_high = -1.0e9;
+    real         capture_low = 1.0e9;
+    real         capture_high = -1.0e9;
+    real         candidate_low[OFFSETS][EARLIES];
+    real         candidate_high[OFFSETS][EARLIES];
+    int          candidate_match[OFFSETS][EARLIES];
     int          stamped = 0;
     int          frames_good = 0;
     int          failures = 0;
@@ -450,6 +485,10 @@ module timestamp_tb;
         return 16.0 * real'($signed(difference)) - (tau - 16.0 * quantum);
     endfunction
 
+    function automatic real magnitude(real value);
+        return value < 0.0 ? -value : value;
+    endfunction
+
     always @(posedge core_clk_sync) begin
         if (rd_valid && rd_entry[9:0] == 10'h1FB) begin
             seen_half = {parser_time_q, parser_time_phase};
@@ -458,42 +497,52 @@ module timestamp_tb;
     end
 
     always @(posedge core_clk_sync) begin
+        real         error_first;
+        real         error_last;
         real         error;
         int          frame;
         int          bin;
         logic [32:0] half;
         if (pk_start) begin
             frame = int'(pk_llid);
-            if (!arrival_capture.exists(frame)) begin
+            if (!arrival_first.exists(frame)) begin
                 $display("CHECK FAIL frame %0d stamped with no arrival recorded", frame);
                 failures++;
             end else begin
                 stamped++;
-                error = stamp_error(pk_stamp, arrival_capture[frame]);
-                if (error < 0.0 ? -error > worst_capture : error > worst_capture) begin
-                    worst_capture = error < 0.0 ? -error : error;
+
+                // both ends of the input delay
+                error_first = stamp_error(pk_stamp, arrival_first[frame]);
+                error_last = stamp_error(pk_stamp, arrival_first[frame] + INPUT_DELAY);
+                first_low = error_first < first_low ? error_first : first_low;
+                first_high = error_first > first_high ? error_first : first_high;
+                last_low = error_last < last_low ? error_last : last_low;
+                last_high = error_last > last_high ? error_last : last_high;
+                if (magnitude(error_first) > worst || magnitude(error_last) > worst) begin
+                    worst = magnitude(error_first) > magnitude(error_last) ? magnitude(error_first) : magnitude(error_last);
+                    worst_delay = magnitude(error_first) > magnitude(error_last) ? 0.0 : INPUT_DELAY;
                     worst_frame = frame;
                     worst_fill = seen_fill;
                 end
-                if (error < error_min)
-                    error_min = error;
-                if (error > error_max)
-                    error_max = error;
-                error = stamp_error(pk_stamp, arrival_launch[frame]);
-                if (error < 0.0 ? -error > worst_launch : error > worst_launch)
-                    worst_launch = error < 0.0 ? -error : error;
 
-                // the same frame under other offsets
-                for (int c = 0; c < CANDIDATES; c++) begin
-                    half = seen_half - 33'(seen_fill) - 33'(offset_low + c) + 33'd1;
-                    error = stamp_error(half[32:1], arrival_capture[frame]);
-                    if (error < 0.0)
-                        error = -error;
-                    if (error > candidate_worst[c])
-                        candidate_worst[c] = error;
-                    if (half[32:1] == pk_stamp)
-                        candidate_match[c]++;
-                end
+                error = stamp_error(pk_stamp, arrival_capture[frame]);
+                capture_low = error < capture_low ? error : capture_low;
+                capture_high = error > capture_high ? error : capture_high;
+
+                // the same frame under other constants
+                for (int c = 0; c < OFFSETS; c++)
+                    for (int t = 0; t < EARLIES; t++) begin
+                        half = seen_half - 33'(seen_fill) - 33'(offset_low + c) + 33'd1
+                               - 33'(arrival_offset[frame] < t);
+                        error = stamp_error(half[32:1], arrival_first[frame]);
+                        if (error > candidate_high[c][t])
+                            candidate_high[c][t] = error;
+                        error = stamp_error(half[32:1], arrival_first[frame] + INPUT_DELAY);
+                        if (error < candidate_low[c][t])
+                            candidate_low[c][t] = error;
+                        if (half[32:1] == pk_stamp)
+                            candidate_match[c][t]++;
+                    end
 
                 bin = int'($floor(arrival_phase[frame] * 2.0));
                 coverage[time_parity][arrival_offset[frame]][seen_fill][bin]++;
@@ -606,37 +655,51 @@ module timestamp_tb;
 
     initial begin
         int   missing;
-        int   best;
-        int   used;
+        int   best_offset;
+        int   best_early;
+        int   used_offset;
+        int   used_early;
         int   seed;
         int   latencies_given;
-        real  figure;
+        real  candidate_worst;
+        real  best_worst;
         if ($value$plusargs("seed=%d", seed))
             rand_state = rand_state ^ 32'(seed);
 
-        // clock latencies, all four or none
+        // clock latencies, all five or none
         latencies_given = $value$plusargs("rx_latency_ns=%f", rx_latency) +
                           $value$plusargs("gray_arrival_ns=%f", gray_arrival) +
                           $value$plusargs("core_latency_ns=%f", core_latency) +
-                          $value$plusargs("time_latency_ns=%f", time_latency);
+                          $value$plusargs("time_latency_ns=%f", time_latency) +
+                          $value$plusargs("core_mean_ns=%f", core_mean);
         if (latencies_given != 0) begin
-            if (latencies_given != 4)
-                $fatal(1, "CHECK FAIL give all of +rx_latency_ns, +gray_arrival_ns, +core_latency_ns and +time_latency_ns");
-            if (rx_latency < 0.0 || gray_arrival < 0.0 || core_latency < 0.0 || time_latency < 0.0)
+            if (latencies_given != 5)
+                $fatal(1, "CHECK FAIL give all of +rx_latency_ns, +gray_arrival_ns, +core_latency_ns, +time_latency_ns and +core_mean_ns");
+            if (rx_latency < 0.0 || gray_arrival < 0.0 || core_latency < 0.0 || time_latency < 0.0 || core_mean < 0.0)
                 $fatal(1, "CHECK FAIL a clock latency is negative");
+            // the time base must still change within one core cycle
+            if (core_mean + TIME_DELAY >= 8.0)
+                $fatal(1, "CHECK FAIL core_clk mean arrival %0.3f ns leaves mpcp_time no room in the cycle", core_mean);
             layout = 1'b1;
             lane_to_buffer = (gray_arrival > rx_latency ? gray_arrival - rx_latency : 0.0) + 0.5;
             time_to_parser = (core_latency > time_latency ? core_latency - time_latency : 0.0) + 0.5;
-            $display("clock latencies: rx_clk %0.3f ns, Gray pointer %0.3f ns, core_clk %0.3f ns, time base %0.3f ns",
-                     rx_latency, gray_arrival, core_latency, time_latency);
+            $display("clock latencies: rx_clk %0.3f ns, Gray pointer %0.3f ns, core_clk %0.3f ns, time base %0.3f ns, core_clk mean %0.3f ns",
+                     rx_latency, gray_arrival, core_latency, time_latency, core_mean);
         end else begin
             $display("clock latencies: ideal clocks");
         end
-        offset_low = int'(u_parser.TS_OFFSET) - (CANDIDATES - 1) / 2;
-        for (int c = 0; c < CANDIDATES; c++) begin
-            candidate_worst[c] = 0.0;
-            candidate_match[c] = 0;
-        end
+        offset_low = int'(u_parser.TS_OFFSET) - (OFFSETS - 1) / 2;
+`ifdef TS_EARLY
+        top_early = int'(u_lane_rx.TS_EARLY);
+`else
+        top_early = 0;
+`endif
+        for (int c = 0; c < OFFSETS; c++)
+            for (int t = 0; t < EARLIES; t++) begin
+                candidate_low[c][t] = 1.0e9;
+                candidate_high[c][t] = -1.0e9;
+                candidate_match[c][t] = 0;
+            end
         repeat (20) @(posedge core_clk);
         core_rst_n = 1'b1;
         repeat (10) @(posedge core_clk);
@@ -654,23 +717,51 @@ module timestamp_tb;
         end
         repeat (100) @(posedge core_clk);
 
+        // candidates
+        used_offset = -1;
+        used_early = -1;
+        best_offset = 0;
+        best_early = 0;
+        best_worst = 1.0e9;
+        for (int c = 0; c < OFFSETS; c++)
+            for (int t = 0; t < EARLIES; t++) begin
+                candidate_worst = magnitude(candidate_low[c][t]) > magnitude(candidate_high[c][t]) ?
+                                  magnitude(candidate_low[c][t]) : magnitude(candidate_high[c][t]);
+                if (candidate_match[c][t] == stamped) begin
+                    used_offset = offset_low + c;
+                    used_early = t;
+                end
+                if (candidate_worst < best_worst) begin
+                    best_worst = candidate_worst;
+                    best_offset = offset_low + c;
+                    best_early = t;
+                end
+            end
+        for (int t = 0; t < EARLIES; t++)
+            $display("TS_EARLY %0d: error window %0.2f to %0.2f ns, worst %0.2f ns at TS_OFFSET %0d", t,
+                     candidate_low[OFFSETS / 2][t], candidate_high[OFFSETS / 2][t],
+                     magnitude(candidate_low[OFFSETS / 2][t]) > magnitude(candidate_high[OFFSETS / 2][t]) ?
+                     magnitude(candidate_low[OFFSETS / 2][t]) : magnitude(candidate_high[OFFSETS / 2][t]),
+                     offset_low + OFFSETS / 2);
+        for (int c = 0; c < OFFSETS; c++)
+            $display("TS_OFFSET %0d: error window %0.2f to %0.2f ns, worst %0.2f ns at TS_EARLY %0d", offset_low + c,
+                     candidate_low[c][top_early], candidate_high[c][top_early],
+                     magnitude(candidate_low[c][top_early]) > magnitude(candidate_high[c][top_early]) ?
+                     magnitude(candidate_low[c][top_early]) : magnitude(candidate_high[c][top_early]), top_early);
+
         // results
-        used = -1;
-        best = 0;
-        for (int c = 0; c < CANDIDATES; c++) begin
-            if (candidate_match[c] == stamped)
-                used = offset_low + c;
-            if (candidate_worst[c] < candidate_worst[best])
-                best = c;
-            $display("TS_OFFSET %0d: worst error %0.2f ns", offset_low + c, candidate_worst[c]);
-        end
         $display("frames sent %0d, stamped %0d, good %0d", frames_sent, stamped, frames_good);
-        $display("stamps follow TS_OFFSET %0d, the best is %0d", used, offset_low + best);
-        $display("error window %0.2f to %0.2f ns at the capture reading", error_min, error_max);
-        $display("worst error %0.2f ns with the word at the pins 3.2 ns after its launch edge", worst_launch);
+        $display("stamps follow TS_OFFSET %0d and TS_EARLY %0d, the best is TS_OFFSET %0d and TS_EARLY %0d",
+                 used_offset, used_early, best_offset, best_early);
+        $display("error window %0.2f to %0.2f ns with the word at the pins at its launch edge", first_low, first_high);
+        $display("error window %0.2f to %0.2f ns with the word at the pins %0.1f ns after its launch edge",
+                 last_low, last_high, INPUT_DELAY);
+        $display("error window %0.2f to %0.2f ns over the launch window", last_low, first_high);
+        $display("capture reading: error window %0.2f to %0.2f ns, worst %0.2f ns", capture_low, capture_high,
+                 magnitude(capture_low) > magnitude(capture_high) ? magnitude(capture_low) : magnitude(capture_high));
         if (worst_frame >= 0)
-            $display("worst case: frame %0d at bit offset %0d, rx phase %0.2f ns, fill %0d",
-                     worst_frame, arrival_offset[worst_frame], arrival_phase[worst_frame], worst_fill);
+            $display("worst case: frame %0d at bit offset %0d, rx phase %0.2f ns, fill %0d, input delay %0.1f ns",
+                     worst_frame, arrival_offset[worst_frame], arrival_phase[worst_frame], worst_fill, worst_delay);
         for (int f = 0; f < 64; f++)
             if (fill_count[f] != 0)
                 $display("fill %0d: %0d frames", f, fill_count[f]);
@@ -697,15 +788,15 @@ module timestamp_tb;
             $display("CHECK FAIL %0d frames sent, %0d stamped, %0d good", frames_sent, stamped, frames_good);
             failures++;
         end
-        if (used < 0) begin
-            $display("CHECK FAIL the stamps follow no single TS_OFFSET");
+        if (used_offset != int'(u_parser.TS_OFFSET) || used_early != top_early) begin
+            $display("CHECK FAIL the stamps do not follow TS_OFFSET %0d and TS_EARLY %0d", int'(u_parser.TS_OFFSET),
+                     top_early);
             failures++;
         end
 
-        figure = worst_capture;
-        $display("FIGURE timestamp_worst_error_ns %0.2f", figure);
-        if (figure > LIMIT_NS) begin
-            $display("CHECK FAIL worst error %0.2f ns is above %0.1f ns", figure, LIMIT_NS);
+        $display("FIGURE timestamp_worst_error_ns %0.2f", worst);
+        if (worst > LIMIT_NS) begin
+            $display("CHECK FAIL worst error %0.2f ns is above %0.1f ns", worst, LIMIT_NS);
             failures++;
         end
         if (failures != 0)
