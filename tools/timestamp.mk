@@ -10,12 +10,15 @@ TIMESTAMP_LIMIT       := 16.0
 # core_clk made later at every synchronizer, for the negative run
 TIMESTAMP_LATE_CORE_NS ?= 0.0
 
+# runs side by side, one thread each
+TIMESTAMP_JOBS ?= 4
+
 # Five first rx_clk edges 0.1 ns apart sample the rx phase on a 0.1 ns grid.
 TIMESTAMP_STARTS := 1.3 1.4 1.5 1.6 1.7
 
 # Recursive, because parser.mk defines the bench and the top's parameters.
 TIMESTAMP_POPPY = poppy sim --threads 1 --build-threads 1 $(TIMESTAMP_TB) $(TIMESTAMP_RTL) --top timestamp_tb \
-    +define+TS_OFFSET=$(TOP_TS_OFFSET) +define+EB_DEPTH=$(TOP_EB_DEPTH)
+    $(call TIMESTAMP_DEFINES,$(TOP_TS_OFFSET))
 
 .PHONY: check-timestamp-layout check-timestamp-layout-negative
 
@@ -34,7 +37,7 @@ define timestamp_latency
 	    log=$(TIMESTAMP_LAYOUT)/latency_$$corner.log; table=$(TIMESTAMP_LAYOUT)/latency_$$corner.txt; rm -f $$table; \
 	    TIMESTAMP_CORNER=$$corner TIMESTAMP_ODB=$(TIMESTAMP_LAYOUT_ODB) TIMESTAMP_SPEF=$(TIMESTAMP_LAYOUT)/ponrx.spef \
 	        TIMESTAMP_OUT=$(TIMESTAMP_LAYOUT) laypnr -exit signoff/scripts/timestamp_latency.tcl > $$log 2>&1; status=$$?; \
-	    grep -E '^(CHECK|layout|core_clk at|lane [0-3] (rx_clk|crossing))' $$log; \
+	    grep -E '^(CHECK|layout|core_clk (at|mean)|lane [0-3] (rx_clk|crossing))' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log || [ "$$(wc -l < $$table)" -ne 8 ]; then \
 	        grep -q '^CHECK FAIL' $$log || echo "CHECK FAIL latencies at $$corner ended without a verdict, see $$log"; \
 	        exit 1; \
@@ -44,8 +47,7 @@ endef
 
 # Every lane at both corners, once with core_clk at its latest against the
 # Gray pointer at its earliest and once the other way round, at each start,
-# and the ideal clocks on the same grid for comparison. Four runs go side
-# by side.
+# and the ideal clocks on the same grid for comparison.
 check-timestamp-layout:
 	@rm -rf $(TIMESTAMP_LAYOUT)/runs
 	$(call timestamp_latency,$(TIMESTAMP_CORNERS))
@@ -53,15 +55,15 @@ check-timestamp-layout:
 	@for start in $(TIMESTAMP_STARTS); do \
 	    echo "ideal_$$start +rx_start_ns=$$start"; \
 	    for corner in $(TIMESTAMP_CORNERS); do \
-	        while read corner lane case rx gray core time; do \
+	        while read corner lane case rx gray core time mean; do \
 	            core=$$(awk "BEGIN { printf \"%.3f\", $$core + $(TIMESTAMP_LATE_CORE_NS) }"); \
 	            echo "$${corner}_lane$${lane}_$${case}_$$start +rx_start_ns=$$start +rx_latency_ns=$$rx" \
-	                "+gray_arrival_ns=$$gray +core_latency_ns=$$core +time_latency_ns=$$time"; \
+	                "+gray_arrival_ns=$$gray +core_latency_ns=$$core +time_latency_ns=$$time +core_mean_ns=$$mean"; \
 	        done < $(TIMESTAMP_LAYOUT)/latency_$$corner.txt; \
 	    done; \
 	done > $(TIMESTAMP_LAYOUT)/runs/jobs.txt
-	@echo "running $$(wc -l < $(TIMESTAMP_LAYOUT)/runs/jobs.txt) sweeps at TS_OFFSET $(TOP_TS_OFFSET) and EB_DEPTH $(TOP_EB_DEPTH)"
-	@xargs -P 4 -L 1 sh -c '$(TIMESTAMP_POPPY) "$$@" > $(TIMESTAMP_LAYOUT)/runs/$$0.log 2>&1; \
+	@echo "running $$(wc -l < $(TIMESTAMP_LAYOUT)/runs/jobs.txt) sweeps at TS_OFFSET $(TOP_TS_OFFSET), TS_EARLY $(or $(TOP_TS_EARLY),none) and EB_DEPTH $(TOP_EB_DEPTH)"
+	@xargs -P $(TIMESTAMP_JOBS) -L 1 sh -c '$(TIMESTAMP_POPPY) "$$@" > $(TIMESTAMP_LAYOUT)/runs/$$0.log 2>&1; \
 	    echo "exit $$?" >> $(TIMESTAMP_LAYOUT)/runs/$$0.log' < $(TIMESTAMP_LAYOUT)/runs/jobs.txt
 	@awk -v corners="ideal $(TIMESTAMP_CORNERS)" -v starts=$(words $(TIMESTAMP_STARTS)) -v limit=$(TIMESTAMP_LIMIT) \
 	    -f tests/timestamp/layout_summary.awk $(TIMESTAMP_LAYOUT)/runs/*.log > $(TIMESTAMP_LAYOUT)/summary.txt; \
