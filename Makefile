@@ -20,8 +20,11 @@ ECO3_TREE := $(ECO3)/tree
 R2        := build/r2
 R3        := build/r3
 R3_TREE   := $(R3)/tree
-# Release 4.0 lays out 3.0's netlist again in a smaller outline.
+# Release 4.0 lays out 3.0's netlist again in a smaller outline, and
+# release 4.1 changes 3.0's sources.
 R4        := build/r4
+R41       := build/r41
+R41_TREE  := $(R41)/tree
 
 # Releases 1.0 and 1.1 have no capture mode, so their own clock checks run
 # the functional and shift modes only.
@@ -1922,8 +1925,6 @@ check-lef-negative: $(HANDOFF_VIEWS)/ponrx_typical.lib $(LEF_NEGATIVE)/ponrx_unc
 # Release 4.1 is release 3.0's sources with the patches in flow/r41/,
 # applied in name order to a copy of the 3.0 tree under build/r41/tree. The
 # testbench is the 3.0 tree's, unchanged.
-R41         := build/r41
-R41_TREE    := $(R41)/tree
 R41_PATCHES := $(sort $(wildcard flow/r41/*.patch))
 
 .PHONY: r41-tree
@@ -1980,14 +1981,18 @@ r41-parser: $(R41)/design.json
 	    PARSER_BUILD=$(R41)/parser PARSER_RTL=$(call R41_RTL,$(PARSER_RTL)) PARSER_DEFINES=+define+ENTRY_BITS=12
 
 # The stamp one core cycle late, which the capture reading passes, TS_OFFSET
-# three cycles off, and core_clk 5 ns late on the layout must each fail.
-r41-timestamp-negative: $(R41)/design.json $(R41_TIMESTAMP_TB)
+# three cycles off, core_clk 5 ns late on the layout, and release 3.0's RTL
+# on release 4.0's latencies, which the capture reading passes, must each
+# fail.
+r41-timestamp-negative: $(R41)/design.json $(R41_TIMESTAMP_TB) $(R3)/design.json $(R3_TIMESTAMP_TB)
 	@failed=""; \
 	run() { name=$$1; shift; echo "== 4.1 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
 	run reading check-timestamp-reading-negative PARSER_BUILD=$(R41)/parser $(R41_TIMESTAMP); \
 	run offset check-timestamp-negative PARSER_BUILD=$(R41)/parser $(R41_TIMESTAMP); \
 	run late-core-clk check-timestamp-layout-negative TIMESTAMP_LAYOUT=$(R41)/timestamp_layout \
 	    $(R41_LAYOUT_INPUTS) $(R41_TIMESTAMP); \
+	run r3-layout check-timestamp-layout-reading-negative TIMESTAMP_LAYOUT=$(R41)/r3_timestamp_layout \
+	    $(R41_LAYOUT_INPUTS) $(R3_TIMESTAMP); \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.1 timestamp negative runs:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 4.1 timestamp negative runs"
 

@@ -1328,15 +1328,20 @@ word n, and n+1 is the next word.
 
 A selected group always starts in the older word, whatever its offset, so a
 code group whose first bit is in word n is written at E4, four rx_clk cycles
-after the edge that captured word n, for all ten offsets. Word n is at the
-pins from 3.2 ns after the previous edge, 4.8 ns before E0, so the time from
-the lane input to the buffer write is 4.6 cycles, within the limit of five.
+after the edge that captured word n, for all ten offsets. Word n is sent
+with the edge before E0 and reaches the pins 0 to 3.2 ns after it, so 8.0 to
+4.8 ns before E0. The time from the lane input to the buffer write is
+therefore 4.6 to 5.0 cycles. With the earliest launch (input delay 0) it is
+5.0 cycles, exactly at the limit of five, with no margin.
 ``make check-realign`` measures it as 4 whole rx_clk cycles
 (``FIGURE lane_to_buffer_cycles 4``, limit 5).
 
-An entry is {burst_start, code_err, k_flag, data[7:0]}. code_err marks an
-invalid code group or a running-disparity error. burst_start marks the first
-entry written after the aligner enters SYNC.
+An entry is {early, burst_start, code_err, k_flag, data[7:0]}. code_err
+marks an invalid code group or a running-disparity error. burst_start marks
+the first entry written after the aligner enters SYNC. early is set when the
+group's first bit sits at a bit offset below TS_EARLY, and the parser uses it
+only on /S/ (Arrival timestamp). Releases before 4.1 have no early bit and
+11-bit entries.
 
 The aligner is in HUNT after reset release. In HUNT the first comma at any
 offset sets the offset and the state becomes SYNC, and that group is written.
@@ -2078,61 +2083,167 @@ Arrival timestamp
 =================
 
 Every frame is stamped with the MPCP time at which the first bit of its /S/
-code group reached the block's pins. mpcp_time steps once every two core_clk
-cycles, so every core cycle is one half quantum (8 ns). The parser keeps
-H = {time_q, time_phase}, a count of core cycles, where time_q is mpcp_time
-registered once and time_phase is 1 in the second cycle of a quantum. In the
-cycle in which /S/ appears on the read side with the seen fill f, it
-computes::
+code group reached the block's pins. Two instants define the error:
 
-    stamp_half = H - f - TS_OFFSET
+- Arrival. The first bit of /S/ reaches the pins at L + d + 0.8k ns, where L
+  is the rx_clk edge at the pin that its word is sent with, d is the input
+  delay (anywhere from 0 to 3.2 ns) and k is the bit offset of that bit in
+  its word.
+- MPCP time. A mpcp_time value counts from the core_clk edge at the block's
+  registers, the edge from which the chip launches it and from which the
+  constraints count its 4.4 ns input delay. With ideal clocks that is the
+  edge at the pin. On a layout it is the pin edge plus core_clk's mean
+  arrival at the registers at that corner, taken as the constraints take it:
+  midway between the early and the late arrival at each rising-edge register
+  of core_clk, macros and clock gates left out, averaged over all of them.
+
+mpcp_time steps once every two core_clk cycles, so every core cycle is one
+half quantum (8 ns). The parser keeps H = {time_q, time_phase}, a count of
+core cycles, where time_q is mpcp_time registered once and time_phase is 1
+in the second cycle of a quantum. In the cycle in which /S/ appears on the
+read side with the seen fill f and its entry's early bit e, it computes::
+
+    stamp_half = H - f - TS_OFFSET - e
     stamp      = (stamp_half + 1) >> 1        (32 bits, modulo 2^32)
 
 The fill f counts the entries from /S/ to the newest one that the read side
-sees, so subtracting it removes the buffer's latency at any fill. TS_OFFSET is
-5 core cycles, set at the top level.
+sees, so subtracting it removes the buffer's latency at any fill. The lane
+sets e when the first bit of the group sits at a bit offset k below
+TS_EARLY. Both constants are set at the top level: TS_OFFSET is 5 core
+cycles and TS_EARLY is 5 bit offsets.
 
-The constant follows from the pipeline. The /S/ group is written 4 rx_clk
-cycles after the edge that captured its first bit, and the first
-synchronizer stage takes the pointer up to 8 ns later. Eight times (H - f)
-is then the MPCP time at that core edge, between 35.2 and 43.2 ns after the
-first bit, less 0.8k ns when the first bit sits at bit offset k of its word.
-Rounding to a whole quantum adds 0 or 8 ns. The stamp therefore lies 28 to
-51.2 ns after the arrival, less 8 x TS_OFFSET ns, and 5 centres this window
-at -12 to +11.2 ns.
+Derivation
+----------
 
-``make check-timestamp`` runs one lane of the top from its pins to the stamp
-with both time-base parities, all ten bit offsets, fills 1 to 13 and 16 rx
-phases, at EB_DEPTH 16 (depths 12 and 32 give the same window). Its negative
-run with TS_OFFSET 8 must fail.
+The stamp does not depend on k, since every offset is written at the same
+edge (Lane front end), nor on d while setup and hold are met. Without the
+early bit and with TS_OFFSET 5, the error at k = 0 and d = 0 spans 16 ns
+with ideal clocks, 8 ns from the core edge that first samples the write
+pointer and 8 ns from the rounding to a whole quantum. The bit offset takes
+up to 7.2 ns off and the input delay up to 3.2 ns, so the window is
+16 + 7.2 + 3.2 = 26.4 ns wide (26.3 ns on a 0.1 ns grid of phase) and runs
+from -10.30 to +16.00 ns. Only its position can move. TS_OFFSET moves it in
+8 ns steps, which is too coarse: 5 gives the window above and 6 gives
+-18.30 to +8.00 ns.
+
+The early bit takes 8 ns off the frames with k < T, where T is TS_EARLY.
+Their offset term then spans -7.2 - 0.8T to -8 ns and that of the others
+-7.2 to -0.8T ns, so together they span -7.2 - 0.8T to -0.8T ns. The whole
+window moves by -0.8T ns in 0.8 ns steps and keeps its width. On a layout the
+window is wider and later, because the clock latencies add the crossing
+shift and move the MPCP instant by core_clk's mean arrival (2.08 ns at the
+slow corner and 0.93 ns at the fast one on the 4.0 layout). A single T must
+centre all three windows.
+
+The windows per T below come from the candidate table of
+``make r41-timestamp-layout`` on the 4.0 routed layout of run r4-9 (DEF
+eec5e30d), with TS_OFFSET 5.
+The column for T = 0 is what release 3.0's RTL, which has no early bit,
+gives (``make r41-timestamp-r3`` gives the same figures from that RTL).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 10 30 30 30
 
-   * - TS_OFFSET
+   * - T
+     - Ideal clocks
+     - 4.0 latencies, slow
+     - 4.0 latencies, fast
+   * - 0
+     - -10.30 to +16.00 ns
+     - -8.82 to +18.48 ns
+     - -9.67 to +17.03 ns
+   * - 3
+     - -12.70 to +13.60 ns
+     - -11.22 to +16.08 ns
+     - -12.07 to +14.63 ns
+   * - 4
+     - -13.50 to +12.80 ns
+     - -12.02 to +15.28 ns
+     - -12.87 to +13.83 ns
+   * - 5 (chosen)
+     - -14.30 to +12.00 ns
+     - -12.82 to +14.48 ns
+     - -13.67 to +13.03 ns
+   * - 6
+     - -15.10 to +11.20 ns
+     - -13.62 to +13.68 ns
+     - -14.47 to +12.23 ns
+   * - 7
+     - -15.90 to +10.40 ns
+     - -14.42 to +12.88 ns
+     - -15.27 to +11.43 ns
+   * - 8
+     - -16.70 to +9.60 ns
+     - -15.22 to +12.08 ns
+     - -16.07 to +10.63 ns
+
+T from 4 to 7 meets 16 ns at every corner. T = 5 gives the smallest worst
+error over the three, 14.48 ns at the slow corner, so 1.52 ns is left for a
+later layout whose latencies differ from 4.0's.
+
+Check
+-----
+
+``make check-timestamp`` runs one lane of the top from its pins to the stamp
+with both time-base parities, all ten bit offsets, every fill from 1 to the
+re-centre limit and 16 rx phases, with ideal clocks.
+``make check-timestamp-layout`` runs the same sweep on 0.1 ns of phase with
+the routed layout's clock latencies at the slow and fast corners. The bench
+drives each word at d = 3.2 ns. The stamp does not depend on d while setup
+and hold are met at both ends of the input delay, and the error falls
+linearly with d, so each frame is judged at d = 0 and at d = 3.2 ns. The
+bench prints the error window at each end and over the whole launch window,
+and holds the worst error to 16 ns (``FIGURE timestamp_worst_error_ns`` and
+``FIGURE timestamp_layout_worst_error_ns_slow`` and ``_fast``). It also
+prints the error against the capture edge less 3.2 ns for comparison only,
+since no legal input arrives that late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run (release 4.1 RTL unless named)
      - Error window
      - Worst error (limit 16 ns)
-   * - 4
-     -
-     - 18.9 ns
-   * - 5 (chosen)
-     - -11.80 to +10.90 ns
-     - 11.80 ns (``FIGURE timestamp_worst_error_ns``)
-   * - 6
-     -
-     - 19.8 ns
-   * - 8 (negative run)
-     -
-     - 35.80 ns, CHECK FAIL
-   * - 10 (first guess)
-     -
-     - 51.80 ns
+   * - ``make r41-timestamp``, ideal clocks, 0.5 ns of phase
+     - -14.20 to +11.70 ns
+     - 14.20 ns
+   * - ``make r41-timestamp-layout``, ideal clocks
+     - -14.30 to +12.00 ns
+     - 14.30 ns
+   * - ``make r41-timestamp-layout``, 4.0 latencies, slow
+     - -12.82 to +14.48 ns
+     - 14.48 ns
+   * - ``make r41-timestamp-layout``, 4.0 latencies, fast
+     - -13.67 to +13.03 ns
+     - 13.67 ns
+   * - ``make r41-timestamp-r3``, release 3.0 RTL, ideal clocks, 0.1 ns of phase
+     - -10.30 to +16.00 ns
+     - 16.00 ns, at the limit
+   * - ``make r41-timestamp-r3``, release 3.0 RTL, 4.0 latencies, slow
+     - -8.82 to +18.48 ns
+     - 18.48 ns, CHECK FAIL
+   * - ``make r41-timestamp-r3``, release 3.0 RTL, 4.0 latencies, fast
+     - -9.67 to +17.03 ns
+     - 17.03 ns, CHECK FAIL
 
-The check uses ideal clocks. The 4.2 ns left to the limit must cover the
-difference between the rx_clk and core_clk insertion delays, taken with the
-Gray pointer's path to its first synchronizer flop, once the clock trees are
-built. That difference has not been measured yet.
+Release 3.0's RTL, and so release 4.0, misses the limit on its own layout
+under these instants. Its published figures (11.60 ns at the slow corner)
+were taken against the capture edge and hid up to 4.8 ns of late error.
+
+The negative runs (``make r41-timestamp-negative``) must each fail: TS_OFFSET
+4, whose stamps are one core cycle late and which the capture reading passes
+at 14.90 ns, fails at 19.70 ns. TS_OFFSET 8 fails at 38.20 ns. core_clk 5 ns
+late at the synchronizers fails at both corners, and release 3.0's RTL on
+the 4.0 latencies fails at both corners while the capture reading passes it
+(13.68 ns at slow and 12.23 ns at fast).
+
+The sign-off bench takes a frame's arrival at the capture edge, without the
+bit offset, and holds the stamp within one quantum of it. It sees a frame
+marked early 8 ns earlier than the others, so on 4.1's RTL its window is
+-0.97 to +0.50 quanta in test=reset_lane and -0.94 to +0.39 in
+test=workload, with 0.03 quanta (0.5 ns) left at the early end.
 
 
 REPORT extraction

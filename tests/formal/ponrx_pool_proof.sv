@@ -8,14 +8,16 @@ module ponrx_pool_proof #(
     parameter YIELD_LEVEL = 28,
     parameter CHECK_POOL = 1,
     parameter CHECK_STAMP = 1,
-    parameter CUT_POOL = 0
+    parameter CUT_POOL = 0,
+    // buffer entry width, 12 with the early bit
+    parameter ENTRY = 11
 ) (
     input  wire         clk,
     input  wire         rst_n,
 
     // lanes
     input  wire [3:0]   rd_valid,
-    input  wire [43:0]  rd_entry,
+    input  wire [4*ENTRY-1:0] rd_entry,
     input  wire [23:0]  rd_fill,
     input  wire [3:0]   rd_slip,
     input  wire [3:0]   drained,
@@ -73,7 +75,7 @@ module ponrx_pool_proof #(
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .rd_valid   (rd_valid[p]),
-                .rd_entry   (rd_entry[11 * p +: 11]),
+                .rd_entry   (rd_entry[ENTRY * p +: ENTRY]),
                 .rd_fill    (rd_fill[6 * p +: 6]),
                 .rd_slip    (rd_slip[p]),
                 .drained    (drained[p]),

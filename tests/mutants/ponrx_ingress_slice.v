@@ -3,13 +3,15 @@
 `default_nettype none
 
 module ponrx_ingress_slice #(
-    parameter TS_OFFSET = 5
+    parameter TS_OFFSET = 5,
+    // buffer entry width, 12 with the early bit
+    parameter ENTRY = 11
 ) (
     input  wire        clk,
     input  wire        rst_n,
 
     input  wire        rd_valid,
-    input  wire [10:0] rd_entry,
+    input  wire [ENTRY-1:0] rd_entry,
     input  wire [5:0]  rd_fill,
     input  wire        rd_slip,
     input  wire        drained,

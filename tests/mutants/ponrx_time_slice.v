@@ -6,7 +6,9 @@
 
 module ponrx_time_slice #(
     parameter EB_DEPTH  = 12,
-    parameter TS_OFFSET = 5
+    parameter TS_OFFSET = 5,
+    // buffer entry width, 12 with the early bit
+    parameter ENTRY     = 11
 ) (
     input  wire        rx_clk,
     input  wire [9:0]  rx_code,
@@ -85,8 +87,8 @@ module ponrx_time_slice #(
     );
 
     wire        wr_valid;
-    wire [10:0] wr_entry;
-    wire        in_sync;
+    wire [ENTRY-1:0] wr_entry;
+    wire             in_sync;
 
     ponrx_lane_rx u_lane_rx (
         .clk          (rx_clk_root),
@@ -105,10 +107,10 @@ module ponrx_time_slice #(
         .q     (lane_up)
     );
 
-    wire        rd_valid;
-    wire [10:0] rd_entry;
-    wire [5:0]  rd_fill;
-    wire        drained;
+    wire             rd_valid;
+    wire [ENTRY-1:0] rd_entry;
+    wire [5:0]       rd_fill;
+    wire             drained;
 
     ponrx_elastic_buf #(
         .DEPTH (EB_DEPTH)
