@@ -95,3 +95,41 @@ r3-lane: $(R3)/design.json
 	    LANE_RX_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(R3_LANE_TESTS)/tb_lane_rx.sv" \
 	    LANE_REALIGN_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
 	        $(R3_TREE)/tests/realign/tb_realign.sv"
+
+# Release 4.1
+# The same benches on the 4.1 tree, whose copies of them take the 12-bit
+# entry and check the early bit at every bit offset.
+R41_LANE_BUILD := $(R41)/lane
+R41_LANE_TESTS  = $(R41_TREE)/tests/lane
+R41_LANE_GATE   = $(R41_TREE)/rtl/ponrx_clock_gate.v tests/regs/sg13g2_slgcp_1.sv
+
+.PHONY: r41-lane
+r41-lane: $(R41)/design.json
+	mkdir -p $(R41_LANE_BUILD)
+	sed 's/^\( *\)) dut ($$/&\n\1    .test_enable (1'"'"'b0),/' $(R41_LANE_TESTS)/tb_elastic_buf.sv > $(R41_LANE_BUILD)/tb_elastic_buf.sv
+	grep -q "test_enable (1'b0)" $(R41_LANE_BUILD)/tb_elastic_buf.sv
+	$(MAKE) --no-print-directory test-lane check-realign LANE_BUILD=$(R41_LANE_BUILD) \
+	    LANE_MODEL=$(R41_LANE_TESTS)/ponrx_8b10b_model.sv \
+	    LANE_SYNC="$(call R41_RTL,$(LANE_SYNC))" LANE_FRONT="$(call R41_RTL,$(LANE_FRONT))" \
+	    LANE_DECODE_SRC="$(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,rtl/ponrx_decode_8b10b.v) tests/lane/tb_decode_8b10b.sv" \
+	    LANE_BUF_SRC="$(R41_LANE_TESTS)/ponrx_sync_meta.sv $(call R41_RTL,rtl/ponrx_reset_sync.v) $(R41_LANE_GATE) \
+	        $(call R41_RTL,rtl/ponrx_elastic_buf.v) $(R41_LANE_BUILD)/tb_elastic_buf.sv" \
+	    LANE_RX_SRC="$(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(R41_LANE_TESTS)/tb_lane_rx.sv" \
+	    LANE_REALIGN_SRC="$(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
+	        $(R41_TREE)/tests/realign/tb_realign.sv"
+
+# The lane bench must fail on a copy of the 4.1 lane whose early bit is
+# inverted.
+.PHONY: r41-lane-negative
+r41-lane-negative: $(R41)/design.json
+	mkdir -p $(R41_LANE_BUILD)/negative
+	sed 's/wire early = |(offset \& EARLY_MASK);/wire early = ~|(offset \& EARLY_MASK);/' $(R41_TREE)/rtl/ponrx_lane_rx.v \
+	    > $(R41_LANE_BUILD)/negative/ponrx_lane_rx.v
+	grep -q 'early = ~|' $(R41_LANE_BUILD)/negative/ponrx_lane_rx.v
+	@log=$(R41_LANE_BUILD)/negative/tb_lane_rx.log; \
+	poppy sim $(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,$(LANE_SYNC) rtl/ponrx_decode_8b10b.v) \
+	    $(R41_LANE_BUILD)/negative/ponrx_lane_rx.v $(R41_LANE_TESTS)/tb_lane_rx.sv --top tb_lane_rx --seed 1 \
+	    > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'has early [01], expected' $$log; then \
+	    echo "pass: the inverted early bit is caught ($$(grep -c 'has early' $$log) bursts)"; \
+	else echo "CHECK FAIL the inverted early bit was not caught, see $$log"; exit 1; fi

@@ -20,7 +20,7 @@ TIMESTAMP_STARTS := 1.3 1.4 1.5 1.6 1.7
 TIMESTAMP_POPPY = poppy sim --threads 1 --build-threads 1 $(TIMESTAMP_TB) $(TIMESTAMP_RTL) --top timestamp_tb \
     $(call TIMESTAMP_DEFINES,$(TOP_TS_OFFSET))
 
-.PHONY: check-timestamp-layout check-timestamp-layout-negative
+.PHONY: check-timestamp-layout check-timestamp-layout-negative check-timestamp-layout-reading-negative
 
 # Inputs and the latencies at each corner, in $(TIMESTAMP_LAYOUT). The
 # extraction is copied, because the scaled copies are written beside it.
@@ -82,3 +82,21 @@ check-timestamp-layout-negative:
 	else \
 	    echo "CHECK FAIL core_clk 5 ns late at the synchronizers was not caught, see $$log"; exit 1; \
 	fi
+
+# RTL whose stamps the capture reading passed on this layout (release 3.0's
+# on release 4.0's, for example) must fail at one corner or both, each
+# failing corner with its capture reading within the limit.
+check-timestamp-layout-reading-negative:
+	@mkdir -p $(TIMESTAMP_LAYOUT)/reading_negative
+	@log=$(TIMESTAMP_LAYOUT)/reading_negative/check.log; \
+	$(MAKE) --no-print-directory check-timestamp-layout TIMESTAMP_LAYOUT=$(TIMESTAMP_LAYOUT)/reading_negative \
+	    > $$log 2>&1; status=$$?; \
+	grep -E '^(slow|fast):|^FIGURE|^CHECK FAIL (slow|fast): |capture reading' $$log; \
+	missed=$$(awk -v limit=$(TIMESTAMP_LIMIT) '/^(slow|fast):/ { corner = $$1 } \
+	    /^    capture reading, for comparison:/ { capture[corner] = $$(NF - 1) + 0 } \
+	    /^CHECK FAIL (slow|fast): worst error/ { failed[$$3] = 1 } \
+	    END { for (c in failed) { count++; if (!(c in capture) || capture[c] > limit + 0) bad = 1 } \
+	        print bad ? 0 : count + 0 }' $$log); \
+	if [ $$status -ne 0 ] && [ "$$missed" -gt 0 ]; then \
+	    echo "pass: $$missed corners fail on the launch window and pass the capture reading"; \
+	else echo "CHECK FAIL the layout check does not separate the two readings, see $$log"; exit 1; fi
