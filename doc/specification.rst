@@ -2083,7 +2083,9 @@ Arrival timestamp
 =================
 
 Every frame is stamped with the MPCP time at which the first bit of its /S/
-code group reached the block's pins. Two instants define the error:
+code group reached the block's pins. The error is the stamp less the MPCP
+time at that arrival, so a positive error is a late stamp. Two instants
+define it:
 
 - Arrival. The first bit of /S/ reaches the pins at L + d + 0.8k ns, where L
   is the rx_clk edge at the pin that its word is sent with, d is the input
@@ -2094,8 +2096,9 @@ code group reached the block's pins. Two instants define the error:
   constraints count its 4.4 ns input delay. With ideal clocks that is the
   edge at the pin. On a layout it is the pin edge plus core_clk's mean
   arrival at the registers at that corner, taken as the constraints take it:
-  midway between the early and the late arrival at each rising-edge register
-  of core_clk, macros and clock gates left out, averaged over all of them.
+  midway between the early and the late arrival at each register of
+  core_clk, macros and clock gates left out, averaged over all of them. The
+  layout check reads it with the helper that the constraints call.
 
 mpcp_time steps once every two core_clk cycles, so every core cycle is one
 half quantum (8 ns). The parser keeps H = {time_q, time_phase}, a count of
@@ -2135,11 +2138,12 @@ shift and move the MPCP instant by core_clk's mean arrival (2.08 ns at the
 slow corner and 0.93 ns at the fast one on the 4.0 layout). A single T must
 centre all three windows.
 
-The windows per T below come from the candidate table of
-``make r41-timestamp-layout`` on the 4.0 routed layout of run r4-9 (DEF
-eec5e30d), with TS_OFFSET 5.
-The column for T = 0 is what release 3.0's RTL, which has no early bit,
-gives (``make r41-timestamp-r3`` gives the same figures from that RTL).
+The windows per T below come from ``make r41-timestamp-layout`` on the 4.0
+routed layout of run r4-9 (DEF eec5e30d), with TS_OFFSET 5. The bench
+recomputes every frame's stamp for each T from the time and fill taken with
+/S/, so one sweep gives the whole table. The row for T = 0 is what release
+3.0's RTL, which has no early bit, gives (``make r41-timestamp-r3`` gives the
+same figures from that RTL).
 
 .. list-table::
    :header-rows: 1
@@ -2229,8 +2233,9 @@ since no legal input arrives that late.
      - 17.03 ns, CHECK FAIL
 
 Release 3.0's RTL, and so release 4.0, misses the limit on its own layout
-under these instants. Its published figures (11.60 ns at the slow corner)
-were taken against the capture edge and hid up to 4.8 ns of late error.
+under these instants. Its published figure of 11.60 ns at the slow corner
+(run r4-9) took the arrival at the capture edge less 3.2 ns and MPCP time at
+the core_clk pin, which hid 4.8 ns and 2.08 ns of late error.
 
 The negative runs (``make r41-timestamp-negative``) must each fail: TS_OFFSET
 4, whose stamps are one core cycle late and which the capture reading passes
@@ -2243,7 +2248,8 @@ The sign-off bench takes a frame's arrival at the capture edge, without the
 bit offset, and holds the stamp within one quantum of it. It sees a frame
 marked early 8 ns earlier than the others, so on 4.1's RTL its window is
 -0.97 to +0.50 quanta in test=reset_lane and -0.94 to +0.39 in
-test=workload, with 0.03 quanta (0.5 ns) left at the early end.
+test=workload (``make r41-bench``, four-state simulator), with 0.03 quanta
+(0.5 ns) left at the early end.
 
 
 REPORT extraction
