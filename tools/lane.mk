@@ -96,43 +96,43 @@ r3-lane: $(R3)/design.json
 	    LANE_REALIGN_SRC="$(R3_LANE_TESTS)/ponrx_8b10b_model.sv $(call R3_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
 	        $(R3_TREE)/tests/realign/tb_realign.sv"
 
-# Release 4.1 lock mend
-# Release 3.0's tree with flow/r41/lock.patch, under build/lock/tree. The
-# lane benches and the realignment check run on it as r3-lane runs them on
-# 3.0's tree.
-LOCK_PATCH := flow/r41/lock.patch
-LOCK       := build/lock
-LOCK_TREE  := $(LOCK)/tree
-LOCK_RTL    = $(patsubst rtl/%,$(LOCK_TREE)/rtl/%,$(1))
-LOCK_TESTS := $(LOCK_TREE)/tests/lane
+# Release 4.1
+# The same benches on the 4.1 tree, whose copies of them take the 12-bit
+# entry and check the early bit at every bit offset.
+R41_LANE_BUILD := $(R41)/lane
+R41_LANE_TESTS  = $(R41_TREE)/tests/lane
+R41_LANE_GATE   = $(R41_TREE)/rtl/ponrx_clock_gate.v tests/regs/sg13g2_slgcp_1.sv
 
-$(LOCK)/tree.sha256: $(R3)/tree.sha256 $(LOCK_PATCH) FORCE
-	$(stamp)
+.PHONY: r41-lane
+r41-lane: $(R41)/design.json
+	mkdir -p $(R41_LANE_BUILD)
+	sed 's/^\( *\)) dut ($$/&\n\1    .test_enable (1'"'"'b0),/' $(R41_LANE_TESTS)/tb_elastic_buf.sv > $(R41_LANE_BUILD)/tb_elastic_buf.sv
+	grep -q "test_enable (1'b0)" $(R41_LANE_BUILD)/tb_elastic_buf.sv
+	$(MAKE) --no-print-directory test-lane check-realign LANE_BUILD=$(R41_LANE_BUILD) \
+	    LANE_MODEL=$(R41_LANE_TESTS)/ponrx_8b10b_model.sv \
+	    LANE_SYNC="$(call R41_RTL,$(LANE_SYNC))" LANE_FRONT="$(call R41_RTL,$(LANE_FRONT))" \
+	    LANE_DECODE_SRC="$(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,rtl/ponrx_decode_8b10b.v) tests/lane/tb_decode_8b10b.sv" \
+	    LANE_BUF_SRC="$(R41_LANE_TESTS)/ponrx_sync_meta.sv $(call R41_RTL,rtl/ponrx_reset_sync.v) $(R41_LANE_GATE) \
+	        $(call R41_RTL,rtl/ponrx_elastic_buf.v) $(R41_LANE_BUILD)/tb_elastic_buf.sv" \
+	    LANE_RX_SRC="$(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(R41_LANE_TESTS)/tb_lane_rx.sv" \
+	    LANE_REALIGN_SRC="$(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
+	        $(R41_TREE)/tests/realign/tb_realign.sv"
 
-$(LOCK_TREE)/stamp: $(LOCK)/tree.sha256 $(R3)/design.json
-	rm -rf $(LOCK_TREE)
-	mkdir -p $(LOCK_TREE)
-	cp -r $(R3_TREE)/. $(LOCK_TREE)/
-	patch -d $(LOCK_TREE) -p1 --no-backup-if-mismatch --quiet < $(LOCK_PATCH)
-	touch $@
-
-.PHONY: lock-tree lock-lane lock-split lock-split-r3 lock-bench lock-lint
-
-lock-tree: $(LOCK_TREE)/stamp
-
-lock-lane: $(LOCK_TREE)/stamp
-	mkdir -p $(LOCK)/lane
-	sed 's/^\( *\)) dut ($$/&\n\1    .test_enable (1'"'"'b0),/' $(LOCK_TESTS)/tb_elastic_buf.sv > $(LOCK)/lane/tb_elastic_buf.sv
-	grep -q "test_enable (1'b0)" $(LOCK)/lane/tb_elastic_buf.sv
-	$(MAKE) --no-print-directory test-lane check-realign LANE_BUILD=$(LOCK)/lane \
-	    LANE_MODEL=$(LOCK_TESTS)/ponrx_8b10b_model.sv \
-	    LANE_SYNC="$(call LOCK_RTL,$(LANE_SYNC))" LANE_FRONT="$(call LOCK_RTL,$(LANE_FRONT))" \
-	    LANE_DECODE_SRC="$(LOCK_TESTS)/ponrx_8b10b_model.sv $(call LOCK_RTL,rtl/ponrx_decode_8b10b.v) tests/lane/tb_decode_8b10b.sv" \
-	    LANE_BUF_SRC="$(LOCK_TESTS)/ponrx_sync_meta.sv $(call LOCK_RTL,rtl/ponrx_reset_sync.v) $(call LOCK_RTL,rtl/ponrx_clock_gate.v) tests/regs/sg13g2_slgcp_1.sv \
-	        $(call LOCK_RTL,rtl/ponrx_elastic_buf.v) $(LOCK)/lane/tb_elastic_buf.sv" \
-	    LANE_RX_SRC="$(LOCK_TESTS)/ponrx_8b10b_model.sv $(call LOCK_RTL,$(LANE_SYNC) $(LANE_FRONT)) $(LOCK_TESTS)/tb_lane_rx.sv" \
-	    LANE_REALIGN_SRC="$(LOCK_TESTS)/ponrx_8b10b_model.sv $(call LOCK_RTL,$(LANE_SYNC) $(LANE_FRONT)) \
-	        $(LOCK_TREE)/tests/realign/tb_realign.sv"
+# The lane bench must fail on a copy of the 4.1 lane whose early bit is
+# inverted.
+.PHONY: r41-lane-negative
+r41-lane-negative: $(R41)/design.json
+	mkdir -p $(R41_LANE_BUILD)/negative
+	sed 's/wire early = |(offset \& EARLY_MASK);/wire early = ~|(offset \& EARLY_MASK);/' $(R41_TREE)/rtl/ponrx_lane_rx.v \
+	    > $(R41_LANE_BUILD)/negative/ponrx_lane_rx.v
+	grep -q 'early = ~|' $(R41_LANE_BUILD)/negative/ponrx_lane_rx.v
+	@log=$(R41_LANE_BUILD)/negative/tb_lane_rx.log; \
+	poppy sim $(R41_LANE_TESTS)/ponrx_8b10b_model.sv $(call R41_RTL,$(LANE_SYNC) rtl/ponrx_decode_8b10b.v) \
+	    $(R41_LANE_BUILD)/negative/ponrx_lane_rx.v $(R41_LANE_TESTS)/tb_lane_rx.sv --top tb_lane_rx --seed 1 \
+	    > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'has early [01], expected' $$log; then \
+	    echo "pass: the inverted early bit is caught ($$(grep -c 'has early' $$log) bursts)"; \
+	else echo "CHECK FAIL the inverted early bit was not caught, see $$log"; exit 1; fi
 
 # Write side split at a lock loss
 # Three copies of the top run at each depth, in both simulators. The mended
@@ -144,17 +144,17 @@ SPLIT_POPPY     = poppy sim --threads 2 $(call SPLIT_SRC,$(1)) -DFUNCTIONAL $(2)
 SPLIT_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(2) \
                   --top-module tb_lock_split $(call SPLIT_SRC,$(1))
 
-lock-split: $(LOCK_TREE)/stamp
-	@mkdir -p $(LOCK)/split
+r41-split: $(R41)/design.json
+	@mkdir -p $(R41)/split
 	@for depth in $(LANE_DEPTHS); do \
-	    log=$(LOCK)/split/poppy_$$depth.log; \
-	    $(call SPLIT_POPPY,$(LOCK_TREE),-DLANE_WRITE_GATE) -G DEPTH=$$depth > $$log 2>&1 \
+	    log=$(R41)/split/poppy_$$depth.log; \
+	    $(call SPLIT_POPPY,$(R41_TREE),-DLANE_WRITE_GATE) -G DEPTH=$$depth > $$log 2>&1 \
 	        || { grep "FAIL\|FATAL" $$log; echo "FAIL $$log"; exit 1; }; \
 	    echo "pass $$log: $$(grep '^tb_lock_split' $$log)"; \
-	    $(call SPLIT_VERILATOR,$(LOCK_TREE),-DLANE_WRITE_GATE) -GDEPTH=$$depth -Mdir $(LOCK)/split/vl$$depth \
-	        > $(LOCK)/split/vl$$depth.log 2>&1 || { tail -n 20 $(LOCK)/split/vl$$depth.log; exit 1; }; \
-	    log=$(LOCK)/split/verilator_$$depth.log; \
-	    $(LOCK)/split/vl$$depth/Vtb_lock_split > $$log 2>&1 || { grep "FAIL\|FATAL" $$log; echo "FAIL $$log"; exit 1; }; \
+	    $(call SPLIT_VERILATOR,$(R41_TREE),-DLANE_WRITE_GATE) -GDEPTH=$$depth -Mdir $(R41)/split/vl$$depth \
+	        > $(R41)/split/vl$$depth.log 2>&1 || { tail -n 20 $(R41)/split/vl$$depth.log; exit 1; }; \
+	    log=$(R41)/split/verilator_$$depth.log; \
+	    $(R41)/split/vl$$depth/Vtb_lock_split > $$log 2>&1 || { grep "FAIL\|FATAL" $$log; echo "FAIL $$log"; exit 1; }; \
 	    echo "pass $$log: $$(grep '^tb_lock_split' $$log)"; \
 	done
 
@@ -163,10 +163,10 @@ lock-split: $(LOCK_TREE)/stamp
 SPLIT_NAMED := "address ahead at 7->8" "position ahead at 7->8" "bits mixed at 15->16" \
                "bits mixed inverse at 15->16" "address ahead at wrap" "position ahead at wrap" "gray ahead at wrap"
 
-lock-split-r3: $(R3)/design.json
-	@mkdir -p $(LOCK)/split_r3
+r41-split-r3: $(R3)/design.json
+	@mkdir -p $(R41)/split_r3
 	@for depth in $(LANE_DEPTHS); do \
-	    log=$(LOCK)/split_r3/poppy_$$depth.log; \
+	    log=$(R41)/split_r3/poppy_$$depth.log; \
 	    $(call SPLIT_POPPY,$(R3_TREE)) -G DEPTH=$$depth > $$log 2>&1; status=$$?; \
 	    test $$status -ne 0 || { echo "FAIL $$log: the split was not caught"; exit 1; }; \
 	    for split in $(SPLIT_NAMED); do \
@@ -176,56 +176,11 @@ lock-split-r3: $(R3)/design.json
 	    echo "pass $$log (caught: $$(grep -c '^SPLIT FAIL' $$log) splits, $$(grep '^tb_lock_split' $$log))"; \
 	done
 
-# The locked top-level testbench on the mended top, four-state, with the
-# runs of r3-bench. LOCK_BENCH_RUNS picks runs, and the false-offset and
-# random-start runs come only with the whole set.
-LOCK_BENCH_SRC   = $(patsubst tb/%,$(LOCK_TREE)/tb/%,$(BENCH_TB)) $(call LOCK_RTL,$(BENCH_RTL)) $(BENCH_CELLS)
-LOCK_BENCH_POPPY = poppy sim --threads 4 $(LOCK_BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1
-LOCK_BENCH_RUNS ?= all
-
-lock-bench: $(LOCK_TREE)/stamp
-	@mkdir -p $(LOCK)/bench/logs
-	@$(BENCH_CHECK); \
-	runs="$(LOCK_BENCH_RUNS)"; test "$$runs" = all && runs="$(BENCH_RUNS) lock_held"; \
-	for run in $$runs; do \
-	    check $(LOCK)/bench/logs/poppy_$$run.log $(LOCK_BENCH_POPPY) +test=$$run +period_ns=8.0; \
-	done; \
-	if [ "$(LOCK_BENCH_RUNS)" = all ]; then \
-	    check $(LOCK)/bench/logs/poppy_lock_held_false_offset.log $(LOCK_BENCH_POPPY) +test=lock_held +false_offset \
-	        +period_ns=8.0; \
-	    for start in 2 3; do \
-	        check $(LOCK)/bench/logs/poppy_random$${start}_reset_all.log $(LOCK_BENCH_POPPY) \
-	            --two-state=random:$$start --two-state-module ponrx +test=reset_all +seed=$$start +period_ns=8.0; \
-	    done; \
-	fi; exit $$failed
+.PHONY: r41-split r41-split-r3 r41-lint
 
 # The mended top under the chip rules, with the kit's cell and macro models
 # taken as trusted
-lock-lint: $(LOCK_TREE)/stamp
-	sed -e 's|^rtl/|$(LOCK_TREE)/rtl/|' flow/rtl.f > $(LOCK)/rtl.f
+r41-lint: $(R41)/design.json
 	gatesyn lint --top ponrx --rules chip --no-latches --blackbox ponrx_clock_gate $(addprefix --ours ,$(BENCH_CELLS)) \
-	    -f $(LOCK)/rtl.f
+	    -f $(R41)/rtl.f
 
-# Lane reset reach on the elaborated top: no flop that a lane reset clears
-# may load a register outside it but the entry flag, data registers and the
-# core_clk synchronizers, and rx_lock may reach only its falling-edge sample.
-# The negative runs it on release 3.0's tree, where it must fail on the
-# write pointers.
-REACH_READ = TMPDIR=/tmp yosys -q -p "read_slang tests/lane/cell_stubs.v $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_RTL)) --top ponrx; \
-             hierarchy -top ponrx; proc; flatten; opt_clean; write_json $(2)"
-REACH_CHECK = $(PYTHON_EXE) tests/lane/lane_reset_reach.py --settle u_lane_rx.entry_valid --sample u_lane_rx.lock_sample
-
-.PHONY: lock-reach lock-reach-r3
-
-lock-reach: $(LOCK_TREE)/stamp
-	@mkdir -p $(LOCK)/reach
-	@$(call REACH_READ,$(LOCK_TREE),$(LOCK)/reach/ponrx.json)
-	@$(REACH_CHECK) $(LOCK)/reach/ponrx.json
-
-lock-reach-r3: $(R3)/design.json
-	@mkdir -p $(LOCK)/reach
-	@$(call REACH_READ,$(R3_TREE),$(LOCK)/reach/ponrx_r3.json)
-	@$(REACH_CHECK) $(LOCK)/reach/ponrx_r3.json > $(LOCK)/reach/r3.log; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "^CHECK FAIL lane 0: g_lane\[0\].u_elastic_buf.wr_pos (D)" $(LOCK)/reach/r3.log; then \
-	    echo "pass $(LOCK)/reach/r3.log (caught: $$(grep -c '^CHECK FAIL' $(LOCK)/reach/r3.log) loads from the lane reset)"; \
-	else echo "FAIL $(LOCK)/reach/r3.log: the check did not fire"; exit 1; fi
