@@ -127,3 +127,23 @@ r4-eqcheck: $(R4)/$(R4_EQ_STAGE)/ponrx.odb $(R3)/synth/ponrx.v
 	$(call eqcheck_job,$(R4_EQ_DIR),$(R4)/$(R4_EQ_STAGE)/ponrx.v,$(R3)/synth/stages,$$(cat $(R3)/rtl.f))
 
 r4-equivalence: r4-eqcheck
+
+# The 4.1 sources, synthesized as release 3.0's were
+.PHONY: r41-synth r41-eqcheck r41-equivalence
+r41-synth: $(R41)/synth/ponrx.v
+
+$(R41)/synth/ponrx.v: tools/synth.tcl sdc/ponrx_func.sdc $(R41)/design.json
+	mkdir -p $(R41)/synth
+	gatesyn --run-record $(R41)/synth/run.json tools/synth.tcl out=$(R41)/synth list=$(R41)/rtl.f \
+		> $(R41)/synth/synth.log 2>&1 || { grep -E 'ERROR|SDC-' $(R41)/synth/synth.log; rm -f $@; exit 1; }
+	cat $(R41)/synth/reports/counts.txt
+
+# Release 4.1's placed and routed netlists against its RTL, with the stages
+# of its synthesis. R41_EQ_STAGE names the database (place or eco).
+R41_EQ_STAGE ?= eco
+R41_EQ_DIR   := build/r41/eqcheck_$(R41_EQ_STAGE)
+
+r41-eqcheck: $(R41)/$(R41_EQ_STAGE)/ponrx.odb $(R41)/synth/ponrx.v
+	$(call eqcheck_job,$(R41_EQ_DIR),$(R41)/$(R41_EQ_STAGE)/ponrx.v,$(R41)/synth/stages,$$(cat $(R41)/rtl.f))
+
+r41-equivalence: r41-eqcheck
