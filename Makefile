@@ -900,9 +900,12 @@ R4_STAGE_INPUTS := $(R4_SETTING_FILES) flow/r2/load.tcl flow/wire_rc.tcl $(R4_SD
 R4_CAPTURE_CORNERS := slow typical fast
 R4_CAPTURE_INPUTS := flow/r2/capture_check.tcl flow/r2/capture_timing.tcl
 
-$(R4_SDC): $(R4)/sdc/ponrx_%.sdc: sdc/ponrx_%.sdc $(R4_CLOCK_SDC)
+# R4_FUNC_EXTRA_SDC, empty for 4.0, is appended to the functional mode alone.
+R4_FUNC_EXTRA_SDC ?=
+
+$(R4_SDC): $(R4)/sdc/ponrx_%.sdc: sdc/ponrx_%.sdc $(R4_CLOCK_SDC) $(R4_FUNC_EXTRA_SDC)
 	@mkdir -p $(@D)
-	cat $^ > $@
+	cat sdc/ponrx_$*.sdc $(R4_CLOCK_SDC) $(if $(filter func,$*),$(R4_FUNC_EXTRA_SDC)) > $@
 
 .PHONY: r4 r4-floorplan r4-scan r4-pdn r4-place r4-place-report r4-check-floorplan r4-check-floorplan-negative \
 	r4-cts r4-groute r4-route r4-eco r4-route-report r4-gds r4-views r4-image r4-breakdown r4-early
@@ -1096,7 +1099,7 @@ $(R4)/views/ponrx_%.lib: $(R4)/eco/ponrx.odb $(R4)/views/ponrx_func_model.sdc fl
 $(R4)/views/ponrx_func.sdc $(R4)/views/ponrx_shift.sdc $(R4)/views/ponrx_capture.sdc: $(R4)/views/ponrx_%.sdc: \
 		$(R4)/views/ponrx_typical.lib sdc/ponrx_%.sdc $(R4_CLOCK_SDC) flow/settings.tcl flow/mode_sdc.tcl
 	$(call mode_sdc_stage,$*,$(R4))
-	cat $(R4_CLOCK_SDC) >> $@
+	cat $(R4_CLOCK_SDC) $(if $(filter func,$*),$(R4_FUNC_EXTRA_SDC)) >> $@
 
 r4-image: $(R4)/route/ponrx_routed.png
 
@@ -1188,6 +1191,59 @@ r4-checks: $(R4_ECO)/ponrx.odb $(R3)/design.json $(R4_VIEWS)/ponrx_typical.lib $
 	run bench-netlist r4-bench-netlist; \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.0 checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 4.0 checks"
+
+
+# Release 4.1 sources
+# Release 4.1 changes the 3.0 sources in four patches, applied in this
+# order to a copy of the 3.0 tree under build/r41/tree: the lane's write
+# gate at a lock loss, the arrival timestamp's early bit with the tree's
+# copies of the lane benches for the wider entry, and the register bridge
+# and context paths that a reset could split. The testbench is the 3.0
+# tree's, unchanged.
+R41_PATCHES := flow/r41/lock.patch flow/r41/stamp.patch flow/r41/stamp_tests.patch flow/r41/reset.patch
+
+.PHONY: r41-tree
+r41-tree: $(R41)/design.json
+
+$(R41)/tree.sha256: $(R3)/tree.sha256 $(R41_PATCHES) flow/rtl.f FORCE
+	$(stamp)
+
+$(R41)/design.json: $(R41)/tree.sha256 $(R3)/design.json
+	rm -rf $(R41_TREE)
+	mkdir -p $(R41_TREE)
+	cp -r $(R3_TREE)/. $(R41_TREE)/
+	for file in $(R41_PATCHES); do patch -d $(R41_TREE) -p1 --no-backup-if-mismatch --quiet < $$file || exit 1; done
+	sed -e 's|"rtl/|"$(R41_TREE)/rtl/|' -e 's|"tb/|"$(R41_TREE)/tb/|' $(R41_TREE)/design.json > $@
+	sed -e 's|^rtl/|$(R41_TREE)/rtl/|' flow/rtl.f > $(R41)/rtl.f
+
+R41_RTL = $(patsubst rtl/%,$(R41_TREE)/rtl/%,$(1))
+
+# Release 4.1 layout
+# Release 4.0's stages, outline, pins and constraints on the 4.1 netlist, in
+# build/r41, with flow/r41/settings.tcl read after 4.0's settings and the
+# lock sample's bound added to the functional constraints. Each target runs
+# its 4.0 namesake with R4 set to the 4.1 build folder.
+R41_NETLIST := $(R41)/synth/ponrx.v
+R41_SETTING_FILES := flow/settings.tcl flow/r2/settings.tcl $(R3_SETTINGS) flow/r4/settings.tcl flow/r41/settings.tcl
+R41_MAKE     = $(MAKE) --no-print-directory R4=$(R41) R4_NETLIST=$(R41_NETLIST) \
+               R4_SETTINGS=flow/r41/settings.tcl R4_SETTING_FILES="$(R41_SETTING_FILES)" \
+               R4_FUNC_EXTRA_SDC=sdc/ponrx_r41_lock.sdc
+
+.PHONY: r41 r41-place r41-early
+r41: $(R41_NETLIST)
+	$(R41_MAKE) r4
+
+# The 4.0 rules build these files themselves inside that call.
+ifneq ($(R4),$(R41))
+$(R41)/eco/ponrx.odb $(R41)/eco/ponrx.def $(R41)/gds/ponrx.gds: $(R41_NETLIST) FORCE
+	$(R41_MAKE) $@
+endif
+
+r41-place: $(R41_NETLIST)
+	$(R41_MAKE) r4-place-report r4-check-floorplan
+
+r41-early: r41-place
+	signoff run signoff/ponrx_r41.toml --early $(R41)/place/ponrx.def --out build/signoff-r41-early
 
 
 # Release 2.0
@@ -1921,39 +1977,15 @@ check-lef-negative: $(HANDOFF_VIEWS)/ponrx_typical.lib $(LEF_NEGATIVE)/ponrx_unc
 	$(call lef_check_negative,uncut,$(LEF_NEGATIVE)/ponrx_uncut.lef,signal,signal pin shapes lie under the)
 
 
-# Release 4.1 sources
-# Release 4.1 is release 3.0's sources with the patches in flow/r41/,
-# applied in name order to a copy of the 3.0 tree under build/r41/tree. The
-# testbench is the 3.0 tree's, unchanged.
-R41_PATCHES := $(sort $(wildcard flow/r41/*.patch))
-
-.PHONY: r41-tree
-r41-tree: $(R41)/design.json
-
-$(R41)/tree.sha256: $(R3)/tree.sha256 $(R41_PATCHES) flow/rtl.f FORCE
-	$(stamp)
-
-$(R41)/design.json: $(R41)/tree.sha256 $(R3)/design.json
-	rm -rf $(R41_TREE)
-	mkdir -p $(R41_TREE)
-	cp -r $(R3_TREE)/. $(R41_TREE)/
-	@for patch in $(R41_PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -d $(R41_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	sed -e 's|"rtl/|"$(R41_TREE)/rtl/|' -e 's|"tb/|"$(R41_TREE)/tb/|' $(R41_TREE)/design.json > $@
-	sed -e 's|^rtl/|$(R41_TREE)/rtl/|' flow/rtl.f > $(R41)/rtl.f
-
-R41_RTL = $(patsubst rtl/%,$(R41_TREE)/rtl/%,$(1))
-
 # Release 4.1 timestamp checks
-# The RTL check with ideal clocks, the check on release 4.0's routed layout
-# (4.1 has no layout of its own yet), the parser's unit testbench with the
-# early bit, and their negative runs. The same checks on release 3.0's RTL
-# give its figures under the launch window reading.
+# The RTL check with ideal clocks, the check on 4.1's routed layout, the
+# parser's unit testbench with the early bit, and their negative runs. The
+# same checks on release 3.0's RTL give its figures under the launch window
+# reading, on the 4.0 layout's latencies.
 R41_CHECK_BUILD    ?= $(R41)/checks
-R41_LAYOUT_ODB     ?= $(R4)/eco/ponrx.odb
-R41_LAYOUT_SPEF    ?= $(R4)/eco/reports/ponrx.spef
+R41_LAYOUT_ODB     ?= $(R41)/eco/ponrx.odb
+R41_LAYOUT_SPEF    ?= $(R41)/eco/reports/ponrx.spef
+R41_R4_LAYOUT       = TIMESTAMP_LAYOUT_ODB=$(R4)/eco/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(R4)/eco/reports/ponrx.spef
 R41_TIMESTAMP_TB   := $(R41_CHECK_BUILD)/timestamp/timestamp_tb.sv
 R41_TIMESTAMP_RTL   = $(call R41_RTL,$(TIMESTAMP_RTL)) $(R41_TREE)/rtl/ponrx_clock_gate.v tests/regs/sg13g2_slgcp_1.sv
 R41_TIMESTAMP       = TIMESTAMP_TB=$(R41_TIMESTAMP_TB) TIMESTAMP_RTL="$(R41_TIMESTAMP_RTL)" \
@@ -1992,7 +2024,7 @@ r41-timestamp-negative: $(R41)/design.json $(R41_TIMESTAMP_TB) $(R3)/design.json
 	run late-core-clk check-timestamp-layout-negative TIMESTAMP_LAYOUT=$(R41)/timestamp_layout \
 	    $(R41_LAYOUT_INPUTS) $(R41_TIMESTAMP); \
 	run r3-layout check-timestamp-layout-reading-negative TIMESTAMP_LAYOUT=$(R41)/r3_timestamp_layout \
-	    $(R41_LAYOUT_INPUTS) $(R3_TIMESTAMP); \
+	    $(R41_R4_LAYOUT) $(R3_TIMESTAMP); \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.1 timestamp negative runs:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 4.1 timestamp negative runs"
 
@@ -2004,6 +2036,6 @@ r41-timestamp-r3: $(R3)/design.json $(R3_TIMESTAMP_TB)
 	run() { name=$$1; shift; echo "== 3.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
 	run timestamp-rtl check-timestamp PARSER_BUILD=$(R41)/r3_parser $(R3_TIMESTAMP); \
 	run timestamp-layout check-timestamp-layout TIMESTAMP_LAYOUT=$(R41)/r3_timestamp_layout \
-	    $(R41_LAYOUT_INPUTS) $(R3_TIMESTAMP); \
+	    $(R41_R4_LAYOUT) $(R3_TIMESTAMP); \
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 3.0 under the launch window reading:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 3.0 under the launch window reading"
