@@ -156,6 +156,11 @@ module timestamp_tb;
         .sigdet_async (rx_sigdet),
         .wr_valid     (wr_valid),
         .wr_entry     (wr_entry),
+`ifdef TS_EARLY
+        .wr_rst_n     (rx_core_rst_n),
+        .lock_async   (rx_lock),
+        .lock_clk     (~rx_clk_lane),
+`endif
         .in_sync      (in_sync)
     );
 
