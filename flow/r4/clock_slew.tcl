@@ -25,9 +25,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strongest sg13g2_buf_16
 
-# The misses are read against the limit less the margin, set in this
-# session only.
-set clock_margin 0.040
+# The misses are read against the limit less the settings' margin, set in
+# this session only.
+set clock_margin $clock_slew_margin
 proc estimated {} {
     estimate_parasitics -global_routing
 }

@@ -61,8 +61,9 @@ set outline_rules $root/flow/r4/outline_rules.tcl
 
 # clock transition
 # The limit of 4.0's constraints, which the clock step after global routing
-# reads with a margin.
+# reads with a margin for the routed wires.
 set clock_transition_limit 0.220
+set clock_slew_margin 0.040
 
 # tester outputs
 # Capture hold that hclk's outputs keep beyond their budget in the flow's
