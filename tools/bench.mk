@@ -351,11 +351,9 @@ r4-bench-netlist: $(R3)/design.json $(R4)/eco/ponrx.odb
 	check $(R4_BENCH)/netlist/poppy_lock_held_false_offset.log $(R4_NETLIST_BENCH_POPPY) +test=lock_held +false_offset \
 	    +period_ns=8.0; exit $$failed
 
-# Release 4.1 bench in Poppy: the sign-off bench's workload and lane reset
-# runs on the 4.1 tree, whose stamps must stay within one quantum of the
-# bench's own arrival.
+# Release 4.1 bench in Poppy: every run of r3-bench on the 4.1 tree, whose
+# stamps must stay within one quantum of the bench's own arrival.
 R41_BENCH       := $(R41)/bench
-R41_BENCH_RUNS  := workload reset_lane
 R41_BENCH_SRC    = $(patsubst tb/%,$(R41_TREE)/tb/%,$(BENCH_TB)) $(patsubst rtl/%,$(R41_TREE)/rtl/%,$(BENCH_RTL)) $(BENCH_CELLS)
 R41_BENCH_POPPY  = poppy sim --threads 4 $(R41_BENCH_SRC) -DFUNCTIONAL --top ponrx_tb --seed 1
 
@@ -363,6 +361,11 @@ R41_BENCH_POPPY  = poppy sim --threads 4 $(R41_BENCH_SRC) -DFUNCTIONAL --top pon
 r41-bench: $(R41)/design.json
 	@mkdir -p $(R41_BENCH)/logs
 	@$(BENCH_CHECK); \
-	for run in $(R41_BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) lock_held; do \
 	    check $(R41_BENCH)/logs/poppy_$$run.log $(R41_BENCH_POPPY) +test=$$run +period_ns=8.0; \
+	done; \
+	check $(R41_BENCH)/logs/poppy_lock_held_false_offset.log $(R41_BENCH_POPPY) +test=lock_held +false_offset +period_ns=8.0; \
+	for start in 2 3; do \
+	    check $(R41_BENCH)/logs/poppy_random$${start}_reset_all.log \
+	        $(R41_BENCH_POPPY) --two-state=random:$$start --two-state-module ponrx +test=reset_all +seed=$$start +period_ns=8.0; \
 	done; exit $$failed
