@@ -30,10 +30,10 @@ R41_TREE  := $(R41)/tree
 # the functional and shift modes only.
 CLOCK_MODES_1_1 = func:$(FUNC_SDC) shift:sdc/ponrx_shift.sdc
 
-# The hand-off is release 4.0's. Another release sets HANDOFF_BUILD to its
+# The hand-off is release 4.1's. Another release sets HANDOFF_BUILD to its
 # own build folder, and the LEF checks and the trial top take their views
 # from there.
-HANDOFF_BUILD ?= build/r4
+HANDOFF_BUILD ?= build/r41
 HANDOFF_VIEWS ?= $(HANDOFF_BUILD)/views
 LEF_NEGATIVE  := build/lef_negative
 
@@ -1171,9 +1171,16 @@ r4-negative:
 	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.0 negative checks:$$failed"; exit 1; fi; \
 	echo "CHECK PASS 4.0 negative checks"
 
-r4-checks: $(R4_ECO)/ponrx.odb $(R3)/design.json $(R4_VIEWS)/ponrx_typical.lib $(R3_TIMESTAMP_TB) $(R4_SDC)
+# Release 4.1 runs these checks on its own database, with its RTL in the
+# timestamp check (R4_RELEASE and R4_TIMESTAMP_*).
+R4_RELEASE       ?= 4.0
+R4_TIMESTAMP_TB  ?= $(R3_TIMESTAMP_TB)
+R4_TIMESTAMP_RTL ?= $(R3_TIMESTAMP_RTL)
+R4_TIMESTAMP_TOP ?= $(R3_TREE)/rtl/ponrx.v
+
+r4-checks: $(R4_ECO)/ponrx.odb $(R3)/design.json $(R4_VIEWS)/ponrx_typical.lib $(R4_TIMESTAMP_TB) $(R4_SDC)
 	@failed=""; \
-	run() { name=$$1; shift; echo "== 4.0 $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	run() { name=$$1; shift; echo "== $(R4_RELEASE) $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
 	run own-checks own-checks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" $(call R4_LIBERTY,kit); \
 	run clocks-flow-liberty check-clocks $(R4_LAYOUT) "CLOCK_MODES=$(R4_CLOCK_MODES)" CHECK_BUILD=$(R4_FLOW_LIBERTY) \
 	    $(call R4_LIBERTY,flow); \
@@ -1184,13 +1191,13 @@ r4-checks: $(R4_ECO)/ponrx.odb $(R3)/design.json $(R4_VIEWS)/ponrx_typical.lib $
 	run floorplan r4-check-floorplan-routed; \
 	run timestamp check-timestamp-layout TIMESTAMP_LAYOUT=$(R4)/timestamp_layout \
 	    TIMESTAMP_LAYOUT_ODB=$(R4_ECO)/ponrx.odb TIMESTAMP_LAYOUT_SPEF=$(R4_ECO)/reports/ponrx.spef \
-	    TIMESTAMP_TB=$(R3_TIMESTAMP_TB) TIMESTAMP_RTL="$(R3_TIMESTAMP_RTL)"; \
+	    TIMESTAMP_TB=$(R4_TIMESTAMP_TB) TIMESTAMP_RTL="$(R4_TIMESTAMP_RTL)" TIMESTAMP_TOP=$(R4_TIMESTAMP_TOP); \
 	run lef check-lef HANDOFF_VIEWS=$(R4_VIEWS); \
 	run trial-top trial-top TRIAL_VIEWS=$(R4_VIEWS) TRIAL_TOP=$(R4_CHECK_BUILD)/trial_top \
 	    TRIAL_DIR=$(R4_CHECK_BUILD)/trial_top; \
 	run bench-netlist r4-bench-netlist; \
-	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.0 checks:$$failed"; exit 1; fi; \
-	echo "CHECK PASS 4.0 checks"
+	if [ -n "$$failed" ]; then echo "CHECK FAIL $(R4_RELEASE) checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS $(R4_RELEASE) checks"
 
 
 # Release 4.1 sources
@@ -1244,6 +1251,48 @@ r41-place: $(R41_NETLIST)
 
 r41-early: r41-place
 	signoff run signoff/ponrx_r41.toml --early $(R41)/place/ponrx.def --out build/signoff-r41-early
+
+# Release 4.1 checks
+# Every 4.0 check on the 4.1 database, with the test clock balance windows
+# derived from it and the 4.1 RTL in the timestamp check, then 4.1's own:
+# the reset-domain crossings, the lane benches with the early bit, the lock
+# split bench, the parser bench, the RTL timestamp check and the locked
+# bench in four states, with the negative runs of each.
+R41_BALANCE_WINDOWS := signoff/scripts/balance_windows_r41.txt
+R41_CHECKS = $(R41_MAKE) R4_RELEASE=4.1 R4_BALANCE_WINDOWS=$(R41_BALANCE_WINDOWS) \
+             R4_TIMESTAMP_TB=$(R41_TIMESTAMP_TB) R4_TIMESTAMP_RTL="$(R41_TIMESTAMP_RTL)" \
+             R4_TIMESTAMP_TOP=$(R41_TREE)/rtl/ponrx.v
+
+.PHONY: r41-balance-windows r41-checks r41-negative r41-image
+r41-balance-windows: $(R41)/eco/ponrx.odb
+	$(R41_MAKE) r4-balance-windows R4_BALANCE_WINDOWS=$(R41_BALANCE_WINDOWS)
+
+r41-checks: $(R41)/eco/ponrx.odb $(R41)/design.json
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 4.1 $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run layout $(R41_CHECKS) r4-checks; \
+	run reset-paths $(MAKE) --no-print-directory reset-paths; \
+	run lane $(MAKE) --no-print-directory r41-lane; \
+	run split $(MAKE) --no-print-directory r41-split; \
+	run parser $(MAKE) --no-print-directory r41-parser; \
+	run timestamp-rtl $(MAKE) --no-print-directory r41-timestamp; \
+	run bench $(MAKE) --no-print-directory r41-bench; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.1 checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 4.1 checks"
+
+r41-negative: $(R41)/eco/ponrx.odb $(R41)/design.json
+	@failed=""; \
+	run() { name=$$1; shift; echo "== 4.1 $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run layout $(R41_CHECKS) r4-negative; \
+	run reset-paths $(MAKE) --no-print-directory reset-paths-negative; \
+	run lane $(MAKE) --no-print-directory r41-lane-negative; \
+	run split $(MAKE) --no-print-directory r41-split-r3; \
+	run timestamp $(MAKE) --no-print-directory r41-timestamp-negative; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL 4.1 negative checks:$$failed"; exit 1; fi; \
+	echo "CHECK PASS 4.1 negative checks"
+
+r41-image: $(R41)/eco/ponrx.odb
+	$(R41_MAKE) r4-image
 
 
 # Release 2.0
@@ -1723,9 +1772,11 @@ checks: check-realign check-timestamp check-timestamp-layout
 # patch is applied and its sources synthesized, its layout goes through
 # placement with the floorplan and chain checks, its placed netlist is
 # proved equal to its RTL, its lock, design and early sign-off checks run,
-# and its close bench runs in the simulator. Release 4.0's layout goes
-# through placement with its floorplan check and that check's run on 3.0's
-# placed DEF, its placed netlist is proved equal to 3.0's RTL, and its
+# and its close bench runs in the simulator. Release 4.0's lock and design
+# checks run. Release 4.1's patches are applied, its reset-domain crossing
+# check and its negative run, the lock split bench and the RTL timestamp
+# check run, its layout goes through placement in 4.0's stages with the
+# floorplan check, its placed netlist is proved equal to its RTL, and its
 # lock, design and early sign-off checks run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -1749,23 +1800,28 @@ ci:
 	signoff run signoff/ponrx_r3.toml --only lock,design --out build/signoff-ci-r3
 	signoff run signoff/ponrx_r3.toml --early build/r3/place/ponrx.def --out build/signoff-r3-early
 	$(MAKE) r3-close-bench
-	$(MAKE) r4-place-report r4-check-floorplan r4-check-floorplan-negative
-	$(MAKE) r4-equivalence R4_EQ_STAGE=place
 	signoff run signoff/ponrx_r4.toml --only lock,design --out build/signoff-ci-r4
-	signoff run signoff/ponrx_r4.toml --early build/r4/place/ponrx.def --out build/signoff-r4-early
+	$(MAKE) r41-tree
+	$(MAKE) reset-paths reset-paths-negative
+	$(MAKE) r41-split r41-timestamp
+	$(MAKE) r41-place
+	$(R41_MAKE) r4-check-floorplan-negative
+	$(MAKE) r41-equivalence R41_EQ_STAGE=place
+	signoff run signoff/ponrx_r41.toml --only lock,design --out build/signoff-ci-r41
+	signoff run signoff/ponrx_r41.toml --early build/r41/place/ponrx.def --out build/signoff-r41-early
 
 # whole sign-off
-# Releases 1.0 to 4.0 are built first: 1.0 through GDS and the hand-off
+# Releases 1.0 to 4.1 are built first: 1.0 through GDS and the hand-off
 # views, the 1.1 and 1.2 ECOs on it, 2.0's new layout, the 2.1 metal fix
-# on it, 3.0's new layout and 4.0's. Releases 1.0 to 2.1 keep the SIGNOFF
-# PASS of run signoff-7, so make kept-verdicts and its negative runs go
-# first, and the target stops there if a file that the sign-off command
+# on it, 3.0's new layout, 4.0's and 4.1's. Releases 1.0 to 2.1 keep the
+# SIGNOFF PASS of run signoff-7, so make kept-verdicts and its negative runs
+# go first, and the target stops there if a file that the sign-off command
 # read for them in that run has changed since. The command then runs on
-# 3.0 and 4.0, seven threads a run and at most SIGNOFF_SLOTS runs at a
-# time, in the background, while the project's own checks run on all seven
-# databases.
-# make signoff-all runs the command on all seven configurations instead
-# (about 5 h 45 min at two at a time).
+# 3.0, 4.0 and 4.1, seven threads a run and at most SIGNOFF_SLOTS runs at a
+# time, in the background, while the project's own checks run on all eight
+# databases, with 4.1's negative runs.
+# make signoff-all runs the command on all eight configurations instead
+# (about 6 h 45 min at two at a time).
 # Two runs peaked at 35.5 GB of the machine's 47 GB (run signoff-4), and
 # three at once ran out of memory (run eco-3), so two is the default. The
 # recipe starts runs even under make -n, as any recipe that calls make.
@@ -1774,7 +1830,7 @@ ci:
 # counts, not OPEN. Every step runs, and the target fails at the end if any
 # of them failed.
 SIGNOFF_SLOTS ?= 2
-SIGNOFF_RUNS := ponrx_r3:signoff-r3 ponrx_r4:signoff-r4
+SIGNOFF_RUNS := ponrx_r3:signoff-r3 ponrx_r4:signoff-r4 ponrx_r41:signoff-r41
 SIGNOFF_ALL_RUNS := ponrx:signoff ponrx_eco1:signoff-eco1 ponrx_r2:signoff-r2 ponrx_eco2:signoff-eco2 \
 	ponrx_eco3:signoff-eco3 $(SIGNOFF_RUNS)
 
@@ -1802,6 +1858,8 @@ define signoff_runs
 	$(MAKE) eco3-checks || failed="$$failed checks-2.1"; \
 	$(MAKE) r3-checks || failed="$$failed checks-3.0"; \
 	$(MAKE) r4-checks || failed="$$failed checks-4.0"; \
+	$(MAKE) r41-checks || failed="$$failed checks-4.1"; \
+	$(MAKE) r41-negative || failed="$$failed negative-4.1"; \
 	wait $$runs; \
 	kill $$sampler; \
 	for run in $(1); do \
@@ -1811,17 +1869,17 @@ define signoff_runs
 	echo "make $@: verdicts $(2)"; \
 	echo "make $@: sign-off run now on $(foreach run,$(1),$(firstword $(subst :, ,$(run))))"; \
 	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
-	echo "make $@: every sign-off run passed, and every own check of the seven releases"
+	echo "make $@: every sign-off run passed, and every own check of the eight releases"
 endef
 
 .PHONY: signoff signoff-all
-signoff: eco gds views eco1 eco2 r2 eco3 r3 r4
+signoff: eco gds views eco1 eco2 r2 eco3 r3 r4 r41
 	@$(MAKE) kept-verdicts || { echo "make signoff failed: the inputs of $(KEPT_VERDICT_CONFIGS) differ from run" \
 	    "$(KEPT_VERDICT_RUN)'s (above), so their verdicts cannot be kept; make signoff-all runs them all"; exit 1; }
 	@$(MAKE) kept-verdicts-negative || { echo "make signoff failed: the kept-verdict check missed a changed input"; exit 1; }
 	$(call signoff_runs,$(SIGNOFF_RUNS),$(KEPT_VERDICT_SUMMARY))
 
-signoff-all: eco gds views eco1 eco2 r2 eco3 r3 r4
+signoff-all: eco gds views eco1 eco2 r2 eco3 r3 r4 r41
 	$(call signoff_runs,$(SIGNOFF_ALL_RUNS),kept from an earlier run: none)
 
 # kept verdicts
@@ -1895,10 +1953,10 @@ kept-verdicts-negative:
 
 # hand-off
 # The views, the GDS and the own checks' reports of the routed database in
-# one folder, with a manifest. The package is release 4.0's, with the chain
+# one folder, with a manifest. The package is release 4.1's, with the chain
 # list and spare cell list of its placement and the RTL timestamp reports of
-# its sources, which are release 3.0's. The reports are collected, not
-# rerun, so run make r3-checks and make r4-checks (or make signoff) first.
+# its sources. The reports are collected, not rerun, so run make r41-checks
+# (or make signoff) first.
 # Each mode's SDC is read in plain
 # sta with the hand-off netlist, SPEF and Liberty, since the chip reads it
 # there.
@@ -1910,14 +1968,14 @@ HANDOFF_FILES := $(HANDOFF_BUILD)/gds/ponrx.gds $(HANDOFF_BUILD)/views/ponrx.lef
 	$(HANDOFF_BUILD)/views/ponrx_func.sdc $(HANDOFF_BUILD)/views/ponrx_shift.sdc $(HANDOFF_BUILD)/views/ponrx_capture.sdc \
 	$(HANDOFF_BUILD)/place/spares.txt
 HANDOFF_SCAN_CHAINS ?= $(HANDOFF_BUILD)/place/scan_chains.txt
-HANDOFF_RTL_BUILD ?= $(R3)
-HANDOFF_RTL_TREE ?= $(R3_TREE)
+HANDOFF_RTL_BUILD ?= $(R41)
+HANDOFF_RTL_TREE ?= $(R41_TREE)
 HANDOFF_TIMESTAMP_LOGS = $(filter-out %/negative.log %/verilator.log,$(wildcard $(HANDOFF_RTL_BUILD)/parser/timestamp/*.log)) \
 	$(HANDOFF_BUILD)/timestamp_layout/summary.txt
 STA ?= sta
 
 .PHONY: handoff
-handoff: r4 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
+handoff: r41 $(HANDOFF_BUILD)/place/spares.txt $(HANDOFF_BUILD)/place/scan_chains.txt trial-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -p $(HANDOFF_FILES) $(HANDOFF)/
