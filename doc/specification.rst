@@ -1254,6 +1254,39 @@ The minimum lengths are derived from what each reset must reach:
   AHB fabric releases hrst_n on an hclk edge, so the bridge takes it without
   a synchronizer and a transfer in the first cycle after release is served.
 
+Reset-domain crossings
+----------------------
+
+A reset that is asserted asynchronously reaches its flops at slightly
+different times, and any of them can take it inside a clock edge's setup
+window. So a register that the reset does not clear must never load, from a
+flop that it does clear, a value that is still used after the assertion.
+Release 4.1 holds this everywhere:
+
+* In the lane, the buffer's write enable is made of two flops outside the
+  lane reset (`Lane front end`_), so a lock loss stops the write side as a
+  whole.
+* In the bridge, request_wdata loads under a flop of its own
+  (``wdata_open``), which is low whenever the core can take a request, so
+  hrst_n cannot open its enable under an abandoned request.
+* The busy and ack that hclk samples are registered once more after the
+  core's ``serving`` and ``served``. A core reset that meets the finishing
+  edge can split the load of response_data, but it holds core_ack low by
+  the next edge, so the split answer never leaves. The context's host read
+  data has no reset, like the statistics' read data.
+
+Every other such path loads a value that is dead until it is written again
+(a datapath register whose reader the same reset clears, or a table that
+the init sweep rewrites) or enters the first stage of a synchronizer. The
+reset-domain crossing check (``make reset-paths``) elaborates the RTL in
+functional mode, finds every path from a flop that core_rst_n, rx_lock[p]
+or hrst_n clears into a register, clock gate or macro pin that it does not
+clear (1,962 on 4.1), and holds each to an entry with its class and reason
+in tests/reset/crossings.toml. Its negative run on release 3.0's tree fails
+on the lane write path, the bridge's write data and the context's read
+data. The reasons come from reading the RTL. Only the lane's are also
+simulated (the lock split bench).
+
 Reset of one domain alone
 -------------------------
 
@@ -1393,7 +1426,8 @@ that uses it. Every register that the lane reset still clears (aligner,
 decoder and group_valid) reaches, besides entry_valid and the in_sync
 synchronizer into core_clk, only the group register and the write
 register, whose contents go into a slot only while the enable is high.
-``make lock-reach`` lists these loads on the elaborated top.
+The reset-domain crossing check (Resets) lists these loads with their
+reasons.
 So at each edge after a lock loss the write side has either written an
 entry and stepped its position, slot address and Gray code together, or
 done none of this. For example, take the group that the write register
@@ -1401,10 +1435,15 @@ takes at E3, with times at the flops. With rx_lock falling 1 ns after E3,
 the sample 4 ns after E3 is low and E4 writes nothing. With rx_lock
 falling 6 ns after E3, the sample is still high, so E4 writes that group,
 which was decoded before the fall, and the edge after E4 writes nothing.
+The functional constraints bound rx_lock's path to the sample to 2 ns, so a
+fall up to 2 ns after an rx_clk edge at the pins always stops the next
+write.
 
-In test mode the lock sample is an ordinary scan flop on the lane's
-inverted clock, and in capture it takes the rx_lock pin, which the tester
-drives.
+The sample's clock is rx_clk through an XNOR with test_mode: the inverted
+clock in functional mode and rx_clk itself in test mode, where the sample
+shifts as an ordinary rising-edge stage of its chain. In capture it takes
+the rx_lock pin, which the tester drives. It never ends a scan segment,
+since in functional mode it would drive scan_out half a cycle early.
 
 The aligner is in HUNT after reset release. In HUNT the first comma at any
 offset sets the offset and the state becomes SYNC, and that group is written.
@@ -1895,7 +1934,7 @@ that entry is read ahead of the next burst, outside any frame. The parser
 ignores it, unless it is /S/, whose preamble the next burst's first entry
 then rejects as one crc8_err.
 
-The lock split bench (``make lock-split``) runs three copies of the top on
+The lock split bench (``make r41-split``) runs three copies of the top on
 one lane at depths 12, 16 and 32. Lock falls just before a rising edge in
 one copy and just after it in another, and the third takes every
 write-side register outside the lane reset bit by bit from either of them,
@@ -1903,7 +1942,8 @@ at the steps 7 to 8, 15 to 16, the address wrap and the position wrap, and
 in the same way at the falling edge. Its reads must be those of one of the
 two copies, cycle for cycle, with its position, slot address and Gray code
 in step. It also stops rx_clk at the fall for 400 ns and allows one write
-when the clock returns.
+when the clock returns. On release 3.0's tree every named split fails it
+(``make r41-split-r3``).
 
 Underflow between bursts
 ------------------------
