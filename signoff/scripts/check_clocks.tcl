@@ -60,8 +60,16 @@ if {[dict exists $measured_clocks $mode]} {
         set macro_sinks 0
         set midpoint_total 0.0
         foreach pin $sinks {
+            # A sink behind an odd number of inversions, such as the lane's
+            # falling-edge lock sample, takes the source's rising edge as a
+            # fall, so the earlier transition is the one that the tree delays.
             set late [get_property $pin arrival_max_rise]
             set early [get_property $pin arrival_min_rise]
+            set late_fall [get_property $pin arrival_max_fall]
+            if {[string is double -strict $late_fall] && $late_fall < $late} {
+                set late $late_fall
+                set early [get_property $pin arrival_min_fall]
+            }
             foreach arrival [list $late $early] {
                 if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
                     check_fail "no clock arrival at [get_full_name $pin]"
