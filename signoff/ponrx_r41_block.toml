@@ -60,6 +60,13 @@ modes = ["func"]
 reason = "one-stage synchronizer on rx_clk's falling edge, which sign-off's two-stage rule cannot take: it has half a cycle to settle and gates the buffer's write enable, so every write-side register sees that enable change on a rising edge only (the lock split bench tests it)"
 
 [[crossing]]
+scheme = "static"
+from = ["rx_lock"]
+to = ["g_lane*.u_lane_rx.lock_sample"]
+modes = ["capture"]
+reason = "in capture mode the tester holds rx_lock through the capture pulse, and the lock sample takes it on scan_clk's rising edge like any captured input"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_lock"]
 modes = ["func"]
