@@ -1257,7 +1257,9 @@ r41-early: r41-place
 # derived from it and the 4.1 RTL in the timestamp check, then 4.1's own:
 # the reset-domain crossings, the lane benches with the early bit, the lock
 # split bench, the parser bench, the RTL timestamp check and the locked
-# bench in four states, with the negative runs of each.
+# bench in four states. r41-negative runs their negative runs, with 4.0's
+# floorplan and clock transition ones on the 4.1 database (make signoff runs
+# the kept-verdict one before the sign-off runs).
 R41_BALANCE_WINDOWS := signoff/scripts/balance_windows_r41.txt
 R41_CHECKS = $(R41_MAKE) R4_RELEASE=4.1 R4_BALANCE_WINDOWS=$(R41_BALANCE_WINDOWS) \
              R4_TIMESTAMP_TB=$(R41_TIMESTAMP_TB) R4_TIMESTAMP_RTL="$(R41_TIMESTAMP_RTL)" \
@@ -1283,7 +1285,8 @@ r41-checks: $(R41)/eco/ponrx.odb $(R41)/design.json
 r41-negative: $(R41)/eco/ponrx.odb $(R41)/design.json
 	@failed=""; \
 	run() { name=$$1; shift; echo "== 4.1 $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run layout $(R41_CHECKS) r4-negative; \
+	run floorplan $(R41_CHECKS) r4-check-floorplan-negative; \
+	run clock-transition $(R41_CHECKS) check-clock-transition-negative; \
 	run reset-paths $(MAKE) --no-print-directory reset-paths-negative; \
 	run lane $(MAKE) --no-print-directory r41-lane-negative; \
 	run split $(MAKE) --no-print-directory r41-split-r3; \
