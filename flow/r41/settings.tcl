@@ -12,3 +12,11 @@ lappend segment_end_excluded {g_lane*.u_lane_rx.lock_sample*}
 # reached 0.230 ns after detailed routing, 50 ps over its global-route
 # estimate, so the clock step keeps 60 ps in hand.
 set clock_slew_margin 0.060
+
+# clock tree leaves
+# On 4.1's netlist the tree builder drove 720 of its sink clusters with
+# sg13g2_buf_4, where on 4.0's it took sg13g2_buf_1 and sg13g2_buf_2 for
+# the same clusters of at most eight sinks, and the tree stage's power
+# estimate rose from 48.47 to 50.21 mW on the same activity (run r41-4).
+# The leaves keep 4.0's two sizes.
+set cts_sink_buffers {sg13g2_buf_1 sg13g2_buf_2}
