@@ -1231,7 +1231,8 @@ R41_RTL = $(patsubst rtl/%,$(R41_TREE)/rtl/%,$(1))
 # lock sample's bound added to the functional constraints. Each target runs
 # its 4.0 namesake with R4 set to the 4.1 build folder.
 R41_NETLIST := $(R41)/synth/ponrx.v
-R41_SETTING_FILES := flow/settings.tcl flow/r2/settings.tcl $(R3_SETTINGS) flow/r4/settings.tcl flow/r41/settings.tcl
+R41_SETTING_FILES := flow/settings.tcl flow/r2/settings.tcl $(R3_SETTINGS) flow/r4/settings.tcl flow/r41/settings.tcl \
+                     flow/r41/clock_resize.tcl
 R41_MAKE     = $(MAKE) --no-print-directory R4=$(R41) R4_NETLIST=$(R41_NETLIST) \
                R4_SETTINGS=flow/r41/settings.tcl R4_SETTING_FILES="$(R41_SETTING_FILES)" \
                R4_FUNC_EXTRA_SDC=sdc/ponrx_r41_lock.sdc

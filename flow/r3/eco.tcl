@@ -93,6 +93,9 @@ set pins_before [net_pins]
 remove_fillers
 set held [hold_tree_places]
 global_route -start_incremental
+if {[info exists eco_clock_script] && $eco_clock_script ne ""} {
+    source $eco_clock_script
+}
 repair_design
 repair_timing -setup_margin 0.0 -hold_margin $routed_hold_margin
 detailed_placement
@@ -109,6 +112,21 @@ dict for {name pins} $pins_after {
         odb::dbWire_destroy $wire
     }
     incr rerouted
+}
+
+# Nets of cells that the clock step gave another size keep their pins in
+# place but not their shapes, so they are routed again too.
+if {[info exists ::eco_rerouted_nets]} {
+    foreach name $::eco_rerouted_nets {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+            continue
+        }
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
 }
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $top_signal_layer -verbose 1

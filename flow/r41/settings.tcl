@@ -10,8 +10,12 @@ lappend segment_end_excluded {g_lane*.u_lane_rx.lock_sample*}
 # clock transition
 # On 4.1's first routing one branch of the tree (clknet_2_0_0__00869_)
 # reached 0.230 ns after detailed routing, 50 ps over its global-route
-# estimate, so the clock step keeps 60 ps in hand.
+# estimate, so the clock step keeps 60 ps in hand. With 80 ps it inserted
+# 106 buffers and core_clk's latest sink moved to 2.526 ns, over the tree's
+# bound of 2.489 ns, so the few nets that routing still takes over the limit
+# get their drivers sized up in the ECO stage on the routed wires.
 set clock_slew_margin 0.060
+set eco_clock_script $root/flow/r41/clock_resize.tcl
 
 # clock tree leaves
 # On 4.1's netlist the tree builder drove 720 of its sink clusters with
