@@ -1183,6 +1183,40 @@ with the outline, and the 1,150 ties of the SRAM pins remain. No
 synthesis change was made, so the netlist is 3.0's. The row S gaps carry
 629 and 523 routed nets in 513 tracks a layer, and row N's 229 and 294.
 
+Release 4.1
+===========
+
+Release 4.1 places and routes the 4.1 sources in release 4.0's outline,
+with 4.0's pins, bands, power grid, spare grid, settings and stages. Its
+RTL differs from 3.0's in three places. The lane gates the buffer's write
+with two flops outside the lane reset (Lane front end), the buffer entry
+carries an early bit for the stamp (Arrival timestamp), and the register
+bridge loads its write data and answers into hclk without a path that a
+reset can split (Reset-domain crossings). Synthesis gives 11,959 registers
+against 3.0's 11,896, and the routed cells take 1,188,632 um2 against
+4.0's 1,184,640 um2 (69.6% of the core less the macros).
+
+Its own settings are in flow/r41/settings.tcl and the functional
+constraints:
+
+* The lock sample never ends a scan segment, and rx_lock's path to it is
+  bounded to 2 ns.
+* The tree's sink clusters are driven by sg13g2_buf_1 and sg13g2_buf_2, as
+  the tree builder chose on 4.0. On the 4.1 netlist it took sg13g2_buf_4
+  for 720 of them, and sign-off's power rose 1.5 mW over 4.0's, all of it
+  in the clock trees (run r41-4).
+* The clock step after global routing keeps 60 ps below the 0.220 ns clock
+  transition limit instead of 40 ps, since one branch gained 50 ps in
+  detailed routing (run r41-2). A larger margin inserted so many buffers
+  that core_clk's latest sink passed the tree's bound of 2.489 ns, so the
+  ECO stage sizes up the drivers of the few clock nets that routing still
+  takes over the limit, on the routed wires (flow/r41/clock_resize.tcl,
+  run r41-5).
+
+Sign-off's frozen check holds the ports, pin shapes, pin order and outline
+to 4.0's DEF.
+
+
 Resets
 ======
 
@@ -2263,7 +2297,7 @@ slow corner and 0.93 ns at the fast one on the 4.0 layout). A single T must
 centre all three windows.
 
 The windows per T below come from ``make r41-timestamp-layout`` on the 4.0
-routed layout of run r4-9 (DEF eec5e30d), with TS_OFFSET 5. The bench
+routed layout of run r4-9 (DEF eec5e30d), with TS_OFFSET 5 (run r41-1). The bench
 recomputes every frame's stamp for each T from the time and fill taken with
 /S/, so one sweep gives the whole table. The row for T = 0 is what release
 3.0's RTL, which has no early bit, gives (``make r41-timestamp-r3`` gives the
@@ -2331,30 +2365,34 @@ since no legal input arrives that late.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run (release 4.1 RTL unless named)
+   * - Run r41-3 (release 4.1 RTL unless named)
      - Error window
      - Worst error (limit 16 ns)
    * - ``make r41-timestamp``, ideal clocks, 0.5 ns of phase
      - -14.20 to +11.70 ns
      - 14.20 ns
-   * - ``make r41-timestamp-layout``, ideal clocks
+   * - ``make r41-timestamp-layout``, ideal clocks, 0.1 ns of phase
      - -14.30 to +12.00 ns
      - 14.30 ns
-   * - ``make r41-timestamp-layout``, 4.0 latencies, slow
-     - -12.82 to +14.48 ns
-     - 14.48 ns
-   * - ``make r41-timestamp-layout``, 4.0 latencies, fast
-     - -13.67 to +13.03 ns
-     - 13.67 ns
-   * - ``make r41-timestamp-r3``, release 3.0 RTL, ideal clocks, 0.1 ns of phase
+   * - ``make r41-timestamp-layout``, 4.1 latencies, slow
+     - -13.15 to +13.95 ns
+     - 13.95 ns
+   * - ``make r41-timestamp-layout``, 4.1 latencies, fast
+     - -13.85 to +12.75 ns
+     - 13.85 ns
+   * - release 3.0 RTL, ideal clocks, 0.1 ns of phase
      - -10.30 to +16.00 ns
      - 16.00 ns, at the limit
-   * - ``make r41-timestamp-r3``, release 3.0 RTL, 4.0 latencies, slow
+   * - release 3.0 RTL, 4.0 latencies, slow
      - -8.82 to +18.48 ns
      - 18.48 ns, CHECK FAIL
-   * - ``make r41-timestamp-r3``, release 3.0 RTL, 4.0 latencies, fast
+   * - release 3.0 RTL, 4.0 latencies, fast
      - -9.67 to +17.03 ns
      - 17.03 ns, CHECK FAIL
+
+On 4.1's layout the latencies move the window less than on 4.0's (core_clk's
+mean arrival is 1.95 ns at slow and 0.85 ns at fast), and TS_EARLY 5 and 6
+give the same worst error there (13.95 and 13.96 ns at slow).
 
 Release 3.0's RTL, and so release 4.0, misses the limit on its own layout
 under these instants. Its published figure of 11.60 ns at the slow corner
@@ -2371,9 +2409,9 @@ the 4.0 latencies fails at both corners while the capture reading passes it
 The sign-off bench takes a frame's arrival at the capture edge, without the
 bit offset, and holds the stamp within one quantum of it. It sees a frame
 marked early 8 ns earlier than the others, so on 4.1's RTL its window is
--0.97 to +0.50 quanta in test=reset_lane and -0.94 to +0.39 in
-test=workload (``make r41-bench``, four-state simulator), with 0.03 quanta
-(0.5 ns) left at the early end.
+-0.99 to +0.50 quanta in test=reset_lane and -0.94 to +0.39 in
+test=workload (``make r41-bench``, four-state simulator, run r41-3), with
+0.01 quanta (0.16 ns) left at the early end.
 
 
 REPORT extraction
