@@ -1778,10 +1778,10 @@ checks: check-realign check-timestamp check-timestamp-layout
 # proved equal to its RTL, its lock, design and early sign-off checks run,
 # and its close bench runs in the simulator. Release 4.0's lock and design
 # checks run. Release 4.1's patches are applied, its reset-domain crossing
-# check and its negative run, the lock split bench and the RTL timestamp
-# check run, its layout goes through placement in 4.0's stages with the
-# floorplan check, its placed netlist is proved equal to its RTL, and its
-# lock, design and early sign-off checks run.
+# check and its negative run run, its layout goes through placement in
+# 4.0's stages with the floorplan check, its placed netlist is proved equal
+# to its RTL, and its lock, design and early sign-off checks run. Its lock
+# split bench and timestamp checks run in make r41-checks.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -1807,7 +1807,6 @@ ci:
 	signoff run signoff/ponrx_r4.toml --only lock,design --out build/signoff-ci-r4
 	$(MAKE) r41-tree
 	$(MAKE) reset-paths reset-paths-negative
-	$(MAKE) r41-split r41-timestamp
 	$(MAKE) r41-place
 	$(R41_MAKE) r4-check-floorplan-negative
 	$(MAKE) r41-equivalence R41_EQ_STAGE=place
