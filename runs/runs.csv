@@ -57,3 +57,8 @@ r4-7,2026-12-27,c4f9f8d-dirty,eco,0.504,0.000,0.090,0,0,1184359,clock slew repai
 r4-8,2026-12-27,1444ca5,signoff,0.458,0.000,0.089,0,0,1184359,first whole sign-off of 4.0 with --record on r4-7's layout: SIGNOFF OPEN 26 passed; bench coverage mutants gatesim open on the Verilator tool rows; 52.51 mW; die 2719735 um2; goals 5 of 5; own checks found hclk's test clock window at fast empty
 r4-9,2026-12-27,fe19daf-dirty,own-checks,0.538,0.000,0.091,0,0,1184640,final 4.0 layout (DEF eec5e30d): hclk's AHB outputs get 0.12 ns more capture hold in the flow (74 hold buffers) and 4.0's loader reads the constraints again with the wires; hclk window at fast -0.081 to 0.018 ns around -0.020; make r4-checks and r4-negative pass; core_clk insertion 2.487 ns on the kit's Liberty (bound 2.489)
 signoff-8,2026-12-27,ce42c00,signoff,0.481,0.000,0.090,0,0,1184640,release 4.0: make signoff from a clean checkout; 1.0 to 2.1 verdicts kept from signoff-7 on 207 identical inputs; SIGNOFF OPEN for ponrx_r3 (27 passed) and ponrx_r4 (27 passed; goals 5 of 5; 52.49 mW; die 2719735 um2); bench coverage mutants gatesim open on the Verilator tool rows; DEFs 1.0 to 3.0 identical to signoff-7 and 4.0's eec5e30d
+r41-1,2026-12-27,3506c8a-dirty,signoff,0.655,0.000,0.091,0,,,trial layout of the lock mend alone (falling-edge lock sample) in 4.0's stages: no limit miss; sign-off --only crossings structure frozen slack bench: bench test=reset_lane fails in Verilator and passes in four states; timestamp sweep of TS_EARLY on 4.0's latencies (5 chosen: 14.48 ns slow)
+r41-2,2026-12-27,f6ec766,eco,,,,,,,first layouts of the 4.1 sources: clock mux on the lock sample untraceable by the chain stitcher; sample at a chain end (-1.256 ns to scan_out[3]); one clock pin 0.230 ns after routing with 40 ps margin
+r41-3,2026-12-27,68099e2,own-checks,0.613,0.000,0.088,0,0,1188632,first complete 4.1 layout (DEF 5a67a80d) with 60 ps clock margin; make r41-checks and r41-negative pass after the clock check reads falling-edge sinks at their falling transition; timestamp 13.95 ns slow 13.85 ns fast; coverage-own 99.70% lines
+r41-4,2026-12-27,f233878,signoff,0.608,0.000,0.088,0,0,1188632,first whole sign-off of 4.1 with --record: SIGNOFF FAIL on power 53.997 mW (goal 53.3; clock trees 14.09 mW against 4.0's 12.34; leaves on sg13g2_buf_4) and the capture-mode lock sample crossing; bench gatesim coverage mutants on the Verilator fault
+r41-5,2026-12-28,80cb3ef,own-checks,0.283,0.000,0.088,0,0,1192919,final 4.1 layout (DEF 5ebeec96): tree leaves on sg13g2_buf_1 and buf_2; 60 ps clock margin and the ECO's resize of one clock driver; core_clk latest sink 2.324 ns (flow); make r41-checks and r41-negative pass; timestamp 14.37 ns slow 13.70 ns fast
