@@ -1193,8 +1193,8 @@ with two flops outside the lane reset (Lane front end), the buffer entry
 carries an early bit for the stamp (Arrival timestamp), and the register
 bridge loads its write data and answers into hclk without a path that a
 reset can split (Reset-domain crossings). Synthesis gives 11,959 registers
-against 3.0's 11,896, and the routed cells take 1,188,632 um2 against
-4.0's 1,184,640 um2 (69.6% of the core less the macros).
+against 3.0's 11,896, and the routed cells take 1,192,919 um2 against
+4.0's 1,184,640 um2 (69.9% of the core less the macros, run r41-5).
 
 Its own settings are in flow/r41/settings.tcl and the functional
 constraints:
@@ -2064,10 +2064,18 @@ fourth errored group.
 A seen fill of 10 or more is an overflow slip, which re-centres the buffer
 first, so 9 is the largest fill at which it can run empty.
 
-When rx_lock falls, the front end stops writing at once, possibly behind a
-good group, and lane_up falls two to three core edges after rx_lock. The
-pointer of the last write is seen two to three core edges after that write,
-which comes less than one rx_clk cycle before the fall. lane_up is therefore
+When rx_lock falls, the front end stops writing at the next rising edge,
+or at the one after for a fall in the second half of a cycle (Lane front
+end), possibly behind a good group, and lane_up falls two to three core
+edges after rx_lock. The pointer of the last write is seen two to three
+core edges after that write, which comes less than one rx_clk cycle before
+the fall, or in release 4.1 up to half a cycle after it. A later last write
+only makes lane_up fall earlier against it, which moves the read side into
+DRAIN sooner, where no slip is counted, so the figures below still apply.
+That rests on this reasoning alone. The locked bench drops rx_lock in the
+first half of a cycle only, and the lock split bench, which also drops it
+just before an edge, compares the slip pulses of its copies but does not
+require them to be absent. lane_up is therefore
 low at most one core edge after the last pointer update is seen when both
 synchronizers take the same number of edges, and at most two edges after
 when the pointer takes two and lane_up three. The empty buffer is seen in
@@ -2365,7 +2373,7 @@ since no legal input arrives that late.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run r41-3 (release 4.1 RTL unless named)
+   * - Run r41-5 (release 4.1 RTL unless named)
      - Error window
      - Worst error (limit 16 ns)
    * - ``make r41-timestamp``, ideal clocks, 0.5 ns of phase
@@ -2375,11 +2383,11 @@ since no legal input arrives that late.
      - -14.30 to +12.00 ns
      - 14.30 ns
    * - ``make r41-timestamp-layout``, 4.1 latencies, slow
-     - -13.15 to +13.95 ns
-     - 13.95 ns
+     - -12.73 to +14.37 ns
+     - 14.37 ns
    * - ``make r41-timestamp-layout``, 4.1 latencies, fast
-     - -13.85 to +12.75 ns
-     - 13.85 ns
+     - -13.70 to +12.90 ns
+     - 13.70 ns
    * - release 3.0 RTL, ideal clocks, 0.1 ns of phase
      - -10.30 to +16.00 ns
      - 16.00 ns, at the limit
@@ -2390,9 +2398,9 @@ since no legal input arrives that late.
      - -9.67 to +17.03 ns
      - 17.03 ns, CHECK FAIL
 
-On 4.1's layout the latencies move the window less than on 4.0's (core_clk's
-mean arrival is 1.95 ns at slow and 0.85 ns at fast), and TS_EARLY 5 and 6
-give the same worst error there (13.95 and 13.96 ns at slow).
+On 4.1's layout core_clk's mean arrival is 2.07 ns at slow and 0.90 ns at
+fast, and TS_EARLY 6 would give 13.57 ns at slow there against 5's 14.37 ns,
+but 15.10 ns with ideal clocks, so 5 stays.
 
 Release 3.0's RTL, and so release 4.0, misses the limit on its own layout
 under these instants. Its published figure of 11.60 ns at the slow corner
