@@ -4,6 +4,16 @@ ponrx releases
 Sign-off of each release
 ------------------------
 
+Release 4.1 is release 4.0's outline, pins and stages with the 4.1 sources:
+the lane's write side stops whole at a lock loss, the register bridge's
+write data and answer no longer load from flops that a reset clears under
+them, and the arrival timestamp is centred on rx_code's whole launch window
+(specification, Release 4.1; runs r41-1 to r41-6). Its final layout is run
+r41-5's (DEF 5ebeec96), on which ``make r41-checks`` and ``make r41-negative``
+pass. Its sign-off, ponrx_r41 (run r41-6), ended in SIGNOFF OPEN with 26
+checks passed and its goals met, open only on the tool rows. No release run
+of ``make signoff`` has been made for it yet.
+
 Release 4.0 is release 3.0's design placed and routed again in the
 smaller slot of the next chip (specification, Release 4.0 outline; runs
 r4-1 to r4-7 and r4-9). Its final layout is run r4-9's (DEF eec5e30d), on
@@ -474,6 +484,60 @@ Closed in release 1.1:
   run, which now also sweeps lock against the last comma and holds the
   lock_at_once case (run bench-3).
 - The README picture shows cells, SRAMs and pin sides.
+
+Release notes 4.1
+-----------------
+
+Not signed off: release 4.1's sign-off (run r41-6) ended SIGNOFF OPEN on
+the tool rows of signoff/pending, all on test=reset_lane, where sign-off's
+Verilator builds put the lane triggers in the upper half of a 64-bit
+trigger word and test the wrong bit (runs r4-2 and r41-4). Every run passes
+in the four-state simulator on the RTL and on the routed netlist. Its first
+sign-off (run r41-4, on run r41-3's layout) failed on power, 53.997 mW
+against the goal of 53.3 mW, because the tree builder drove most sink
+clusters with sg13g2_buf_4 on the 4.1 netlist. The final layout keeps 4.0's
+leaf sizes.
+
+Every other check of run r41-6 passed: timing in every mode at every corner
+(setup +0.380 ns at slow, hold +0.087 ns at fast), DRC and LVS clean,
+static IR drop 1.20 mV (0.10%), frozen against 4.0's DEF, and the goals of
+die area, power (50.46 mW) and capture hold.
+
+Own checks: ``make r41-checks`` and ``make r41-negative`` pass on the final
+layout (run r41-5). The clock check now reads a falling-edge sink at the
+transition that carries the source's rising edge.
+
+Changed:
+
+- Lane: the buffer's write enable is the entry flag entry_valid, cleared
+  by rx_core_rst_n only, AND the lock sample, which takes rx_lock on rx_clk's
+  falling edge (rising edge in test mode, through an XNOR with test_mode).
+  A lock fall in the first half of a cycle stops the next write, one in the
+  second half lets that write through and stops the one after, and the
+  write side steps as a whole either way. rx_lock's path to the sample is
+  bounded to 2 ns in the functional constraints.
+- Buffer entry: 12 bits, with an early bit set when /S/'s first bit sits
+  at a bit offset below TS_EARLY (5). The parser takes one more core cycle
+  off such a stamp.
+- Register bridge: request_wdata loads under a flop of its own, and the
+  busy and ack that hclk samples are registered once more, which adds one
+  core_clk cycle to every access. The context's host read data has no
+  reset.
+- Timestamp check: judged at both ends of rx_code's 0 to 3.2 ns launch
+  window against MPCP time counted from core_clk's mean arrival at the
+  registers. Releases 1.0 to 4.0 miss 16 ns under it (18.48 ns at slow for
+  3.0's RTL on 4.0's layout).
+- Layout: the lock sample never ends a scan segment (1,495 flops a chain),
+  the tree's sink clusters are driven by sg13g2_buf_1 and sg13g2_buf_2, the
+  clock step after global routing keeps 60 ps in hand, and the ECO stage
+  sizes up the drivers of clock nets that routing takes over the 0.220 ns
+  limit (one, in run r41-5).
+- New checks: the reset-domain crossing check, the lock split bench, the
+  timestamp negative runs on the capture reading, and sign-off's crossing
+  entries for the lock sample (``other`` in func, ``static`` in capture).
+
+Not changed: outline, pin shapes, pin order, supply pins, LEF, modes and
+budgets but the lock bound, the spare grid and the power grid.
 
 Release notes 4.0
 -----------------

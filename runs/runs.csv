@@ -62,3 +62,4 @@ r41-2,2026-12-27,f6ec766,eco,,,,,,,first layouts of the 4.1 sources: clock mux o
 r41-3,2026-12-27,68099e2,own-checks,0.613,0.000,0.088,0,0,1188632,first complete 4.1 layout (DEF 5a67a80d) with 60 ps clock margin; make r41-checks and r41-negative pass after the clock check reads falling-edge sinks at their falling transition; timestamp 13.95 ns slow 13.85 ns fast; coverage-own 99.70% lines
 r41-4,2026-12-27,f233878,signoff,0.608,0.000,0.088,0,0,1188632,first whole sign-off of 4.1 with --record: SIGNOFF FAIL on power 53.997 mW (goal 53.3; clock trees 14.09 mW against 4.0's 12.34; leaves on sg13g2_buf_4) and the capture-mode lock sample crossing; bench gatesim coverage mutants on the Verilator fault
 r41-5,2026-12-28,80cb3ef,own-checks,0.283,0.000,0.088,0,0,1192919,final 4.1 layout (DEF 5ebeec96): tree leaves on sg13g2_buf_1 and buf_2; 60 ps clock margin and the ECO's resize of one clock driver; core_clk latest sink 2.324 ns (flow); make r41-checks and r41-negative pass; timestamp 14.37 ns slow 13.70 ns fast
+r41-6,2026-12-28,c4a4180-dirty,signoff,0.380,0.000,0.087,0,0,1193100,sign-off of the final 4.1 layout (DEF 5ebeec96) with --record: SIGNOFF OPEN 26 passed; goals 5 of 5; 50.46 mW (4.0: 52.49); bench gatesim coverage mutants open on the Verilator tool rows; DRC and LVS clean; IR 0.10%

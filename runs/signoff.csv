@@ -125,3 +125,21 @@ ponrx_r4,setup_slack_ns,0.457872
 ponrx_r4,synth_cells,41763
 ponrx_r4,timed_endpoints,79095
 ponrx_r4,wire_length_um,4.41432e+06
+ponrx_r41,bench_cycles,23457
+ponrx_r41,bench_drain_beats_per_cycle,1
+ponrx_r41,bench_short_drain_beats_per_cycle,1
+ponrx_r41,bench_short_drain_group5_beats_per_cycle,1
+ponrx_r41,bench_stamp_error_max_ns,15.1
+ponrx_r41,cell_area_um2,1.1931e+06
+ponrx_r41,core_area_um2,2.63605e+06
+ponrx_r41,die_area_um2,2.71973e+06
+ponrx_r41,excepted_endpoints,12467
+ponrx_r41,exceptions,37
+ponrx_r41,hold_slack_ns,0.086554
+ponrx_r41,max_delays_ns,26
+ponrx_r41,period_ns,8
+ponrx_r41,power_mw,50.4632
+ponrx_r41,setup_slack_ns,0.380404
+ponrx_r41,synth_cells,41827
+ponrx_r41,timed_endpoints,79452
+ponrx_r41,wire_length_um,4.23608e+06
