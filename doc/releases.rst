@@ -525,7 +525,7 @@ Changed:
   reset.
 - Timestamp check: judged at both ends of rx_code's 0 to 3.2 ns launch
   window against MPCP time counted from core_clk's mean arrival at the
-  registers. Releases 1.0 to 4.0 miss 16 ns under it (18.48 ns at slow for
+  registers. Releases 3.0 and 4.0 miss 16 ns under it (18.48 ns at slow for
   3.0's RTL on 4.0's layout).
 - Layout: the lock sample never ends a scan segment (1,495 flops a chain),
   the tree's sink clusters are driven by sg13g2_buf_1 and sg13g2_buf_2, the
