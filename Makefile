@@ -1778,10 +1778,11 @@ checks: check-realign check-timestamp check-timestamp-layout
 # proved equal to its RTL, its lock, design and early sign-off checks run,
 # and its close bench runs in the simulator. Release 4.0's lock and design
 # checks run. Release 4.1's patches are applied, its reset-domain crossing
-# check and its negative run run, its layout goes through placement in
-# 4.0's stages with the floorplan check, its placed netlist is proved equal
-# to its RTL, and its lock, design and early sign-off checks run. Its lock
-# split bench and timestamp checks run in make r41-checks.
+# check runs, its layout goes through placement in 4.0's stages with the
+# floorplan check, its placed netlist is proved equal to its RTL, and its
+# lock, design and early sign-off checks run. Its lock split bench, its
+# timestamp checks and the crossing check's negative run run in make
+# r41-checks and make r41-negative.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: checks ci
@@ -1806,7 +1807,7 @@ ci:
 	$(MAKE) r3-close-bench
 	signoff run signoff/ponrx_r4.toml --only lock,design --out build/signoff-ci-r4
 	$(MAKE) r41-tree
-	$(MAKE) reset-paths reset-paths-negative
+	$(MAKE) reset-paths
 	$(MAKE) r41-place
 	$(R41_MAKE) r4-check-floorplan-negative
 	$(MAKE) r41-equivalence R41_EQ_STAGE=place
